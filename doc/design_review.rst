@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it: area and pins against the floorplan, budgets across boundaries and corners, clocks,
+power, and the design's own hazards. A second reading of the plan added cases S1 to S6. Each finding
+below has its failing case, the fix now in the specification, and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument (doc/verification.rst).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - One settings set switched at the splat start of frame: output rows 13 to 16 of a 1920x1080
+       frame are blurred during the next frame's rows 0 to 3 and take its radius and taps, and the
+       slicer, 5 to 7 rows back, takes the next frame's size.
+     - high
+     - A settings record per frame, taken at the splat start of frame into a 4-deep queue. Each stage
+       uses the record of its own frame. The start of frame is held while the queue is full.
+     - ``settings``
+   * - R2
+     - The last output rows were blurred only while the next frame was splatted, so one frame followed
+       by no splat input never delivers its last lines.
+     - high
+     - The tail is blurred and its slots cleared as soon as the frame's last row is complete.
+     - ``tail``
+   * - R3
+     - The cell in flight matched on slot and column only. A slice untouched for seven grid rows and
+       touched again at the same column eight rows later adds to the stale register.
+     - medium
+     - The cell in flight is dropped at the end of each grid row.
+     - ``stale``, RTL assertion on the match
+   * - R4
+     - 16-bit sums over 4096 pixels leave about four bits a pixel. Flat grey 100 between two slices
+       truncates to black or rounds far off.
+     - medium
+     - Contributions carry a 10-bit remainder per field into the next contribution to the same cell.
+       The specification states the precision (under 0.1% of a full cell per cell).
+     - ``basic`` (flat and ramp frames), model checks
+   * - R5
+     - Every composited row costs 8 x C single-port bank writes, each a slicer stall, so the depth
+       stream drifts behind and after about 45 4K frames holds back the splat stream.
+     - medium
+     - Bank writes use idle slicer cycles first and stall the slicer at most once per write, 1/512 of
+       the cycles. 511 in 512 is above what 4K120 needs.
+     - ``workload`` figures, both at least 990
+   * - R6
+     - A main reset during a register read: the acknowledge reaches ``reg_clk`` with read data 0, and
+       after the reset the same request is answered again, completing the next access unperformed.
+     - medium
+     - Level handshake with read data held through reset; the main reset state is synchronized into
+       ``reg_clk`` and blocks the rising of ``reg_ack``; a pending access is carried out after reset.
+     - ``main_reset``, ``reg_reset``, ``both_resets``
+   * - R7
+     - ``SLICES_PER_PART`` = 3 gives 12 slices, which the parity banks (256 words) and the fixed
+       7/1024 slice scale cannot hold.
+     - medium
+     - The slice scale is ``(4 * SLICES_PER_PART - 1) / 1024``. At 3 the banks hold two slices a word,
+       an architecture change with its own review. The value built is 2.
+     - first synthesis record in runs/
+   * - R8
+     - Eight macros with pins on the long edge fit only six along two outer edges of a 114 um
+       partition, and turned by 90 degrees their M4 stripes run parallel to M5.
+     - medium
+     - The macros stay unrotated as four facing pairs in a row along the outer top edge.
+     - partition floorplan and the placed-design check
+   * - R9
+     - The notched partition's bounding box covers its share of the pocket, so a placer or check that
+       compares boxes calls a bank in the notch an overlap.
+     - high
+     - A polygon die and an abstract that leaves the notch free, proved at trial placement first. A
+       box-only check is listed with its reason and an own polygon overlap check stands in.
+     - trial top placement and the overlap check
+   * - S1
+     - Compositing partial opacities without renormalizing darkens the picture: flat color ``C``
+       halfway between slices comes out as 0.625 ``C``, and a partly filled last row darkens too.
+     - high
+     - The banks hold premultiplied color and accumulated opacity. Both are interpolated, and the
+       color is divided by the opacity after slicing, with 0 for zero opacity.
+     - ``basic`` frame 0 (flat grey between slices) against the model, model checks
+   * - S2
+     - At a frame end the last slots are cleared at once while the next frame splats. One of them
+       always shares the splatted macro, whose single write port the splat uses every cycle.
+     - medium
+     - The splat write always wins the port and a clear word waits for a free cycle. A slot is
+       reported free only after its last clear word is written.
+     - ``settings`` (back-to-back frames), ``workload``
+   * - S3
+     - Nothing clears the window macros after a reset, so the first frame adds onto old sums or
+       power-up data.
+     - medium
+     - After a reset each partition clears all its slots before reporting any free, and the splat
+       stream waits for all four.
+     - ``main_reset``, ``both_resets`` (random start state)
+   * - S4
+     - A main reset while the two streams are in different frames leaves the depth stream one frame
+       behind the grid from then on.
+     - medium
+     - After ``rst_n`` both sources must restart at the first beat of the same frame; the interface
+       specification states it.
+     - ``main_reset`` (reset with the streams in different frames)
+   * - S5
+     - A start of frame between two register writes captures a half-written set of settings.
+     - medium
+     - Writes go to a pending set, and a ``COMMIT`` write copies it whole into the committed set, which
+       each start of frame takes.
+     - ``settings``, ``regs``
+   * - S6
+     - A main reset withdraws ``reg_ack`` in mid-handshake, and a still-high ``reg_req`` after the
+       reset reruns an access that was already acknowledged.
+     - medium
+     - Main reset blocks only the rising of ``reg_ack``. An acknowledge already high is held with its
+       data until ``reg_req`` falls, and an acknowledged access is never carried out again.
+     - ``main_reset``
+
+Sound on inspection
+-------------------
+
+The following held when worked through and needed no change:
+
+* Rows ``c`` and ``c + 1`` lie in different macros, so the slot that the next row needs never shares
+  the splatted macro.
+* The blur reads the one row that shares the splatted macro in the read port's idle cycles, because
+  the splat reads only when its cell changes.
+* Pixel accepted to cell updated takes 6 of the 10 cycles.
+* The eight trilinear corners always fall in eight different banks.
+* The static IR-drop split of 1.0% and 2.0% adds to the 3% limit.

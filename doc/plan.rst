@@ -1,0 +1,334 @@
+Igualada-DFU specification
+==========================
+
+Igualada-DFU is the defocus unit of the video ISP. It accumulates a splat stream of RGB and depth
+pixels into a bilateral grid of 64 by 64 pixel cells and eight depth slices, blurs each slice with its
+own radius, normalizes and composites the slices front to back, and slices the composited grid
+trilinearly against a second depth stream to give an RGB output stream. The block runs on one main
+clock of 1.06 GHz (943 ps) in ASAP7 and is built as one top level, ``dfu_top``, and four copies of
+one hardened partition, ``dfu_part``.
+
+This document is the specification. The ports and registers are in the interface specification
+(doc/interface.rst), and the reference model follows this text bit for bit.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_splat --> input register --> decode --> centre station --+--> u_part_nw (slices 0, 1)
+   (north)     counters           (north)    (pocket centre)  +--> u_part_ne (slices 2, 3)
+                                                              +--> u_part_sw (slices 4, 5)
+                                                              +--> u_part_se (slices 6, 7)
+   partition: ingress --> RMW per slice --> window (8 x 128x64) --> blur --> normalization --> egress
+   cell records --> compositor --> 8 slice banks (256x64) --> trilinear slicer --> divider --> m_rgb
+                                                            ^
+   s_depth (north) ------------------------------------------+
+
+Every stage after the splat input register runs without stalls. Back-pressure is applied only at the
+three stream ports and at the record hand-off between the partitions and the compositor.
+
+Grid geometry
+-------------
+
+A frame is ``W`` pixels wide and ``H`` lines high, with 64 <= W <= 4095 and 64 <= H <= 4095.
+Other register values are reserved and give unspecified pixels, though the block keeps running.
+
+* Grid columns: ``C = ceil(W / 64)``, at most 64. Pixel ``(x, y)`` lies in column ``x >> 6``.
+* Grid rows: ``R = ceil(H / 64)``. Line ``y`` lies in grid row ``y >> 6``.
+* Depth slices: ``S = 4 * SLICES_PER_PART = 8``, numbered from the camera outwards.
+
+4K UHD (3840 x 2160) gives 60 columns and 34 rows, the last row holding 48 lines.
+
+Splat contributions
+-------------------
+
+Slice coordinate
+~~~~~~~~~~~~~~~~
+
+The 10-bit depth ``d`` maps to a slice coordinate with a 4-bit fraction:
+
+``zq = (d * 16 * (S - 1)) >> 10``, so ``zq = (d * 112) >> 10`` in 0 to 111 for eight slices.
+
+The slice index is ``s = zq >> 4`` (0 to 6) and the fraction ``f = zq & 15``. The pixel is split
+between slice ``s`` with share ``16 - f`` and slice ``s + 1`` with share ``f``. A share of zero is no
+contribution, so the pixel then touches one slice only.
+
+Scaling and the remainder carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell word holds four 16-bit sums ``{weight, B, G, R}``. For a share ``q`` (1 to 16) and a color
+value ``v`` (0 to 1023) the exact contributions, with 10 fraction bits, are
+
+* color: ``v * q`` (0 to 16368, read as ``v * q / 1024``),
+* weight: ``1023 * q`` (read as ``1023 * q / 1024``).
+
+A full cell of 4096 pixels therefore sums to at most ``4096 * 16368 / 1024 = 65472`` in every field,
+so no 16-bit sum can overflow. A white pixel carries the same color and weight, so color divided by
+weight is the pixel value over 1023.
+
+Each slice pipeline keeps a 10-bit remainder per field for its cell in flight. A contribution to the
+cell in flight adds ``t = v * q + rem``; the cell gains ``t >> 10`` and the new remainder is
+``t & 1023``. A contribution to any other cell starts from ``rem = 0``. The remainders are dropped
+whenever the cell in flight changes or is dropped.
+
+Precision. Within one run of contributions to the cell in flight the integer sum equals the floor of
+the exact sum. A run ends at each column change, so a cell loses less than one unit per line that
+touches it: less than 64 units in 65472, or 0.1% of a full cell. Flat grey 100 split evenly between
+two slices gives each slice 50 exact units per 64-pixel run and stores 49 or 50, an error of at most
+2% per slice, which the normalization divides out because color and weight lose alike.
+
+Splat read-modify-write
+-----------------------
+
+Each slice of a partition has its own RMW pipeline over four 128x64 1R1W macros. Edges are counted
+from the edge on which a splat beat is accepted (edge 0).
+
+========  ======================================================  ==============================
+Edge      Register                                                Place
+========  ======================================================  ==============================
+0         input register, column and line counters                top, north end of the spine
+1         decode: column, row slot, slice, fraction, markers      top, north end of the spine
+2         centre station                                          top, pocket centre
+3         partition input register                                partition, notch edge
+4         contribution register; macro samples the read address   partition
+5         merge register (cell in flight)                         partition
+6         macro samples the write, so the cell is updated         partition
+========  ======================================================  ==============================
+
+Pixel accepted to cell updated is therefore 6 cycles, within the 10-cycle bound.
+
+Addresses. The row slot is the running grid row count modulo 8, continued across frames. Macro ``g``
+of a slice holds slots ``g`` and ``g + 4``, and the word address is ``(slot >> 2) * 64 + column``.
+
+Cell in flight. The merge register holds the latest value of the cell in flight, its address and
+the remainders. At edge 5 a contribution to the cell in flight adds to the merge register. Any other
+contribution adds to the read data of the macro, which was read at edge 4. Every merge is written
+through at edge 6. A read is issued only when the contribution's address differs from the cell that
+will be in flight when it merges, so the read port of the current row's macro is idle on most cycles.
+The cell in flight is dropped at the end of each grid row (the pixel that carries ``row_end``), so a
+slot reused eight rows later never matches a stale register.
+
+Read during write. A macro read returns the contents before any write on the same edge. The pipeline
+compares the read address with the write of that edge and forwards the write data when they are
+equal, so no read misses a write.
+
+The merge loop (merge register, address compare, select, four 16-bit adds with the remainder carry)
+closes in one cycle: a merge into the cell in flight takes exactly one cycle.
+
+Window memories and row schedule
+--------------------------------
+
+Each partition holds a rolling window of eight grid rows per slice. While row ``c`` is splatted, the
+partition blurs output row ``c - 4`` from rows ``c - 7`` to ``c - 1`` and then clears the slot of
+row ``c - 7``, which row ``c + 1`` uses. A row is complete once the write of its last pixel has
+landed (edge 6 of the pixel carrying ``row_end``).
+
+Output row ``r`` of a frame is blurred when input row ``r + 3`` is complete, or, for the last rows,
+when the frame's last row is complete. Output rows are blurred in order. After output row ``r`` has
+read its inputs, the slot of input row ``r - 3`` is cleared. After the frame's last output row, the
+slots of its last three rows are cleared as well, so a frame's end never waits for the next frame.
+
+Clearing writes zero to all 64 words of a slot in the slot's macro. The splat's write always wins
+the write port; a clear word waits while the splat writes the same macro. Because the slot that the
+next row needs never shares a macro with the row being splatted, a clear is delayed but never
+blocked for long. The blur's reads use the read port in cycles in which the splat does not read.
+
+Slot credits. After a reset each partition clears all eight slots (128 cycles per macro, in
+parallel), then reports eight free slots. Each finished slot clear returns one credit through
+``win_credits``, a 4-bit count of cleared slots modulo 16. The top starts splatting a grid row only
+when every partition has a credit for it, and holds ``s_splat_tready`` low otherwise. No pixel is
+accepted after a reset until all four partitions have reported their first eight slots.
+
+Blur
+----
+
+Each slice has a radius ``rad`` of 0 to 3 and four unsigned 4-bit taps ``t0`` (centre) to ``t3``.
+Taps beyond the radius are zero. For output cell ``(r, c)`` and each field ``k`` of the cell word
+
+``B_k(r, c) = sum over i, j in [-rad, rad] of t[|i|] * t[|j|] * S_k(r + i, c + j)``
+
+where cells outside the frame (row outside 0 to R-1, column outside 0 to C-1) count as zero. The sum
+is exact: at most ``65472 * 105 * 105 < 2^30``. The blur is separable and its order of summation is
+free. A row of the smallest frame still lasts 64 lines, so the blur runs far below one result a cycle.
+
+Normalization
+-------------
+
+The full-cell weight of a cell under the same taps is ``65472 * V(r) * Hs(c)``, where ``V(r)`` is
+the sum of ``t[|i|]`` over the in-frame rows ``r + i`` and ``Hs(c)`` the same over in-frame
+columns. Since ``65472 = 1023 * 64``, the divisor is ``D = 64 * V(r) * Hs(c)``, and the partition
+sends
+
+* opacity ``a = floor(B_weight / D)`` (0 to 1023),
+* premultiplied color ``p_k = floor(B_k / D)`` for ``k`` in R, G, B (0 to ``a``),
+
+with all four zero when ``D = 0``. The color itself is recovered only after slicing, by a division
+by the interpolated opacity. A flat color ``C`` at a depth between two slices therefore comes out as
+``C``, not darkened, and so do the partly filled last rows and columns of a frame.
+
+Records leave each partition in order: for each output row, each column, then each of the
+partition's slices. The compositor requests one record at a time (``cell_ready`` pulse) and the
+partition answers each request with one ``cell_valid`` cycle carrying the next record.
+
+Composite
+---------
+
+For each column of an output row the compositor takes the records of slices 0 to 7 (two from each
+partition, ``u_part_nw`` first) and composites them front to back. With ``A = 0`` and ``P_k = 0``
+before slice 0:
+
+``A' = A + mul(1023 - A, a_s)`` and ``P_k' = P_k + mul(1023 - A, p_s,k)``
+
+where ``mul(x, y) = (z + (z >> 10)) >> 10`` with ``z = x * y + 512``, a rounded product over 1023.
+After each slice the composite ``{A', P_B', P_G', P_R'}`` is written for that slice, so slice ``s``
+holds the composite of itself and every slice in front of it. ``P_k <= A <= 1023`` holds throughout.
+
+Slice banks
+~~~~~~~~~~~
+
+Eight single-port 256x64 banks keep four composited rows, in slots numbered by a composited row
+count modulo 4 that continues across frames. For composited slot ``j``, column ``c`` and slice
+``s`` the bank is ``{j[0], c[0], s[0]}`` and the word address is ``{j[1], c[5:1], s[2:1]}``. The
+word is ``{A, P_B, P_G, P_R}`` in 16-bit fields, 10 bits each, zero above. The eight corners of a
+trilinear lookup always fall in eight different banks.
+
+Composited row ``j`` may be written once the slicer has issued every bank read of the lines that use
+row ``j - 4``. A pending bank write takes the banks in a cycle in which the slicer issues no read,
+and takes them from the slicer (a one-cycle stall) when the compositor has the next word ready. The
+worst case is one stall per write: ``8 * C`` writes per composited row against ``64 * 64 * C``
+pixels, 1/512 of the cycles at any width, so the output sustains at least 511 pixels in 512 cycles.
+
+Trilinear slicing
+-----------------
+
+For depth pixel ``(x, y)`` with depth ``d`` of a frame with ``C`` columns and ``R`` rows:
+
+* Column: ``gx = x - 32``. If ``gx < 0`` then ``c0 = c1 = 0``, ``fx = 0``. Otherwise
+  ``c0 = gx >> 6`` and ``fx = gx & 63``; if ``c0 >= C - 1`` then ``c0 = c1 = C - 1`` and ``fx = 0``,
+  else ``c1 = c0 + 1``.
+* Row: the same with ``gy = y - 32`` and ``R``, giving ``r0``, ``r1``, ``fy``.
+* Slice: ``zq = (d * 112) >> 10``, ``s0 = zq >> 4``, ``s1 = s0 + 1``, ``fz = zq & 15``.
+
+For each field ``k`` of the composited word ``w(r, c, s)``:
+
+* ``X(r, s) = w(r, c0, s) * (64 - fx) + w(r, c1, s) * fx``
+* ``Y(s) = X(r0, s) * (64 - fy) + X(r1, s) * fy``
+* ``L_k = Y(s0) * (16 - fz) + Y(s1) * fz`` (26 bits)
+
+The output color is ``out_k = floor(L_k * 1023 / L_A)`` for ``k`` in R, G, B, and 0 when
+``L_A = 0``. Since ``L_k <= L_A``, ``out_k`` is at most 1023. The divider is pipelined for one
+pixel a cycle.
+
+Depth stream window
+-------------------
+
+Line ``y`` of a frame reads composited rows ``r0`` and ``r1`` as above. The depth stream accepts
+the first beat of line ``y`` only once row ``r1`` of that frame is written, and its frame record is
+in the queue. A composited row ``r`` needs input rows up to ``r + 3``, so the depth stream runs at
+least about 4.5 grid rows behind the splat stream (line ``y`` needs splat row
+``floor((y - 32) / 64) + 4`` complete).
+
+In the other direction, splat row ``c`` needs the slot of row ``c - 8``, which is cleared after
+output row ``c - 5`` is blurred. That row's records are taken only when its composited row may be
+written, which needs the slicer past every line that reads row ``c - 9``, that is past line
+``64 * (c - 9) + 95``. The splat stream therefore leads the depth stream by at most about 8.5 grid
+rows. Between those bounds both streams run freely; outside them one waits for the other.
+
+Settings and the frame queue
+----------------------------
+
+Register writes go to pending registers. A write to ``COMMIT`` copies the whole pending set (frame
+size, radii and taps) into the committed set in one cycle. Each splat start of frame copies the
+committed set into a settings record, which joins the frame queue. The splat front end, the
+partitions' blur and normalization, the compositor and the slicer each use the record of the frame
+they work on. A record leaves the queue when the slicer has issued the bank reads of that frame's
+last depth pixel. A splat start of frame is held while the queue is full.
+
+Queue depth. The queue holds 4 records. The splat leads the slicer by at most about 8.5 grid rows,
+so frames of ``R`` rows can have ``1 + ceil(8.5 / R)`` frames in flight. Four records therefore
+cover frames of at least 3 grid rows at full rate (``H >= 129``); shorter frames run with the start
+of frame held.
+
+Sustained rates
+---------------
+
+At 943 ps one pixel a cycle is 1.06 Gpixel/s. 4K120 needs ``3840 * 2160 * 120 = 0.995`` Gpixel/s
+with no blanking at all. The splat stream stalls only at grid row starts that lack a credit and at
+held starts of frame, and the depth stream only for bank writes (at most 1/512) and for the window
+above. With both sources always valid and the sink always ready, both streams exceed 990 pixels per
+1000 cycles over a steady frame.
+
+Clocks and resets
+-----------------
+
+=========  =======  ==================================  ==========
+Clock      Port     Period                              Modes
+=========  =======  ==================================  ==========
+clk        clk      943 ps in func, 10 ns in shift      both
+reg_clk    reg_clk  10 ns                               both
+=========  =======  ==================================  ==========
+
+The two clocks are asynchronous. The only data crossing is the register access handshake, a
+four-phase request and acknowledge with the address, data and read data held stable while they are
+sampled. There is no scan clock; in shift mode the tester runs ``clk`` and ``reg_clk`` at 100 MHz
+with ``scan_en`` high, and each chain stays in one clock domain.
+
+Resets. ``rst_n`` resets the main domain and ``reg_rst_n`` the register domain. Both are
+asynchronous, active low, and synchronized in the top by two flip-flops; every flip-flop behind them
+is reset synchronously. The partitions receive a registered copy and retime it by two more
+flip-flops before fanning it out.
+
+=============  ===========================================  =========================================
+Reset          Minimum length                               Covers
+=============  ===========================================  =========================================
+``rst_n``      3 periods of ``reg_clk`` and 8 of ``clk``    2-flop synchronizer, the partitions' 3
+               (30 ns with the nominal clocks)              stages, and its state seen in ``reg_clk``
+``reg_rst_n``  3 periods of ``reg_clk`` and 8 of ``clk``    2-flop synchronizer, and the request line
+               (30 ns)                                      low long enough for ``clk`` to see it
+=============  ===========================================  =========================================
+
+Both clocks run during either reset. A reset of one domain alone is described in the interface
+specification with its effect on each port.
+
+Stream markers
+--------------
+
+The block positions pixels by its own counters from the frame size of the frame's record. At a frame
+start it waits for a beat with ``tuser`` high and drops the beats before it. Within a frame
+``tuser`` and ``tlast`` are checked but not used, and a mismatch sets a sticky status bit.
+
+Floorplan
+---------
+
+The partitions sit as two mirrored pairs on either side of a north-south spine: ``u_part_ne`` R0,
+``u_part_nw`` MY, ``u_part_se`` MX, ``u_part_sw`` R180. The partition is drawn with its notch at the
+lower left and its spine edge on the left, notched by two fifths of its width and height. The four
+notches form a pocket at the die centre for the compositor, the eight slice banks and the slicer.
+Spine and east-west channels are at most 12 um wide.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+The eight 8.36 x 33.6 um macros stand as four facing pairs in a row along the outer top edge, each
+pair's pin edges facing each other across a 5 um channel, so the row is about
+``4 * (2 * 8.36 + 5) = 87`` um wide and 33.6 um tall. With 24,000 cells of about 0.13 um2
+(3,400 um2 with scan) and 2,250 um2 of macros, 52% utilization needs about 10,900 um2 of core. A
+notched square of side ``a`` has area ``a^2 * (1 - 0.16) = 0.84 a^2``, so ``a`` is about 114 um.
+The pocket then measures about 2 * 0.4 * 114 + 12 = 103 um across, enough for the eight 16.72 x 42
+um banks (5,620 um2) standing four on each side with their pins facing the slicer in the middle.
+The outline is settled from the first synthesis (runs/).
+
+Power
+~~~~~
+
+Partitions route on M1 to M5 and bring their supply pins out on M5. The top routes to M7 and joins
+the partitions from M6 with a macro grid. The static IR-drop limit of 3% is shared out as 1.0%
+inside a partition and 2.0% in the top, with 1.5 mW per 128x64 macro and 1.8 mW per 256x64 macro.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the north edge and runs down the spine to a root at the pocket centre, which
+feeds the four partition clock pins at the notch corners and the top's own registers. The top's tree
+is balanced against the partitions' insertion delay to hold 100 ps of skew across the main domain.
