@@ -1,0 +1,46 @@
+// Record hand-off to the compositor, one record per request.
+module dfu_part_egress (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic cell_ready,
+  output logic cell_valid,
+  output logic [39:0] cell_data,
+
+  input  logic record_valid,
+  input  logic [39:0] record,
+  output logic record_taken
+);
+
+  logic request;
+  logic waiting;                                  // a request not yet answered
+
+  assign record_taken = (request || waiting) && record_valid;
+
+  always_ff @(posedge clk) begin
+    request <= cell_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      cell_valid <= 1'b0;
+    end else begin
+      waiting <= (request || waiting) && !record_valid;
+      cell_valid <= record_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_taken) begin
+      cell_data <= record;
+    end
+  end
+
+  // ASSERTIONS
+  // One request outstanding at a time
+  a_one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    request |-> !waiting)
+    else $error("record requested while an earlier request is unanswered");
+
+endmodule
