@@ -1,0 +1,190 @@
+Verification
+============
+
+The top level is verified by one self-checking testbench, ``dfu_tb`` in tb/. It was written from the
+specification and the interface specification, not from the RTL, and it sees the design only at its
+ports. ``dfu_top`` stands once as ``dut``, with no parameter override. The expected pixels come from
+the reference model through the case files in tests/cases/, and the bench compares every output beat
+with them exactly.
+
+Testbench
+---------
+
+The bench is built in the simulator once and run once for each ``+test=`` argument, from the
+project's root. ``+period_ns`` sets the ``clk`` period (0.943 ns for sign-off), and ``reg_clk`` runs at
+10 ns with its edges offset from those of ``clk``. Every run starts with both resets low together for
+the minimum length of 30 ns, with nothing in the design forced to a value.
+
+The bench is made of these parts:
+
+* Two stream sources (``dfu_tb_source``) offer every splat and depth beat of the case in order. In
+  the ``stalls`` run they leave random gaps in ``tvalid``, from ``+seed``, with an occasional long gap
+  of up to 255 cycles.
+* The sink (``dfu_tb_sink``) drives ``m_rgb_tready``, with the same kind of random gaps in the
+  ``stalls`` run.
+* The scoreboard (``dfu_tb_scoreboard``) compares each output beat with the next value of the case.
+  A mismatch is printed with its frame, line and pixel, counted from the expected markers.
+* The register master (``dfu_tb_reg_master``) runs the four-phase handshake. Its steps (raise,
+  await, lower) can also be called one at a time, which the reset sweeps need.
+* Two monitors check the register port and the stream ports around resets.
+
+Registers are programmed as the case format requires. Frame 0's nine registers and ``COMMIT`` are
+written before any splat beat is offered. Frame ``k`` is written once frame ``k - 1``'s start beat
+has been taken, and beat ``frame_start[k]`` waits for the ``COMMIT`` acknowledge. In the
+``settings`` run, frame ``k`` is written only after half of frame ``k - 1``'s beats have been taken.
+After each ``COMMIT`` that run also writes the inverted values to the nine pending registers, without
+a ``COMMIT``, before the frame's start beat is offered. A stage that used the pending set instead of
+its frame's record would then show in the output.
+
+Checks in every run
+-------------------
+
+* Every output beat matches the case in data, ``tuser`` and ``tlast``. Exactly the expected number of
+  beats must arrive, and the bench waits 4,000 cycles after the last one for any extra beat.
+* ``m_rgb_tvalid``, ``m_rgb_tdata``, ``m_rgb_tuser`` and ``m_rgb_tlast`` hold while ``m_rgb_tready``
+  is low. The check is off in cycles with ``rst_n`` low, because a reset may drop the beat on offer.
+* ``s_splat_tready``, ``s_depth_tready`` and ``m_rgb_tvalid`` are low from the third ``clk`` edge
+  of ``rst_n`` low until the second edge after ``rst_n`` rises, as the interface specification
+  (Resets) requires.
+* ``reg_ack`` rises only while ``reg_req`` is high. It falls only after ``reg_req`` has fallen,
+  unless ``reg_rst_n`` is low. ``reg_rdata`` holds while ``reg_ack`` stays high.
+* ``reg_ack`` is low from the third ``reg_clk`` edge of ``reg_rst_n`` low. It does not rise on the
+  third or a later ``reg_clk`` edge with ``rst_n`` low. Only the first two cycles may still deliver
+  an access that the main domain finished before the reset.
+* ``STATUS`` is read at the end of every run that plays a whole case and compared with the case's
+  ``status.hex``.
+* A watchdog fails the run after 60,000 ``clk`` cycles without a transfer on any port or an
+  acknowledge, or when the run passes its own cycle limit. It prints how far each stream got.
+
+A run ends with ``BENCH PASS`` only when no check has failed. Every failure is printed as a line
+starting with ``BENCH FAIL``, and the run stops with ``$fatal`` at the end or after 40 failures.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 52 22
+
+   * - Run
+     - Case
+     - What it checks
+     - Finding
+   * - ``basic``
+     - basic
+     - Three frames with no back-pressure: flat grey between slices 2 and 3, ramps across all slices,
+       smooth texture with radius and taps per slice.
+     - R4, S1
+   * - ``stalls``
+     - stalls
+     - Random gaps on both sources and on the sink, from ``+seed=1``. This is the only run in which
+       ``m_rgb`` is held by back-pressure.
+     - back-pressure at the three ports
+   * - ``workload``
+     - workload
+     - Both sources always valid and the sink always ready. Prints the sustained rates over frame 1
+       and fails below 990.
+     - R5, S2
+   * - ``settings``
+     - settings
+     - Four back-to-back frames of different sizes, radii and taps, each frame's registers written in
+       the middle of the frame before it, and the pending set changed again after each ``COMMIT``.
+     - R1, S2, S5
+   * - ``tail``
+     - tail
+     - One frame and then no splat input. Every output line must still arrive.
+     - R2
+   * - ``stale``
+     - stale
+     - A slice untouched for seven grid rows at column 0, with radius 0.
+     - R3
+   * - ``markers``
+     - markers
+     - Missing and early ``tuser``, and early and missing ``tlast``, on both streams. ``STATUS`` must
+       read the six expected flags, then 0 after ones are written to it.
+     - interface specification, Streams
+   * - ``main_reset``
+     - basic
+     - ``rst_n`` alone in mid-traffic, in the first cycle after it, and across the register handshake.
+       See below.
+     - R6, S3, S4, S6
+   * - ``reg_reset``
+     - basic
+     - ``reg_rst_n`` alone across the register handshake while case basic streams, and an access in
+       the first ``reg_clk`` cycle after each reset. The stream must come out exactly.
+     - R6
+   * - ``both_resets``
+     - basic
+     - Both resets from the power-up state, and again with both streams moving and a ``QUEUE`` read
+       waiting for its acknowledge. Case basic must then come out exactly.
+     - R6, S3
+   * - ``regs``
+     - basic
+     - Register map: ``ID``, reset values, read-back of ``FRAME`` and ``SLICEn`` with walking ones,
+       reserved bits, address bits 1:0 ignored, unmapped addresses, ``COMMIT`` reading 0, ``QUEUE``
+       with the depth stream held back, ``STATUS`` write-1-to-clear.
+     - S5, interface specification, Register map
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run prints two figures, measured over frame 1 of three frames of 128x256:
+
+* ``splat_pixels_per_kcycle`` is the number of splat beats of frame 1 times 1000, divided by the
+  ``clk`` cycles from the first of those beats to the last, both included.
+* ``rgb_pixels_per_kcycle`` is the same for the output beats of frame 1.
+
+Both must be at least 990. No other run prints them, because no other run keeps both streams
+saturated.
+
+Resets
+~~~~~~
+
+Every reset is held for the minimum length of the specification (Clocks and resets), 30 ns.
+
+The ``main_reset`` run first plays case basic and asserts ``rst_n`` once the splat stream is 2,000
+beats into frame 1 and the depth stream is still in frame 0. Both sources then restart at beat 0.
+A junk splat beat (without ``tuser``) and depth beat 0 are already on offer in the first ``clk``
+cycle after the release, and the first register write is raised in the first ``reg_clk`` cycle.
+Case basic must come out exactly, and ``STATUS`` must then read 1, the missing start of frame
+recorded for the junk beat.
+
+The run then sweeps ``rst_n`` across a register access. For each phase below, the reset is placed
+at a number of offsets one ``clk`` cycle apart, and at each offset we write and then read a
+``SLICEn`` register that holds a known value.
+
+========================  ==================================================  =======
+Phase                     Reset asserted                                      Offsets
+========================  ==================================================  =======
+before the request        1 to 12 cycles before ``reg_req`` rises             12
+request, no acknowledge   0 to 39 cycles after ``reg_req`` rises              40
+acknowledged              0 to 11 cycles after ``reg_ack`` rises              12
+released                  0 to 11 cycles after ``reg_req`` falls              12
+========================  ==================================================  =======
+
+An access whose ``reg_ack`` rose before ``rst_n`` was released was carried out before the reset
+cleared the registers. A write must then leave the reset value, and a read must return the old
+value. An access acknowledged after the release must be carried out on the reset values. In the
+acknowledged phase ``reg_req`` is held until after the release at every other offset, so the
+acknowledge must hold through the reset and the access must not be repeated.
+
+The ``reg_reset`` run places ``reg_rst_n`` in the same four phases at 12 offsets each, again with a
+write and a read at each offset. At half the offsets the master keeps ``reg_req`` high through the
+reset, and the access must then be acknowledged again after it. At the others the master drops
+``reg_req`` and raises its next request in the first ``reg_clk`` cycle after the release. A write
+that was never acknowledged may or may not have taken effect. Any other write must have, and an
+acknowledged read must return the old value. The main domain, its settings and the streams must
+not notice any of these resets.
+
+Not covered
+-----------
+
+* Scan. ``scan_en`` and ``scan_in`` are tied to 0, and ``scan_out`` is not checked.
+* Reserved frame sizes, and frames below 64 pixels in either direction.
+* A ``COMMIT`` in the same cycle as a splat start of frame, and a ``STATUS`` clear in the same cycle
+  as a new flag. The bench cannot place a register write on a given ``clk`` cycle.
+* A start of frame held by a full frame queue. Case basic started with the depth stream held back
+  fills at most three records.
+* The power-up state is whatever the simulator gives the design's flip-flops and memories. A run
+  from random values needs the simulator's own option for it.
+* Reset lengths above the minimum, and ``clk`` periods other than the one given by ``+period_ns``.
