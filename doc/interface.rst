@@ -162,7 +162,9 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset: ``s_splat_tready``,
-``s_depth_tready`` and ``m_rgb_tvalid`` are low, and no access is acknowledged.
+``s_depth_tready`` and ``m_rgb_tvalid`` are low, and no access is acknowledged. The resets act
+through their synchronizers, so the stream ports go low within three ``clk`` cycles after ``rst_n``
+falls and stay low until at least two cycles after it rises.
 
 Main reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,9 +176,11 @@ Main reset alone (``rst_n``)
 * Both streams start again at a frame start and drop beats until ``tuser``. The sources must restart
   at the first beat of the same frame on both streams, because frames are paired only by order.
 * Register port: an access that has not yet been acknowledged waits and is carried out after the
-  reset ends, on the reset values. ``reg_ack`` does not rise while the main domain is in reset. An
-  acknowledge that is already high, with its read data, is held until ``reg_req`` falls. An
-  acknowledged access is never carried out again.
+  reset ends, on the reset values. ``reg_ack`` does not rise while the main domain is in reset,
+  except in the first two ``reg_clk`` cycles after ``rst_n`` falls, and then only for an access that
+  the main domain finished before the reset (the reset state reaches ``reg_clk`` through a two-flop
+  synchronizer). An acknowledge that is already high, with its read data, is held until ``reg_req``
+  falls. An acknowledged access is never carried out again.
 
 Register reset alone (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,104 @@
+{
+  "top": "dfu_part",
+  "files": [
+    "rtl/common/dfu_pkg.sv",
+    "rtl/common/dfu_bank_ram.sv",
+    "rtl/common/dfu_clock_gate.sv",
+    "rtl/common/dfu_reset_sync.sv",
+    "rtl/common/dfu_sync.sv",
+    "rtl/common/dfu_window_ram.sv",
+    "rtl/part/dfu_part.sv",
+    "rtl/part/dfu_part_blur.sv",
+    "rtl/part/dfu_part_credits.sv",
+    "rtl/part/dfu_part_egress.sv",
+    "rtl/part/dfu_part_ingress.sv",
+    "rtl/part/dfu_part_normalize.sv",
+    "rtl/part/dfu_part_rmw.sv",
+    "rtl/part/dfu_part_schedule.sv",
+    "rtl/part/dfu_part_share.sv",
+    "rtl/part/dfu_part_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dfu_tb",
+    "files": [
+      "rtl/top/dfu_back.sv",
+      "rtl/top/dfu_bank_array.sv",
+      "rtl/top/dfu_comp.sv",
+      "rtl/top/dfu_decode.sv",
+      "rtl/top/dfu_depth.sv",
+      "rtl/top/dfu_divider.sv",
+      "rtl/top/dfu_frame_queue.sv",
+      "rtl/top/dfu_reg_bridge.sv",
+      "rtl/top/dfu_reg_file.sv",
+      "rtl/top/dfu_reg_port.sv",
+      "rtl/top/dfu_rgb.sv",
+      "rtl/top/dfu_slicer.sv",
+      "rtl/top/dfu_slicer_blend.sv",
+      "rtl/top/dfu_splat_in.sv",
+      "rtl/top/dfu_station.sv",
+      "rtl/top/dfu_top.sv",
+      "models/fakeregfile_128x64.sv",
+      "models/fakeram_256x64.sv",
+      "tb/dfu_tb_pkg.sv",
+      "tb/dfu_tb_reg_master.sv",
+      "tb/dfu_tb_reg_monitor.sv",
+      "tb/dfu_tb_reset_monitor.sv",
+      "tb/dfu_tb_scoreboard.sv",
+      "tb/dfu_tb_sink.sv",
+      "tb/dfu_tb_source.sv",
+      "tb/dfu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part_nw",
+    "plusargs": [
+      "+test=basic",
+      "+test=stalls +seed=1",
+      "+test=workload",
+      "+test=settings",
+      "+test=tail",
+      "+test=stale",
+      "+test=markers",
+      "+test=main_reset",
+      "+test=reg_reset",
+      "+test=both_resets",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dfu_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/part/settings.tcl",
+    "sdc": [
+      "constraints/common.sdc",
+      "constraints/dfu_part_budgets.sdc",
+      "constraints/dfu_part_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
