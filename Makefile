@@ -1,0 +1,223 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+.SECONDARY:
+
+BUILD := build
+
+# THREADS
+# Pinned, so that runs repeat.
+PART_SYNTH_THREADS ?= 6
+PART_PNR_THREADS ?= 6
+EQUIVALENCE_THREADS ?= 6
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(strip $(call corner_libs,SS))
+TYPICAL_LIBS := $(strip $(call corner_libs,TT))
+FAST_LIBS := $(strip $(call corner_libs,FF))
+
+WINDOW_MACRO := fakeregfile_128x64
+BANK_MACRO := fakeram_256x64
+MACRO_LEFS := $(LEF_DIR)/$(WINDOW_MACRO).lef $(LEF_DIR)/$(BANK_MACRO).lef
+MACRO_LIBS := $(LIB_DIR)/$(WINDOW_MACRO).lib $(LIB_DIR)/$(BANK_MACRO).lib
+
+# Cells kept out of synthesis and repair: the smallest drives, which crowd
+# the pins; flops without a scan twin (DFFHQx4), falling-edge flops,
+# asynchronous resets and latches. Scan flops come in by the swap only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+PLACE_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+
+# RTL
+# The package first; the macro models in models/ are for simulation only.
+COMMON_RTL := rtl/common/dfu_pkg.sv $(filter-out rtl/common/dfu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PART_RTL ?= $(sort $(wildcard rtl/part/*.sv))
+
+# STAMPS
+# A stamp holds the checksums of a step's inputs and its settings. It is
+# rewritten only when they change, so that a step is redone when the content
+# of its inputs changes, not their dates.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+
+# PARTITION
+PART := $(BUILD)/part
+PART_SYNTH := $(PART)/synth
+PART_FLOORPLAN := $(PART)/floorplan
+PART_PLACE := $(PART)/place
+PART_NETLIST := $(PART_SYNTH)/dfu_part.v
+PART_FUNC_SDC := constraints/dfu_part_func.sdc
+PART_SHIFT_SDC := constraints/dfu_part_shift.sdc
+PART_SDC_FILES := constraints/common.sdc constraints/dfu_part_budgets.sdc $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
+PART_FLOORPLAN_TCL := $(addprefix flow/part/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+PART_DEF := $(PART_PLACE)/place.def
+PART_PLACED_NETLIST := $(PART_PLACE)/place.v
+PART_LEF := $(PART)/dfu_part.lef
+
+PART_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' PNR_THREADS=$(PART_PNR_THREADS)
+LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))
+
+.PHONY: part-synth part-floorplan part-place part-early part-equiv part-views part-picture \
+  check-floorplan check-floorplan-fails
+
+# SYNTHESIS
+part-synth: $(PART_NETLIST) $(PART_SYNTH)/cell_counts.txt
+
+$(PART_SYNTH)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(COMMON_RTL) $(PART_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PART_SYNTH)/inputs.sha: $(PART_SYNTH)/files.f FORCE
+	$(call write_stamp,$(PART_SYNTH)/files.f $(COMMON_RTL) $(PART_RTL) $(PART_SDC_FILES) tools/synth.tcl \
+	  tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),'$(DONT_USE)' $(SYNTH_EFFORT))
+
+$(PART_NETLIST): $(PART_SYNTH)/inputs.sha
+	@test -n "$(PART_RTL)" || { echo "rtl/part holds no RTL"; exit 1; }
+	@echo "synthesis of dfu_part"
+	$(call synthesize,dfu_part,$(PART_SYNTH),$(PART_SYNTH)/files.f,$(PART_FUNC_SDC),$(MACRO_LIBS),$(PART_SYNTH_THREADS))
+
+$(PART_SYNTH)/counts.sha: $(PART_NETLIST) FORCE
+	$(call write_stamp,$(PART_NETLIST) scripts/count_cells.py)
+
+# SLVT stays under a quarter of the cells.
+$(PART_SYNTH)/cell_counts.txt: $(PART_SYNTH)/counts.sha
+	@python3 scripts/count_cells.py $(PART_NETLIST) --top dfu_part $(LEF_ARGS) \
+	  --macro $(WINDOW_MACRO) --max-slvt 25 > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# FLOORPLAN
+part-floorplan: $(PART_FLOORPLAN)/floorplan.odb $(PART_LEF)
+
+$(PART_FLOORPLAN)/inputs.sha: $(PART_NETLIST) FORCE
+	$(call write_stamp,$(PART_NETLIST) $(PART_FLOORPLAN_TCL) $(PART_SDC_FILES) tools/tools.mk)
+
+$(PART_FLOORPLAN)/floorplan.odb: $(PART_FLOORPLAN)/inputs.sha
+	@echo "floorplan of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_FUNC_SDC) \
+	  $(PNR_RUN) flow/part/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+# The abstract for the top, with the notch left free and nothing above M5.
+$(PART)/abstract.sha: $(PART_FLOORPLAN)/floorplan.odb FORCE
+	$(call write_stamp,$(PART_FLOORPLAN)/dfu_part.lef $(PART_FLOORPLAN)/floorplan.def scripts/trim_abstract.py scripts/defparse.py)
+
+$(PART_LEF): $(PART)/abstract.sha
+	@python3 scripts/trim_abstract.py $(PART_FLOORPLAN)/dfu_part.lef --def $(PART_FLOORPLAN)/floorplan.def \
+	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
+
+# PLACEMENT
+# Ends with the checks that must hold in both modes: every endpoint
+# constrained, every constraint matching, legal macros and every supply pin
+# connected; then the floorplan check.
+part-place: $(PART_SYNTH)/cell_counts.txt $(PART_DEF) $(PART_PLACE)/cell_counts.txt \
+  $(PART_PLACE)/check_func.rpt $(PART_PLACE)/check_shift.rpt $(PART_PLACE)/floorplan_check.txt
+
+$(PART_PLACE)/inputs.sha: $(PART_FLOORPLAN)/floorplan.odb FORCE
+	$(call write_stamp,$(PART_FLOORPLAN)/inputs.sha flow/part/settings.tcl flow/part/place.tcl tools/tools.mk,'$(PLACE_DONT_USE)')
+
+$(PART_DEF): $(PART_PLACE)/inputs.sha
+	@echo "placement of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_FLOORPLAN=$(PART_FLOORPLAN)/floorplan.odb PART_SDC=$(PART_FUNC_SDC) \
+	  PLACE_DONT_USE='$(PLACE_DONT_USE)' REPAIR_DESIGN_ARGS='$(REPAIR_DESIGN_ARGS)' \
+	  $(PNR_RUN) flow/part/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	@grep -aE '^(tns|wns|worst slack)' $(@D)/place.log
+
+$(PART_PLACED_NETLIST): $(PART_DEF)
+
+$(PART_PLACE)/counts.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_PLACED_NETLIST) scripts/count_cells.py)
+
+$(PART_PLACE)/cell_counts.txt: $(PART_PLACE)/counts.sha
+	@python3 scripts/count_cells.py $(PART_PLACED_NETLIST) --top dfu_part $(LEF_ARGS) \
+	  --macro $(WINDOW_MACRO) --max-slvt 25 > $@.new
+	@mv $@.new $@
+	@grep -E '^(cells|vt_slvt)' $@
+
+$(PART_PLACE)/check_%.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_DEF) $(PART_SDC_FILES) flow/part/check.tcl flow/part/settings.tcl)
+
+$(PART_PLACE)/check_%.rpt: $(PART_PLACE)/check_%.sha
+	@echo "placed checks of dfu_part, $* mode"
+	@$(PART_PNR_ENV) PART_DB=$(PART_PLACE)/place.odb PART_SDC=constraints/dfu_part_$*.sdc PART_REPORT=$@.new \
+	  $(PNR_RUN) flow/part/check.tcl > $(@D)/check_$*.log 2>&1 || { tail -30 $(@D)/check_$*.log; exit 1; }
+	@mv $@.new $@
+	@grep -c PASS $@ | xargs echo "passed:"
+
+# FLOORPLAN CHECK
+check-floorplan: $(PART_PLACE)/floorplan_check.txt check-floorplan-fails
+
+$(PART_PLACE)/floorplan_check.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_DEF) scripts/check_floorplan.py scripts/defparse.py)
+
+$(PART_PLACE)/floorplan_check.txt: $(PART_PLACE)/floorplan_check.sha
+	@echo "floorplan check of dfu_part"
+	@python3 scripts/check_floorplan.py $(PART_DEF) $(LEF_ARGS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v PASS $@
+
+# The check is fed a layout with a macro turned and moved into the notch, a
+# pin on an outer edge and a cell beside a macro, and must refuse it.
+check-floorplan-fails: $(PART_DEF)
+	@mkdir -p $(PART)/broken
+	@python3 scripts/break_floorplan.py $(PART_DEF) -o $(PART)/broken/broken.def
+	@if python3 scripts/check_floorplan.py $(PART)/broken/broken.def $(LEF_ARGS) > $(PART)/broken/check.txt; then \
+	  cat $(PART)/broken/check.txt; echo "the floorplan check passed a broken layout"; exit 1; fi
+	@grep FAIL $(PART)/broken/check.txt
+	@echo "the floorplan check refused the broken layout, as it must"
+
+# EARLY SIGN-OFF
+part-early: $(PART_DEF)
+	signoff run signoff/dfu_part.toml --early $(PART_DEF) --out $(PART)/early
+
+# EQUIVALENCE
+part-equiv: $(PART_PLACED_NETLIST)
+	$(call equivalence,dfu_part,$(PART)/equivalence,$(PART_SYNTH)/files.f,$(PART_PLACED_NETLIST),$(PART_SYNTH)/stages,$(EQUIVALENCE_THREADS))
+
+# VIEWS FOR THE TOP
+# One session a corner, from the SDC without port drivers.
+part-views: $(PART_LEF) $(PART)/dfu_part_slow.lib $(PART)/dfu_part_typical.lib $(PART)/dfu_part_fast.lib
+
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typical := $(TYPICAL_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+
+$(PART)/views_%.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_DEF) $(PART_SDC_FILES) flow/part/views.tcl $(VIEW_LIBS_$*))
+
+$(PART)/dfu_part_%.lib: $(PART)/views_%.sha
+	@echo "timing view of dfu_part, $* corner"
+	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PART_PNR_THREADS) PART_DB=$(PART_PLACE)/place.odb \
+	  PART_SDC=$(PART_FUNC_SDC) CORNER_LIBS='$(VIEW_LIBS_$*)' PART_VIEW=$@ \
+	  $(PNR_RUN) flow/part/views.tcl > $(PART)/views_$*.log 2>&1 || { tail -30 $(PART)/views_$*.log; exit 1; }
+
+# PICTURE
+part-picture: $(PART_PLACE)/place.png
+
+$(PART_PLACE)/picture.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_DEF) flow/part/picture.tcl)
+
+$(PART_PLACE)/place.png: $(PART_PLACE)/picture.sha
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PART_DEF) > $(PART_PLACE)/picture.def
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PART_DEF=$(PART_PLACE)/picture.def PART_PICTURE=$@ \
+	  openroad -exit -no_init flow/part/picture.tcl > $(PART_PLACE)/picture.log 2>&1 || { tail -30 $(PART_PLACE)/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+-include flow/top/top.mk
