@@ -89,10 +89,8 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/part/settings.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/common.sdc",
-      "constraints/dfu_part_budgets.sdc",
       "constraints/dfu_part_func.sdc"
     ]
   },

@@ -102,10 +102,8 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/settings.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/common.sdc",
-      "constraints/dfu_top_budgets.sdc",
       "constraints/dfu_top_func.sdc"
     ]
   },

@@ -1,14 +1,55 @@
 include = "signoff/dfu_part.limits.toml"
 design = "designs/dfu_part.json"
 
+[files]
+synth = "build/part/synth/dfu_part.v"
+def = "build/part/place/place.def"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/common.sdc", "constraints/dfu_part_budgets.sdc", "constraints/dfu_part_func.sdc"]
+sdc = ["constraints/dfu_part_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/common.sdc", "constraints/dfu_part_budgets.sdc", "constraints/dfu_part_shift.sdc"]
+sdc = ["constraints/dfu_part_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# PORT BUDGETS
+# One set for all four instances, derived in the partition budget notes.
+[[timing.port]]
+name = ["pix_*", "cell_ready"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cell_valid", "cell_data*"]
+output_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_*", "rst_n", "part_id*", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["win_*", "scan_out*"]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -11,8 +11,8 @@ model = ["models/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/common.sdc", "constraints/dfu_top_budgets.sdc", "constraints/dfu_top_func.sdc"]
+sdc = ["constraints/dfu_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/common.sdc", "constraints/dfu_top_budgets.sdc", "constraints/dfu_top_shift.sdc"]
+sdc = ["constraints/dfu_top_shift.sdc"]

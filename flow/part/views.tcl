@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(PNR_THREADS)
+
+# READ
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $::env(CORNER_LIBS) $macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(PART_DB)
+
+# A driving cell on the clock port would be counted into every arc of the
+# view, so the port drivers are left out.
+set ::skip_port_drivers 1
+read_sdc $::env(PART_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set view $::env(PART_VIEW)
+write_timing_model -cell_name $design -library_name [file rootname [file tail $view]] $view
