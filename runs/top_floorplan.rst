@@ -14,7 +14,7 @@ origin, read as the corner that no M1 obstruction covers.
 * Die. Two partitions and one channel each way, rounded up to whole sites (0.054 um) across and
   whole rows (0.27 um) up, starting from the 12 um limit less one row. This gives 239.868 x
   240.84 um, with a spine of 11.772 um and an east-west channel of 11.88 um.
-* Pocket. Two notches and one channel each way: 103.032 x 103.14 um, centred on the die.
+* Pocket. Two notches and one channel each way give 103.032 x 103.14 um, centred on the die.
 * Banks. Each fakeram_256x64 is 16.72 x 42 um with its pins on one long edge. Four stand on each
   side of the pocket in two columns of two, all pins towards the middle (MY on the west, R0 on the
   east). The outer column stands 3 um from the notch edge, which carries the partition's pixel
@@ -43,9 +43,9 @@ narrower than one strap pitch and strap (5.6 um) are now dropped, and both nets 
 Cells in the notches
 --------------------
 
-The design review asked us to prove first that the top places and legalizes its own cells and the
-banks inside the notches, which lie inside the partitions' bounding boxes. With the stock
-commands it does not:
+Finding R9 of the design review needs a proof, before anything else, that the top places and
+legalizes its own cells and the banks inside the notches, which lie inside the partitions'
+bounding boxes. With the stock commands it does not:
 
 * ``place_macro`` refuses a bank in a notch::
 
@@ -62,15 +62,17 @@ blockages over the same L shapes, and has ``dfu_part`` count as a cover master w
 ``global_placement``, ``detailed_placement`` and ``check_placement`` run. The stock checker then
 still checks cells against cells, banks and rows, and ``scripts/check_overlap.py`` checks every
 instance against the partitions' L outlines read from the abstract and the placed DEF. It also
-refuses an abstract whose obstructions on any layer reach into the notch.
+refuses an abstract whose obstructions on any layer reach into the notch. The router's own
+abstract writer obstructs the whole box on every layer, and the partition's flow clips its
+obstructions to the L, which this check confirms.
 
 =============================  ====================  ====================
 Placed with the real abstract  stock row cut, block  own row cut, cover
 =============================  ====================  ====================
 Row area                       4,578 um2             5,566 um2
 Placer's free area             3,673 um2             4,657 um2
-Banks in notches               8, refused            8, legal
-Cells in notches               0                     4,098 (taps too)
+Banks in notches               8, overlaps reported  8, legal
+Cells in notches               0                     4,095 (taps too)
 check_placement                DPL-9520, fails       clean
 Polygon overlap check          not reached           PASS
 =============================  ====================  ====================
@@ -84,10 +86,10 @@ of ``u_part_ne``, one with the eastern partitions moved 2 um out (spine 13.772 u
 Sign-off compares outlines too. Run with ``--only placement,macros`` on this placement,
 ``placement`` failed on ``legal`` and ``macros`` on ``overlap``::
 
-   fail legal: check_placement: overlap (103): u_part_ne (dfu_part) overlaps PHY_EDGE_ROW_632_0_Right_1265 ...
-   fail overlap: 4106 overlaps: u_back.u_bank_array.u_bank0.u_macro and u_part_sw at (0, 0), ...
+   fail legal: check_placement: overlap (112): u_part_ne (dfu_part) overlaps PHY_EDGE_ROW_632_0_Right_1265 ...
+   fail overlap: 4103 overlaps: u_back.u_bank_array.u_bank0.u_macro and u_part_sw at (0, 0), ...
 
-The 4,106 are the 8 banks and the 4,098 cells in the notches. Both items need a pending row whose
+The 4,103 are the 8 banks and the 4,095 cells in the notches. Both items need a pending row whose
 reason starts with "tool:", with ``make check-top`` standing in.
 
 Earlier outline

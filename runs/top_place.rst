@@ -6,45 +6,46 @@ top floorplan record, at 943 ps, SS, with 5% OCV, 30 ps of setup uncertainty and
 Synthesis gave 20,750 cells and 12 macros, 4,585 of the cells registers, with 3,131 um2 of cell
 area, and estimated 1 ps of slack.
 
-The first placement ended at -36.1 ps, every miss in the slicer. Timing-driven global placement
-and ``repair_design`` alone do not size the long adder trees there. We added ``repair_timing``
-after legalization, followed by a second legalization, which resized 11,927 cells, most of them to
-another threshold voltage. SLVT stays at 13.3% of the cells, under the 25% that the requirements
-allow.
+Placed with timing-driven global placement and ``repair_design`` alone (top-place-1, the same
+floorplan with the repair step left out), the top ends at -38.4 ps, every miss in the slicer,
+whose long adder chains these steps do not size. The flow therefore runs ``repair_timing`` after
+legalization, followed by a second legalization (top-place-2). The repair resized 13,629
+cells, 11,738 of them to another threshold voltage, and SLVT ended at 16.2% of the cells, under
+the 25% that the requirements allow.
 
-======================  ===============  ===============
+======================  ===============  ================
 Figure                  top-place-1      top-place-2
-======================  ===============  ===============
+======================  ===============  ================
 Timing repair           none             after legalizing
-Worst setup slack       -36.1 ps         +32.9 ps
-Total negative slack    -280.6 ps        0
-Worst hold slack        -20.1 ps         -20.1 ps
+Worst setup slack       -38.4 ps         +43.5 ps
+Total negative slack    -87.6 ps         0
+Worst hold slack        -20.5 ps         -20.5 ps
 Overflow                0.096            0.096
-Cells (taps aside)      22,078           22,053
-Utilization of rows     60.0%            60.0%
-======================  ===============  ===============
+Cells (taps aside)      22,066           22,083
+Utilization of rows     59.9%            60.1%
+======================  ===============  ================
 
 Long paths
 ----------
 
-All of the worst paths lie in ``dfu_slicer`` and its divider, and each has 22 to 26 cells between
-its registers, above the 20 to 25 levels that the RTL is written for. From
-``3_place_long_paths.txt`` of top-place-2 (slack in ps, cells between the registers)::
+All of the worst paths lie in ``dfu_slicer`` and its divider. Before the repair (top-place-1;
+slack in ps, cells between the registers)::
 
-   32.9  25  u_back.u_slicer  u_back.u_slicer.blend_x[50] -> u_back.u_slicer.blend_y[87]
-   33.6  23  u_back.u_slicer  u_back.u_slicer.blend_y[154] -> u_back.u_slicer.blend_z[101]
-   42.0  23  u_back.u_slicer  u_back.u_slicer.blend_x_weight_y[1] -> u_back.u_slicer.blend_y[108]
+   -38.4  21  u_back.u_slicer  u_back.u_slicer.corner_weight_x[0] -> u_back.u_slicer.blend_x[143]
+   -34.1  21  u_back.u_slicer  u_back.u_slicer.corner_weight_x[0] -> u_back.u_slicer.blend_x[142]
+   -10.1  17  u_back.u_slicer  u_back.u_slicer.corner_weight_x[0] -> u_back.u_slicer.blend_x[139]
 
-and before the repair (top-place-1)::
+and after it (top-place-2, ``3_place_long_paths.txt``)::
 
-   -36.1  26  u_back.u_slicer          u_back.u_slicer.blend_y[22] -> u_back.u_slicer.blend_z[51]
-   -24.8  15  u_back.u_slicer.u_divider u_back.u_slicer.u_divider.divisor[79] -> u_back.u_slicer.u_divider.remainder[382]
-   -21.3  23  u_back.u_slicer          u_back.u_slicer.blend_x_weight_y[1] -> u_back.u_slicer.blend_y[105]
+   43.5  16  u_back.u_slicer.u_divider  u_back.u_slicer.u_divider.divisor[78] -> u_back.u_slicer.u_divider.remainder[329]
+   50.5  17  u_back.u_slicer.u_divider  u_back.u_slicer.u_divider.tail[148] -> u_back.u_slicer.u_divider.out_color[20]
+   52.3  24  u_back.u_slicer            u_back.u_slicer.blend_x_weight_y[1] -> u_back.u_slicer.blend_y[175]
 
-The worst path after repair runs through four full adders and seven majority gates of the row
-blend, ``Y = X(r0) * (64 - fy) + X(r1) * fy``. The margin of 33 ps is
-thin for the clock tree and routing still to come, so these blend stages are the first to split if
-the routed slack falls short.
+The worst path after repair is a ripple of nine full-adder carries in one subtract stage of the
+divider (``FAx1`` from ``_39233_`` to ``_39289_``, about 490 ps of its 840). The column blend before
+the repair, ``X = w(c0) * (64 - fx) + w(c1) * fx``, took 21 cells. Both are within the 20 to 25
+levels that the RTL is written for, and the margin of 44 ps is thin for the clock tree and routing
+still to come, so these two stages are the first to split if the routed slack falls short.
 
 The hold misses are the splat inputs into ``u_splat_in.pixel_data``, which arrive 1.4 ps after
 the clock edge with a minimum input delay of 0. They are left to hold repair after the clock tree.

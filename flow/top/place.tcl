@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] settings.tcl]
+set top_db $::env(TOP_BUILD)/2_floorplan.odb
+source [file join [file dirname [info script]] read.tcl]
+
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The placer and the legalizer compare outlines and would keep every cell out
+# of the notches. dfu_part counts as a cover master while they run, so they
+# see only the hard blockages that the floorplan drew over its obstructions.
+# scripts/check_overlap.py checks the result against the partitions' polygons.
+set part_master [[ord::get_db] findMaster dfu_part]
+$part_master setType COVER
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+$part_master setType BLOCK
+
+write_db $::env(TOP_BUILD)/3_place.odb
+write_def $::env(TOP_BUILD)/3_place.def
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} -digits 1 > $::env(TOP_BUILD)/3_place_paths.txt
+source [file join [file dirname [info script]] paths.tcl]
+report_long_paths $::env(TOP_BUILD)/3_place_long_paths.txt 30
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TOP_BUILD)/3_place_electrical.txt
+
+# UTILIZATION
+# Over the rows, which leave out the partitions' L outlines and the banks.
+set block [ord::get_db_block]
+set cell_area 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  if {[$master getType] eq "CORE"} {
+    incr cells
+  }
+}
+set row_area 0
+foreach row [$block getRows] {
+  set row_area [expr {$row_area + [[$row getBBox] area]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "utilization %.1f%%, %d logic cells, cell area %.1f um2 with taps, rows %.1f um2" \
+  [expr {100.0 * $cell_area / $row_area}] $cells [expr {$cell_area / double($dbu * $dbu)}] \
+  [expr {$row_area / double($dbu * $dbu)}]]

@@ -1,0 +1,134 @@
+include tools/top_tools.mk
+
+TOP_SYNTH_THREADS ?= 6
+TOP_PNR_THREADS ?= 6
+
+TOP := $(BUILD)/top
+TOP_SYNTH := $(TOP)/synth
+TOP_NETLIST := $(TOP_SYNTH)/dfu_top.v
+TOP_FUNC_SDC := constraints/dfu_top_func.sdc
+TOP_SHIFT_SDC := constraints/dfu_top_shift.sdc
+TOP_SDC_FILES := constraints/common.sdc constraints/dfu_top_budgets.sdc $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl place.tcl)
+
+# PARTITION VIEWS
+# The partition's abstract and slow timing view come from its own flow.
+# Synthesis reads that view; with TOP_PART_LIB empty it keeps dfu_part as a
+# black box instead, which needs only the partition's RTL ports.
+TOP_PART_LEF ?= $(PART_LEF)
+TOP_PART_LIB ?= $(PART)/dfu_part_slow.lib
+TOP_PART_BOX := $(if $(TOP_PART_LIB),,dfu_part)
+TOP_PART_RTL := $(if $(TOP_PART_LIB),,rtl/part/dfu_part.sv)
+
+.PHONY: top-synth top-floorplan top-place top-early top-picture check-top check-top-fails
+
+# SYNTHESIS
+top-synth: $(TOP_NETLIST)
+
+$(TOP_SYNTH)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(COMMON_RTL) $(TOP_RTL) $(TOP_PART_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_SYNTH)/inputs.sha: $(TOP_SYNTH)/files.f $(TOP_PART_LIB) FORCE
+	$(call write_stamp,$(COMMON_RTL) $(TOP_RTL) $(TOP_PART_RTL) $(TOP_SDC_FILES) $(TOP_PART_LIB) \
+	  tools/synth.tcl tools/top_tools.mk $(SLOW_LIBS) $(MACRO_LIBS),'$(DONT_USE)' $(SYNTH_EFFORT) '$(TOP_PART_BOX)')
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
+	@test -n "$(TOP_RTL)" || { echo "rtl/top holds no RTL"; exit 1; }
+	$(call synthesize_top,$(TOP_SYNTH),$(TOP_SYNTH)/files.f,$(TOP_FUNC_SDC),$(MACRO_LIBS) $(TOP_PART_LIB),$(TOP_PART_BOX),$(TOP_SYNTH_THREADS))
+
+# LAYOUT
+TOP_LIBS = $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(PART)/dfu_part_slow.lib
+TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' \
+  PART_LEF=$(TOP_PART_LEF) TOP_BUILD=$(TOP) TOP_THREADS=$(TOP_PNR_THREADS) \
+  TOP_DONT_USE='$(PLACE_DONT_USE)'
+
+top-floorplan: $(TOP)/2_floorplan.odb
+
+$(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_PART_LEF) $(PART)/dfu_part_slow.lib FORCE
+	$(call write_stamp,$(TOP_NETLIST) $(TOP_PART_LEF) $(PART)/dfu_part_slow.lib $(TOP_FLOW) $(TOP_SDC_FILES))
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
+	$(TOP_PNR_ENV) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; exit 1; }
+
+top-place: $(TOP)/3_place.def $(TOP)/unconstrained.txt $(TOP)/overlap.txt $(TOP)/channels.txt $(TOP)/pins.txt
+
+$(TOP)/place.sha: $(TOP)/floorplan.sha FORCE
+	$(call write_stamp,$(TOP)/floorplan.sha flow/top/place.tcl flow/top/paths.tcl,'$(PLACE_DONT_USE)')
+
+$(TOP)/3_place.def: $(TOP)/2_floorplan.odb $(TOP)/place.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $(TOP)/place.log
+
+# Every endpoint constrained, every constraint matching and every supply pin
+# connected, in both modes.
+$(TOP)/check_%.rpt: $(TOP)/3_place.def flow/top/check.tcl constraints/dfu_top_%.sdc
+	$(TOP_PNR_ENV) TOP_SDC=constraints/dfu_top_$*.sdc TOP_REPORT=$@.new \
+	  $(PNR_RUN) flow/top/check.tcl > $(TOP)/check_$*.log 2>&1 || { tail -30 $(TOP)/check_$*.log; exit 1; }
+	@mv $@.new.endpoints $@.endpoints
+	@mv $@.new $@
+
+$(TOP)/unconstrained.txt: $(TOP)/check_func.rpt $(TOP)/check_shift.rpt
+	LC_ALL=C comm -12 $(TOP)/check_func.rpt.endpoints $(TOP)/check_shift.rpt.endpoints > $@.new
+	@if [ -s $@.new ]; then echo "endpoints timed in neither mode:"; head $@.new; exit 1; fi
+	@mv $@.new $@
+
+# FLOORPLAN CHECKS
+# The placer and the sign-off placement check compare outlines, so the
+# partitions' polygons are checked here.
+TOP_CHECK_LEFS = --lef $(TOP_PART_LEF) --lef $(LEF_DIR)/$(BANK_MACRO).lef $(addprefix --lef ,$(SC_LEFS))
+
+check-top: $(TOP)/overlap.txt $(TOP)/channels.txt $(TOP)/pins.txt check-top-fails
+
+$(TOP)/overlap.txt: $(TOP)/3_place.def scripts/check_overlap.py
+	python3 scripts/check_overlap.py $< $(TOP_CHECK_LEFS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+$(TOP)/channels.txt: $(TOP)/3_place.def scripts/check_channels.py
+	python3 scripts/check_channels.py $< --lef $(TOP_PART_LEF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(TOP)/pins.txt: $(TOP)/3_place.def scripts/check_top_pins.py
+	python3 scripts/check_top_pins.py $< --lef $(TOP_PART_LEF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Each check is fed a layout with a bank moved into a partition, a partition
+# moved out by a channel too wide or a pin moved off the spine, and must
+# refuse it.
+check-top-fails: $(TOP)/3_place.def scripts/check_overlap.py scripts/check_channels.py scripts/check_top_pins.py \
+    scripts/check_top_break.py
+	@mkdir -p $(TOP)/broken
+	python3 scripts/check_top_break.py $< --bank-into u_part_ne --lef $(TOP_PART_LEF) -o $(TOP)/broken/bank_in_partition.def
+	@if python3 scripts/check_overlap.py $(TOP)/broken/bank_in_partition.def $(TOP_CHECK_LEFS) \
+	    > $(TOP)/broken/overlap.txt; then \
+	  cat $(TOP)/broken/overlap.txt; echo "the overlap check passed a bank inside a partition"; exit 1; fi
+	@grep FAIL $(TOP)/broken/overlap.txt | head -3
+	python3 scripts/check_top_break.py $< --widen-channel 2.0 -o $(TOP)/broken/wide_channel.def
+	@if python3 scripts/check_channels.py $(TOP)/broken/wide_channel.def --lef $(TOP_PART_LEF) \
+	    > $(TOP)/broken/channels.txt; then \
+	  cat $(TOP)/broken/channels.txt; echo "the channel check passed a channel over its limit"; exit 1; fi
+	@grep FAIL $(TOP)/broken/channels.txt | head -3
+	python3 scripts/check_top_break.py $< --pin-east m_rgb_tvalid -o $(TOP)/broken/pin_off_spine.def
+	@if python3 scripts/check_top_pins.py $(TOP)/broken/pin_off_spine.def --lef $(TOP_PART_LEF) \
+	    > $(TOP)/broken/pins.txt; then \
+	  cat $(TOP)/broken/pins.txt; echo "the pin check passed a pin off the spine"; exit 1; fi
+	@grep FAIL $(TOP)/broken/pins.txt | head -3
+
+# EARLY SIGN-OFF
+top-early: $(TOP)/3_place.def
+	signoff run signoff/dfu_top.toml --early $(TOP)/3_place.def --out $(TOP)/early
+
+# PICTURE
+top-picture: $(TOP)/3_place.png
+
+$(TOP)/3_place.png: $(TOP)/3_place.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(TOP_PART_LEF) \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  openroad -exit -no_init flow/top/image.tcl > $(TOP)/image.log 2>&1 || { tail -30 $(TOP)/image.log; exit 1; }
