@@ -221,3 +221,34 @@ $(PART_PLACE)/place.png: $(PART_PLACE)/picture.sha
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 -include flow/top/top.mk
+
+# CASES
+# The testbench's cases are generated from the reference model and committed.
+.PHONY: cases check-cases model-test ci
+cases:
+	python3 tests/gen_cases.py
+
+# The committed cases must equal a fresh generation.
+check-cases:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 tests/gen_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+model-test:
+	python3 tests/test_model.py
+
+# CONTINUOUS INTEGRATION
+# Each check runs even when an earlier one failed; the last line counts them.
+SIGNOFF_JOBS ?= 4
+ci:
+	@scripts/run_checks.sh \
+	  'model=$(MAKE) --no-print-directory model-test' \
+	  'cases=$(MAKE) --no-print-directory check-cases' \
+	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
+	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
+	  'part-place=$(MAKE) --no-print-directory part-place' \
+	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
+	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
+	  'part-early=$(MAKE) --no-print-directory part-early' \
+	  'top-early=$(MAKE) --no-print-directory top-early' \
+	  'check-top=$(MAKE) --no-print-directory check-top'

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 through it: area and pins against the floorplan, budgets across boundaries and corners, clocks,
 power, and the design's own hazards. A second reading of the plan added cases S1 to S6. Each finding
 below has its failing case, the fix now in the specification, and the test or run that covers it.
-Bench runs are named by their ``+test=`` argument (doc/verification.rst).
+Bench runs are named by their ``+test=`` argument, as in the verification plan.
 
 Findings
 --------

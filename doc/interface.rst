@@ -3,7 +3,7 @@ Igualada-DFU interface specification
 
 The block has three AXI4-Stream ports on the main clock ``clk``, a 32-bit register port on
 ``reg_clk``, two resets and the scan ports. Everything seen at these ports is specified here; the
-arithmetic behind the pixel values is in the specification (doc/plan.rst).
+arithmetic behind the pixel values is in the Igualada-DFU specification.
 
 Top-level ports
 ---------------
@@ -68,7 +68,7 @@ Flow control
   row until every partition has a free window slot for it, and from reset until all four partitions
   have cleared their windows.
 * ``s_depth_tready`` is low at the first beat of a line until the composited rows that the line reads
-  are written (doc/plan.rst, depth stream window), while the output buffer lacks room, and in a cycle
+  are written (specification, Depth stream window), while the output buffer lacks room, and in a cycle
   in which the slice banks are taken by a write.
 * ``m_rgb_tvalid`` stays high, with its data held, until ``m_rgb_tready`` is high.
 

@@ -8,8 +8,8 @@ trilinearly against a second depth stream to give an RGB output stream. The bloc
 clock of 1.06 GHz (943 ps) in ASAP7 and is built as one top level, ``dfu_top``, and four copies of
 one hardened partition, ``dfu_part``.
 
-This document is the specification. The ports and registers are in the interface specification
-(doc/interface.rst), and the reference model follows this text bit for bit.
+This document is the specification. The ports and registers are in the Igualada-DFU interface
+specification, and the reference model follows this text bit for bit.
 
 Data flow
 ---------
@@ -76,7 +76,13 @@ Precision. Within one run of contributions to the cell in flight the integer sum
 the exact sum. A run ends at each column change, so a cell loses less than one unit per line that
 touches it: less than 64 units in 65472, or 0.1% of a full cell. Flat grey 100 split evenly between
 two slices gives each slice 50 exact units per 64-pixel run and stores 49 or 50, an error of at most
-2% per slice, which the normalization divides out because color and weight lose alike.
+2% per slice, which mostly cancels because color and weight lose alike.
+
+The loss is larger where runs are short or contributions small, because each run loses up to one
+unit whatever its length. The reference model shows flat grey 100 coming out between 93 and 99 in
+frames whose last cells are partly filled (100x90, 65x70, 127x127), grey 37 as low as 29 in a frame
+65 pixels wide, whose last column is one pixel wide, and grey 5 as 3 at some depths. These are
+limits of 16-bit cell sums with the remainder dropped at each cell change, not faults.
 
 Splat read-modify-write
 -----------------------
@@ -311,13 +317,22 @@ Partition sizes
 ~~~~~~~~~~~~~~~
 
 The eight 8.36 x 33.6 um macros stand as four facing pairs in a row along the outer top edge, each
-pair's pin edges facing each other across a 5 um channel, so the row is about
-``4 * (2 * 8.36 + 5) = 87`` um wide and 33.6 um tall. With 24,000 cells of about 0.13 um2
-(3,400 um2 with scan) and 2,250 um2 of macros, 52% utilization needs about 10,900 um2 of core. A
-notched square of side ``a`` has area ``a^2 * (1 - 0.16) = 0.84 a^2``, so ``a`` is about 114 um.
-The pocket then measures about 2 * 0.4 * 114 + 12 = 103 um across, enough for the eight 16.72 x 42
-um banks (5,620 um2) standing four on each side with their pins facing the slicer in the middle.
-The outline is settled from the first synthesis (runs/).
+pair's pin edges facing each other across a 5 um channel, so the row needs about 95 um of die
+width with the gaps between pairs and the core margin.
+
+The plan sized the partition for 24,000 cells. The first synthesis gave 7,632 cells (1,069 um2,
+about 1,170 um2 with scan), because the blur and normalization are sequential and need no row
+buffers. With 2,247 um2 of macros, 52% starting utilization would give a die of about 95 x 89 um.
+That die's notches would form a pocket of only 88 x 83 um, while the eight 16.72 x 42 um banks
+(5,620 um2) and the top's compositor, slicer and divider need about 103 um across. The pocket
+therefore sets the outline: a notched die of 114.048 x 114.48 um with a 45.63 um notch, which the
+partition fills to about 33%. The 52% starting utilization is missed and listed as an open item.
+Three slices per partition would come nearest the planned cell count but need twelve macros and the
+paired-word bank layout, an architecture change, so two are built. The derivation is in the
+notes "Partition outline and port budgets" (Outline).
+
+The whole design is about 55,000 cells (four partitions of about 7,600 and about 24,000 in the top)
+against the 113,000 first estimated, with the same 40 macros.
 
 Power
 ~~~~~
