@@ -122,7 +122,7 @@ check-top-fails: $(TOP)/3_place.def scripts/check_overlap.py scripts/check_chann
 	@grep FAIL $(TOP)/broken/pins.txt | head -3
 
 # EARLY SIGN-OFF
-top-early: $(TOP)/3_place.def
+top-early: $(TOP)/3_place.def part-views
 	signoff run signoff/dfu_top.toml --early $(TOP)/3_place.def --out $(TOP)/early
 
 # PICTURE
