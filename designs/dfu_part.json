@@ -78,7 +78,8 @@
       "+test=main_reset",
       "+test=reg_reset",
       "+test=both_resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=pressure"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,8 +18,9 @@ the minimum length of 30 ns, with nothing in the design forced to a value.
 The bench is made of these parts:
 
 * Two stream sources (``dfu_tb_source``) offer every splat and depth beat of the case in order. In
-  the ``stalls`` run they leave random gaps in ``tvalid``, from ``+seed``, with an occasional long gap
-  of up to 255 cycles.
+  the ``stalls`` and ``pressure`` runs they leave random gaps in ``tvalid``, from ``+seed``, with an
+  occasional long gap of up to 255 cycles. The bench can also stop the splat source at a given beat,
+  which the ``pressure`` run uses to pause at grid row starts.
 * The sink (``dfu_tb_sink``) drives ``m_rgb_tready``, with the same kind of random gaps in the
   ``stalls`` run.
 * The scoreboard (``dfu_tb_scoreboard``) compares each output beat with the next value of the case.
@@ -124,6 +125,11 @@ Runs
        reserved bits, address bits 1:0 ignored, unmapped addresses, ``COMMIT`` reading 0, ``QUEUE``
        with the depth stream held back, ``STATUS`` write-1-to-clear.
      - S5, interface specification, Register map
+   * - ``pressure``
+     - pressure
+     - The depth stream held back until the splat stream waits on the window, then released at full
+       rate, then a slow splat stream that pauses at every grid row start. See below.
+     - specification, Window memories and row schedule, Depth stream window
 
 Throughput
 ~~~~~~~~~~
@@ -136,6 +142,36 @@ The ``workload`` run prints two figures, measured over frame 1 of three frames o
 
 Both must be at least 990. No other run prints them, because no other run keeps both streams
 saturated.
+
+Pressure
+~~~~~~~~
+
+Case pressure has three frames of 65x512, 80x256 and 65x300, with radius 3 on slices 0 and 1 and
+random radii and taps on the others. Frames 0 and 1 have depths of 10 to 140, so every pixel adds to
+both slices of ``u_part_nw``. Frame 2 is a textured scene over all slices. A width of 65 leaves a
+last column one pixel wide, so the pixels of a line end go to cells 0, 1 and 0 in turn, and the
+third one is read on the edge that writes the first (specification, Splat read-modify-write). The
+sink is always ready.
+
+The run has three parts:
+
+* The splat source is always valid and the depth source is held off. Once no splat beat has been
+  taken for 2,000 cycles, the window is taken to be full. The run fails if the splat stream takes the
+  whole case without waiting.
+* The depth source is released at full rate. The splat stream then waits for a window credit at each
+  grid row start, and the tail clears of frame 0 are issued together while frame 1 is still being
+  splatted, so one of them waits for splat writes on the same macro.
+* From frame 2 on, the splat source leaves gaps in half of the cycles and pauses for 64 cycles at
+  every grid row start, while the depth source is always valid. The window then fills with cleared
+  slots. Because of the pause, each row start is judged on the credits alone, not in the cycle that
+  takes the previous row's last beat.
+
+The timing depends on the frame sizes. Frame 1 must still be splatting grid row 11, whose slot
+shares a macro with that of row 7, when the depth stream lets frame 0's last output row go. With
+gaps in a quarter or half of the depth source's cycles during the release, these clears came only
+after row 11 was complete and met no splat write. Frame 2 starts at grid row 12 and has five rows.
+Its row 4 starts after every earlier slot has been cleared, with exactly four free slots, and no slot
+is freed again until that row is complete.
 
 Resets
 ~~~~~~
@@ -183,8 +219,62 @@ Not covered
 * Reserved frame sizes, and frames below 64 pixels in either direction.
 * A ``COMMIT`` in the same cycle as a splat start of frame, and a ``STATUS`` clear in the same cycle
   as a new flag. The bench cannot place a register write on a given ``clk`` cycle.
-* A start of frame held by a full frame queue. Case basic started with the depth stream held back
-  fills at most three records.
+* A start of frame held by a full frame queue. Cases basic and pressure, started with the depth
+  stream held back, fill at most three records.
 * The power-up state is whatever the simulator gives the design's flip-flops and memories. A run
   from random values needs the simulator's own option for it.
 * Reset lengths above the minimum, and ``clk`` periods other than the one given by ``+period_ns``.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws 50 mutants at the top level and 50 in the partition, which the same
+bench tests in place. With the ``pressure`` run, 28 of 30 and 17 of 20 are caught at the top level,
+and 29 of 30 and 18 of 20 in the partition. We found no test at the ports that catches the
+survivors below.
+
+``rtl/top/dfu_depth.sv:187: bit 3 of 'y + 12'd1' inverted, in the logic of u_back.u_depth.need_next``
+  Equivalent. The row that the next line needs is ``((y + 1 - 32) >> 6) + 1``, clamped. Subtracting
+  32 never borrows through bit 3, so two lines that differ only in bit 3 lie in the same 64-line band
+  and need the same row. We checked every 12-bit line against every last row (0 to 63), and none
+  differs.
+
+``rtl/common/dfu_clock_gate.sv:9: u_back.u_rgb.g_entry[0].u_gate.clk inverted at pin CLK of u_reg_file.g_slice[2].u_slice_gate.u_icg``
+  The pending ``SLICE2`` register then loads on the falling edge, half a cycle early. Reads and
+  ``COMMIT`` come in later accesses and see the same value as before. The only change at the ports is
+  ``reg_rdata`` during the acknowledge of a write to ``SLICE2``, which shows the new value instead of
+  the old one. The interface specification gives ``reg_rdata`` a meaning only for reads, so the bench
+  does not check it after a write.
+
+``rtl/top/dfu_comp.sv:157: u_back.u_comp.arrival stuck at 1 as the condition of 'if (arrival) begin', in the logic of u_back.u_comp.record``
+  Equivalent in the whole design. The record register then also loads during blend and store, from the
+  same partition's ``cell_data``. A partition changes ``cell_data`` only when it answers a request, and
+  the compositor asks for the next record only after the store, so the register takes the value it
+  already holds. The check cuts the partitions out of the top level, where ``cell_data`` is free, so
+  it cannot prove this.
+
+``rtl/top/dfu_comp.sv:174: u_back.u_comp.store inverted as the condition of 'if (store) begin', in the logic of u_back.u_comp.word_bank``
+  Equivalent. ``word_bank`` then loads at arrival and during blend instead of at the store. The
+  position it is loaded from changes only at a store, so it already holds the right bank then.
+  Outside the zero fill after reset, the bank array takes a word in the first cycle it is offered,
+  before the next arrival changes ``word_bank``. No word can be stored during the 256-cycle fill,
+  because the first record needs a complete grid row.
+
+``rtl/top/dfu_bank_array.sv:98: u_back.u_bank_array.bank_write[6] stuck at 1 in 'bank_write[b] || read_grant', in the logic of u_back.u_bank_array.bank_enable``
+  Bank 6 then also reads in cycles without a granted read or a write to it. The slicer's corner stage
+  samples the bank data in every cycle but passes it on only behind the read valid, and the output
+  buffer stores only valid results, so we found no port that changes. This is an argument from the
+  RTL, not a proof, and the check's own rule for unused reads did not set it aside.
+
+``rtl/part/dfu_part_normalize.sv:27: u_normalize.step[1] inverted``
+  Equivalent. With bit 1 read inverted, the step count runs 2, 1, 0, 3, 6, 5, 4, 7, 10, 9 after a
+  divide start, and reaches 9 in the tenth cycle, as 0 to 9 does. The count is used for nothing else,
+  so the quotients and the record timing are the same.
+
+``rtl/part/dfu_part_schedule.sv:55: g_slice[0].u_rmw.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_schedule.row_end_delay``, and the same in the logic of ``u_schedule.frame_end_delay``
+  Equivalent for every reset of the specified length. Both delays are two flops that shift in
+  ``in_valid`` with the row or frame end, and ``in_valid`` is held low by the same local reset from its
+  first edge. After three cycles of reset both delays hold zeros, while ``rows_completed`` and
+  ``frame_ends``, which they feed, are held at zero for the whole reset. The shortest main reset of the
+  specification keeps the partition in reset for far longer than three cycles, so a reset placed on a
+  grid row end cannot show the mutant.

@@ -15,6 +15,8 @@ module dfu_tb;
   localparam int IDLE_LIMIT = 60000;     // cycles without any transfer
   localparam int ERROR_LIMIT = 40;
   localparam int MIN_RATE = 990;
+  localparam int WINDOW_FULL_CYCLES = 2000;
+  localparam int ROW_PAUSE = 64;
 
   // HANDSHAKE PHASES
   localparam int PHASE_BEFORE_REQUEST = 0;
@@ -82,6 +84,8 @@ module dfu_tb;
   logic scoreboard_clear = 1'b1;
   logic checks_armed = 1'b0;
   logic [31:0] splat_limit = 32'd0;
+  logic [31:0] splat_row_limit = '1;     // pauses at grid row starts
+  logic [31:0] splat_offer_limit;
   logic [31:0] depth_limit = 32'd0;
   logic [31:0] splat_prefix = 32'd0;     // junk beats offered ahead of the case
   logic [6:0] splat_gap = 7'd0;
@@ -114,6 +118,7 @@ module dfu_tb;
   int reset_errors;
   longint last_progress;
   longint watchdog_limit = 2000000;
+  longint splat_taken_cycle;
 
   // THROUGHPUT WINDOW
   longint splat_first_index = -1;
@@ -130,6 +135,7 @@ module dfu_tb;
     ack_before = 1'b0;
     cycle = 0;
     last_progress = 0;
+    splat_taken_cycle = 0;
     splat_first_cycle = 0;
     splat_last_cycle = 0;
     rgb_first_cycle = 0;
@@ -171,13 +177,14 @@ module dfu_tb;
   // STREAMS
   assign splat_beat = (splat_index < splat_prefix) ? {2'b00, splat_beats[0][39:0]}
                                                    : splat_beats[17'(splat_index - splat_prefix)];
+  assign splat_offer_limit = (splat_row_limit < splat_limit) ? splat_row_limit : splat_limit;
   assign depth_beat = depth_beats[17'(depth_index)];
   assign expected_beat = expect_beats[17'(rgb_index)];
 
   dfu_tb_source #(.WIDTH(40), .SALT(32'h5A17_0001)) u_splat_source (
     .clk(clk),
     .clear(stream_clear),
-    .limit(splat_limit),
+    .limit(splat_offer_limit),
     .gap_percent(splat_gap),
     .seed(seed),
     .beat(splat_beat),
@@ -277,6 +284,7 @@ module dfu_tb;
     ack_before <= reg_ack;
 
     if (s_splat_tvalid && s_splat_tready) begin
+      splat_taken_cycle <= cycle;
       if (longint'(splat_index) - longint'(splat_prefix) == splat_first_index) begin
         splat_first_cycle <= cycle;
       end
@@ -1108,6 +1116,56 @@ module dfu_tb;
     unlock_registers();
   endtask
 
+  task automatic test_pressure();
+    int width;
+    int height;
+
+    watchdog_limit = 400000;
+    load_case("pressure");
+    if (frames < 3) begin
+      fail("case pressure needs three frames");
+    end
+
+    // splat alone until the window is full
+    depth_follows = 1'b0;
+    start_case();
+    while (programmed_frames < 1 || cycle - splat_taken_cycle < longint'(WINDOW_FULL_CYCLES)) begin
+      if (splat_accepted() >= splat_count) begin
+        fail("the splat stream took case pressure without waiting for a window slot");
+        break;
+      end
+      @(posedge clk);
+    end
+    $display("pressure: splat stream waiting at beat %0d, cycle %0d", splat_accepted(), cycle);
+
+    // The depth stream is released at full rate, so the tail clears of frame 0 come
+    // while frame 1 is still being splatted.
+    depth_limit = 32'(depth_count);
+
+    // from frame 2 on, a slow splat stream that pauses at every grid row start
+    for (int k = 2; k < frames; k++) begin
+      width = int'(settings[9 * k][11:0]);
+      height = int'(settings[9 * k][27:16]);
+      for (int y = 0; y < height; y += 64) begin
+        splat_row_limit = splat_prefix + frame_start[k] + 32'(y * width);
+        while (splat_accepted() < int'(frame_start[k]) + y * width) begin
+          @(posedge clk);
+        end
+        if (k == 2 && y == 0) begin
+          $display("pressure: frame 2 reached at cycle %0d, depth beat %0d", cycle, depth_index);
+          splat_gap = 7'd50;
+        end
+        repeat (ROW_PAUSE) begin
+          @(posedge clk);
+        end
+      end
+    end
+    splat_row_limit = '1;
+
+    finish_case();
+    expect_status(status_file[0], "STATUS after case pressure");
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     int period_ps;
@@ -1153,6 +1211,7 @@ module dfu_tb;
       "reg_reset": test_reg_reset();
       "both_resets": test_both_resets();
       "regs": test_regs();
+      "pressure": test_pressure();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -225,6 +225,30 @@ def case_markers():
     depth = [beat for frame in depth_frames for beat in frame]
     return settings, splat, depth
 
+
+def case_pressure():
+    rng = random.Random(808)
+    # The sizes set the run's timing. Frame 0's last four slots are cleared together while frame 1
+    # is still splatting row 11, and frame 2 starts at row 12 and has five rows.
+    sizes = ((65, 512), (80, 256), (65, 300))
+    settings = []
+    frames = []
+    for width, height in sizes:
+        slices = [SliceSetting(3, tuple(rng.randint(1, 15) for _ in range(4))) for _ in range(2)]
+        for _ in range(6):
+            taps = (rng.randint(1, 15),) + tuple(rng.randint(0, 15) for _ in range(3))
+            slices.append(SliceSetting(rng.randint(0, 3), taps))
+        settings.append(FrameSetting(width, height, tuple(slices)))
+
+    # depths 10 to 140 touch slices 0 and 1 with every pixel
+    for width, height in sizes[:2]:
+        depth = smooth(rng, width, height, 16, 10, 140)
+        frames.append((depth, [textured(rng, width, height, 16, 24) for _ in range(3)], depth))
+    width, height = sizes[2]
+    frames.append(texture_scene(rng, width, height))
+    return settings, frames
+
+
 # GENERATION
 
 CASES = {
@@ -235,6 +259,7 @@ CASES = {
     "tail": case_tail,
     "stale": case_stale,
     "markers": case_markers,
+    "pressure": case_pressure,
 }
 
 
