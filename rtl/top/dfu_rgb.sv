@@ -83,9 +83,21 @@ module dfu_rgb (
     end
   end
 
+  // The markers are reset and cleared with tvalid low, so that no control
+  // output is unknown after reset. The color needs neither.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_rgb_tuser <= 1'b0;
+      m_rgb_tlast <= 1'b0;
+    end else if (output_load) begin
+      m_rgb_tuser <= head_valid && head[31];
+      m_rgb_tlast <= head_valid && head[30];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_load) begin
-      {m_rgb_tuser, m_rgb_tlast, m_rgb_tdata} <= head;
+      m_rgb_tdata <= head[29:0];
     end
   end
 
