@@ -1,0 +1,181 @@
+# SIMULATOR
+# Threads are pinned so that runs repeat. Every run takes seconds.
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps
+SIM_BUILD := $(BUILD)/sim
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: reset-check reset-check-fails reset-check-netlist reset-check-netlist-fails \
+  scan-shift-part scan-shift-part-fails scan-shift-top scan-shift-top-fails
+
+# RESET CHECK
+# dfu_top's RTL from an unknown start, with the kit's clock gate model.
+RESET_BUILD := $(SIM_BUILD)/reset
+RESET_RTL = $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) models/$(WINDOW_MACRO).sv models/$(BANK_MACRO).sv
+RESET_BENCH := tests/reset/dfu_reset_tb.sv
+RESET_PATCHES := $(sort $(wildcard tests/reset/*.patch))
+RESET_CLOCK_GATE := $(SIM_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call reset_run,RTL_ROOT,OUT) leaves sim.log and the exit status in OUT.
+define reset_run
+	mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(RESET_RTL)) $(abspath $(RESET_BENCH)) > $(2)/files.f; \
+	status=0; $(SIM_RUN) -f $(2)/files.f -v $(RESET_CLOCK_GATE) --top dfu_reset_tb > $(2)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(2)/status
+endef
+
+# The bench's own failures, without times, for comparing two runs.
+reset_failures = sed -n 's/.*\(RESET FAIL .*\) at [0-9.]* ns$$/\1/p' $(1) | sort -u
+
+reset-check:
+	@$(call reset_run,$(CURDIR),$(RESET_BUILD)/rtl)
+	@grep -E 'RESET (PASS|FAIL)|unknown|rose|acknowledged' $(RESET_BUILD)/rtl/sim.log || tail -20 $(RESET_BUILD)/rtl/sim.log
+	@test "$$(cat $(RESET_BUILD)/rtl/status)" = 0 && grep -qx 'RESET PASS' $(RESET_BUILD)/rtl/sim.log
+
+# Each patch takes one reset out of a copy of the RTL. The bench must fail on
+# the copy with a failure that the unchanged RTL does not show.
+reset-check-fails:
+	@test -n "$(RESET_PATCHES)" || { echo "no patch in tests/reset"; exit 1; }
+	@$(call reset_run,$(CURDIR),$(RESET_BUILD)/rtl)
+	@$(call reset_failures,$(RESET_BUILD)/rtl/sim.log) > $(RESET_BUILD)/rtl/failures.txt
+	@for patch in $(RESET_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(abspath $(RESET_BUILD))/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl models $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  $(call reset_run,$$copy,$$copy); \
+	  $(call reset_failures,$$copy/sim.log) > $$copy/failures.txt; \
+	  new=$$(comm -13 $(RESET_BUILD)/rtl/failures.txt $$copy/failures.txt); \
+	  if [ "$$(cat $$copy/status)" = 0 ] || [ -z "$$new" ]; then \
+	    echo "$$name: the reset check did not catch the lost reset"; exit 1; fi; \
+	  echo "$$name: caught"; echo "$$new" | head -3 | sed 's/^/  /'; \
+	done
+
+# SCAN SHIFT
+# The kit ships models of its R cells only. The L and SL cells behave alike,
+# so the library is copied once for each threshold voltage.
+SCAN_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
+SCAN_CELL_SOURCES := $(addprefix $(SIM_CELL_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SCAN_MACRO_MODELS := models/$(WINDOW_MACRO).sv models/$(BANK_MACRO).sv
+
+$(SCAN_CELLS): tests/scan/cell_library.py $(SCAN_CELL_SOURCES)
+	@mkdir -p $(@D)
+	@python3 -B tests/scan/cell_library.py $(SCAN_CELL_SOURCES) --vt R L SL -o $@
+
+# Netlists and the chain order that the layout writes. The partition's
+# netlist is simulated inside the top as well.
+SCAN_PART_NETLIST ?= $(PART_PLACED_NETLIST)
+SCAN_PART_CHAIN_FILE ?= $(firstword $(wildcard $(BUILD)/part/place/*scan_chains.txt))
+SCAN_TOP_LAYOUT ?= $(BUILD)/top/3_place.def
+SCAN_TOP_NETLIST ?= $(BUILD)/top/3_place.v
+SCAN_TOP_CHAIN_FILE ?= $(BUILD)/top/3_place_scan_chains.txt
+
+# Chains 0 to 3 shift on clk and the top's chain 4 on reg_clk.
+SCAN_PART_CLOCKS := clk clk clk clk
+SCAN_TOP_CLOCKS := clk clk clk clk reg_clk
+
+# $(call scan_trace,TOP,NETLISTS,CHAIN_FILE,OUT,CLOCKS)
+define scan_trace
+	@mkdir -p $(4)
+	@status=0; python3 -B tests/scan/trace_chains.py $(2) --top $(1) --clocks $(5) $(if $(3),--chain-file $(3)) \
+	  --json $(4)/chains.json --plusargs $(4)/chains.plusargs > $(4)/chains.txt || status=$$?; \
+	  cat $(4)/chains.txt; exit $$status
+endef
+
+# $(call scan_run,BENCH_TOP,NETLISTS,CHAIN_DIR,OUT) leaves sim.log and the exit status in OUT.
+define scan_run
+	@mkdir -p $(4)
+	@printf '%s\n' $(abspath $(SCAN_MACRO_MODELS) $(2) tests/scan/scan_shifter.sv tests/scan/$(1).sv) > $(4)/files.f
+	@status=0; $(SIM_RUN) -nospecify -v $(abspath $(SCAN_CELLS)) -f $(4)/files.f -f $(3)/chains.plusargs \
+	  --top $(1) > $(4)/sim.log 2>&1 || status=$$?; echo $$status > $(4)/status
+	@grep -m 20 -E '^chain [0-9]+:|SCAN (PASS|FAIL)' $(4)/sim.log || tail -20 $(4)/sim.log
+endef
+
+scan_passed = test "$$(cat $(1)/status)" = 0 && grep -qx 'SCAN PASS' $(1)/sim.log
+
+# A copy of the netlist with the SI of one flop half way along chain 0 tied
+# low must fail on that chain.
+define scan_caught
+	@if $(call scan_passed,$(1)); then echo "the shift run passed a cut chain"; exit 1; fi
+	@grep -q 'SCAN FAIL chain 0 ' $(1)/sim.log || { echo "the shift run failed, but not on chain 0"; exit 1; }
+	@echo "the cut chain was caught"
+endef
+
+SCAN_PART_BUILD := $(SIM_BUILD)/scan_part
+SCAN_TOP_BUILD := $(SIM_BUILD)/scan_top
+
+scan-shift-part: $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+	$(call scan_trace,dfu_part,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAIN_FILE),$(SCAN_PART_BUILD),$(SCAN_PART_CLOCKS))
+	$(call scan_run,scan_part_tb,$(SCAN_PART_NETLIST),$(SCAN_PART_BUILD),$(SCAN_PART_BUILD))
+	@$(call scan_passed,$(SCAN_PART_BUILD))
+
+scan-shift-part-fails: $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+	$(call scan_trace,dfu_part,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAIN_FILE),$(SCAN_PART_BUILD)/cut,$(SCAN_PART_CLOCKS))
+	@python3 -B tests/scan/cut_chain.py $(SCAN_PART_NETLIST) --chains $(SCAN_PART_BUILD)/cut/chains.json \
+	  --chain 0 -o $(SCAN_PART_BUILD)/cut/dfu_part.v
+	$(call scan_run,scan_part_tb,$(SCAN_PART_BUILD)/cut/dfu_part.v,$(SCAN_PART_BUILD)/cut,$(SCAN_PART_BUILD)/cut)
+	$(call scan_caught,$(SCAN_PART_BUILD)/cut)
+
+scan-shift-top: $(SCAN_TOP_LAYOUT) $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	$(call scan_trace,dfu_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_CHAIN_FILE),$(SCAN_TOP_BUILD),$(SCAN_TOP_CLOCKS))
+	$(call scan_run,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD))
+	@$(call scan_passed,$(SCAN_TOP_BUILD))
+
+scan-shift-top-fails: $(SCAN_TOP_LAYOUT) $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	$(call scan_trace,dfu_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_CHAIN_FILE),$(SCAN_TOP_BUILD)/cut,$(SCAN_TOP_CLOCKS))
+	@python3 -B tests/scan/cut_chain.py $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_BUILD)/cut/chains.json \
+	  --chain 0 -o $(SCAN_TOP_BUILD)/cut/dfu_top.v
+	$(call scan_run,scan_top_tb,$(SCAN_TOP_BUILD)/cut/dfu_top.v $(SCAN_PART_NETLIST),$(SCAN_TOP_BUILD)/cut,$(SCAN_TOP_BUILD)/cut)
+	$(call scan_caught,$(SCAN_TOP_BUILD)/cut)
+
+# RESET CHECK ON NETLISTS
+# The same bench on the placed netlists of both levels. The cells' models do
+# not take an unknown condition for false, as the RTL's if statements do.
+RESET_NETLIST_BUILD := $(RESET_BUILD)/netlist
+RESET_NETLIST_PATCHES := $(sort $(wildcard tests/reset/netlist/*.patch))
+RESET_NETLIST_CASES := $(basename $(notdir $(RESET_NETLIST_PATCHES)))
+
+# $(call reset_netlist_run,NETLISTS,OUT) with absolute netlist paths leaves
+# sim.log and the exit status in OUT.
+define reset_netlist_run
+	mkdir -p $(2) && printf '%s\n' $(abspath $(SCAN_MACRO_MODELS)) $(1) $(abspath $(RESET_BENCH)) > $(2)/files.f; \
+	status=0; $(SIM_RUN) -nospecify -v $(abspath $(SCAN_CELLS)) -f $(2)/files.f --top dfu_reset_tb \
+	  > $(2)/sim.log 2>&1 || status=$$?; echo $$status > $(2)/status
+endef
+
+reset-check-netlist: $(SCAN_TOP_LAYOUT) $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	@$(call reset_netlist_run,$(abspath $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)),$(RESET_NETLIST_BUILD)/placed)
+	@grep -E 'RESET (PASS|FAIL)|unknown|rose|acknowledged' $(RESET_NETLIST_BUILD)/placed/sim.log \
+	  || tail -20 $(RESET_NETLIST_BUILD)/placed/sim.log
+	@test "$$(cat $(RESET_NETLIST_BUILD)/placed/status)" = 0 && grep -qx 'RESET PASS' $(RESET_NETLIST_BUILD)/placed/sim.log
+
+# Each patch takes a reset out of a copy of the partition's RTL, which is
+# synthesized in the build folder. Inside the placed top, the copy must show a
+# failure that the partition synthesized from the unchanged RTL does not.
+$(RESET_NETLIST_BUILD)/%/synth/files.f: tests/reset/netlist/%.patch $(COMMON_RTL) $(PART_RTL)
+	@rm -rf $(RESET_NETLIST_BUILD)/$* && mkdir -p $(@D)
+	@cp -r rtl $(RESET_NETLIST_BUILD)/$*/
+	@patch -s -p1 -d $(RESET_NETLIST_BUILD)/$* < $< || { echo "$*: the patch does not apply"; exit 1; }
+	@printf '%s\n' $(abspath $(addprefix $(RESET_NETLIST_BUILD)/$*/,$(COMMON_RTL) $(PART_RTL))) > $@
+
+$(RESET_NETLIST_BUILD)/%/synth/dfu_part.v: $(RESET_NETLIST_BUILD)/%/synth/files.f tools/synth.tcl
+	$(call synthesize,dfu_part,$(@D),$<,$(PART_FUNC_SDC),$(MACRO_LIBS),$(SIM_THREADS))
+
+reset-check-netlist-fails: $(SCAN_TOP_LAYOUT) $(PART_NETLIST) $(SCAN_CELLS) \
+    $(foreach case,$(RESET_NETLIST_CASES),$(RESET_NETLIST_BUILD)/$(case)/synth/dfu_part.v)
+	@test -n "$(RESET_NETLIST_CASES)" || { echo "no patch in tests/reset/netlist"; exit 1; }
+	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+	@$(call reset_netlist_run,$(abspath $(SCAN_TOP_NETLIST) $(PART_NETLIST)),$(RESET_NETLIST_BUILD)/synth)
+	@$(call reset_failures,$(RESET_NETLIST_BUILD)/synth/sim.log) > $(RESET_NETLIST_BUILD)/synth/failures.txt
+	@for name in $(RESET_NETLIST_CASES); do \
+	  out=$(abspath $(RESET_NETLIST_BUILD))/$$name; \
+	  $(call reset_netlist_run,$(abspath $(SCAN_TOP_NETLIST)) $$out/synth/dfu_part.v,$$out); \
+	  $(call reset_failures,$$out/sim.log) > $$out/failures.txt; \
+	  new=$$(comm -13 $(RESET_NETLIST_BUILD)/synth/failures.txt $$out/failures.txt); \
+	  if [ "$$(cat $$out/status)" = 0 ] || [ -z "$$new" ]; then \
+	    echo "$$name: the reset check did not catch the lost reset"; exit 1; fi; \
+	  echo "$$name: caught"; echo "$$new" | head -3 | sed 's/^/  /'; \
+	done
