@@ -278,3 +278,128 @@ survivors below.
   ``frame_ends``, which they feed, are held at zero for the whole reset. The shortest main reset of the
   specification keeps the partition in reset for far longer than three cycles, so a reset placed on a
   grid row end cannot show the mutant.
+
+Scan shift and reset checks
+---------------------------
+
+Two short checks stand apart from the main bench, each with its own testbench and make target. The
+reset check runs the top's RTL from an unknown state. The scan shift runs each level's netlist in
+shift mode and pushes a pattern through every chain. Each takes a few seconds. The simulator and its
+options are given in tools/.
+
+Reset from an unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench in tests/reset/ starts ``dfu_top`` with every flip-flop and memory word unknown. The
+clock gates are simulated with the kit's own cell model. Both resets are held low together for their minimum
+length of 30 ns with both clocks running, and then released. The bench reads ``ID`` from the first
+``reg_clk`` cycle after the release, while the partitions are still clearing their windows, and then
+runs 400 ``clk`` cycles. Like the main bench it sees only the ports, so the partitions are judged by
+what reaches the top, chiefly ``s_splat_tready``, which rises only once all four have cleared.
+
+The run fails when:
+
+* ``s_splat_tready``, ``s_depth_tready`` or ``m_rgb_tvalid`` is not low from the third ``clk`` edge
+  of the reset, or ``reg_ack`` is not low from the third ``reg_clk`` edge.
+* One of the six control outputs (those four, ``m_rgb_tuser`` and ``m_rgb_tlast``) is unknown at
+  an edge of its clock after the release.
+* The ``ID`` read is not acknowledged within 40 ``reg_clk`` cycles, or returns another value.
+* ``s_splat_tready`` has not risen by the end of the run.
+
+``m_rgb_tdata`` and ``reg_rdata`` may stay unknown until they are first written. Their unknown bits
+are printed but not judged.
+
+To show that the check can fail, ``make reset-check-fails`` applies each patch in tests/reset/ to a
+copy of the RTL in the build folder. The run on the copy must fail with a failure that the unchanged
+RTL does not show. The one patch takes ``reg_ack`` out of the register-domain reset.
+
+==================================  ==========================================================
+Result (``make reset-check``)       Seen
+==================================  ==========================================================
+Stream ports in reset               low from the third edge
+``ID`` read                         acknowledged 55 ns after the release, value correct
+``s_splat_tready``                  rose 139 ``clk`` edges after the release
+``m_rgb_tuser``, ``m_rgb_tlast``    unknown at every ``clk`` edge after the release (fails)
+Concurrent assertions               none fired from the unknown start
+Lost ``reg_ack`` reset              caught, ``reg_ack`` unknown and never acknowledged
+==================================  ==========================================================
+
+The check fails on the RTL as it stands. ``m_rgb_tuser`` and ``m_rgb_tlast`` are loaded from the
+output buffer, whose entries have no reset, so they stay unknown until the first beat is written.
+The interface specification asks only for ``m_rgb_tvalid`` low in reset, so this is no breach of it,
+but a sink that samples the markers without ``tvalid`` would see X. Resetting the two marker bits
+of the output register would clear it.
+
+None of the RTL's concurrent assertions fired. The partition's are disabled while their reset is not
+exactly 1, so the unknown start cannot trip them.
+
+Note that RTL simulation is optimistic about unknown values, because an ``if`` on an unknown
+condition takes its ``else`` branch. With the reset taken out of the partition's count of cleared slots,
+``win_credits`` is unknown after the clear, yet ``s_splat_tready`` still rose after 139 cycles and
+the RTL check passed that copy. The value only reaches the top through a comparison in an ``if``.
+
+``make reset-check-netlist`` therefore runs the same bench on the placed netlists of both levels,
+with the kit's cell models, which carry an unknown through every gate. The target
+``reset-check-netlist-fails`` synthesizes a copy of the partition's RTL with each patch in
+tests/reset/netlist/ applied, places it in the top's netlist, and requires a failure that the
+partition synthesized from the unchanged RTL does not show.
+
+========================================  ======================================================
+Result                                    Seen
+========================================  ======================================================
+``make reset-check-netlist``              the same two failures, nothing else
+Lost reset of the cleared-slot count      caught, ``s_splat_tready`` unknown from 161 ns
+========================================  ======================================================
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist itself (tests/scan/trace_chains.py). From each ``scan_in`` bit
+the trace follows scan flops, buffers, inverters, latches and partition instances to a ``scan_out``
+bit, and fails on a chain that breaks, forks, loops, leaves at another index, holds no flop or is
+clocked from another clock than its own. Chains 0 to 3 must shift on ``clk`` and the top's chain 4
+on ``reg_clk``. Where the layout writes its chain order, the traced order of flops and partitions
+must equal it. At the top the partitions are simulated from their own netlist, so each main chain
+runs through one chain of each partition.
+
+The netlist then runs with the kit's cell models and no timing, from an unknown state, with
+``scan_en`` high and ``clk`` and ``reg_clk`` both at 10 ns and in phase. Every chain shifts for
+twice its length. A run of 0011 fills it once and random bits follow, and each bit that has passed
+the whole chain is compared at ``scan_out``. ASAP7's scan flop has only an inverted output, so a
+chain inverts once per flop, and the trace gives the expected polarity. The kit has models of its
+regular threshold voltage cells only. The low and super-low cells have the same function, so the
+model of each cell is copied under their names into the build folder for the run.
+
+``make scan-shift-part-fails`` and ``make scan-shift-top-fails`` tie the scan input of the flop half
+way along chain 0 low in a copy of the netlist, keep the chain table of the intact netlist, and
+must fail on chain 0.
+
+=====================  ==================  ===========================================================
+Level                  Netlist             Result
+=====================  ==================  ===========================================================
+Partition              placed              fails, not stitched (each flop's scan input is its own
+                                           output, so nothing takes up ``scan_in[0]``)
+Top                    placed, stitched    fails where the top's chains reach the partitions, whose
+                                           netlist is not stitched
+=====================  ==================  ===========================================================
+
+Both benches were also tried with a copy of the partition's placed netlist stitched by instance
+name outside the flow. The figures below are from that trial and will change with the real stitch
+and with each new top placement.
+
+==============================  =================================  ====================================
+Run                             Flops per chain                    Result
+==============================  =================================  ====================================
+Partition                       343, 343, 343, 342                 pass, 1,377 bits compared
+Top with the trial partition    about 2,500 each, and 75 in 4      pass, order equal to the layout's
+Partition, chain 0 cut          flop 172 of 343                    caught, 172 of 344 bits wrong
+Top, chain 0 cut                flop 1,243 of 2,485                caught, 1,273 of 2,540 bits wrong
+==============================  =================================  ====================================
+
+Not checked here:
+
+* Capture. The chains are only shifted, and no pattern is applied with ``scan_en`` low.
+* Timing of the shift paths. The cells run without delays, so hold is left to static timing.
+* Clock trees. There is none yet. In a simulation without delays, a link between flops on branches
+  of different depth could shift by two. A trial with 14 buffers and a clock gate between two scan
+  flops shifted correctly, but a failure after the tree is built should be read with this in mind.
