@@ -221,6 +221,8 @@ $(PART_PLACE)/place.png: $(PART_PLACE)/picture.sha
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 -include flow/top/top.mk
+include tools/sim.mk
+-include flow/checks.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.
@@ -251,4 +253,5 @@ ci:
 	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
 	  'part-early=$(MAKE) --no-print-directory part-early' \
 	  'top-early=$(MAKE) --no-print-directory top-early' \
-	  'check-top=$(MAKE) --no-print-directory check-top'
+	  'check-top=$(MAKE) --no-print-directory check-top' \
+	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails'
