@@ -14,6 +14,16 @@ PNR_RUN := $(PNR) -exit
 # repair leaves such ports unbuffered unless told.
 REPAIR_DESIGN_ARGS := -case_ports
 
+# The tree builder spends skew on timing unless bounded.
+CTS_ARGS := -max_skew 30
+
+# Steps that only the router has, sourced by the partition's layout scripts:
+# evening out the tree after the macros join it, repair on extracted wires,
+# and a count of the router's markers after fill.
+PART_PNR_HOOK_FILES := tools/part_cts.tcl tools/part_layers.tcl tools/part_route.tcl tools/part_check.tcl
+PART_PNR_HOOKS := PART_CTS_HOOK=tools/part_cts.tcl PART_LAYERS_HOOK=tools/part_layers.tcl \
+  PART_ROUTE_HOOK=tools/part_route.tcl PART_CHECK_HOOK=tools/part_check.tcl
+
 # SYNTHESIS
 # $(call synthesize,TOP,OUT,FILE_LIST,SDC,MACRO_LIBS,THREADS,MACRO_LEFS,BLACKBOXES)
 # Macro libraries are read after the cells, whose library sets the units.
