@@ -66,15 +66,20 @@ PART_NETLIST := $(PART_SYNTH)/dfu_part.v
 PART_FUNC_SDC := constraints/dfu_part_func.sdc
 PART_SHIFT_SDC := constraints/dfu_part_shift.sdc
 PART_SDC_FILES := constraints/common.sdc constraints/dfu_part_budgets.sdc $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
+# From the clock tree on, the layout reads its own SDC with scan_en free.
+PART_FLOW_SDC := constraints/dfu_part_flow.sdc
+PART_LAYOUT_SDC_FILES := $(PART_SDC_FILES) $(PART_FLOW_SDC)
 PART_FLOORPLAN_TCL := $(addprefix flow/part/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PART_DEF := $(PART_PLACE)/place.def
 PART_PLACED_NETLIST := $(PART_PLACE)/place.v
 PART_LEF := $(PART)/dfu_part.lef
 
-PART_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' PNR_THREADS=$(PART_PNR_THREADS)
+PART_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PNR_THREADS=$(PART_PNR_THREADS) \
+  CTS_ARGS='$(CTS_ARGS)' $(PART_PNR_HOOKS)
 LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))
 
-.PHONY: part-synth part-floorplan part-place part-early part-equiv part-views part-picture \
+.PHONY: part-synth part-floorplan part-place part-cts part-groute part-route part-gds part-early part-equiv part-views part-picture \
+  part-route-picture part-signoff \
   check-floorplan check-floorplan-fails
 
 # SYNTHESIS
@@ -105,7 +110,7 @@ $(PART_SYNTH)/cell_counts.txt: $(PART_SYNTH)/counts.sha
 	@cat $@
 
 # FLOORPLAN
-part-floorplan: $(PART_FLOORPLAN)/floorplan.odb $(PART_LEF)
+part-floorplan: $(PART_FLOORPLAN)/floorplan.odb
 
 $(PART_FLOORPLAN)/inputs.sha: $(PART_NETLIST) FORCE
 	$(call write_stamp,$(PART_NETLIST) $(PART_FLOORPLAN_TCL) $(PART_SDC_FILES) tools/tools.mk)
@@ -115,14 +120,6 @@ $(PART_FLOORPLAN)/floorplan.odb: $(PART_FLOORPLAN)/inputs.sha
 	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_FUNC_SDC) \
 	  $(PNR_RUN) flow/part/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 
-# The abstract for the top, with the notch left free and nothing above M5.
-$(PART)/abstract.sha: $(PART_FLOORPLAN)/floorplan.odb FORCE
-	$(call write_stamp,$(PART_FLOORPLAN)/dfu_part.lef $(PART_FLOORPLAN)/floorplan.def scripts/trim_abstract.py scripts/defparse.py)
-
-$(PART_LEF): $(PART)/abstract.sha
-	@python3 scripts/trim_abstract.py $(PART_FLOORPLAN)/dfu_part.lef --def $(PART_FLOORPLAN)/floorplan.def \
-	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
-
 # PLACEMENT
 # Ends with the checks that must hold in both modes: every endpoint
 # constrained, every constraint matching, legal macros and every supply pin
@@ -131,7 +128,7 @@ part-place: $(PART_SYNTH)/cell_counts.txt $(PART_DEF) $(PART_PLACE)/cell_counts.
   $(PART_PLACE)/check_func.rpt $(PART_PLACE)/check_shift.rpt $(PART_PLACE)/floorplan_check.txt
 
 $(PART_PLACE)/inputs.sha: $(PART_FLOORPLAN)/floorplan.odb FORCE
-	$(call write_stamp,$(PART_FLOORPLAN)/inputs.sha flow/part/settings.tcl flow/part/place.tcl tools/tools.mk,'$(PLACE_DONT_USE)')
+	$(call write_stamp,$(PART_FLOORPLAN)/inputs.sha flow/part/settings.tcl flow/part/place.tcl flow/part/scan_stitch.tcl flow/part/macro_ties.tcl tools/tools.mk,'$(PLACE_DONT_USE)')
 
 $(PART_DEF): $(PART_PLACE)/inputs.sha
 	@echo "placement of dfu_part"
@@ -160,6 +157,80 @@ $(PART_PLACE)/check_%.rpt: $(PART_PLACE)/check_%.sha
 	  $(PNR_RUN) flow/part/check.tcl > $(@D)/check_$*.log 2>&1 || { tail -30 $(@D)/check_$*.log; exit 1; }
 	@mv $@.new $@
 	@grep -c PASS $@ | xargs echo "passed:"
+
+# CLOCK TREE
+# Built on the placed design, then timing is repaired at both corners.
+PART_CTS := $(PART)/cts
+
+part-cts: $(PART_CTS)/cts.def
+
+$(PART_CTS)/inputs.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_PLACE)/inputs.sha $(PART_DEF) $(PART_LAYOUT_SDC_FILES) flow/part/settings.tcl flow/part/corners.tcl \
+	  flow/part/cts.tcl tools/tools.mk $(PART_PNR_HOOK_FILES) $(FAST_LIBS),'$(PLACE_DONT_USE)')
+
+$(PART_CTS)/cts.def: $(PART_CTS)/inputs.sha
+	@echo "clock tree of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_PLACED=$(PART_PLACE)/place.odb PART_SDC=$(PART_FLOW_SDC) \
+	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
+	  $(PNR_RUN) flow/part/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	@grep -aE '^(corner|tns|wns|worst slack)' $(@D)/cts.log
+
+# GLOBAL ROUTE
+PART_GROUTE := $(PART)/groute
+
+part-groute: $(PART_GROUTE)/groute.def
+
+$(PART_GROUTE)/inputs.sha: $(PART_CTS)/cts.def FORCE
+	$(call write_stamp,$(PART_CTS)/inputs.sha $(PART_CTS)/cts.def flow/part/groute.tcl flow/part/settings.tcl)
+
+$(PART_GROUTE)/groute.def: $(PART_GROUTE)/inputs.sha
+	@echo "global route of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_CTS_DB=$(PART_CTS)/cts.odb PART_SDC=$(PART_FLOW_SDC) \
+	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
+	  $(PNR_RUN) flow/part/groute.tcl > $(@D)/groute.log 2>&1 || { tail -30 $(@D)/groute.log; exit 1; }
+	@grep -aE '^(tns|wns|worst slack)' $(@D)/groute.log
+
+# DETAILED ROUTE
+# Routed, repaired on extracted wires and filled. The database and DEF are
+# written before extraction.
+PART_ROUTE := $(PART)/route
+
+part-route: $(PART_ROUTE)/route.def
+
+$(PART_ROUTE)/inputs.sha: $(PART_GROUTE)/groute.def FORCE
+	$(call write_stamp,$(PART_GROUTE)/inputs.sha $(PART_GROUTE)/groute.def flow/part/route.tcl flow/part/settings.tcl)
+
+$(PART_ROUTE)/route.def: $(PART_ROUTE)/inputs.sha
+	@echo "detailed route of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_GROUTE_DB=$(PART_GROUTE)/groute.odb PART_SDC=$(PART_FLOW_SDC) \
+	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
+	  $(PNR_RUN) flow/part/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@grep -c 'violation type' $(@D)/final_drc.rpt | xargs echo "router markers:"
+	@grep -aE '^(tns|wns|worst slack)' $(@D)/route.log
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF. Its technology file
+# names the LEFs relative to the DEF's folder, or the vias are lost. The
+# window macro has no layout and stays an empty cell.
+PART_GDS := $(PART)/dfu_part.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+part-gds: $(PART_GDS)
+
+$(PART)/gds.sha: $(PART_ROUTE)/route.def FORCE
+	$(call write_stamp,$(PART_ROUTE)/route.def $(KLAYOUT_TECH) $(CELL_GDS))
+
+$(PART_GDS): $(PART)/gds.sha
+	@echo "GDS of dfu_part"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(PART_ROUTE)/klayout.lyt --reference-dir $(PART_ROUTE) \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(WINDOW_MACRO).lef
+	@GDS_ALLOW_EMPTY='$(WINDOW_MACRO)' klayout -zz -rd design_name=dfu_part \
+	  -rd in_def=$(PART_ROUTE)/route.def -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PART_ROUTE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PART)/gds.log 2>&1 || { tail -30 $(PART)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(PART)/gds.log || true
 
 # FLOORPLAN CHECK
 check-floorplan: $(PART_PLACE)/floorplan_check.txt check-floorplan-fails
@@ -192,33 +263,64 @@ part-equiv: $(PART_PLACED_NETLIST)
 	$(call equivalence,dfu_part,$(PART)/equivalence,$(PART_SYNTH)/files.f,$(PART_PLACED_NETLIST),$(PART_SYNTH)/stages,$(EQUIVALENCE_THREADS))
 
 # VIEWS FOR THE TOP
-# One session a corner, from the SDC without port drivers.
+# From the routed design. The abstract leaves the notch free and nothing
+# above M5. Each timing view is written in a session of its own, from the
+# SDC without port drivers.
 part-views: $(PART_LEF) $(PART)/dfu_part_slow.lib $(PART)/dfu_part_typical.lib $(PART)/dfu_part_fast.lib
+
+$(PART)/abstract.sha: $(PART_ROUTE)/route.def FORCE
+	$(call write_stamp,$(PART_ROUTE)/route.def flow/part/abstract.tcl scripts/trim_abstract.py scripts/defparse.py)
+
+$(PART_LEF): $(PART)/abstract.sha
+	@echo "abstract of dfu_part"
+	@PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(PART_ROUTE)/route.odb PART_ABSTRACT=$(PART)/abstract.lef \
+	  $(PNR_RUN) flow/part/abstract.tcl > $(PART)/abstract.log 2>&1 || { tail -30 $(PART)/abstract.log; exit 1; }
+	@python3 scripts/trim_abstract.py $(PART)/abstract.lef --def $(PART_ROUTE)/route.def \
+	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
 
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_typical := $(TYPICAL_LIBS)
 VIEW_LIBS_fast := $(FAST_LIBS)
 
-$(PART)/views_%.sha: $(PART_DEF) FORCE
-	$(call write_stamp,$(PART_DEF) $(PART_SDC_FILES) flow/part/views.tcl $(VIEW_LIBS_$*))
+$(PART)/views_%.sha: $(PART_ROUTE)/route.def FORCE
+	$(call write_stamp,$(PART_ROUTE)/route.def $(PART_LAYOUT_SDC_FILES) flow/part/views.tcl $(VIEW_LIBS_$*))
 
 $(PART)/dfu_part_%.lib: $(PART)/views_%.sha
 	@echo "timing view of dfu_part, $* corner"
-	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PART_PNR_THREADS) PART_DB=$(PART_PLACE)/place.odb \
-	  PART_SDC=$(PART_FUNC_SDC) CORNER_LIBS='$(VIEW_LIBS_$*)' PART_VIEW=$@ \
+	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PART_PNR_THREADS) PART_DB=$(PART_ROUTE)/route.odb \
+	  PART_SDC=$(PART_FLOW_SDC) CORNER_LIBS='$(VIEW_LIBS_$*)' PART_VIEW=$@ \
 	  $(PNR_RUN) flow/part/views.tcl > $(PART)/views_$*.log 2>&1 || { tail -30 $(PART)/views_$*.log; exit 1; }
 
-# PICTURE
+# PICTURES
+# OpenROAD draws headless, from a copy of the DEF without the supply wires.
 part-picture: $(PART_PLACE)/place.png
+part-route-picture: runs/part_route.png
 
 $(PART_PLACE)/picture.sha: $(PART_DEF) FORCE
 	$(call write_stamp,$(PART_DEF) flow/part/picture.tcl)
 
 $(PART_PLACE)/place.png: $(PART_PLACE)/picture.sha
-	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PART_DEF) > $(PART_PLACE)/picture.def
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PART_DEF=$(PART_PLACE)/picture.def PART_PICTURE=$@ \
-	  openroad -exit -no_init flow/part/picture.tcl > $(PART_PLACE)/picture.log 2>&1 || { tail -30 $(PART_PLACE)/picture.log; exit 1; }
+	$(call part_picture,$(PART_DEF),$(PART_PLACE),0.2)
+
+$(PART_ROUTE)/picture.sha: $(PART_ROUTE)/route.def FORCE
+	$(call write_stamp,$(PART_ROUTE)/route.def flow/part/picture.tcl)
+
+runs/part_route.png: $(PART_ROUTE)/picture.sha
+	$(call part_picture,$(PART_ROUTE)/route.def,$(PART_ROUTE),0.25)
+
+# $(call part_picture,DEF,FOLDER,UM_PER_PIXEL)
+define part_picture
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(1) > $(2)/picture.def
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PART_DEF=$(2)/picture.def PART_PICTURE=$@ \
+	  PICTURE_RESOLUTION=$(3) openroad -exit -no_init flow/part/picture.tcl > $(2)/picture.log 2>&1 \
+	  || { tail -30 $(2)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
+endef
+
+# SIGN-OFF
+# The whole run on the routed design.
+part-signoff: $(PART_GDS) $(PART_ROUTE)/route.def
+	signoff run signoff/dfu_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dfu_part_full
 
 -include flow/top/top.mk
 include tools/sim.mk

@@ -76,16 +76,59 @@ we keep two slices (run record of the first synthesis).
 Floorplan
 ~~~~~~~~~
 
-* The macros are flush with the top of the core, their bottoms on a row boundary, packed from the
-  spine edge. The 19 um to the right of the row is left for logic, so that no row beside a macro is
-  too short for a tap.
+* The macros stand as high as the core allows with their bottoms on the 2.16 um grid where rows
+  and M4 tracks meet, so that every macro pin lies on an M4 track. That puts their tops 2.04 um
+  below the core top. They are packed from the spine edge, and the 19 um to the right of the row
+  is left for logic, so that no row beside a macro is too short for a tap.
 * Each macro has a 2 um halo. The channel of each pair is blocked to cells and carries the macro
-  pins' wires down to the RMW logic.
+  pins' wires down to the RMW logic. Over each macro, M4 is closed from its supply pins inwards
+  and M5 over the 0.1 um strip inside its pin edge, so that every pin is reached from the channel.
 * Taps are placed every 25 um along the rows and at both ends of every row piece.
 * The grid has rails on M1 and M2 and straps on M5 (0.12 um wide, 5.4 um pitch), which are also the
   partition's supply pins. The M5 straps cross the macros' M4 supply pins and join them.
-* Signals route on M2 to M5. Nothing lies above M5, so the top can route across the partition on
-  M6 and M7.
+* Signals route on M2 to M5, and the macros' nets on M1 as well, which the pair channels need.
+  M1 among the cells would break the kit's via rule V0.M1.AUX.3. Nothing lies above M5, so the top
+  can route across the partition on M6 and M7.
+
+Pair channels
+~~~~~~~~~~~~~
+
+Each macro has 146 signal pins besides its 64 write-mask pins, which the RTL ties high. A 5 um
+channel offers 138 tracks each on M1 and M3 and 104 on M5 across its mouth, about 380 in all.
+Without M1 it offers about 240, fewer than the nets that must enter it.
+
+==================================  ===========  ===========
+Nets through one channel            Tie a pin    Tie a macro
+==================================  ===========  ===========
+Data, address, enables, clocks      292          292
+Write masks                         128          2
+Total, against about 380 tracks     420          294
+==================================  ===========  ===========
+
+Repair gives every tied pin its own tie cell and buffer, and global routing then overflowed at the
+channel mouths. Each macro therefore has one tie cell under its channel, whose net runs along the
+pin edge and which repair leaves alone. That fills the mouth to about 77%.
+
+Clock tree and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built of LVT buffers (BUFx12 at the root) with clock wires estimated on M5, and its
+skew is bounded at 30 ps. The macros' clock pins are taken off the clock net while the tree is
+built, or they would get a tree of their own. Afterwards each macro gets a BUFx12 under its pair
+channel, hung on the tree two levels above the nearest leaf buffer that clocks registers and not
+behind a clock gate. Its wire runs up the channel at double width on M5, because the two clock
+pins add 50 fF at the far end. The macros are then clocked within about 10 ps of the registers.
+
+Repair after the tree works at the slow and fast corners together, on an SDC that leaves
+``scan_en`` free, so that the shift paths are padded for hold too. The margins come on top of the
+SDC's uncertainty:
+
+* Setup: 10 ps at the clock tree and global route, for the wires to come, and none after routing.
+* Hold: 6 ps at every stage, so that the four copies keep their hold when timed flat, where hold
+  inside a block reads up to 6 ps worse than alone.
+
+The macros' inputs need 50 ps of hold, which takes some 950 hold buffers in all. The delay cells
+(HB1 to HB4, RVT), otherwise barred with the other weak cells, are allowed for hold repair alone.
 
 Pins
 ----

@@ -2,11 +2,15 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 from defparse import Def, polygon_area, slabs
 
 NOTCH_SHARE = 0.4
+# Rows (0.27 um) and M4 tracks (0.048 um) meet at this pitch, which the
+# macro row keeps to below the core top.
+ROW_TRACK_GRID = 2.16
 
 
 class Report:
@@ -84,6 +88,9 @@ def main():
     parser.add_argument("--max-utilization", type=float, default=70.0, help="percent of the core polygon")
     parser.add_argument("--notch-pins", default="pix_*,cell_*,clk")
     parser.add_argument("--top-layer", default="M5")
+    parser.add_argument("--scan-chains", type=int, default=4)
+    parser.add_argument("--sync", action="append", default=["u_ingress.reset_stage"],
+                        help="register of synchronizer stages; each stage but the last must be followed by the next")
     args = parser.parse_args()
 
     report = Report()
@@ -142,7 +149,7 @@ def main():
     report("macro_inside_core", not outside, ", ".join(outside))
     row = sorted(boxes.items(), key=lambda item: item[1][0])
     tops = {round(b[3], 3) for _, b in row}
-    flush = len(tops) == 1 and top - margin - max(tops) < 0.3
+    flush = len(tops) == 1 and top - margin - max(tops) < ROW_TRACK_GRID
     report("macro_row", flush, f"top edges at {sorted(tops)}, core top {top - margin:.3f}")
     pairs_ok = len(row) % 2 == 0
     channels = []
@@ -224,7 +231,7 @@ def main():
     if len(loops) == len(flops):
         report.note("scan_chains", "not stitched yet: every SI takes its own flop's QN")
     else:
-        check_chains(report, layout, flops, pins_of, tracer)
+        check_chains(report, layout, flops, pins_of, tracer, args)
 
     return finish(report)
 
@@ -253,7 +260,7 @@ class Tracer:
         return net, inverted
 
 
-def check_chains(report, layout, flops, pins_of, tracer):
+def check_chains(report, layout, flops, pins_of, tracer, args):
     by_input = {}
     for flop in flops:
         by_input.setdefault(tracer.source(pins_of.get((flop, "SI")))[0], []).append(flop)
@@ -278,11 +285,29 @@ def check_chains(report, layout, flops, pins_of, tracer):
         out_port = f"scan_out[{index}]"
         if out_port not in layout.pins or tracer.source(layout.pins[out_port]["net"])[0] != net:
             problems.append(f"chain {index} does not end at {out_port}")
-        chains.append(len(chain))
+        chains.append(chain)
+    lengths = [len(chain) for chain in chains]
     left = [f for f in flops if f not in covered]
-    ok = not problems and not left and chains and max(chains) - min(chains) <= max(2, max(chains) // 10)
-    report("scan_chains", ok, f"chains of {chains} flops; {len(left)} flops on no chain" +
-           (f"; {problems[0]}" if problems else ""))
+    ok = not problems and not left and len(chains) == args.scan_chains and \
+        max(lengths) - min(lengths) <= max(2, max(lengths) // 10)
+    report("scan_chains", ok, f"{len(chains)} chains of {lengths} flops, from scan_in to scan_out; "
+           f"{len(left)} flops on no chain" + (f"; {problems[0]}" if problems else ""))
+
+    # A synchronizer stage feeds only the next one, on the chain too.
+    following = {}
+    for chain in chains:
+        for flop, after in zip(chain, chain[1:] + [None]):
+            following[flop] = after
+    for register in args.sync:
+        stages = {}
+        for flop in flops:
+            match = re.match(re.escape(register) + r"\[(\d+)\]", flop)
+            if match:
+                stages[int(match.group(1))] = flop
+        wrong = [f"{stages[k]} is followed by {following.get(stages[k])}" for k in sorted(stages)[:-1]
+                 if following.get(stages[k]) != stages.get(k + 1)]
+        report("scan_synchronizer", len(stages) > 1 and not wrong,
+               f"{register}: {len(stages)} stages" + (f"; {wrong[0]}" if wrong else ", each followed by the next"))
 
 
 def finish(report):

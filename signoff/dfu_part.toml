@@ -3,7 +3,8 @@ design = "designs/dfu_part.json"
 
 [files]
 synth = "build/part/synth/dfu_part.v"
-def = "build/part/place/place.def"
+def = "build/part/route/route.def"
+gds = "build/part/dfu_part.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

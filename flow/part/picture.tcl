@@ -6,4 +6,4 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PART_DEF)
 
-save_image -resolution 0.2 $::env(PART_PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PART_PICTURE)

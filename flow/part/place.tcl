@@ -18,6 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PLACE
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# MACRO TIES
+source [file join [file dirname [info script]] macro_ties.tcl]
+
 # REPAIR
 buffer_ports
 estimate_parasitics -placement

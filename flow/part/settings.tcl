@@ -25,6 +25,10 @@ set site asap7sc7p5t
 set macro_master fakeregfile_128x64
 set pair_channel 5.0
 set pair_gap 2.0
+# From the macros' LEF: M4 supply pins this far in from the pin edge, and
+# the free strip inside the edge
+set macro_supply_inset 0.048
+set macro_edge_strip 0.1
 set macro_halo 2.0
 # Rows are cut 2.6 um to either side of a macro, so that no row piece is
 # left in a 5 um pair channel.
@@ -50,12 +54,41 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.5
 
-# ROUTING
-set signal_layers M2-M5
-set clock_layers M4-M5
-
 # SCAN
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+set scan_chains 4
+set scan_bands 6
+# Synchronizer stages by the start of their names, first then next
+set scan_stage_pairs {{u_ingress.reset_stage[0]} {u_ingress.reset_stage[1]}}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set macro_clock_pin_names {wclk rclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_levels_up 2
+
+# REPAIR
+# Setup margin in ps for the routes to come. The hold margin lies on top of
+# the SDC's uncertainty, for the copies' flat timing.
+set setup_margin 10
+set hold_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+# M1 serves the macros' nets in the pair channels. The router keeps all
+# other nets to M2 to M5.
+set signal_layers M1-M5
+set clock_layers M4-M5
+
+# FILL
+# Plain fillers only: the decap cells carry M1 shapes that the routes
+# would have to avoid.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -14,9 +14,10 @@ read_db $::env(PART_DB)
 # A driving cell on the clock port would be counted into every arc of the
 # view, so the port drivers are left out.
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set view $::env(PART_VIEW)
 write_timing_model -cell_name $design -library_name [file rootname [file tail $view]] $view

@@ -1,0 +1,16 @@
+name,figure,value
+dfu_part,bench_cycles,136477
+dfu_part,bench_rgb_pixels_per_kcycle,997.9
+dfu_part,bench_splat_pixels_per_kcycle,1000
+dfu_part,cell_area_um2,1282.21
+dfu_part,core_area_um2,12567.3
+dfu_part,die_area_um2,13056.2
+dfu_part,excepted_endpoints,0
+dfu_part,exceptions,2
+dfu_part,hold_slack_ns,0.009068
+dfu_part,period_ns,0.943
+dfu_part,power_mw,60.0735
+dfu_part,setup_slack_ns,0.052841
+dfu_part,synth_cells,7632
+dfu_part,timed_endpoints,6882
+dfu_part,wire_length_um,79508.6
