@@ -11,3 +11,17 @@ define synthesize_top
 	$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
+
+# scan_en is held by case analysis in the functional SDC, and the router's
+# repair leaves such ports unbuffered unless told.
+TOP_REPAIR_DESIGN_ARGS := -case_ports
+
+# CLOCK TREE
+# The tree builder's own skew bound, and its step that evens out a standing
+# tree, which the top's clock tree script sources when named here.
+TOP_CTS_ARGS := -max_skew 40
+TOP_CTS_HOOK := tools/top_cts.tcl
+
+# EXTRACTION
+# Timing sees extracted wires at once, without a SPEF round trip.
+TOP_EXTRACT_ARGS := -for_timing
