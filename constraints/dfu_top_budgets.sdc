@@ -33,13 +33,22 @@ set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # SCAN PORTS
-# Chains 0 to 3 shift on clk and chain 4 on reg_clk. The top's own chains are
-# not stitched yet, so these ports carry no path, and the specification gives
-# them no budget. Their delays only name each port's clock.
-set_input_delay {*}$main 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$register 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$main 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$register 0 [get_ports {scan_out[4]}]
+# Chains 0 to 3 shift on clk and chain 4 on reg_clk. The specification gives
+# these ports no budget, so the tester gets 40% of each port's clock period
+# outside, as on the register port. In functional mode they carry nothing.
+set scan_share 0.4
+set main_scan [expr {$scan_share * $main_period}]
+set register_scan [expr {$scan_share * [get_property [get_clocks reg_clk] period]}]
+set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$main -max $main_scan $main_scan_inputs
+set_input_delay {*}$main -min 0 $main_scan_inputs
+set_output_delay {*}$main -max $main_scan $main_scan_outputs
+set_output_delay {*}$main -min 0 $main_scan_outputs
+set_input_delay {*}$register -max $register_scan [get_ports {scan_in[4]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register -max $register_scan [get_ports {scan_out[4]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[4]}]
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only the first stage of their

@@ -24,3 +24,4 @@ set functional_outputs [get_ports {s_splat_tready s_depth_tready
   m_rgb_tvalid m_rgb_tdata[*] m_rgb_tuser m_rgb_tlast reg_ack reg_rdata[*]}]
 set_false_path -from $functional_inputs
 set_false_path -to $functional_outputs
+

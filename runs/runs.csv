@@ -8,3 +8,26 @@ top-synth-1,synthesis,0,-,-,-,-,3131,20750,-,-,top_place.rst
 top-floorplan-1,floorplan,-,-,-,-,-,-,-,-,201.852 x 189.0,top_floorplan.rst
 top-place-1,place,-38.4,-87.6,-20.5,0.096,-,3335,22066,59.9,239.868 x 240.84,top_place.rst
 top-place-2,place,0.0,0.0,-20.5,0.096,-,3344,22083,60.1,239.868 x 240.84,top_place.rst
+flat-1,flat timing,0.0,0.0,7.4,-,-,-,-,-,-,flat_timing.rst
+flat-2,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,flat_timing.rst
+flat-3,flat timing,0.0,0.0,10.1,-,-,-,-,-,-,flat_timing.rst
+part-place-4,place,0.0,0.0,4.6,0.099,-,1264,9727,33.5,114.048 x 114.48,part_route_1.rst
+part-groute-1,global route,-,-,-,5605,-,-,-,-,114.048 x 114.48,part_route_1.rst
+part-groute-2,global route,0.0,0.0,2.7,0,-,-,-,-,114.048 x 114.48,part_route_1.rst
+part-route-1,route,-,-,-,0,-,-,-,-,114.048 x 114.48,part_route_1.rst
+part-route-2,route,-,-,-,0,328,-,-,-,114.048 x 114.48,part_route_1.rst
+part-route-3,route,0.0,0.0,9.2,0,1,1289,9265,34.1,114.048 x 114.48,part_route_1.rst
+part-route-4,route,0.0,0.0,9.2,0,0,1282,9154,34.0,114.048 x 114.48,part_route_1.rst
+flat-4,flat timing,0.0,0.0,4.4,-,-,-,-,-,-,flat_timing.rst
+flat-5,flat timing,0.0,0.0,9.2,-,-,-,-,-,-,flat_timing.rst
+part-signoff-1,sign-off,0.0,0.0,9.1,-,0,1282,9154,34.0,114.048 x 114.48,part_signoff_1.rst
+top-place-3,place,0.0,0.0,25.1,0.099,-,3754,22983,71.1,239.76 x 239.76,top_scan.rst
+top-cts-1,clock tree,-243.1,-27483.9,-843.7,-,-,-,-,-,239.76 x 239.76,top_cts.rst
+top-cts-2,clock tree,0.0,0.0,10.0,-,-,-,-,-,239.76 x 239.76,top_cts.rst
+top-cts-3,clock tree,0.0,0.0,10.0,-,-,-,-,-,239.76 x 239.76,top_cts.rst
+top-route-1,route,-,-,-,0,-,-,-,-,239.868 x 240.84,top_route.rst
+top-route-2,global route,-,-,-,0,-,-,-,-,239.76 x 239.76,top_route.rst
+top-route-3,route,-,-,-,0,-,-,-,-,239.76 x 239.76,top_route.rst
+top-route-4,route,0.0,0.0,9.3,0,0,3924,24373,75.0,239.76 x 239.76,top_route.rst
+top-route-5,route,0.0,0.0,10.0,0,0,4183,27776,80.5,239.76 x 239.76,top_route.rst
+top-signoff-1,sign-off,0.0,0.0,10.0,0,0,4192,27776,80.5,239.76 x 239.76,top_signoff_1.rst

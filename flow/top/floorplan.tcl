@@ -28,20 +28,68 @@ if {$notch_width < 1.0 || $notch_height < 1.0} {
 puts "partition outline $part_width x $part_height um, notch $notch_width x $notch_height um"
 
 # DIE
-# Two partitions and one channel across each way. The die snaps up to whole
-# sites and rows, so the channel starts one row under its limit.
+# Two partitions and one channel across each way. The eastern and northern
+# copies must land on the grid on which the partition's sites, rows and M4
+# and M5 tracks repeat, or their pins fall between the top's tracks. The die
+# therefore snaps down to that grid, so each channel ends under its limit.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set die_width [expr {ceil((2 * $part_width + $channel_max - $row_height) / $site_width) * $site_width}]
-set die_height [expr {ceil((2 * $part_height + $channel_max - $row_height) / $row_height) * $row_height}]
+foreach {size step} [list $part_width $part_grid_x $part_height $part_grid_y] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "partition side $size um is not a multiple of its $step um grid"
+  }
+}
+set die_width [expr {floor((2 * $part_width + $channel_max) / $part_grid_x + 1e-6) * $part_grid_x}]
+set die_height [expr {floor((2 * $part_height + $channel_max) / $part_grid_y + 1e-6) * $part_grid_y}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# A mirrored macro carries its pins off the top's tracks when its side is a
+# whole number of track pitches, and the router then finds no way into them
+# (DRT-0073). Each macro is moved by the remainder, towards the die centre,
+# until a pin on each of its pin layers sits on a track.
+proc snap_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set done {}
+  foreach iterm [$inst getITerms] {
+    set mpins [[$iterm getMTerm] getMPins]
+    if {![llength $mpins]} continue
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    set name [$layer getName]
+    if {$name in $done} continue
+    lappend done $name
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set at [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set at [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set off [expr {($at - $origin) % $step}]
+    if {$off == 0} continue
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    set bounds [$inst getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set shift [expr {([$bounds yMin] + [$bounds yMax]) / 2 < $centre_y ? $step - $off : -$off}]
+      $inst setLocation $x [expr {$y + $shift}]
+    } else {
+      set shift [expr {([$bounds xMin] + [$bounds xMax]) / 2 < $centre_x ? $step - $off : -$off}]
+      $inst setLocation [expr {$x + $shift}] $y
+    }
+  }
+}
 set channel_x [expr {$die_width - 2 * $part_width}]
 set channel_y [expr {$die_height - 2 * $part_height}]
 set centre_x [expr {$die_width / 2.0}]
@@ -59,6 +107,7 @@ foreach {name orientation x y} [list \
     u_part_se MX $east_x 0 \
     u_part_sw R180 0 0] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  snap_to_tracks [$block findInst $name]
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -118,6 +167,7 @@ dict for {index name} $banks {
   # notch (MPL-0041), so overlap is allowed here and checked on the polygons
   # after placement.
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact -allow_overlap
+  snap_to_tracks [$block findInst $name]
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -238,11 +288,18 @@ fence centre_station $centre_station_patterns \
 fence south_station $south_station_patterns \
   $spine_left 0 $spine_right $south_station_length
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn.tcl]
+
 # PINS
 # Streams in, register port, clocks and resets enter on the north edge, the
 # RGB stream and the scan outputs leave on the south edge. The partitions
 # reach the die edge and the pin placer keeps pins off them, so every pin
-# stands in the spine, on two layers each way.
+# stands in the spine, on two layers each way. The grid is built first, so
+# that no pin lands under a strap, where the router finds no way in.
 set north_pins {}
 set south_pins {}
 foreach port [$block getBTerms] {
@@ -254,13 +311,15 @@ foreach port [$block getBTerms] {
     lappend north_pins $name
   }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:$spine_left-$spine_right
-set_io_pin_constraint -pin_names $south_pins -region bottom:$spine_left-$spine_right
+# The partitions were moved onto the track grid, so the region keeps one
+# pin pitch clear of their edges.
+set pin_left [expr {$spine_left + $pin_edge_clearance}]
+set pin_right [expr {$spine_right - $pin_edge_clearance}]
+set_io_pin_constraint -pin_names $north_pins -region top:$pin_left-$pin_right
+set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_left-$pin_right
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 1 -min_distance_in_tracks
 
-# POWER GRID
-source [file join [file dirname [info script]] pdn.tcl]
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb
 write_def $::env(TOP_BUILD)/2_floorplan.def

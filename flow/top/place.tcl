@@ -14,8 +14,21 @@ $part_master setType COVER
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+# PORT BUFFERS
+# The functional SDC holds scan_en by case analysis, so its net is buffered
+# only when asked, by repair below.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+# scan_en is held by case analysis, under which its tree shows no slew, so
+# the hold is lifted while design repair runs.
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$::env(TOP_REPAIR_DESIGN_ARGS) -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 detailed_placement
@@ -26,9 +39,11 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 $part_master setType BLOCK
+write_scan_chains $::env(TOP_BUILD)/3_place_scan_chains.txt $scan_main_chains $scan_register_chains
 
 write_db $::env(TOP_BUILD)/3_place.odb
 write_def $::env(TOP_BUILD)/3_place.def
+write_verilog $::env(TOP_BUILD)/3_place.v
 
 # TIMING
 estimate_parasitics -placement

@@ -1,6 +1,8 @@
 # FLOORPLAN
 set site_name asap7sc7p5t
 set channel_max 12.0                        ;# um, spine and east-west channel
+set part_grid_x 0.432                       ;# um, 8 sites and 9 M5 tracks
+set part_grid_y 2.16                        ;# um, 8 rows and 45 M4 tracks
 set bank_index_pattern {u_bank(\d+)}
 set bank_edge_margin 3.0                    ;# um, notch edge to outer bank
 set bank_pin_gap 5.0                        ;# um, outer bank pins to inner bank
@@ -25,6 +27,45 @@ set south_station_length 36.0
 set south_pin_pattern {^(m_rgb_|scan_out)}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+set pin_edge_clearance 0.2                  ;# um, pins to the partitions' edges
+
+# SCAN
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+set scan_chain_clocks {clk reg_clk}
+set scan_main_chains {0 1 2 3}                ;# on clk, through the partitions
+set scan_register_chains {4}                  ;# on reg_clk
+set scan_partitions {u_part_nw u_part_ne u_part_sw u_part_se}
+set scan_band_height 5.4                      ;# um, one band of the serpentine
+set scan_sync_stage_pattern {^(.*)\.(meta|q|rst_sync_n)\$}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_cell BUFx24_ASAP7_75t_R
+set clock_trunk_cell BUFx12f_ASAP7_75t_R
+set clock_trunk_step 40.0                    ;# um between trunk buffers
+set clock_skew_aim 40.0                     ;# ps, the top's own registers
+set clock_macro_cell BUFx24_ASAP7_75t_R
+set clock_bank_cell BUFx12f_ASAP7_75t_R
+set clock_wire_delay 0.3                     ;# ps/um, a first guess for hanging macros
+set clock_delay_cell BUFx12f_ASAP7_75t_R
+set clock_balance_limit 25.0                 ;# ps, latest partition registers after the top's mean
+set clock_hang_reach 120.0                   ;# um
+
+# ROUTING
+set global_route_adjustment 0.3
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# REPAIR
+# Slews grow from placement estimates to routed wires, so design repair
+# keeps a fifth of each limit in hand.
+set slew_margin 20                           ;# percent
+set weak_driver_slew 200.0                   ;# ps, at the far loads
+set strong_buffer_cell BUFx8_ASAP7_75t_R
+set strong_inverter_cell INVx8_ASAP7_75t_R
+set setup_margin 10.0                        ;# ps
+set hold_margin 10.0                         ;# ps
 
 # PLACEMENT
 set place_density 0.62

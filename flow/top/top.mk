@@ -10,18 +10,22 @@ TOP_FUNC_SDC := constraints/dfu_top_func.sdc
 TOP_SHIFT_SDC := constraints/dfu_top_shift.sdc
 TOP_SDC_FILES := constraints/common.sdc constraints/dfu_top_budgets.sdc $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
-TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl place.tcl)
+TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl scan_swap.tcl place.tcl)
 
 # PARTITION VIEWS
 # The partition's abstract and slow timing view come from its own flow.
 # Synthesis reads that view; with TOP_PART_LIB empty it keeps dfu_part as a
 # black box instead, which needs only the partition's RTL ports.
-TOP_PART_LEF ?= $(PART_LEF)
-TOP_PART_LIB ?= $(PART)/dfu_part_slow.lib
+TOP_PART_VIEWS ?= $(PART)
+TOP_PART_LEF ?= $(TOP_PART_VIEWS)/dfu_part.lef
+TOP_PART_SLOW_LIB := $(TOP_PART_VIEWS)/dfu_part_slow.lib
+TOP_PART_FAST_LIB := $(TOP_PART_VIEWS)/dfu_part_fast.lib
+TOP_PART_LIB ?= $(TOP_PART_SLOW_LIB)
 TOP_PART_BOX := $(if $(TOP_PART_LIB),,dfu_part)
 TOP_PART_RTL := $(if $(TOP_PART_LIB),,rtl/part/dfu_part.sv)
 
-.PHONY: top-synth top-floorplan top-place top-early top-picture check-top check-top-fails
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-gds top-signoff \
+  top-early top-picture top-route-picture check-top check-top-fails
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -40,15 +44,17 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 	$(call synthesize_top,$(TOP_SYNTH),$(TOP_SYNTH)/files.f,$(TOP_FUNC_SDC),$(MACRO_LIBS) $(TOP_PART_LIB),$(TOP_PART_BOX),$(TOP_SYNTH_THREADS))
 
 # LAYOUT
-TOP_LIBS = $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(PART)/dfu_part_slow.lib
-TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' \
+TOP_LIBS = $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_SLOW_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_FAST_LIB)
+TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
   PART_LEF=$(TOP_PART_LEF) TOP_BUILD=$(TOP) TOP_THREADS=$(TOP_PNR_THREADS) \
-  TOP_DONT_USE='$(PLACE_DONT_USE)'
+  TOP_DONT_USE='$(PLACE_DONT_USE)' TOP_REPAIR_DESIGN_ARGS='$(TOP_REPAIR_DESIGN_ARGS)' \
+  TOP_CTS_ARGS='$(TOP_CTS_ARGS)' TOP_CTS_HOOK='$(TOP_CTS_HOOK)' TOP_EXTRACT_ARGS='$(TOP_EXTRACT_ARGS)'
 
 top-floorplan: $(TOP)/2_floorplan.odb
 
-$(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_PART_LEF) $(PART)/dfu_part_slow.lib FORCE
-	$(call write_stamp,$(TOP_NETLIST) $(TOP_PART_LEF) $(PART)/dfu_part_slow.lib $(TOP_FLOW) $(TOP_SDC_FILES))
+$(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) FORCE
+	$(call write_stamp,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_FLOW) $(TOP_SDC_FILES))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
 	$(TOP_PNR_ENV) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) \
@@ -57,12 +63,47 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
 top-place: $(TOP)/3_place.def $(TOP)/unconstrained.txt $(TOP)/overlap.txt $(TOP)/channels.txt $(TOP)/pins.txt
 
 $(TOP)/place.sha: $(TOP)/floorplan.sha FORCE
-	$(call write_stamp,$(TOP)/floorplan.sha flow/top/place.tcl flow/top/paths.tcl,'$(PLACE_DONT_USE)')
+	$(call write_stamp,$(TOP)/floorplan.sha flow/top/place.tcl flow/top/paths.tcl flow/top/scan_stitch.tcl \
+	  flow/top/scan_trace.tcl tools/top_tools.mk,'$(PLACE_DONT_USE)')
 
 $(TOP)/3_place.def: $(TOP)/2_floorplan.odb $(TOP)/place.sha
 	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
 	  $(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(TOP)/place.log
+
+# SCAN
+# The chains are stitched inside placement; this is the order they took.
+top-scan: $(TOP)/3_place_scan_chains.txt
+
+$(TOP)/3_place_scan_chains.txt: $(TOP)/3_place.def
+
+# CLOCK TREE
+# The tree and repair in functional mode, then hold repair in shift mode.
+top-cts: $(TOP)/4_cts.def
+
+$(TOP)/cts.sha: $(TOP)/place.sha FORCE
+	$(call write_stamp,$(TOP)/place.sha flow/top/cts.tcl flow/top/clock_hang.tcl flow/top/corners.tcl \
+	  flow/top/hold_shift.tcl $(TOP_CTS_HOOK) $(TOP_PART_FAST_LIB) $(FAST_LIBS),'$(TOP_CTS_ARGS)')
+
+$(TOP)/4_cts.def: $(TOP)/3_place.def $(TOP)/cts.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || { tail -30 $(TOP)/cts.log; exit 1; }
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_SHIFT_SDC) TOP_STAGE_IN=4_1_cts TOP_STAGE_OUT=4_cts \
+	  TOP_ESTIMATE='estimate_parasitics -placement' \
+	  $(PNR_RUN) flow/top/hold_shift.tcl > $(TOP)/cts_shift.log 2>&1 || { tail -30 $(TOP)/cts_shift.log; exit 1; }
+	@grep -E '^(worst slack|tns|macro clock)' $(TOP)/cts.log
+	@grep -E '^worst slack' $(TOP)/cts_shift.log
+
+# ROUTING
+top-route: $(TOP)/5_route.def
+
+$(TOP)/route.sha: $(TOP)/cts.sha FORCE
+	$(call write_stamp,$(TOP)/cts.sha flow/top/route.tcl)
+
+$(TOP)/5_route.def: $(TOP)/4_cts.def $(TOP)/route.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	@grep -E '^(worst slack|tns)|GRT-0119|DRT-9999|violations' $(TOP)/route.log | tail -12
 
 # Every endpoint constrained, every constraint matching and every supply pin
 # connected, in both modes.
@@ -72,10 +113,60 @@ $(TOP)/check_%.rpt: $(TOP)/3_place.def flow/top/check.tcl constraints/dfu_top_%.
 	@mv $@.new.endpoints $@.endpoints
 	@mv $@.new $@
 
-$(TOP)/unconstrained.txt: $(TOP)/check_func.rpt $(TOP)/check_shift.rpt
-	LC_ALL=C comm -12 $(TOP)/check_func.rpt.endpoints $(TOP)/check_shift.rpt.endpoints > $@.new
-	@if [ -s $@.new ]; then echo "endpoints timed in neither mode:"; head $@.new; exit 1; fi
+# A scan input behind a partition waits for a view that times the
+# partition's scan output; every other endpoint timed in neither mode fails.
+$(TOP)/unconstrained.txt: $(TOP)/check_func.rpt $(TOP)/check_shift.rpt scripts/top_untimed.py
+	LC_ALL=C comm -12 $(TOP)/check_func.rpt.endpoints $(TOP)/check_shift.rpt.endpoints > $(TOP)/untimed_both.txt
+	python3 scripts/top_untimed.py $(TOP)/untimed_both.txt --chains $(TOP)/3_place_scan_chains.txt \
+	  --part-lib $(TOP_PART_SLOW_LIB) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
+	@tail -1 $@
+
+# FINAL
+# Fill, the final database, DEF and netlist, the chain order and the
+# extracted timing at both corners.
+top-final: $(TOP)/6_final.def
+
+$(TOP)/final.sha: $(TOP)/route.sha FORCE
+	$(call write_stamp,$(TOP)/route.sha flow/top/final.tcl flow/top/scan_trace.tcl flow/top/clock_hang.tcl,'$(TOP_EXTRACT_ARGS)')
+
+$(TOP)/6_final.def: $(TOP)/5_route.def $(TOP)/final.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/final.tcl > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
+	@grep -E '^(worst slack|tns|corner|cells|main domain)' $(TOP)/final.log
+
+$(TOP)/scan_chains.txt $(TOP)/6_final.v: $(TOP)/6_final.def
+
+# GDS
+# The cells' and the partition's layouts merged into the final DEF. The
+# banks have no layout in the kit and stay as their abstracts. Only with
+# TOP_PART_GDS set empty on the command line does the partition stay as its
+# abstract too, for a trial before the partition has a layout.
+TOP_PART_GDS ?= $(PART)/dfu_part.gds
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_EMPTY := $(BANK_MACRO)$(if $(TOP_PART_GDS),,|dfu_part)
+
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_PART_GDS) flow/top/gds.py
+	$(if $(TOP_PART_GDS),,@echo "the partition stays as its abstract in $@")
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd out=$(TOP)/6_final.new.gds \
+	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(TOP_PART_LEF)' \
+	  -rd gds='$(TOP_CELL_GDS) $(TOP_PART_GDS)' -rd allow_empty='$(TOP_GDS_EMPTY)' \
+	  -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	@mv $(TOP)/6_final.new.gds $@
+	@tail -1 $(TOP)/gds.log
+
+# The routed layout, fill included, against the partitions' polygons, which
+# sign-off's placement and macro checks compare as boxes.
+$(TOP)/final_overlap.txt: $(TOP)/6_final.def scripts/check_overlap.py
+	python3 scripts/check_overlap.py $< $(TOP_CHECK_LEFS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# SIGN-OFF
+top-signoff: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/final_overlap.txt
+	signoff run signoff/dfu_top.toml -j 6 --out $(BUILD)/signoff/dfu_top_full
 
 # FLOORPLAN CHECKS
 # The placer and the sign-off placement check compare outlines, so the
@@ -125,8 +216,15 @@ check-top-fails: $(TOP)/3_place.def scripts/check_overlap.py scripts/check_chann
 top-early: $(TOP)/3_place.def part-views
 	signoff run signoff/dfu_top.toml --early $(TOP)/3_place.def --out $(TOP)/early
 
-# PICTURE
+# PICTURES
 top-picture: $(TOP)/3_place.png
+top-route-picture: runs/top_route.png
+
+runs/top_route.png: $(TOP)/6_final.def flow/top/route_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(TOP_PART_LEF) \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  openroad -exit -no_init flow/top/route_image.tcl > $(TOP)/route_image.log 2>&1 || { tail -30 $(TOP)/route_image.log; exit 1; }
+
 
 $(TOP)/3_place.png: $(TOP)/3_place.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(TOP_PART_LEF) \
