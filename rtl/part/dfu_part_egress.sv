@@ -38,8 +38,20 @@ module dfu_part_egress (
   end
 
   // ASSERTIONS
+  // The checks start at the first reset. From a random start the partition's reset input
+  // can read high for a few cycles at the top, before the top's reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One request outstanding at a time
-  a_one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     request |-> !waiting)
     else $error("record requested while an earlier request is unanswered");
 

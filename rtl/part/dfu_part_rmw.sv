@@ -171,33 +171,45 @@ module dfu_part_rmw
   assign write_data = merge_word;
 
   // ASSERTIONS
+  // The checks start at the first reset. From a random start the partition's reset input
+  // can read high for a few cycles at the top, before the top's reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Pixel written three cycles after it enters the partition
-  a_write_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_write_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(touch, 2) |-> write_request && {write_macro, write_address} == $past({read_macro, read_address}, 2))
     else $error("slice %0d: pixel for slot %0d column %0d not written at edge 6 (write %b, macro %0d, address %0d)",
                 slice_number, $past(in_slot, 2), $past(in_col, 2), write_request, write_macro, write_address);
 
   // Merge into the cell in flight in one cycle
   for (genvar k = 0; k < 4; k++) begin : g_merge_check
-    a_merge_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_merge_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       contribution_valid && contribution_hit |=> merge_word[16*k +: 16] == $past(merge_word[16*k +: 16]) + 16'($past(gain[k])))
       else $error("slice %0d field %0d: merge register holds %0d after adding %0d to %0d",
                   slice_number, k, merge_word[16*k +: 16], $past(gain[k]), $past(merge_word[16*k +: 16]));
   end
 
   // Row end drops the cell in flight
-  a_row_end_drops: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_row_end_drops: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     contribution_row_end |=> !merge_live)
     else $error("slice %0d: cell %03h still in flight after a row end", slice_number, merge_cell);
 
   // Hit only on the live cell
-  a_hit_live: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_hit_live: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     contribution_valid && contribution_hit |-> merge_live && merge_cell == contribution_cell)
     else $error("slice %0d: contribution to cell %03h matched cell %03h (live %b)",
                 slice_number, contribution_cell, merge_cell, merge_live);
 
   // A new cell in flight always comes from a read
-  a_live_from_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_live_from_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $rose(merge_live) |-> $past(contribution_valid && !contribution_hit))
     else $error("slice %0d: cell %03h became live without a read", slice_number, merge_cell);
 

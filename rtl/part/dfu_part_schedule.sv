@@ -136,13 +136,25 @@ module dfu_part_schedule
   end
 
   // ASSERTIONS
+  // The checks start at the first reset. From a random start the partition's reset input
+  // can read high for a few cycles at the top, before the top's reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Frame end only on a row end
-  a_frame_end_on_row_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_frame_end_on_row_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     in_valid && in_frame_end |-> in_row_end)
     else $error("frame end without a row end");
 
   // No more completed frames than the queue holds
-  a_frame_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_frame_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     frame_ends <= 3'(QUEUE_DEPTH))
     else $error("%0d completed frames waiting for the blur", frame_ends);
 

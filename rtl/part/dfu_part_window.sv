@@ -89,15 +89,27 @@ module dfu_part_window
   assign blur_read_granted = |blur_read_here;
 
   // ASSERTIONS
+  // The checks start at the first reset. From a random start the partition's reset input
+  // can read high for a few cycles at the top, before the top's reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Splat never waits for a clear
-  a_splat_write_wins: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_splat_write_wins: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     splat_write_request |-> ram_write_enable[splat_write_macro]
                          && ram_write_address[splat_write_macro] == splat_write_address
                          && ram_write_data[splat_write_macro] == splat_write_data)
     else $error("splat write to macro %0d word %0d lost the port", splat_write_macro, splat_write_address);
 
   // Splat stays out of slots being cleared
-  a_splat_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_splat_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     splat_write_request |-> !clear_pending[{splat_write_address[6], splat_write_macro}])
     else $error("splat write to slot %0d while its clear is pending", {splat_write_address[6], splat_write_macro});
 

@@ -52,9 +52,20 @@ module dfu_frame_queue
   end
 
   // CHECKS
-  overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since the state is unknown before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     frame_push && !frame_release |-> queue_count != 3'(QUEUE_DEPTH));
-  underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     frame_release |-> queue_count != '0);
 
   // ENTRIES
