@@ -19,5 +19,10 @@ read_sdc $::env(PART_SDC)
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The timer takes the extracted wires only from a SPEF. Without them the view
+# lost about 50 ps of clock-to-output at the slow corner.
 set view $::env(PART_VIEW)
+write_spef [file rootname $view].spef
+read_spef [file rootname $view].spef
+
 write_timing_model -cell_name $design -library_name [file rootname [file tail $view]] $view
