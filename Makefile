@@ -348,8 +348,8 @@ ci:
 	@scripts/run_checks.sh \
 	  'model=$(MAKE) --no-print-directory model-test' \
 	  'cases=$(MAKE) --no-print-directory check-cases' \
-	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
-	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
+	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
+	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
 	  'part-place=$(MAKE) --no-print-directory part-place' \
 	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
 	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
