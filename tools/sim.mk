@@ -62,13 +62,16 @@ $(SCAN_CELLS): tests/scan/cell_library.py $(SCAN_CELL_SOURCES)
 	@mkdir -p $(@D)
 	@python3 -B tests/scan/cell_library.py $(SCAN_CELL_SOURCES) --vt R L SL -o $@
 
-# Netlists and the chain order that the layout writes. The partition's
-# netlist is simulated inside the top as well.
-SCAN_PART_NETLIST ?= $(PART_PLACED_NETLIST)
-SCAN_PART_CHAIN_FILE ?= $(firstword $(wildcard $(BUILD)/part/place/*scan_chains.txt))
-SCAN_TOP_LAYOUT ?= $(BUILD)/top/3_place.def
-SCAN_TOP_NETLIST ?= $(BUILD)/top/3_place.v
-SCAN_TOP_CHAIN_FILE ?= $(BUILD)/top/3_place_scan_chains.txt
+# The routed netlists and the chain order that the top's last stage writes.
+# The partition's routed netlist is simulated inside the top as well. Its own
+# flow writes no chain order, so its chains come from the netlist alone. A
+# target depends on the layout step, which writes the netlist beside it.
+SCAN_PART_LAYOUT ?= $(BUILD)/part/route/route.def
+SCAN_PART_NETLIST ?= $(BUILD)/part/route/route.v
+SCAN_PART_CHAIN_FILE ?=
+SCAN_TOP_LAYOUT ?= $(BUILD)/top/6_final.def
+SCAN_TOP_NETLIST ?= $(BUILD)/top/6_final.v
+SCAN_TOP_CHAIN_FILE ?= $(BUILD)/top/scan_chains.txt
 
 # Chains 0 to 3 shift on clk and the top's chain 4 on reg_clk.
 SCAN_PART_CLOCKS := clk clk clk clk
@@ -94,36 +97,43 @@ endef
 scan_passed = test "$$(cat $(1)/status)" = 0 && grep -qx 'SCAN PASS' $(1)/sim.log
 
 # A copy of the netlist with the SI of one flop half way along chain 0 tied
-# low must fail on that chain.
+# low must fail on that chain and on no other.
 define scan_caught
 	@if $(call scan_passed,$(1)); then echo "the shift run passed a cut chain"; exit 1; fi
 	@grep -q 'SCAN FAIL chain 0 ' $(1)/sim.log || { echo "the shift run failed, but not on chain 0"; exit 1; }
+	@grep -qE '^chain 0: .* [1-9][0-9]* wrong$$' $(1)/sim.log || { echo "the shift run ended before its summary"; exit 1; }
+	@if grep -E '^chain [1-9][0-9]*: .* [1-9][0-9]* wrong$$' $(1)/sim.log; then \
+	  echo "the shift run also failed on an intact chain"; exit 1; fi
 	@echo "the cut chain was caught"
 endef
 
 SCAN_PART_BUILD := $(SIM_BUILD)/scan_part
 SCAN_TOP_BUILD := $(SIM_BUILD)/scan_top
 
-scan-shift-part: $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+scan_netlist = test -f $(1) || { echo "no netlist $(1)"; exit 1; }
+
+scan-shift-part: $(SCAN_PART_LAYOUT) $(SCAN_CELLS)
+	@$(call scan_netlist,$(SCAN_PART_NETLIST))
 	$(call scan_trace,dfu_part,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAIN_FILE),$(SCAN_PART_BUILD),$(SCAN_PART_CLOCKS))
 	$(call scan_run,scan_part_tb,$(SCAN_PART_NETLIST),$(SCAN_PART_BUILD),$(SCAN_PART_BUILD))
 	@$(call scan_passed,$(SCAN_PART_BUILD))
 
-scan-shift-part-fails: $(SCAN_PART_NETLIST) $(SCAN_CELLS)
+scan-shift-part-fails: $(SCAN_PART_LAYOUT) $(SCAN_CELLS)
+	@$(call scan_netlist,$(SCAN_PART_NETLIST))
 	$(call scan_trace,dfu_part,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAIN_FILE),$(SCAN_PART_BUILD)/cut,$(SCAN_PART_CLOCKS))
 	@python3 -B tests/scan/cut_chain.py $(SCAN_PART_NETLIST) --chains $(SCAN_PART_BUILD)/cut/chains.json \
 	  --chain 0 -o $(SCAN_PART_BUILD)/cut/dfu_part.v
 	$(call scan_run,scan_part_tb,$(SCAN_PART_BUILD)/cut/dfu_part.v,$(SCAN_PART_BUILD)/cut,$(SCAN_PART_BUILD)/cut)
 	$(call scan_caught,$(SCAN_PART_BUILD)/cut)
 
-scan-shift-top: $(SCAN_TOP_LAYOUT) $(SCAN_PART_NETLIST) $(SCAN_CELLS)
-	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+scan-shift-top: $(SCAN_TOP_LAYOUT) $(SCAN_PART_LAYOUT) $(SCAN_CELLS)
+	@$(call scan_netlist,$(SCAN_TOP_NETLIST)) && $(call scan_netlist,$(SCAN_PART_NETLIST))
 	$(call scan_trace,dfu_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_CHAIN_FILE),$(SCAN_TOP_BUILD),$(SCAN_TOP_CLOCKS))
 	$(call scan_run,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_BUILD),$(SCAN_TOP_BUILD))
 	@$(call scan_passed,$(SCAN_TOP_BUILD))
 
-scan-shift-top-fails: $(SCAN_TOP_LAYOUT) $(SCAN_PART_NETLIST) $(SCAN_CELLS)
-	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)"; exit 1; }
+scan-shift-top-fails: $(SCAN_TOP_LAYOUT) $(SCAN_PART_LAYOUT) $(SCAN_CELLS)
+	@$(call scan_netlist,$(SCAN_TOP_NETLIST)) && $(call scan_netlist,$(SCAN_PART_NETLIST))
 	$(call scan_trace,dfu_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN_TOP_CHAIN_FILE),$(SCAN_TOP_BUILD)/cut,$(SCAN_TOP_CLOCKS))
 	@python3 -B tests/scan/cut_chain.py $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_BUILD)/cut/chains.json \
 	  --chain 0 -o $(SCAN_TOP_BUILD)/cut/dfu_top.v
