@@ -354,52 +354,58 @@ Lost reset of the cleared-slot count      caught, ``s_splat_tready`` unknown fro
 Scan shift
 ~~~~~~~~~~
 
+The shift runs on the routed netlists. The partition's route-stage netlist is run on its own, and
+the top's final netlist is run with that same partition netlist in all four instances, so the
+partitions' chains are shifted through the top's ports.
+
 The chains are traced in the netlist itself (tests/scan/trace_chains.py). From each ``scan_in`` bit
 the trace follows scan flops, buffers, inverters, latches and partition instances to a ``scan_out``
 bit, and fails on a chain that breaks, forks, loops, leaves at another index, holds no flop or is
 clocked from another clock than its own. Chains 0 to 3 must shift on ``clk`` and the top's chain 4
-on ``reg_clk``. Where the layout writes its chain order, the traced order of flops and partitions
-must equal it. At the top the partitions are simulated from their own netlist, so each main chain
-runs through one chain of each partition.
+on ``reg_clk``. At the top the traced order of flops and partitions must equal the chain file that
+the final layout step writes (``scan_chains.txt``). The partition's flow writes no chain file, so
+its chains are taken from the netlist alone. Each main chain of the top runs through the chain of
+the same index in every partition.
 
 The netlist then runs with the kit's cell models and no timing, from an unknown state, with
-``scan_en`` high and ``clk`` and ``reg_clk`` both at 10 ns and in phase. Every chain shifts for
-twice its length. A run of 0011 fills it once and random bits follow, and each bit that has passed
-the whole chain is compared at ``scan_out``. ASAP7's scan flop has only an inverted output, so a
-chain inverts once per flop, and the trace gives the expected polarity. The kit has models of its
-regular threshold voltage cells only. The low and super-low cells have the same function, so the
-model of each cell is copied under their names into the build folder for the run.
+``scan_en`` high and ``clk`` and ``reg_clk`` both at 10 ns and in phase. All chains shift together
+for twice the length of the longest one. A run of 0011 fills each chain once and random bits
+follow, and each bit that has passed the whole chain is compared at ``scan_out``. ASAP7's scan flop
+has only an inverted output, so a chain inverts once per flop, and the trace gives the expected
+polarity. The kit has models of its regular threshold voltage cells only. The low and super-low
+cells have the same function, so the model of each cell is copied under their names into the build
+folder for the run.
 
 ``make scan-shift-part-fails`` and ``make scan-shift-top-fails`` tie the scan input of the flop half
-way along chain 0 low in a copy of the netlist, keep the chain table of the intact netlist, and
-must fail on chain 0.
+way along chain 0 low in a copy of the netlist and keep the chain table of the intact netlist. The
+run must fail on chain 0, and every other chain must still shift without a wrong bit. At the top
+the cut flop is one of the top's own, not a partition's.
 
-=====================  ==================  ===========================================================
-Level                  Netlist             Result
-=====================  ==================  ===========================================================
-Partition              placed              fails, not stitched (each flop's scan input is its own
-                                           output, so nothing takes up ``scan_in[0]``)
-Top                    placed, stitched    fails where the top's chains reach the partitions, whose
-                                           netlist is not stitched
-=====================  ==================  ===========================================================
+The results below are from the layouts of the last sign-off runs (part-route-4 and top-route-5).
 
-Both benches were also tried with a copy of the partition's placed netlist stitched by instance
-name outside the flow. The figures below are from that trial and will change with the real stitch
-and with each new top placement.
+==========================  ===============================  =========================================
+Run                         Flops per chain                  Result
+==========================  ===============================  =========================================
+Partition                   342, 343, 343, 343               pass, 1,377 bits compared, none wrong
+Top                         2,482, 2,504, 2,492, 2,516, 75   pass, order equal to the chain file,
+                                                             15,096 bits compared, none wrong
+Partition, chain 0 cut      flop 172 of 342                  caught, 172 of 345 bits wrong on chain 0
+Top, chain 0 cut            flop 1,242 of 2,482              caught, 1,279 of 2,551 bits wrong on
+                                                             chain 0
+==========================  ===============================  =========================================
 
-==============================  =================================  ====================================
-Run                             Flops per chain                    Result
-==============================  =================================  ====================================
-Partition                       343, 343, 343, 342                 pass, 1,377 bits compared
-Top with the trial partition    about 2,500 each, and 75 in 4      pass, order equal to the layout's
-Partition, chain 0 cut          flop 172 of 343                    caught, 172 of 344 bits wrong
-Top, chain 0 cut                flop 1,243 of 2,485                caught, 1,273 of 2,540 bits wrong
-==============================  =================================  ====================================
+Each main chain of the top holds between 1,114 and 1,144 of the top's own flops and four
+partition chains. The top's run also passes with seeds 2 and 3, and both levels pass in Icarus
+Verilog with the same benches (the top takes about 14 minutes there, so it is not a make target).
 
 Not checked here:
 
 * Capture. The chains are only shifted, and no pattern is applied with ``scan_en`` low.
 * Timing of the shift paths. The cells run without delays, so hold is left to static timing.
-* Clock trees. There is none yet. In a simulation without delays, a link between flops on branches
-  of different depth could shift by two. A trial with 14 buffers and a clock gate between two scan
-  flops shifted correctly, but a failure after the tree is built should be read with this in mind.
+* Races in the clock trees. Without delays, a link whose capturing flop sits deeper in the tree
+  than its launching flop could shift by two. On the routed chains every flop's clock passes 7 or
+  8 buffers and clock gates from its port (3 on chain 4), and along a link the capturing flop is
+  never more than one stage deeper. The launching flop's own output takes two stages of its
+  model, and both simulators shifted every chain correctly.
+* The order of the partition's chains, which no chain file records. Their lengths and ends agree
+  with the stitch's own report in the placement log.

@@ -12,7 +12,7 @@ module scan_shifter #(
 
   int lengths [CHAINS];
   bit inverted [CHAINS];
-  bit patterns [CHAINS][$];
+  bit patterns [];                               // chain by chain, shifts + 1 bits each
   int shifts;
   int errors = 0;
   int chain_errors [CHAINS];
@@ -29,9 +29,10 @@ module scan_shifter #(
     shifts = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), lengths[chain]) || lengths[chain] < 1) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value) || value < 1) begin
         $fatal(1, "SCAN FAIL no length for chain %0d", chain);
       end
+      lengths[chain] = value;
       if (!$value$plusargs($sformatf("inverted%0d=%%d", chain), value)) begin
         $fatal(1, "SCAN FAIL no inversion for chain %0d", chain);
       end
@@ -40,9 +41,10 @@ module scan_shifter #(
     end
 
     // A run of 0011 fills each chain once, and random bits follow it.
+    patterns = new[CHAINS * (shifts + 1)];
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int index = 0; index <= shifts; index++) begin
-        patterns[chain].push_back(index < lengths[chain] ? index[1] : 1'($urandom));
+        patterns[chain * (shifts + 1) + index] = index < lengths[chain] ? index[1] : 1'($urandom);
       end
     end
 
@@ -50,7 +52,7 @@ module scan_shifter #(
     // scan_in changes at the falling edge; after edge n the chain output holds
     // the bit driven before edge n - length + 1.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      scan_in[chain] = patterns[chain][0];
+      scan_in[chain] = patterns[chain * (shifts + 1)];
     end
     for (int edge_count = 1; edge_count <= shifts; edge_count++) begin
       @(posedge clk);
@@ -58,7 +60,7 @@ module scan_shifter #(
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_count >= lengths[chain]) begin
           logic expected;
-          expected = patterns[chain][edge_count - lengths[chain]] ^ inverted[chain];
+          expected = patterns[chain * (shifts + 1) + edge_count - lengths[chain]] ^ inverted[chain];
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
             chain_errors[chain]++;
@@ -69,7 +71,7 @@ module scan_shifter #(
             end
           end
         end
-        scan_in[chain] = patterns[chain][edge_count];
+        scan_in[chain] = patterns[chain * (shifts + 1) + edge_count];
       end
     end
 
