@@ -325,6 +325,7 @@ part-signoff: $(PART_GDS) $(PART_ROUTE)/route.def
 -include flow/top/top.mk
 include tools/sim.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.
