@@ -341,6 +341,17 @@ Partitions route on M1 to M5 and bring their supply pins out on M5. The top rout
 the partitions from M6 with a macro grid. The static IR-drop limit of 3% is shared out as 1.0%
 inside a partition and 2.0% in the top, with 1.5 mW per 128x64 macro and 1.8 mW per 256x64 macro.
 
+The four partitions draw about 240 of the block's 288 mW, so the top's grid is sized for them. Each
+net has M7 straps of 0.544 um every 2.7 um and M6 straps of 0.288 um every 1.35 um, a fifth of each
+layer, and the M6 straps cross every M5 supply pin of the partitions. The pocket's rows get the core
+grid's M5 straps (0.12 um every 5.4 um) with via stacks to the rails and to M6, kept 1 um from the
+banks and 0.5 um from the partitions, and clear of the partitions' M5 signal pins.
+
+The block is fed from the package bumps. We assume a bump of each net every 48 um, the VSS array
+offset from the VDD array by half a pitch in both directions, and a 16 um landing pad that joins
+every M7 strap of its net beneath it. Sign-off's IR check takes three feed points on each of those
+straps, 6 um apart along the strap.
+
 Clock tree
 ~~~~~~~~~~
 

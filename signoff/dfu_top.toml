@@ -1,4 +1,4 @@
-include = "signoff/dfu_top.limits.toml"
+include = ["signoff/dfu_top.limits.toml", "signoff/dfu_top_sources.toml"]
 design = "designs/dfu_top.json"
 
 [files]
@@ -47,24 +47,9 @@ names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wd
 reason = "byte address bits 1:0 are ignored and no register field reaches above bit 27 (interface specification, register port and register map)"
 
 # POWER
-# Feed points stand for a bump array at 48 um pitch over the die, each on the
-# nearest M7 strap of its net.
+# The feed points, under the package bumps, are in a generated file.
 [power]
 macro_mw.fakeram_256x64 = 1.8
-sources.VDD = [
-  ["M7", 24.304, 24.0], ["M7", 24.304, 72.0], ["M7", 24.304, 120.0], ["M7", 24.304, 168.0], ["M7", 24.304, 216.0],
-  ["M7", 67.504, 24.0], ["M7", 67.504, 72.0], ["M7", 67.504, 120.0], ["M7", 67.504, 168.0], ["M7", 67.504, 216.0],
-  ["M7", 121.504, 24.0], ["M7", 121.504, 72.0], ["M7", 121.504, 120.0], ["M7", 121.504, 168.0], ["M7", 121.504, 216.0],
-  ["M7", 164.704, 24.0], ["M7", 164.704, 72.0], ["M7", 164.704, 120.0], ["M7", 164.704, 168.0], ["M7", 164.704, 216.0],
-  ["M7", 218.704, 24.0], ["M7", 218.704, 72.0], ["M7", 218.704, 120.0], ["M7", 218.704, 168.0], ["M7", 218.704, 216.0],
-]
-sources.VSS = [
-  ["M7", 23.600, 24.0], ["M7", 23.600, 72.0], ["M7", 23.600, 120.0], ["M7", 23.600, 168.0], ["M7", 23.600, 216.0],
-  ["M7", 66.800, 24.0], ["M7", 66.800, 72.0], ["M7", 66.800, 120.0], ["M7", 66.800, 168.0], ["M7", 66.800, 216.0],
-  ["M7", 120.800, 24.0], ["M7", 120.800, 72.0], ["M7", 120.800, 120.0], ["M7", 120.800, 168.0], ["M7", 120.800, 216.0],
-  ["M7", 164.000, 24.0], ["M7", 164.000, 72.0], ["M7", 164.000, 120.0], ["M7", 164.000, 168.0], ["M7", 164.000, 216.0],
-  ["M7", 218.000, 24.0], ["M7", 218.000, 72.0], ["M7", 218.000, 120.0], ["M7", 218.000, 168.0], ["M7", 218.000, 216.0],
-]
 
 # MODES
 [[mode]]

@@ -141,19 +141,28 @@ $(TOP)/scan_chains.txt $(TOP)/6_final.v: $(TOP)/6_final.def
 # The cells' and the partition's layouts merged into the final DEF. The
 # banks have no layout in the kit and stay as their abstracts. Only with
 # TOP_PART_GDS set empty on the command line does the partition stay as its
-# abstract too, for a trial before the partition has a layout.
+# abstract too, for a trial before the partition has a layout. The reader
+# takes a relative LEF path from the DEF's folder and then places a dummy of
+# zero size, which puts the mirrored partitions off their places, so the
+# partition's abstract goes by its full path and a dummy stops the merge.
 TOP_PART_GDS ?= $(PART)/dfu_part.gds
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_GDS_EMPTY := $(BANK_MACRO)$(if $(TOP_PART_GDS),,|dfu_part)
 
 top-gds: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_PART_GDS) flow/top/gds.py
+TOP_GDS_LEFS = $(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(abspath $(TOP_PART_LEF))
+
+$(TOP)/gds.sha: $(TOP)/6_final.def $(TOP_PART_GDS) FORCE
+	$(call write_stamp,$(TOP)/6_final.def $(TOP_PART_GDS) $(TOP_PART_LEF) flow/top/gds.py,'$(TOP_GDS_LEFS)' '$(TOP_GDS_EMPTY)')
+
+$(TOP)/6_final.gds: $(TOP)/gds.sha
 	$(if $(TOP_PART_GDS),,@echo "the partition stays as its abstract in $@")
-	klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd out=$(TOP)/6_final.new.gds \
-	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(TOP_PART_LEF)' \
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def -rd out=$(TOP)/6_final.new.gds \
+	  -rd lefs='$(TOP_GDS_LEFS)' \
 	  -rd gds='$(TOP_CELL_GDS) $(TOP_PART_GDS)' -rd allow_empty='$(TOP_GDS_EMPTY)' \
 	  -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	@if grep -q 'Macro not found' $(TOP)/gds.log; then grep 'Macro not found' $(TOP)/gds.log; exit 1; fi
 	@mv $(TOP)/6_final.new.gds $@
 	@tail -1 $(TOP)/gds.log
 
@@ -230,3 +239,23 @@ $(TOP)/3_place.png: $(TOP)/3_place.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(TOP_PART_LEF) \
 	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	  openroad -exit -no_init flow/top/image.tcl > $(TOP)/image.log 2>&1 || { tail -30 $(TOP)/image.log; exit 1; }
+
+# POWER FEED
+# Sign-off's IR check feeds each supply net at the package bumps' landing pads
+# on the M7 straps. The die side follows from the partition and the channels.
+BUMP_ARGS := --pdn flow/top/pdn.tcl --die 239.76 --bump-pitch 48 --origin 12 --pad 16 --rows -6 0 6
+
+.PHONY: power-sources check-sources check-sources-fails
+power-sources:
+	python3 scripts/bump_sources.py $(BUMP_ARGS) --output signoff/dfu_top_sources.toml
+
+check-sources: $(TOP)/6_final.def
+	python3 scripts/bump_sources.py $(BUMP_ARGS) --check $(TOP)/6_final.def
+
+# Straps moved by a quarter pitch must leave every point off its net.
+check-sources-fails: $(TOP)/6_final.def
+	@sed 's/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.7 -offset 2.0/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.7 -offset 2.675/' \
+	  flow/top/pdn.tcl > $(TOP)/pdn_shifted.tcl
+	@if python3 scripts/bump_sources.py $(subst flow/top/pdn.tcl,$(TOP)/pdn_shifted.tcl,$(BUMP_ARGS)) \
+	  --check $(TOP)/6_final.def; then echo "shifted straps passed"; exit 1; fi
+	@echo "the shifted straps were caught"
