@@ -349,8 +349,10 @@ banks and 0.5 um from the partitions, and clear of the partitions' M5 signal pin
 
 The block is fed from the package bumps. We assume a bump of each net every 48 um, the VSS array
 offset from the VDD array by half a pitch in both directions, and a 16 um landing pad that joins
-every M7 strap of its net beneath it. Sign-off's IR check takes three feed points on each of those
-straps, 6 um apart along the strap.
+every M7 strap of its net beneath it. Sign-off's IR check takes nine feed points on each of those
+straps, 2 um apart, for the pad's contact along 16 um of strap. The spacing matters: with three
+points 6 um apart the same layout read 2.1% instead of 1.2%, because each point then carries a
+third of a strap's current through a 0.544 um square.
 
 Clock tree
 ~~~~~~~~~~

@@ -243,7 +243,7 @@ $(TOP)/3_place.png: $(TOP)/3_place.def flow/top/image.tcl
 # POWER FEED
 # Sign-off's IR check feeds each supply net at the package bumps' landing pads
 # on the M7 straps. The die side follows from the partition and the channels.
-BUMP_ARGS := --pdn flow/top/pdn.tcl --die 239.76 --bump-pitch 48 --origin 12 --pad 16 --rows -6 0 6
+BUMP_ARGS := --pdn flow/top/pdn.tcl --die 239.76 --bump-pitch 48 --origin 12 --pad 16 --rows -8 -6 -4 -2 0 2 4 6 8
 
 .PHONY: power-sources check-sources check-sources-fails
 power-sources:
