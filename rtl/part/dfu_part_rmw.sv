@@ -171,14 +171,17 @@ module dfu_part_rmw
   assign write_data = merge_word;
 
   // ASSERTIONS
-  // The checks start at the first reset. From a random start the partition's reset input
-  // can read high for a few cycles at the top, before the top's reset reaches it.
+  // The checks start after a reset of at least the minimum 8 cycles. From a random start the
+  // reset pipeline in front of the partition can show a few random cycles of either level first.
+  logic [7:0] reset_history;
   logic reset_seen;
 
+  initial reset_history = '0;
   initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
