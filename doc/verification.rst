@@ -319,26 +319,27 @@ Result (``make reset-check``)       Seen
 Stream ports in reset               low from the third edge
 ``ID`` read                         acknowledged 55 ns after the release, value correct
 ``s_splat_tready``                  rose 139 ``clk`` edges after the release
-``m_rgb_tuser``, ``m_rgb_tlast``    unknown at every ``clk`` edge after the release (fails)
+``m_rgb_tuser``, ``m_rgb_tlast``    known at every ``clk`` edge after the release
 Concurrent assertions               none fired from the unknown start
 Lost ``reg_ack`` reset              caught, ``reg_ack`` unknown and never acknowledged
 ==================================  ==========================================================
 
-The check fails on the RTL as it stands. ``m_rgb_tuser`` and ``m_rgb_tlast`` are loaded from the
-output buffer, whose entries have no reset, so they stay unknown until the first beat is written.
-The interface specification asks only for ``m_rgb_tvalid`` low in reset, so this is no breach of it,
-but a sink that samples the markers without ``tvalid`` would see X. Resetting the two marker bits
-of the output register would clear it.
+The check passes on the RTL as it stands. The first run found ``m_rgb_tuser`` and ``m_rgb_tlast``
+unknown until the first beat, because they were loaded from the output buffer, whose entries have
+no reset. The interface specification asks only for ``m_rgb_tvalid`` low in reset, but a sink that
+samples the markers without ``tvalid`` would have seen X, so both markers are now reset and held
+low while ``m_rgb_tvalid`` is low.
 
-None of the RTL's concurrent assertions fired. The partition's are disabled while their reset is not
-exactly 1, so the unknown start cannot trip them.
+None of the RTL's concurrent assertions fired. They are disabled while their reset is not exactly
+1, and start only after a reset of at least the minimum 8 cycles, so an unknown or random start
+cannot trip them.
 
 Note that RTL simulation is optimistic about unknown values, because an ``if`` on an unknown
 condition takes its ``else`` branch. With the reset taken out of the partition's count of cleared slots,
 ``win_credits`` is unknown after the clear, yet ``s_splat_tready`` still rose after 139 cycles and
 the RTL check passed that copy. The value only reaches the top through a comparison in an ``if``.
 
-``make reset-check-netlist`` therefore runs the same bench on the placed netlists of both levels,
+``make reset-check-netlist`` therefore runs the same bench on the routed netlists of both levels,
 with the kit's cell models, which carry an unknown through every gate. The target
 ``reset-check-netlist-fails`` synthesizes a copy of the partition's RTL with each patch in
 tests/reset/netlist/ applied, places it in the top's netlist, and requires a failure that the
@@ -347,7 +348,7 @@ partition synthesized from the unchanged RTL does not show.
 ========================================  ======================================================
 Result                                    Seen
 ========================================  ======================================================
-``make reset-check-netlist``              the same two failures, nothing else
+``make reset-check-netlist``              passes (``RESET PASS``) on the routed netlists
 Lost reset of the cleared-slot count      caught, ``s_splat_tready`` unknown from 161 ns
 ========================================  ======================================================
 

@@ -98,6 +98,40 @@ Either the pixel tree and the compositor's record select are brought to their sh
 budgets move toward the measured split (500 ps each way, for example, covers flat-4 and flat-5 and
 still leaves the partition 413 ps). That choice is open and nothing was changed here.
 
+Flat-6, after the grid redesign
+-------------------------------
+
+Flat-6 times the top's routed final of top-route-6 (the dense grid, the partition's views with
+their extracted wires) with the partition of part-route-4, the layouts of the second sign-off
+runs, in all six sessions.
+
+====================================  =======  ======
+Figure (func mode, ps)                flat-6   Budget
+====================================  =======  ======
+Worst setup slack at SS               +19.3
+Worst hold slack at SS                +17.7
+Worst hold slack at FF                +8.5
+Latest ``pix_*`` arrival              488.1    400
+Latest ``cell_ready`` arrival         146.1    400
+Latest ``cfg_*`` arrival              302.9    450
+Latest ``rst_n`` arrival              292.0    450
+Latest ``scan_*`` arrival             166.5    450
+Top's share of ``cell_*`` outputs     605.0    350
+Top's share of ``win_*`` outputs      193.7    500
+Top's share of ``scan_out``           75.9     500
+Clock spread over clk, SS             49.5     100
+====================================  =======  ======
+
+The slack through every partition port is again positive in every copy, mode and corner, the least
+being 127 ps of setup through the ``cell_*`` outputs of ``u_part_ne`` and 29.6 ps of hold through
+``cfg_*`` of ``u_part_nw``. The two overruns of flat-5 have grown: the pixel broadcast arrives
+88 ps after its budget and the compositor takes 255 ps more than its share of the cell outputs,
+because the denser M6 and M7 straps lengthen the pocket's wires. The partition's side still
+covers both, as it does for flat-5. The mean arrival of the partitions' registers is now 9 to
+21 ps after the top's at SS (check-skew), and the spread over all 9,994 registers on ``clk`` is
+49.5 ps at SS and 45.9 ps at TT and FF. SLVT is 23.6% of the top's 28,609 cells and 11.0% of the
+partition's 9,154.
+
 Clock skew
 ----------
 
