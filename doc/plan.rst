@@ -342,17 +342,17 @@ the partitions from M6 with a macro grid. The static IR-drop limit of 3% is shar
 inside a partition and 2.0% in the top, with 1.5 mW per 128x64 macro and 1.8 mW per 256x64 macro.
 
 The four partitions draw about 240 of the block's 288 mW, so the top's grid is sized for them. Each
-net has M7 straps of 0.544 um every 2.7 um and M6 straps of 0.288 um every 1.35 um, a fifth of each
-layer, and the M6 straps cross every M5 supply pin of the partitions. The pocket's rows get the core
+net has M7 straps of 0.544 um every 2.16 um and M6 straps of 0.288 um every 1.35 um, a quarter of
+M7 and a fifth of M6, and the M6 straps cross every M5 supply pin of the partitions. The pocket's rows get the core
 grid's M5 straps (0.12 um every 5.4 um) with via stacks to the rails and to M6, kept 1 um from the
 banks and 0.5 um from the partitions, and clear of the partitions' M5 signal pins.
 
 The block is fed from the package bumps. We assume a bump of each net every 48 um, the VSS array
 offset from the VDD array by half a pitch in both directions, and a 16 um landing pad that joins
 every M7 strap of its net beneath it. Sign-off's IR check takes nine feed points on each of those
-straps, 2 um apart, for the pad's contact along 16 um of strap. The spacing matters: with three
-points 6 um apart the same layout read 2.1% instead of 1.2%, because each point then carries a
-third of a strap's current through a 0.544 um square.
+straps, 2 um apart, for the pad's contact along 16 um of strap. With three points 6 um apart the
+same layout read about a tenth more drop, because each point then carries a third of a strap's
+current through a 0.544 um square.
 
 Clock tree
 ~~~~~~~~~~

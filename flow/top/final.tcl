@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-set top_db $::env(TOP_BUILD)/5_route.odb
+set top_db $::env(TOP_BUILD)/5_2_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] paths.tcl]

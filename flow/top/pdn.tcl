@@ -7,13 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M6 and M7 straps run over the partitions, whose own grid ends on M5. The
 # partitions draw four fifths of the current, so the straps are dense: each
-# net holds a fifth of M6 and of M7.
+# net holds a fifth of M6 and a quarter of M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 2.16 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

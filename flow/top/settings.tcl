@@ -62,6 +62,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # keeps a fifth of each limit in hand.
 set slew_margin 20                           ;# percent
 set weak_driver_slew 200.0                   ;# ps, at the far loads
+set eco_slew 200.0                           ;# ps, at the far loads of a routed net
+set eco_split_reach 40.0                     ;# um, driver to the centre of its loads
+set eco_rounds 2
 set strong_buffer_cell BUFx8_ASAP7_75t_R
 set strong_inverter_cell INVx8_ASAP7_75t_R
 set setup_margin 10.0                        ;# ps

@@ -24,7 +24,7 @@ TOP_PART_LIB ?= $(TOP_PART_SLOW_LIB)
 TOP_PART_BOX := $(if $(TOP_PART_LIB),,dfu_part)
 TOP_PART_RTL := $(if $(TOP_PART_LIB),,rtl/part/dfu_part.sv)
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-gds top-signoff \
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-gds top-signoff \
   top-early top-picture top-route-picture check-top check-top-fails
 
 # SYNTHESIS
@@ -122,15 +122,28 @@ $(TOP)/unconstrained.txt: $(TOP)/check_func.rpt $(TOP)/check_shift.rpt scripts/t
 	@mv $@.new $@
 	@tail -1 $@
 
+# ECO
+# Drivers left with slow edges on their routed wires are upsized or split on
+# the routed database, and only what changed is routed again.
+top-eco: $(TOP)/5_2_eco.def
+
+$(TOP)/eco.sha: $(TOP)/route.sha FORCE
+	$(call write_stamp,$(TOP)/route.sha flow/top/eco.tcl,'$(TOP_EXTRACT_ARGS)')
+
+$(TOP)/5_2_eco.def: $(TOP)/5_route.def $(TOP)/eco.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }
+	@grep -E '^(eco:|worst slack)|violations are left' $(TOP)/eco.log
+
 # FINAL
 # Fill, the final database, DEF and netlist, the chain order and the
 # extracted timing at both corners.
 top-final: $(TOP)/6_final.def
 
-$(TOP)/final.sha: $(TOP)/route.sha FORCE
-	$(call write_stamp,$(TOP)/route.sha flow/top/final.tcl flow/top/scan_trace.tcl flow/top/clock_hang.tcl,'$(TOP_EXTRACT_ARGS)')
+$(TOP)/final.sha: $(TOP)/eco.sha FORCE
+	$(call write_stamp,$(TOP)/eco.sha flow/top/final.tcl flow/top/scan_trace.tcl flow/top/clock_hang.tcl,'$(TOP_EXTRACT_ARGS)')
 
-$(TOP)/6_final.def: $(TOP)/5_route.def $(TOP)/final.sha
+$(TOP)/6_final.def: $(TOP)/5_2_eco.def $(TOP)/final.sha
 	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
 	  $(PNR_RUN) flow/top/final.tcl > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
 	@grep -E '^(worst slack|tns|corner|cells|main domain)' $(TOP)/final.log
@@ -254,7 +267,7 @@ check-sources: $(TOP)/6_final.def
 
 # Straps moved by a quarter pitch must leave every point off its net.
 check-sources-fails: $(TOP)/6_final.def
-	@sed 's/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.7 -offset 2.0/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.7 -offset 2.675/' \
+	@sed 's/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.16 -offset 2.0/-layer M7 -width 0.544 -spacing 0.072 -pitch 2.16 -offset 2.54/' \
 	  flow/top/pdn.tcl > $(TOP)/pdn_shifted.tcl
 	@if python3 scripts/bump_sources.py $(subst flow/top/pdn.tcl,$(TOP)/pdn_shifted.tcl,$(BUMP_ARGS)) \
 	  --check $(TOP)/6_final.def; then echo "shifted straps passed"; exit 1; fi
