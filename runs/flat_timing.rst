@@ -132,6 +132,38 @@ covers both, as it does for flat-5. The mean arrival of the partitions' register
 49.5 ps at SS and 45.9 ps at TT and FF. SLVT is 23.6% of the top's 28,609 cells and 11.0% of the
 partition's 9,154.
 
+Flat-7, on the signed-off layouts
+---------------------------------
+
+Flat-7 times the netlists and sign-off's own parasitics of the signed-off layouts, the partition of
+part-signoff-3 and the top of top-signoff-5 (top-route-8: M7 straps every 2.16 um and the ECO for
+slow edges), in all six sessions.
+
+====================================  =======  ======
+Figure (func mode, ps)                flat-7   Budget
+====================================  =======  ======
+Worst setup slack at SS               +50.4
+Worst hold slack at SS                +19.6
+Worst hold slack at FF                +8.6
+Latest ``pix_*`` arrival              422.6    400
+Latest ``cell_ready`` arrival         272.5    400
+Latest ``cfg_*`` arrival              270.4    450
+Latest ``rst_n`` arrival              244.4    450
+Latest ``scan_*`` arrival             148.4    450
+Top's share of ``cell_*`` outputs     468.4    350
+Top's share of ``win_*`` outputs      142.0    500
+Top's share of ``scan_out``           72.9     500
+Clock spread over clk, SS             54.4     100
+====================================  =======  ======
+
+Every partition port keeps positive slack in every copy, mode and corner, the least being 248 ps
+of setup through the ``cell_*`` outputs of ``u_part_nw`` and 20.8 ps of hold through ``scan_in``
+of ``u_part_nw``. The pixel broadcast is 23 ps over its budget and the compositor 118 ps over its
+share of the cell outputs, both covered by the partition's side as before. The partitions'
+registers are clocked 21 to 28 ps after the top's on average at SS (top 342.6 ps, partitions 363.6
+to 370.2 ps), and the spread over all 9,994 registers on ``clk`` is 54.4 ps at SS, 46.5 ps at TT
+and 44.3 ps at FF.
+
 Clock skew
 ----------
 

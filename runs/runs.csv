@@ -31,3 +31,15 @@ top-route-3,route,-,-,-,0,-,-,-,-,239.76 x 239.76,top_route.rst
 top-route-4,route,0.0,0.0,9.3,0,0,3924,24373,75.0,239.76 x 239.76,top_route.rst
 top-route-5,route,0.0,0.0,10.0,0,0,4183,27776,80.5,239.76 x 239.76,top_route.rst
 top-signoff-1,sign-off,0.0,0.0,10.0,0,0,4192,27776,80.5,239.76 x 239.76,top_signoff_1.rst
+part-signoff-2,sign-off,0.0,0.0,9.1,-,0,1282,9154,34.0,114.048 x 114.48,signoff_2.rst
+part-signoff-3,sign-off,0.0,0.0,9.1,-,0,1282,9154,34.0,114.048 x 114.48,signoff_2.rst
+top-route-6,route,0.0,0.0,8.5,0,0,4296,28409,-,239.76 x 239.76,top_grid_1.rst
+flat-6,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,flat_timing.rst
+top-signoff-2,sign-off,0.0,0.0,6.5,0,-,4305,28609,-,239.76 x 239.76,signoff_2.rst
+top-signoff-3,sign-off,0.0,0.0,6.5,0,0,4305,28609,-,239.76 x 239.76,signoff_2.rst
+top-route-7,route,0.0,0.0,8.7,0,0,4010,24665,-,239.76 x 239.76,top_grid_1.rst
+top-signoff-4,sign-off,0.0,0.0,8.7,0,0,4019,24865,-,239.76 x 239.76,top_eco_1.rst
+top-route-8,eco,0.0,0.0,8.7,0,0,4014,24671,-,239.76 x 239.76,top_eco_1.rst
+top-signoff-5,sign-off,0.0,0.0,8.6,0,0,4023,24871,-,239.76 x 239.76,signoff_2.rst
+flat-7,flat timing,0.0,0.0,8.6,-,-,-,-,-,-,flat_timing.rst
+top-signoff-6,sign-off,0.0,0.0,8.6,0,0,4023,24871,-,239.76 x 239.76,signoff_2.rst
