@@ -91,9 +91,21 @@ The 'tool:' rows were tried again with sign-off 1.6d: the placement and macro ch
 the partitions' bounding boxes, and the project's own polygon overlap check passes on all 109,211
 instances (``build/top/final_overlap.txt``).
 
+Whole make signoff
+------------------
+
+``make signoff`` ran once from a clean clone of commit 50757ce, with an empty build folder, in
+about 30 minutes of steps: 19 passed and 2 failed. The partition passed its sign-off with the same
+figures as part-signoff-3, and the top's sign-off failed as top-signoff-3 did (VSS drop 2.02% on
+the grid of that commit, and the two pending rows that nothing failed under). The other failure is
+the utilization check, an open item. Flat timing on the signed-off netlists, skew, SLVT, the
+floorplan, overlap and feed-point checks, the reset and scan shift runs and their failing
+variants, and the hand-off all passed. It has not been repeated on the final commit.
+
 Not checked
 -----------
 
 * The DRC deck runs on a sample of windows, 116 of 576 at the top and 36 of 144 in the partition.
-  A second draw of the top (``--seed 2``) is recorded below when it has run.
+  A second draw of the top's windows (``--seed 2``, DRC alone, on the same layout) passed as well;
+  the rest of the windows were not checked.
 * The SRAMs have typical-only models, derated by 10%, so timing through them is an estimate.

@@ -80,7 +80,7 @@ Open (signoff/pending lists each with its figure and cause):
 * The bump pitch and pad size that feed the IR check are this project's assumptions, not figures
   from a package (specification, Power).
 * Sign-off's DRC deck runs on a sample of windows (116 of 576 at the top, 36 of 144 in the
-  partition); a second draw of the top is in runs/signoff_2.rst.
+  partition); a second draw of the top's windows passed too, and the rest were not checked.
 
 ## Using the repository
 
@@ -100,7 +100,7 @@ Verilator, OpenROAD and Python 3.
 | `make check-floorplan`, `make check-top` | the project's own floorplan, overlap and channel checks |
 | `make part-early`, `make top-early` | early sign-off of constraints and taps |
 | `make part-signoff`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks, with a pass and fail count |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count (from a clean clone of 50757ce: 19 passed, 2 failed, the top's sign-off, on the earlier grid, and the open utilization item) |
 | `make handoff` | the hand-off of both levels in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC |
 | `make top-eco` | the ECO for slow edges on the top's routed database |
 | `make power-sources`, `make check-sources` | writes the IR check's feed points under the bumps, and checks them against the final layout |
