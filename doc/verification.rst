@@ -382,20 +382,22 @@ way along chain 0 low in a copy of the netlist and keep the chain table of the i
 run must fail on chain 0, and every other chain must still shift without a wrong bit. At the top
 the cut flop is one of the top's own, not a partition's.
 
-The results below are from the layouts of the last sign-off runs (part-route-4 and top-route-5).
+The results below are from the signed-off layouts (part-route-4 and top-route-8). The first runs,
+on part-route-4 and top-route-5, gave the same result with chains of 2,482, 2,504, 2,492 and 2,516
+flops at the top (runs/scan_shift_1.rst).
 
 ==========================  ===============================  =========================================
 Run                         Flops per chain                  Result
 ==========================  ===============================  =========================================
 Partition                   342, 343, 343, 343               pass, 1,377 bits compared, none wrong
-Top                         2,482, 2,504, 2,492, 2,516, 75   pass, order equal to the chain file,
-                                                             15,096 bits compared, none wrong
+Top                         2,481, 2,501, 2,492, 2,520, 75   pass, order equal to the chain file,
+                                                             15,136 bits compared, none wrong
 Partition, chain 0 cut      flop 172 of 342                  caught, 172 of 345 bits wrong on chain 0
-Top, chain 0 cut            flop 1,242 of 2,482              caught, 1,279 of 2,551 bits wrong on
+Top, chain 0 cut            half way along chain 0           caught, 1,276 of 2,560 bits wrong on
                                                              chain 0
 ==========================  ===============================  =========================================
 
-Each main chain of the top holds between 1,114 and 1,144 of the top's own flops and four
+Each main chain of the top holds between 1,113 and 1,148 of the top's own flops and four
 partition chains. The top's run also passes with seeds 2 and 3, and both levels pass in Icarus
 Verilog with the same benches (the top takes about 14 minutes there, so it is not a make target).
 
