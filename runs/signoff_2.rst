@@ -94,13 +94,14 @@ instances (``build/top/final_overlap.txt``).
 Whole make signoff
 ------------------
 
-``make signoff`` ran once from a clean clone of commit 50757ce, with an empty build folder, in
-about 30 minutes of steps: 19 passed and 2 failed. The partition passed its sign-off with the same
-figures as part-signoff-3, and the top's sign-off failed as top-signoff-3 did (VSS drop 2.02% on
-the grid of that commit, and the two pending rows that nothing failed under). The other failure is
-the utilization check, an open item. Flat timing on the signed-off netlists, skew, SLVT, the
-floorplan, overlap and feed-point checks, the reset and scan shift runs and their failing
-variants, and the hand-off all passed. It has not been repeated on the final commit.
+``make signoff`` ran twice from a clean clone with an empty build folder. From commit 50757ce it
+gave 19 passed and 2 failed: the top's sign-off, on the 2.7 um M7 pitch of that commit (VSS drop
+2.02%), and the utilization check, an open item. From commit b025929 it gave 20 passed and 1
+failed, the utilization check. That run rebuilt both levels to the same final DEF as the layouts
+above (equal checksums), the partition's sign-off passed, the top's ended SIGNOFF OPEN with 28
+checks passed, and flat timing (+50.4 ps, +8.6 ps), skew (54.4 ps), SLVT (22.7%), the floorplan,
+overlap and feed-point checks, the reset and scan shift runs with their failing variants, and the
+hand-off all passed. The partition step took 11 minutes and the top step 18.
 
 Not checked
 -----------

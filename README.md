@@ -100,7 +100,7 @@ Verilator, OpenROAD and Python 3.
 | `make check-floorplan`, `make check-top` | the project's own floorplan, overlap and channel checks |
 | `make part-early`, `make top-early` | early sign-off of constraints and taps |
 | `make part-signoff`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count (from a clean clone of 50757ce: 19 passed, 2 failed, the top's sign-off, on the earlier grid, and the open utilization item) |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count (from a clean clone of b025929: 20 passed and 1 failed, the open utilization item, with the same layouts and figures as above) |
 | `make handoff` | the hand-off of both levels in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC |
 | `make top-eco` | the ECO for slow edges on the top's routed database |
 | `make power-sources`, `make check-sources` | writes the IR check's feed points under the bumps, and checks them against the final layout |
