@@ -101,7 +101,7 @@ failed, the utilization check. That run rebuilt both levels to the same final DE
 above (equal checksums), the partition's sign-off passed, the top's ended SIGNOFF OPEN with 28
 checks passed, and flat timing (+50.4 ps, +8.6 ps), skew (54.4 ps), SLVT (22.7%), the floorplan,
 overlap and feed-point checks, the reset and scan shift runs with their failing variants, and the
-hand-off all passed. The partition step took 11 minutes and the top step 18.
+hand-off all passed. The partition step took 12 minutes and the top step 18.
 
 Not checked
 -----------
