@@ -74,3 +74,7 @@ min = 990
 [[goal]]
 figure = "bench_rgb_pixels_per_kcycle"
 min = 990
+
+[[goal]]
+figure = "die_area_um2"
+max = 40000

@@ -22,7 +22,7 @@ figure that runs through a macro is an estimate. The RTL is frozen at commit 238
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | part-signoff-3 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed in part-signoff-3, before the die-area goal was added to the limits; that goal is now open (below) | part-signoff-3 |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, 28 checks pass; placement and macros open on 'tool:' rows only, so not signed off | top-signoff-6 |
 | Setup at SS, 943 ps | >= 0 | partition +52.8 ps, top +51.3 ps, flat +50.4 ps | part-signoff-3, top-signoff-5, flat-7 |
 | Hold at FF | >= 0 | partition +9.1 ps, top +8.6 ps, flat +8.6 ps | part-signoff-3, top-signoff-5, flat-7 |
@@ -31,6 +31,8 @@ figure that runs through a macro is an estimate. The RTL is frozen at commit 238
 | Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | bench, all runs |
 | Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | bench, all runs |
 | Skew across the main domain | <= 100 ps | 54.4 ps over all 9,994 registers on `clk`, flat (`make check-skew`) | flat-7 |
+| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | part-route-4 |
+| Top die area | at most 40,000 um2 | **57,485 um2** (open) | top-route-8 |
 | Partition starting utilization | 52% | **34.0%** (open: the pocket sets the outline) | part-route-4 |
 | Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | top-route-8 |
 | SLVT share | <= 25% per level | 11.0% partition, 22.7% top (`make check-slvt`) | part-signoff-3, top-signoff-5 |
@@ -64,6 +66,10 @@ Closed:
   hand-off views of both levels (`make handoff`).
 
 Open (signoff/pending lists each with its figure and cause):
+
+* The partition is not signed off under the current limits: their die-area goals (at most
+  8,800 um2 for the partition and 40,000 um2 for the top) are missed at the present outline
+  (13,056 and 57,485 um2). Both stand in signoff/pending with their figures.
 
 * The top is not signed off: its run ends SIGNOFF OPEN, because sign-off's placement and macro
   checks compare the partitions' bounding boxes, so cells and banks in the notches count as
