@@ -69,17 +69,20 @@ PART_SDC_FILES := constraints/common.sdc constraints/dfu_part_budgets.sdc $(PART
 # From the clock tree on, the layout reads its own SDC with scan_en free.
 PART_FLOW_SDC := constraints/dfu_part_flow.sdc
 PART_LAYOUT_SDC_FILES := $(PART_SDC_FILES) $(PART_FLOW_SDC)
-PART_FLOORPLAN_TCL := $(addprefix flow/part/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+# An outline trial from flow/part/trials, by name
+PART_TRIAL ?=
+PART_FLOORPLAN_TCL := $(addprefix flow/part/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) \
+  $(if $(PART_TRIAL),flow/part/trials/$(PART_TRIAL).tcl)
 PART_DEF := $(PART_PLACE)/place.def
 PART_PLACED_NETLIST := $(PART_PLACE)/place.v
 PART_LEF := $(PART)/dfu_part.lef
 
 PART_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PNR_THREADS=$(PART_PNR_THREADS) \
-  CTS_ARGS='$(CTS_ARGS)' $(PART_PNR_HOOKS)
+  CTS_ARGS='$(CTS_ARGS)' PART_TRIAL='$(PART_TRIAL)' $(PART_PNR_HOOKS)
 LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))
 
 .PHONY: part-synth part-floorplan part-place part-cts part-groute part-route part-gds part-early part-equiv part-views part-picture \
-  part-route-picture part-signoff \
+  part-route-picture part-signoff part-place-abstract outline-trials \
   check-floorplan check-floorplan-fails
 
 # SYNTHESIS
@@ -277,6 +280,34 @@ $(PART_LEF): $(PART)/abstract.sha
 	  $(PNR_RUN) flow/part/abstract.tcl > $(PART)/abstract.log 2>&1 || { tail -30 $(PART)/abstract.log; exit 1; }
 	@python3 scripts/trim_abstract.py $(PART)/abstract.lef --def $(PART_ROUTE)/route.def \
 	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
+
+# The same from the placed design, for a trial of the top's floorplan before
+# the partition is routed
+part-place-abstract: $(PART_PLACE)/dfu_part.lef
+
+$(PART_PLACE)/abstract.sha: $(PART_DEF) FORCE
+	$(call write_stamp,$(PART_DEF) flow/part/abstract.tcl scripts/trim_abstract.py scripts/defparse.py)
+
+$(PART_PLACE)/dfu_part.lef: $(PART_PLACE)/abstract.sha
+	@PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(PART_PLACE)/place.odb PART_ABSTRACT=$(PART_PLACE)/abstract.lef \
+	  $(PNR_RUN) flow/part/abstract.tcl > $(PART_PLACE)/abstract.log 2>&1 || { tail -30 $(PART_PLACE)/abstract.log; exit 1; }
+	@python3 scripts/trim_abstract.py $(PART_PLACE)/abstract.lef --def $(PART_DEF) \
+	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
+
+# OUTLINE TRIALS
+# Each trial takes both levels through placement and global routing, in a
+# build folder of its own, with the routed partition's timing views. A trial
+# that stops (one does not place) leaves its log, and the others go on.
+OUTLINE_TRIALS := notch43 banded
+
+outline-trials: $(PART)/dfu_part_slow.lib $(PART)/dfu_part_fast.lib
+	@for trial in $(OUTLINE_TRIALS); do \
+	  mkdir -p $(BUILD)/trials/$$trial; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/trials/$$trial PART_TRIAL=$$trial TOP_TRIAL=$$trial \
+	    TOP_PART_VIEWS=$(PART) TOP_PART_LEF=$(BUILD)/trials/$$trial/part/place/dfu_part.lef \
+	    part-groute part-place-abstract top-place top-place-groute > $(BUILD)/trials/$$trial.log 2>&1 \
+	    && echo "trial $$trial: done" || echo "trial $$trial: stopped, see $(BUILD)/trials/$$trial.log"; \
+	done
 
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_typical := $(TYPICAL_LIBS)

@@ -92,3 +92,9 @@ set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# TRIAL OUTLINES
+# A trial overrides the settings above (runs/outline_trials.rst).
+if {[info exists ::env(PART_TRIAL)] && $::env(PART_TRIAL) ne ""} {
+  source [file join [file dirname [info script]] trials $::env(PART_TRIAL).tcl]
+}

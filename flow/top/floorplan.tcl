@@ -45,6 +45,13 @@ foreach {size step} [list $part_width $part_grid_x $part_height $part_grid_y] {
 }
 set die_width [expr {floor((2 * $part_width + $channel_max) / $part_grid_x + 1e-6) * $part_grid_x}]
 set die_height [expr {floor((2 * $part_height + $channel_max) / $part_grid_y + 1e-6) * $part_grid_y}]
+foreach band [list $north_band $south_band] {
+  if {abs($band / $part_grid_y - round($band / $part_grid_y)) > 1e-6} {
+    error "band of $band um is not a multiple of the partition's $part_grid_y um grid"
+  }
+}
+set channel_y [expr {$die_height - 2 * $part_height}]
+set die_height [expr {$die_height + $north_band + $south_band}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -91,21 +98,20 @@ proc snap_to_tracks {inst} {
   }
 }
 set channel_x [expr {$die_width - 2 * $part_width}]
-set channel_y [expr {$die_height - 2 * $part_height}]
 set centre_x [expr {$die_width / 2.0}]
-set centre_y [expr {$die_height / 2.0}]
+set centre_y [expr {$south_band + $part_height + $channel_y / 2.0}]
 puts [format "die %.3f x %.3f um, channels %.3f (spine) and %.3f um" $die_width $die_height $channel_x $channel_y]
 
 # PARTITIONS
 # Each copy sits in its own corner of the die with the notch towards the
 # centre: R0 is drawn with the notch at the lower left.
 set east_x [expr {$die_width - $part_width}]
-set north_y [expr {$die_height - $part_height}]
+set north_y [expr {$die_height - $north_band - $part_height}]
 foreach {name orientation x y} [list \
     u_part_ne R0 $east_x $north_y \
     u_part_nw MY 0 $north_y \
-    u_part_se MX $east_x 0 \
-    u_part_sw R180 0 0] {
+    u_part_se MX $east_x $south_band \
+    u_part_sw R180 0 $south_band] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   snap_to_tracks [$block findInst $name]
   [$block findInst $name] setPlacementStatus FIRM
@@ -114,7 +120,7 @@ foreach {name orientation x y} [list \
 # POCKET
 set pocket_left [expr {$part_width - $notch_width}]
 set pocket_right [expr {$east_x + $notch_width}]
-set pocket_bottom [expr {$part_height - $notch_height}]
+set pocket_bottom [expr {$south_band + $part_height - $notch_height}]
 set pocket_top [expr {$north_y + $notch_height}]
 puts [format "pocket %.3f x %.3f um at (%.3f %.3f)" \
   [expr {$pocket_right - $pocket_left}] [expr {$pocket_top - $pocket_bottom}] $pocket_left $pocket_bottom]
@@ -122,13 +128,17 @@ puts [format "pocket %.3f x %.3f um at (%.3f %.3f)" \
 # SLICE BANKS
 # Two columns of two on each side of the slicer, every bank with its pin edge
 # towards the middle. The rows stand apart by the east-west channel, which
-# stays open for the pixel broadcast to the notch edges. Bank index bit 2
-# picks the side, bit 1 the row and bit 0 the column (0 outer).
+# stays open for the pixel broadcast to the notch edges, unless a smaller gap
+# is set. Bank index bit 2 picks the side, bit 1 the row and bit 0 the column
+# (0 outer).
+if {$bank_row_gap eq ""} {
+  set bank_row_gap $channel_y
+}
 set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set needed_width [expr {2 * ($bank_edge_margin + 2 * $bank_width + $bank_pin_gap) + $pocket_middle_min}]
-set needed_height [expr {2 * ($bank_height + $macro_row_halo) + $channel_y}]
+set needed_height [expr {2 * ($bank_height + $macro_row_halo) + $bank_row_gap}]
 if {$pocket_right - $pocket_left < $needed_width || $pocket_top - $pocket_bottom < $needed_height} {
   error [format "the banks need a pocket of %.2f x %.2f um, so a notch of at least %.2f x %.2f um" \
     $needed_width $needed_height [expr {($needed_width - $channel_x) / 2}] [expr {($needed_height - $channel_y) / 2}]]
@@ -157,9 +167,9 @@ dict for {index name} $banks {
     set orientation R0
   }
   if {$row == 1} {
-    set y [expr {$centre_y + $channel_y / 2.0}]
+    set y [expr {$centre_y + $bank_row_gap / 2.0}]
   } else {
-    set y [expr {$centre_y - $channel_y / 2.0 - $bank_height}]
+    set y [expr {$centre_y - $bank_row_gap / 2.0 - $bank_height}]
   }
   set x [expr {round($x / $site_width) * $site_width}]
   set y [expr {round($y / $row_height) * $row_height}]
@@ -178,6 +188,7 @@ dict for {index name} $banks {
 # blockages. A row piece narrower than the M5 strap pitch could miss every
 # strap, so it is dropped.
 set halo [ord::microns_to_dbu $macro_row_halo]
+set part_halo [ord::microns_to_dbu $part_row_halo]
 set die [$block getDieArea]
 set blocked {}
 foreach inst [$block getInsts] {
@@ -189,10 +200,10 @@ foreach inst [$block getInsts] {
       if {[[$box getTechLayer] getName] ne "M1"} continue
       set rect [$box getBox]
       $transform apply $rect
-      set x0 [expr {max([$rect xMin] - $halo, [$die xMin])}]
-      set y0 [expr {max([$rect yMin] - $halo, [$die yMin])}]
-      set x1 [expr {min([$rect xMax] + $halo, [$die xMax])}]
-      set y1 [expr {min([$rect yMax] + $halo, [$die yMax])}]
+      set x0 [expr {max([$rect xMin] - $part_halo, [$die xMin])}]
+      set y0 [expr {max([$rect yMin] - $part_halo, [$die yMin])}]
+      set x1 [expr {min([$rect xMax] + $part_halo, [$die xMax])}]
+      set y1 [expr {min([$rect yMax] + $part_halo, [$die yMax])}]
       lappend blocked [list $x0 $y0 $x1 $y1]
       odb::dbBlockage_create $block $x0 $y0 $x1 $y1
     }
@@ -281,12 +292,12 @@ proc fence {name patterns x0 y0 x1 y1} {
 set spine_left [expr {$part_width}]
 set spine_right [expr {$east_x}]
 fence north_station $north_station_patterns \
-  $spine_left [expr {$die_height - $north_station_length}] $spine_right $die_height
+  $spine_left [expr {$die_height - $north_band - $north_station_length}] $spine_right $die_height
 fence centre_station $centre_station_patterns \
   [expr {$centre_x - $centre_station_size / 2.0}] [expr {$centre_y - $centre_station_size / 2.0}] \
   [expr {$centre_x + $centre_station_size / 2.0}] [expr {$centre_y + $centre_station_size / 2.0}]
 fence south_station $south_station_patterns \
-  $spine_left 0 $spine_right $south_station_length
+  $spine_left 0 $spine_right [expr {$south_band + $south_station_length}]
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -7,7 +7,11 @@ set bank_index_pattern {u_bank(\d+)}
 set bank_edge_margin 3.0                    ;# um, notch edge to outer bank
 set bank_pin_gap 5.0                        ;# um, outer bank pins to inner bank
 set pocket_middle_min 20.0                  ;# um, inner bank pins to inner bank pins
+set bank_row_gap {}                         ;# um between the bank rows, the east-west channel when empty
 set macro_row_halo 1.0
+set part_row_halo 1.0                        ;# um, rows kept from the partitions' edges
+set north_band 0.0                          ;# um of top rows above the partitions, a multiple of 2.16
+set south_band 0.0                          ;# um of top rows below them
 set row_min_width 5.6                       ;# um, one M5 strap pitch and a strap
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -75,3 +79,9 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 set slvt_share_max 25.0                     ;# percent of the standard cells
+
+# TRIAL FLOORPLANS
+# A trial overrides the settings above (runs/outline_trials.rst).
+if {[info exists ::env(TOP_TRIAL)] && $::env(TOP_TRIAL) ne ""} {
+  source [file join [file dirname [info script]] trials $::env(TOP_TRIAL).tcl]
+}

@@ -10,7 +10,10 @@ TOP_FUNC_SDC := constraints/dfu_top_func.sdc
 TOP_SHIFT_SDC := constraints/dfu_top_shift.sdc
 TOP_SDC_FILES := constraints/common.sdc constraints/dfu_top_budgets.sdc $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
-TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl scan_swap.tcl place.tcl)
+# A floorplan trial from flow/top/trials, by name
+TOP_TRIAL ?=
+TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl scan_swap.tcl place.tcl) \
+  $(if $(TOP_TRIAL),flow/top/trials/$(TOP_TRIAL).tcl)
 
 # PARTITION VIEWS
 # The partition's abstract and slow timing view come from its own flow.
@@ -24,7 +27,7 @@ TOP_PART_LIB ?= $(TOP_PART_SLOW_LIB)
 TOP_PART_BOX := $(if $(TOP_PART_LIB),,dfu_part)
 TOP_PART_RTL := $(if $(TOP_PART_LIB),,rtl/part/dfu_part.sv)
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-gds top-signoff \
+.PHONY: top-synth top-floorplan top-place top-place-groute top-scan top-cts top-route top-eco top-final top-gds top-signoff \
   top-early top-picture top-route-picture check-top check-top-fails
 
 # SYNTHESIS
@@ -46,7 +49,7 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 # LAYOUT
 TOP_LIBS = $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_SLOW_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_FAST_LIB)
-TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
+TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_TRIAL='$(TOP_TRIAL)' TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
   PART_LEF=$(TOP_PART_LEF) TOP_BUILD=$(TOP) TOP_THREADS=$(TOP_PNR_THREADS) \
   TOP_DONT_USE='$(PLACE_DONT_USE)' TOP_REPAIR_DESIGN_ARGS='$(TOP_REPAIR_DESIGN_ARGS)' \
   TOP_CTS_ARGS='$(TOP_CTS_ARGS)' TOP_CTS_HOOK='$(TOP_CTS_HOOK)' TOP_EXTRACT_ARGS='$(TOP_EXTRACT_ARGS)'
@@ -70,6 +73,19 @@ $(TOP)/3_place.def: $(TOP)/2_floorplan.odb $(TOP)/place.sha
 	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
 	  $(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || { tail -30 $(TOP)/place.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(TOP)/place.log
+
+# FLOORPLAN TRIALS
+# A trial is judged on global routes of its placement, before the tree.
+top-place-groute: $(TOP)/3_place_groute.log
+
+$(TOP)/place_groute.sha: $(TOP)/place.sha FORCE
+	$(call write_stamp,$(TOP)/place.sha flow/top/place_groute.tcl)
+
+$(TOP)/3_place_groute.log: $(TOP)/3_place.def $(TOP)/place_groute.sha
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
+	  $(PNR_RUN) flow/top/place_groute.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(worst slack|tns|pocket)|Total|overflow' $@ | tail -n 8
 
 # SCAN
 # The chains are stitched inside placement; this is the order they took.
