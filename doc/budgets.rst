@@ -45,7 +45,11 @@ gave about 2,100 um2 for those three, before scan. The specification sizes the p
 103 um across, which leaves the pocket logic near 56% once the banks and their halos are placed.
 
 The 95.04 x 88.56 um outline would give a pocket of 88.0 x 82.7 um (7,280 um2), less than the banks
-and the pocket logic need together. The pocket therefore binds, and we keep the specification's
+and the pocket logic need together. Two more outlines at 52% were taken through placement of both
+levels (outline trials record): notched by 0.43 with the banks packed into two touching rows, one
+of 93.744 x 92.88 um did not place the top, and one of 91.152 x 90.72 um with 6.48 um bands of top
+rows above and below the partitions placed but missed by 249 ps on global routes. Both partitions
+placed and routed globally with margin, so the pocket binds, and we keep the specification's
 pocket:
 
 ``a = (103 - 12) / (2 * 0.4) = 113.75`` um.

@@ -322,11 +322,19 @@ width with the gaps between pairs and the core margin.
 
 The plan sized the partition for 24,000 cells. The first synthesis gave 7,632 cells (1,069 um2,
 about 1,170 um2 with scan), because the blur and normalization are sequential and need no row
-buffers. With 2,247 um2 of macros, 52% starting utilization would give a die of about 95 x 89 um.
-That die's notches would form a pocket of only 88 x 83 um, while the eight 16.72 x 42 um banks
-(5,620 um2) and the top's compositor, slicer and divider need about 103 um across. The pocket
-therefore sets the outline: a notched die of 114.048 x 114.48 um with a 45.63 um notch, which the
-partition fills to about 33%. The 52% starting utilization is missed and listed as an open item.
+buffers. With 2,247 um2 of macros, 52% starting utilization needs a notched core of about
+6,570 um2, a die of about 8,300 to 8,700 um2. The notches of such a die form a pocket of at most
+about 92 x 91 um, in which the eight 16.72 x 42 um banks (5,620 um2) take 70% and leave about
+570 um2 of rows beside them, while the top's compositor, slicer and divider need about 2,200 um2
+there. Three outlines at 52% were taken through placement (partition outline notes and the outline
+trials record): the first leaves a pocket too small for the banks and the logic, the second does
+not place the top (154% of its rows), and the third, with bands of top rows along the die's north
+and south edges, places but misses by 249 ps and overflows on global routes, because the slicer and
+compositor then spread along the bands. The pocket therefore sets the outline: a notched die of
+114.048 x 114.48 um with a 45.63 um notch, whose 103 um pocket keeps about 2,800 um2 of rows
+beside the banks, and which the partition fills to about 33%. The 52% starting utilization and the
+die-area goals of 8,800 um2 for the partition and 40,000 um2 for the top are missed and listed as
+open items.
 Three slices per partition would come nearest the planned cell count but need twelve macros and the
 paired-word bank layout, an architecture change, so two are built. The derivation is in the
 notes "Partition outline and port budgets" (Outline).
