@@ -14,6 +14,8 @@ PART_PNR_THREADS ?= 6
 EQUIVALENCE_THREADS ?= 6
 
 # KIT
+# A Python with KLayout's module, for pictures
+PYTHON_EXE ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef

@@ -99,6 +99,17 @@ band's logic meet at the spine::
 
    [INFO GRT-9011] Tightest area (86.6, 197.2) (88.9, 199.5) um: 153% of what detailed routing can fill; 8.0% of the die is above 100%.
 
+.. image:: outline_trial_notch43.png
+
+notch43's top floorplan (make outline-trials, then ``scripts/layout_picture.py`` on its floorplan):
+the partitions (blue) by their notched outlines and the banks (amber), which leave the pocket only
+its middle and the two pin gaps. It has no placement to draw.
+
+.. image:: outline_trial_banded.png
+
+banded's top placement: the top's cells in the bands along the north and south edges, the channels
+and the pocket's middle, compositor, slicer and depth logic in red, stations in green.
+
 Neither trial meets the rule for taking an outline (52% with placed timing within about 5% of the
 period and no overflow): notch43 does not place, and banded places but loses 249 ps and overflows
 once its wires are routed.

@@ -28,7 +28,7 @@ TOP_PART_BOX := $(if $(TOP_PART_LIB),,dfu_part)
 TOP_PART_RTL := $(if $(TOP_PART_LIB),,rtl/part/dfu_part.sv)
 
 .PHONY: top-synth top-floorplan top-place top-place-groute top-scan top-cts top-route top-eco top-final top-gds top-signoff \
-  top-early top-picture top-route-picture check-top check-top-fails
+  top-early top-picture top-route-picture top-layout-picture check-top check-top-fails
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -257,6 +257,16 @@ top-early: $(TOP)/3_place.def part-views
 # PICTURES
 top-picture: $(TOP)/3_place.png
 top-route-picture: runs/top_route.png
+top-layout-picture: runs/top_layout.png
+
+# Partitions by their notched outlines, banks and the top's cells by group
+PICTURE_LEFS = $(TOP_PART_LEF) $(LEF_DIR)/$(BANK_MACRO).lef $(SC_LEFS)
+
+runs/top_layout.png: $(TOP)/6_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(addprefix --lef ,$(PICTURE_LEFS)) -o $@
+
+$(TOP)/3_place_layout.png: $(TOP)/3_place.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(addprefix --lef ,$(PICTURE_LEFS)) -o $@
 
 runs/top_route.png: $(TOP)/6_final.def flow/top/route_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(TOP_PART_LEF) \
