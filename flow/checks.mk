@@ -12,8 +12,10 @@ FLAT_LIBS_FF := $(FAST_LIBS) $(MACRO_LIBS)
 SKEW_MAX_PS := 100
 SLVT_MAX_PCT := 25
 PART_UTILIZATION_MIN_PCT := 52
+MAIN_PERIOD_PS := 943
+SHIFT_PERIOD_PS := 10000
 
-.PHONY: flat-timing check-skew check-skew-fails check-slvt check-slvt-fails check-utilization check-utilization-fails
+.PHONY: flat-timing check-port-budgets check-port-budgets-fails check-skew check-skew-fails check-slvt check-slvt-fails check-utilization check-utilization-fails
 
 # DATA
 # Both levels' whole sign-off runs, once both have extracted parasitics:
@@ -97,6 +99,29 @@ flat-timing: $(FLAT_SESSIONS)
 	  --input "partition=$(FLAT_PART_NETLIST) $(call flat_part_spef,*) ($(FLAT_PART_KIND))" \
 	  > $(FLAT)/report.txt || { cat $(FLAT)/report.txt; exit 1; }
 	@cat $(FLAT)/report.txt
+
+# PORT BUDGETS
+# Every port of every partition copy, from the flat sessions, against the one
+# budget set of the partition's constraints.
+PORT_BUDGET_ARGS = --budgets constraints/dfu_part_budgets.sdc --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+  --period func=$(MAIN_PERIOD_PS) --period shift=$(SHIFT_PERIOD_PS)
+
+check-port-budgets: $(FLAT_SESSIONS)
+	@python3 scripts/check_port_budgets.py $(FLAT)/sessions $(PORT_BUDGET_ARGS) > $(FLAT)/port_budgets.txt \
+	  || { cat $(FLAT)/port_budgets.txt; exit 1; }
+	@cat $(FLAT)/port_budgets.txt
+
+# The check is fed the budgets with the pixel broadcast's cut by 150 ps.
+check-port-budgets-fails: $(FLAT_SESSIONS)
+	@mkdir -p $(FLAT)/broken
+	@python3 scripts/flat_break.py budgets constraints/dfu_part_budgets.sdc --variable pixel_inputs --cut 150 \
+	  -o $(FLAT)/broken/tight_budgets.sdc
+	@if python3 scripts/check_port_budgets.py $(FLAT)/sessions \
+	    $(subst constraints/dfu_part_budgets.sdc,$(FLAT)/broken/tight_budgets.sdc,$(PORT_BUDGET_ARGS)) \
+	    > $(FLAT)/broken/port_budgets.txt; then \
+	  cat $(FLAT)/broken/port_budgets.txt; echo "the port budget check passed a pixel budget cut by 150 ps"; exit 1; fi
+	@grep FAIL $(FLAT)/broken/port_budgets.txt
+	@echo "the port budget check refused a pixel budget cut by 150 ps, as it must"
 
 # SKEW
 # Every register of clk, top and partitions, from the flat sessions.

@@ -106,6 +106,8 @@ signoff:
 	  $(call signoff_step,part-signoff,part-signoff) \
 	  $(call signoff_step,top-signoff,part-views top-signoff) \
 	  $(call signoff_step,flat-timing,flat-timing) \
+	  $(call signoff_step,check-port-budgets,check-port-budgets) \
+	  $(call signoff_step,check-port-budgets-fails,check-port-budgets-fails) \
 	  $(call signoff_step,check-skew,check-skew) \
 	  $(call signoff_step,check-skew-fails,check-skew-fails) \
 	  $(call signoff_step,check-slvt,check-slvt) \

@@ -46,6 +46,16 @@ def utilization(args):
     open(args.output, "w").write(text)
 
 
+def budgets(args):
+    # The maximum delay of one budget is cut.
+    text = open(args.input).read()
+    pattern = rf"(-max\s+)(-?[\d.]+)(\s+\${args.variable}\b)"
+    text, count = re.subn(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) - args.cut:g}{match.group(3)}", text)
+    if not count:
+        sys.exit(f"flat_break: no -max budget on ${args.variable} in {args.input}")
+    open(args.output, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bad inputs for the project's own target checks.")
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -60,7 +70,12 @@ def main():
     empty = kinds.add_parser("utilization", help="layout without its window macros")
     empty.add_argument("input")
     empty.set_defaults(run=utilization)
-    for kind in (late, swap, empty):
+    cut = kinds.add_parser("budgets", help="partition budget SDC with one maximum delay cut")
+    cut.add_argument("input")
+    cut.add_argument("--variable", required=True, help="the SDC variable that holds the ports")
+    cut.add_argument("--cut", type=float, required=True, help="ps")
+    cut.set_defaults(run=budgets)
+    for kind in (late, swap, empty, cut):
         kind.add_argument("-o", dest="output", required=True)
     args = parser.parse_args()
     args.run(args)
