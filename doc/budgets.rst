@@ -42,13 +42,14 @@ The pocket is ``2 * 0.4 * W + s`` wide, where ``s`` is the spine width (at most 
 with ``H`` in height. It holds the eight 16.72 x 42 um banks (5,618 um2) as two rows of four with the
 slicer between them, and the compositor, slicer and divider. A trial synthesis of the top's RTL
 gave about 2,100 um2 for those three, before scan. The specification sizes the pocket at about
-103 um across, which leaves the pocket logic near 56% once the banks and their halos are placed.
+103 um across. Its rows beside the banks come to 2,774 um2, which the placed top fills to 79.7%
+(outline trials record).
 
 The 95.04 x 88.56 um outline would give a pocket of 88.0 x 82.7 um (7,280 um2), less than the banks
 and the pocket logic need together. Two more outlines at 52% were taken through placement of both
 levels (outline trials record): notched by 0.43 with the banks packed into two touching rows, one
 of 93.744 x 92.88 um did not place the top, and one of 91.152 x 90.72 um with 6.48 um bands of top
-rows above and below the partitions placed but missed by 249 ps on global routes. Both partitions
+rows above and below the partitions (54.6%) placed but missed by 249 ps on global routes. Both partitions
 placed and routed globally with margin, so the pocket binds, and we keep the specification's
 pocket:
 
@@ -66,11 +67,11 @@ Figure                    Value               Note
 ========================  ==================  ============================================
 Die                       114.048 x 114.48    bounding box
 Notch                     45.63 x 45.63       0.400 of the width, 0.399 of the height
-Pocket (12 um spine)      103.26 x 103.26     ``2 * 45.63 + 12``
+Pocket                    102.92 x 102.06     two notches and the channels as built
 Core margin               1.08                4 rows, 20 sites
 Core polygon              10,485 um2          rows, taps and macros lie inside it
 Starting utilization      about 33%           cells with scan, taps and macros over the core
-Top die (12 um channels)  240.1 x 241.0       two partitions and one channel each way
+Top die                   239.76 x 239.76     two partitions and one channel each way, on the grids
 ========================  ==================  ============================================
 
 The partition is thus a third full. The spare room sits at the right of the macro row and in the
@@ -168,7 +169,7 @@ Distances
 
 In the partition's own coordinates the pocket centre lies at ``(-s/2, -s/2) = (-6, -6)`` for every
 instance, since the mirroring maps the notch of each copy onto its quarter of the pocket. The north
-station sits at the north end of the spine, 241 um above the die's south edge.
+station sits at the north end of the spine, 240 um above the die's south edge.
 
 ===================================  ==========================================  ===============
 Path                                 Farthest pin (local um)                     Top wire (um)

@@ -134,3 +134,88 @@ The following held when worked through and needed no change:
 * Pixel accepted to cell updated takes 6 of the 10 cycles.
 * The eight trilinear corners always fall in eight different banks.
 * The static IR-drop split of 1.0% and 2.0% adds to the 3% limit.
+
+Outline trials
+--------------
+
+The notes on the outline trials at 52% and the die-area goals were read by a reviewer who had no
+part in them, with the requirements and the specification's floorplan. It recomputed the areas,
+pin counts, pocket fits and wire lengths from the trials' settings, and tried eight outlines and
+bank packings of its own under the goals. None left enough rows beside the banks, so the present
+outline stays. Its findings on the notes, each now fixed in them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - The notes put banded's miss down to logic too far from the banks for one cycle. Placed it
+       has +24.2 ps, no point is more than about 115 um from a bank, and the failing paths lie
+       inside the compositor and slicer; the miss comes only with 12,922 tracks of overflow.
+     - medium
+     - The cause is given as spread-out logic on crowded routes.
+     - top-place-5
+   * - O2
+     - The rule for taking an outline asks for no overflow, but the kept outline shows 892 tracks
+       and -43.4 ps at the same step.
+     - medium
+     - The rule is read against the present flow's figures at that step (892 tracks), which later
+       repair and routing remove.
+     - top-place-5 and the present flow's global route
+   * - O3
+     - banded is at 54.6%, not 52%. At 52% with the same bands the die is 41,726 um2, over the goal.
+     - medium
+     - Stated in the notes and the specification.
+     - part-place-6
+   * - O4
+     - notch43's pocket rows are about 960 um2, not 570 (that is banded's figure).
+     - low
+     - Corrected; the conclusion stands (under 2,200 um2).
+     - top-place-4
+   * - O5
+     - 94.608 x 92.88 and 99.36 x 88.56 um are larger outlines under 8,800 um2 than notch43, with
+       pockets up to 99 x 89 um. They give 3,713 and 3,736 um2 of rows for 3,754 um2 of cells.
+     - low
+     - The pocket bound is now about 94 x 95 um; both still fail.
+     - reviewer's row count
+   * - O6
+     - The table gave notch43 154% of its rows, the placer's region figure; cells over rows is
+       114%. The run table mixed overflow measures.
+     - low
+     - Both corrected.
+     - top-place-4, top-place-5
+   * - O7
+     - banded kept all 143 north pins in the spine though its band frees the whole north edge, and
+       its worst area lies at that edge beside the spine.
+     - low
+     - Listed as untried in the notes.
+     - none
+   * - O8
+     - The outline notes gave the pocket logic near 56%, counting pin gaps as rows; the placed top
+       fills 79.7% of the pocket's rows.
+     - low
+     - The measured figure is quoted.
+     - present flow's global route
+   * - O9
+     - The partition of 79 x 104 um was said to fail on area, but the 4,098 um2 quoted exceeds the
+       top's 3,754 um2; with the banks' halos 3,126 um2 remain, which fails.
+     - low
+     - Halos subtracted.
+     - none (not built)
+   * - O10
+     - The outline notes gave the top die as 240.1 x 241.0 um and a 103.26 um pocket; the flow
+       builds 239.76 x 239.76 um and 102.92 x 102.06 um.
+     - low
+     - The built figures are quoted.
+     - top-route-8
+
+The reviewer found no fault in the partition areas and utilizations, the grids and die sizes, the
+pin counts and their fit on every edge of all three outlines (the trials need the spine pins every
+third M4 track), the macro row, the banks' fit, the centre station's fence, the pixel broadcast's
+six cycles and wire lengths in all four orientations, the spine wires from the north station, and
+the budget arithmetic.

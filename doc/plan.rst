@@ -324,13 +324,14 @@ The plan sized the partition for 24,000 cells. The first synthesis gave 7,632 ce
 about 1,170 um2 with scan), because the blur and normalization are sequential and need no row
 buffers. With 2,247 um2 of macros, 52% starting utilization needs a notched core of about
 6,570 um2, a die of about 8,300 to 8,700 um2. The notches of such a die form a pocket of at most
-about 92 x 91 um, in which the eight 16.72 x 42 um banks (5,620 um2) take 70% and leave about
-570 um2 of rows beside them, while the top's compositor, slicer and divider need about 2,200 um2
-there. Three outlines at 52% were taken through placement (partition outline notes and the outline
-trials record): the first leaves a pocket too small for the banks and the logic, the second does
-not place the top (154% of its rows), and the third, with bands of top rows along the die's north
-and south edges, places but misses by 249 ps and overflows on global routes, because the slicer and
-compositor then spread along the bands. The pocket therefore sets the outline: a notched die of
+about 94 x 95 um, in which the eight 16.72 x 42 um banks (5,620 um2) with their halos and pin gaps
+leave at most about 1,800 um2 of rows, while the top's compositor, slicer and divider need about
+2,200 um2 there. Three outlines near 52% were taken through placement (partition outline notes and
+the outline trials record): the first leaves a pocket too small for the banks and the logic, the
+second does not place the top (its cells would fill 114% of its rows), and the third, at 54.6%
+with bands of top rows along the die's north and south edges, places but misses by 249 ps with
+14 times the present overflow on global routes, because the slicer and compositor then spread
+along the bands and channels. The pocket therefore sets the outline: a notched die of
 114.048 x 114.48 um with a 45.63 um notch, whose 103 um pocket keeps about 2,800 um2 of rows
 beside the banks, and which the partition fills to about 33%. The 52% starting utilization and the
 die-area goals of 8,800 um2 for the partition and 40,000 um2 for the top are missed and listed as

@@ -45,5 +45,5 @@ flat-7,flat timing,0.0,0.0,8.6,-,-,-,-,-,-,flat_timing.rst
 top-signoff-6,sign-off,0.0,0.0,8.6,0,0,4023,24871,-,239.76 x 239.76,signoff_2.rst
 part-place-5,place,-30.7,-616.2,5.3,0,-,1231,8788,51.9,93.744 x 92.88,outline_trials.rst
 part-place-6,place,46.9,0.0,7.1,0,-,1226,8683,54.6,91.152 x 90.72,outline_trials.rst
-top-place-4,place,-,-,-,-,-,-,-,154,199.152 x 196.56,outline_trials.rst
-top-place-5,place,24.2,0.0,20.9,12922,-,3836,23943,71.3,193.968 x 205.2,outline_trials.rst
+top-place-4,place,-,-,-,-,-,-,-,114,199.152 x 196.56,outline_trials.rst
+top-place-5,place,24.2,0.0,20.9,0.099,-,3836,23943,71.3,193.968 x 205.2,outline_trials.rst
