@@ -17,8 +17,14 @@ report_worst_slack -min -digits 1
 # No repair_design here: on global routes it buffers every net that runs
 # over a partition for sharper edges, which no limit asks for, and fills the
 # rows (6,993 buffers in one trial, after which legalizing failed).
+# The repair counts each partition's whole bounding box as taken unless the
+# partition is a cover master, as in placement. It then found the core 108%
+# full and, in one run, buffered 5,567 nets in its last step, which the rows
+# could not hold.
+$part_master setType COVER
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+$part_master setType BLOCK
 
 # WEAK DRIVERS
 # Hold repair pads with the smallest buffers, and the scan_en tree is held by
