@@ -213,9 +213,45 @@ Spine inputs    63 + 201                          377       450 in      463
 Spine outputs   201 + 80 credit logic + 22 setup  418       500 out     413
 ==============  ================================  ========  ==========  =========
 
-The minimum delays are 0 on every port. The top must therefore deliver an input no earlier than
+The minimum delays were 0 on every port. The top must therefore deliver an input no earlier than
 the partition's mean clock arrival, and must hold what it captures at least until then, which the
 top's tree balance and its hold repair provide.
+
+Rebudget from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates above held in total but not port by port. Flat timing of both signed-off levels
+(flat-8) put the pixel broadcast up to 423 ps after the mean arrival and the compositor's share of
+the record outputs at up to 468 ps, because the broadcast runs through four buffered stages across
+the pocket and the record select is three AND-OR stages deep on the pocket's long wires. The
+partition's side of those ports needs only about 100 ps (pins straight to flops) and 142 ps (flop,
+inverter and buffer). On the hold side the scan, credit and ready ports came within a few ps of
+the minimum of 0, and ``scan_in`` and ``scan_out`` crossed it by up to 12 ps, covered by the
+partition's own hold margin.
+
+We therefore moved the budgets once, toward the measured split, rather than changing the top's RTL.
+Each new budget covers the worst of the four copies with a margin at least as large as the spread
+between the copies, since mirroring moves the ports relative to the spine stations, rounded to
+10 ps:
+
+==================  ==========  ==================  ============  ==================  ===========
+Ports               Old budget  Worst copy, spread  New budget    Worst copy, spread  New budget
+                    max         (setup, ps)         max           (hold, ps)          min
+==================  ==========  ==================  ============  ==================  ===========
+``pix_*``           400 in      423, 57             500 in        29, 34              -10
+``cell_ready``      400 in      273, 158            500 in        2, 60               -60
+``cell_*`` outputs  350 out     468, 26             500 out       -33, 8 (need)       0
+spine inputs        450 in      270, 59             450 in        -12, 17             -30
+spine outputs       500 out     142, 27             500 out       1, 8 (need)         -20
+==================  ==========  ==================  ============  ==================  ===========
+
+An input's hold figure is its earliest arrival after the mean clock arrival, and an output's the
+time until which the top needs it held, without the clock uncertainty, which the partition's own
+check counts. A negative minimum lets the top deliver an input that much
+before the mean arrival, or need an output held that long after it, and the partition's hold
+repair absorbs it. The partition keeps 413 ps of each notch port's period for its own side, about
+three times what it uses. The measured figures and the ports' slacks before and after are in the
+rebudget record.
 
 Every port has a BUFx2_ASAP7_75t_R driver and 5 fF of load, the clock too. In shift mode the clock is
 10 ns and the budgets stay as written.

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--period", action="append", required=True, help="MODE=PS")
     parser.add_argument("--setup-uncertainty", type=float, default=30.0)
+    parser.add_argument("--hold-uncertainty", type=float, default=8.0)
     args = parser.parse_args()
 
     periods = dict((entry.split("=")[0], float(entry.split("=")[1])) for entry in args.period)
@@ -96,10 +97,13 @@ def main():
                     setup = None if late is None else budget["max"] - late
                     hold = None if early is None else early - budget["min"]
                 else:
-                    # The top's share: the period less the setup uncertainty and the required time
+                    # The top's shares, without the clock uncertainty, which the partition's own
+                    # checks against its budgets already count: of the period for setup, and the
+                    # time after the mean arrival until which the top needs the output for hold.
                     share = None if late is None else periods[mode] - args.setup_uncertainty - late
                     setup = None if share is None else budget["max"] - share
                     late = share
+                    early = None if early is None else early - args.hold_uncertainty
                     hold = None if early is None else -budget["min"] - early
                 key = (group, mode, corner)
                 entry = rows.setdefault(key, {}).setdefault(instance, [None, None, None, None])
@@ -137,6 +141,25 @@ def main():
                 table.append(row)
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     for index, row in enumerate(table):
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            print("  ".join("-" * width for width in widths))
+    print()
+
+    # WORST OVER MODES AND CORNERS
+    print("Least margin to the budget over both modes and every corner, setup | hold, in ps")
+    print()
+    summary = [["Ports"] + INSTANCES]
+    for group in GROUPS:
+        row = [group]
+        for instance in INSTANCES:
+            entries = [rows[key][instance] for key in rows if key[0] == group and instance in rows[key]]
+            setups = [entry[2] for entry in entries if entry[2] is not None]
+            holds = [entry[3] for entry in entries if entry[3] is not None]
+            row.append(("-" if not setups else f"{min(setups):+.0f}") + " | " + ("-" if not holds else f"{min(holds):+.0f}"))
+        summary.append(row)
+    widths = [max(len(row[column]) for row in summary) for column in range(len(summary[0]))]
+    for index, row in enumerate(summary):
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
         if index == 0:
             print("  ".join("-" * width for width in widths))

@@ -25,28 +25,35 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # PORT BUDGETS
-# One set for all four instances, derived in the partition budget notes.
+# One set for all four instances, derived in the partition budget notes and
+# moved once from flat timing.
 [[timing.port]]
-name = ["pix_*", "cell_ready"]
-input_ns = [0.0, 0.400]
+name = "pix_*"
+input_ns = [-0.010, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cell_ready"
+input_ns = [-0.060, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["cell_valid", "cell_data*"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["cfg_*", "rst_n", "part_id*", "scan_en", "scan_in*"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.030, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["win_*", "scan_out*"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.020, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
