@@ -57,8 +57,46 @@ $(PART_SPEF): $(PART)/spef.sha
 # with each mode's SDC and the files that it sources beside it.
 $(PART_ROUTE)/route.v: $(PART_ROUTE)/route.def
 
-PART_HANDOFF_SDC := $(PART_SDC_FILES)
-TOP_HANDOFF_SDC := $(TOP_SDC_FILES)
+# STAND-ALONE SDC
+# Each mode's constraints written from the final database with the budgets
+# evaluated against its clock arrivals, so that they need no sign-off helper.
+# A fresh session on the hand-off netlist and SPEF must read them without a
+# warning and time them as the project's SDC does.
+PART_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(WINDOW_MACRO).lib
+TOP_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_SLOW_LIB)
+PART_HANDOFF_SDC := $(PART)/sdc/dfu_part_func.sdc $(PART)/sdc/dfu_part_shift.sdc
+TOP_HANDOFF_SDC := $(TOP)/sdc/dfu_top_func.sdc $(TOP)/sdc/dfu_top_shift.sdc
+
+$(PART)/sdc/dfu_part_%.sha: $(PART_ROUTE)/route.def $(PART_SPEF) FORCE
+	$(call write_stamp,$(PART_ROUTE)/route.odb $(PART_ROUTE)/route.v $(PART_SPEF) $(PART_SDC_FILES) \
+	  $(PART_HANDOFF_LIBS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl)
+
+$(PART)/sdc/dfu_part_%.sdc: $(PART)/sdc/dfu_part_%.sha
+	@echo "stand-alone SDC of dfu_part, $* mode"
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(PART_HANDOFF_LIBS)' HANDOFF_DB=$(PART_ROUTE)/route.odb \
+	  HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=constraints/dfu_part_$*.sdc HANDOFF_OUT=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_part_$*.log 2>&1 || { tail -30 $(@D)/dfu_part_$*.log; exit 1; }
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(PART_HANDOFF_LIBS)' HANDOFF_NETLIST=$(PART_ROUTE)/route.v \
+	  HANDOFF_TOP=dfu_part HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_part_$*.sdc \
+	  HANDOFF_REPORT=$(@D)/dfu_part_$*.check \
+	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_part_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_part_$*_check.log; exit 1; }
+	@cat $(@D)/dfu_part_$*.check
+
+$(TOP)/sdc/dfu_top_%.sha: $(TOP)/6_final.def $(TOP)/dfu_top_slow.spef FORCE
+	$(call write_stamp,$(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/dfu_top_slow.spef $(TOP_SDC_FILES) \
+	  $(TOP_HANDOFF_LIBS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl)
+
+$(TOP)/sdc/dfu_top_%.sdc: $(TOP)/sdc/dfu_top_%.sha
+	@echo "stand-alone SDC of dfu_top, $* mode"
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(TOP_HANDOFF_LIBS)' HANDOFF_DB=$(TOP)/6_final.odb \
+	  HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=constraints/dfu_top_$*.sdc HANDOFF_OUT=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_top_$*.log 2>&1 || { tail -30 $(@D)/dfu_top_$*.log; exit 1; }
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(TOP_HANDOFF_LIBS)' HANDOFF_NETLIST=$(TOP)/6_final.v \
+	  HANDOFF_TOP=dfu_top HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_top_$*.sdc \
+	  HANDOFF_REPORT=$(@D)/dfu_top_$*.check \
+	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_top_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_top_$*_check.log; exit 1; }
+	@cat $(@D)/dfu_top_$*.check
+
 PART_HANDOFF_INPUTS := $(PART_GDS) $(PART_LEF) $(PART_ROUTE)/route.v $(PART_SPEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(PART)/dfu_part_$(corner).lib) $(PART_HANDOFF_SDC)
 TOP_HANDOFF_INPUTS := $(TOP)/6_final.gds $(TOP_LEF) $(TOP)/6_final.v \
