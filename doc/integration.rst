@@ -1,12 +1,180 @@
 Integration notes
 =================
 
-Igualada-DFU is delivered as one hard block, ``dfu_top``, of 239.76 x 239.76 um. It contains the
-four copies of the hardened partition ``dfu_part`` and the eight slice banks. ``make handoff``
-collects the views of both levels from the final layouts into ``build/handoff/dfu_top`` and
+Igualada-DFU is delivered as one hard block, ``dfu_top``, of 239.76 x 239.76 um in ASAP7. It holds
+four copies of the hardened partition ``dfu_part`` and eight slice banks (``fakeram_256x64``), and
+runs its main clock ``clk`` at 943 ps (1.06 GHz at SS, 0.63 V, 100 C). ``make handoff`` collects the
+views of both levels from the final layouts into ``build/handoff/dfu_top`` and
 ``build/handoff/dfu_part``. The SoC needs only the top's folder. The partition's folder is there
 for flat timing and gate-level simulation, because the top's netlist instantiates ``dfu_part``
 without defining it.
+
+Outline and pins
+----------------
+
+The top is a square die with its core equal to the die. The four partitions sit in its corners and
+reach the die edges, separated by a north-south spine of 11.664 um and an east-west channel of
+10.8 um. Every top pin therefore stands in the spine.
+
+==================  ===================================================  =========================
+Edge                Ports                                                Placement
+==================  ===================================================  =========================
+north (y = 239.76)  splat and depth streams in, their ready outputs,     143 pins, x = 114.25 to
+                    the register port, ``clk``, ``reg_clk``, both        125.51 um, M5 and M7, one
+                    resets, ``scan_en``, ``scan_in``                     a track
+south (y = 0)       RGB stream out and its ready input, ``scan_out``     39 pins, same span
+==================  ===================================================  =========================
+
+The pin positions are in the top's LEF. No pin stands on the east or west edge.
+
+The partition is 114.048 x 114.48 um, notched at its lower left corner by 45.63 x 45.63 um. Its
+pins use only the spine edge (left) and the two notch edges, on M4 on the vertical edges and M5 on
+the horizontal one.
+
+====================================  ====================  ====================  ===============
+Ports                                 Edge                  Span (local um)       Pitch (um)
+====================================  ====================  ====================  ===============
+``pix_*``                             notch, facing west    y = 1.0 to 24.1       0.48
+``clk``                               notch, facing west    y = 44.65             one pin
+``cell_*``                            notch, facing south   x = 1.0 to 20.7       0.48
+``win_*``, ``cfg_*``                  spine                 y = 46.7 to 65.4      0.288
+``rst_n``, ``part_id``, ``scan_*``    spine                 y = 65.7 to 68.9      0.288
+====================================  ====================  ====================  ===============
+
+Partitions and pocket
+---------------------
+
+=============  ===========  ========================  =================================
+Instance       Orientation  Lower left of its box     Slices
+=============  ===========  ========================  =================================
+``u_part_nw``  MY           (0.024, 125.28)           0 and 1 (``part_id`` 0)
+``u_part_ne``  R0           (125.712, 125.28)         2 and 3 (``part_id`` 1)
+``u_part_sw``  R180         (0.024, 0.024)            4 and 5 (``part_id`` 2)
+``u_part_se``  MX           (125.712, 0.024)          6 and 7 (``part_id`` 3)
+=============  ===========  ========================  =================================
+
+Each copy is moved by 0.024 um from its corner so that its pins fall on the top's tracks. The four
+notches form a pocket of 102.92 x 102.06 um at the die centre, which holds the eight banks (in two
+columns of two on each side, pins towards the middle), the compositor, slicer and divider, and the
+centre station of the pixel broadcast. Top cells also stand in the spine and the east-west channel.
+Nothing of the top lies over a partition below M6.
+
+Routing over the block
+----------------------
+
+==========  ===================================  ===========================================
+Level       Layers used                          Free for the parent
+==========  ===================================  ===========================================
+dfu_top     M1 to M7, supply straps on M6, M7    M8 and M9 over the whole die
+dfu_part    M1 to M5, supply pins on M5          M6 and up (the top uses M6 and M7 over it)
+==========  ===================================  ===========================================
+
+The top's abstract obstructs M1 to M7 over the whole die. Its VDD and VSS pins carry the grid's
+M1, M2, M6 and M7 shapes.
+
+Clocks
+------
+
+=========  =======  ===============================  ==========
+Clock      Port     Period                           Modes
+=========  =======  ===============================  ==========
+clk        clk      943 ps in func, 10 ns in shift   both
+reg_clk    reg_clk  10 ns                            both
+=========  =======  ===============================  ==========
+
+The two clocks are asynchronous. The only crossing is the register port's four-phase handshake,
+whose address, data and read data are held stable while sampled. The tree of ``clk`` enters at the
+north pin, runs down the spine to a root at the pocket centre and feeds the partitions' clock pins
+at the notch corners. Insertion delay and spread over every register of ``clk``, top and
+partitions together, from flat timing of the final layouts (flat-9), midway between early and late
+arrival:
+
+==========  ==================  ==================================  ==============
+Corner      Top, mean (ps)      Partitions, mean (ps)               Spread (ps)
+==========  ==================  ==================================  ==============
+SS          363.9               374.0 to 386.0                      45.9
+TT          259.6               273.1 to 285.5                      44.5
+FF          200.3               215.9 to 228.7                      43.8
+==========  ==================  ==================================  ==============
+
+The specification allows 100 ps across the main domain.
+
+Resets and modes
+----------------
+
+=============  ===========================================  =========================================
+Reset          Minimum length                               Covers
+=============  ===========================================  =========================================
+``rst_n``      3 periods of ``reg_clk`` and 8 of ``clk``    2-flop synchronizer, the partitions' 3
+               (30 ns with the nominal clocks)              stages, and its state seen in ``reg_clk``
+``reg_rst_n``  3 periods of ``reg_clk`` and 8 of ``clk``    2-flop synchronizer, and the request line
+               (30 ns)                                      low long enough for ``clk`` to see it
+=============  ===========================================  =========================================
+
+Both resets are asynchronous and active low, and both clocks must run during either reset. The
+effect of each reset alone on each port is in the interface specification.
+
+=======  ================================  ====================================================
+Mode     Case analysis                     Constraints
+=======  ================================  ====================================================
+func     ``scan_en`` = 0                   ``clk`` at 943 ps, every port budget
+shift    ``scan_en`` = 1                   both clocks at 10 ns, functional ports false paths
+=======  ================================  ====================================================
+
+The five scan chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``. Chains 0 to 3 are on ``clk``
+and pass through one partition each, chain 4 is on ``reg_clk``. ``scan_en`` must be static in
+functional mode. It needs a setup time of about 1.0 ns at the slow corner, more than the period.
+
+Partition constraints
+---------------------
+
+One constraint set serves all four copies. Its port budgets count from the mean clock arrival at
+the partition's registers (``-reference_pin`` at the register whose clock arrival lies nearest that
+mean), and were set once from flat timing of both levels, with a margin at least as large as the
+spread between the four copies (rebudget record).
+
+==================  ===========  ===========  ===================================
+Ports               Max (ps)     Min (ps)     Partition keeps of the period
+==================  ===========  ===========  ===================================
+``pix_*``           500 in       -10          413
+``cell_ready``      500 in       -60          413
+``cell_valid``,     500 out      0            413
+``cell_data``
+``cfg_*``,          450 in       -30          463
+``rst_n``,
+``part_id``,
+``scan_en``,
+``scan_in``
+``win_*``,          500 out      -20          413
+``scan_out``
+==================  ===========  ===========  ===================================
+
+A negative minimum lets the top deliver an input that much before the mean arrival, or need an
+output held that long after it. Every port has a BUFx2 driver and 5 fF of load, the clock too.
+
+The set is applied to the partition alone, in its own closure and sign-off. At the top, the copies
+are timed through their timing views, and flat timing of both levels checks every port of every
+copy against the same set (``make flat-timing check-port-budgets``): in flat-9 every port lies
+within its budget in both modes at SS, TT and FF, the least margin being 2.3 ps (hold of
+``scan_out`` in ``u_part_sw``). The top is closed against the partitions' timing views rather than
+the budgets, so the SoC should keep that check when it changes the top's surroundings.
+
+Power
+-----
+
+The top draws about 288 mW at SS, 240 mW of it in the four partitions. The specification's 3%
+static drop is shared as 2.0% in the top and 1.0% in each partition; sign-off measured 1.78% on
+VDD and 1.85% on VSS in the top (top-signoff-8) and 0.49% in the partition (part-signoff-5). The top's result holds only for this feed from the
+SoC's upper grid, which is a requirement on the parent:
+
+* a connection of each net every 48 um in both directions, the VSS array offset from the VDD array
+  by 24 um in both directions, the first VDD connection centred 12 um from the die's lower left
+  corner;
+* each connection a landing pad of 16 x 16 um that joins every M7 strap of its net beneath it;
+* no more drop above M7 than the SoC's own share of the 3%.
+
+The M7 straps are 0.544 um wide every 2.16 um for each net, VSS centred at 2.0 um plus a multiple
+of 2.16 um and VDD 0.616 um to its right.
 
 Hand-off contents
 -----------------
@@ -22,92 +190,93 @@ File                                    Content
 ``NAME_CORNER.lib``                     timing model of the corner
 ``NAME_CORNER.spef``                    extracted parasitics of the corner
 ``NAME.v``                              final netlist, written after fill
-``NAME_func.sdc``                       constraints of the functional mode
-``NAME_shift.sdc``                      constraints of the shift mode
-``common.sdc``, ``NAME_budgets.sdc``    files that the two mode SDCs source
+``NAME_func.sdc``, ``NAME_shift.sdc``   constraints of each mode, standing alone
 ======================================  ======================================================
 
-* The top's GDS contains the partitions' layouts. The slice banks (``fakeram_256x64``) and the
-  window macros (``fakeregfile_128x64``) have no layout in the kit and stay empty cells, to be
-  filled with the memories' own layouts.
-* The top's abstract obstructs M1 to M7 over the whole die and leaves M8 and M9 free. Its signal
-  pins lie on M5 and M7 at the die edge, and VDD and VSS carry the grid's M1, M2, M6 and M7
-  shapes.
-* The partition's abstract leaves the notch free and has nothing above M5.
+* The top's GDS contains the partitions' layouts. The slice banks and the window macros
+  (``fakeregfile_128x64``) have no layout in the kit and stay empty cells, to be filled with the
+  memories' own layouts.
+* Both memories have a typical view only. The constraints derate their cell delays by 10% early and
+  late at every corner.
 
-Corners
--------
+Constraints
+~~~~~~~~~~~
 
-==========  ============  ======================  ===========================
-Corner      Cell library  Supply, temperature     Partition view in the top
-==========  ============  ======================  ===========================
-slow        SS            0.63 V, 100 C           ``dfu_part_slow.lib``
-typical     TT            0.70 V, 25 C            ``dfu_part_typical.lib``
-fast        FF            0.77 V, 0 C             ``dfu_part_fast.lib``
-==========  ============  ======================  ===========================
-
-Both memories have a typical view only. The constraints derate their cell delays by 10% early and
-late at every corner.
+Each mode's SDC is written from the final database once the project's constraints have been read
+and timed on the extracted layout, so that every port budget is evaluated against that layout's
+clock arrivals: it names its reference register pin and needs no other file. A fresh timing session
+on the hand-off netlist and the slow SPEF reads it without a warning and gives the same worst
+setup and hold slack, and the same worst slack through the ports, as the project's SDC (to 0.1 ps).
+The files keep the case analysis of the mode, the port drivers and loads, the derates of the
+memories and the exceptions of the register port. A changed layout needs them written again.
 
 Timing views
-------------
+~~~~~~~~~~~~
 
-We write each corner's view in a session that loads only that corner's libraries. With several
+Each corner's view is written in a session that loads only that corner's libraries. With several
 corners loaded, the fast view takes the slow corner's clock-to-output and hides hold misses at the
 next level up. The session reads the final database and the functional SDC, propagates the clocks,
 extracts the wires and reads the extraction back into the timer before the model is written.
 
-* The SDC is read with ``::skip_port_drivers`` set, because a driving cell on the clock port would
-  be counted into every arc of the view.
+* The SDC is read without its port drivers, because a driving cell on the clock port would be
+  counted into every arc of the view.
 * ``scan_en`` is left free after the functional SDC, so that the shift paths are modelled too.
+* The models leave out path exceptions given with ``-to`` or ``-through``, so they can be tighter
+  than the constraints.
 
-Times in the views count from the ``clk`` port. They include the top's clock insertion delay,
-about 330 to 360 ps at the slow corner. The clock-to-output of the top's views, at the smallest
-slew and load of their tables, is as follows.
+Times in the views count from the ``clk`` port and include the top's clock insertion delay. The
+clock-to-output of the top's views, at the smallest slew and load of their tables:
 
 ==========  ====================
 Corner      Clock-to-output (ps)
 ==========  ====================
-slow        407 to 543
-typical     290 to 373
-fast        223 to 277
+slow        440 to 603
+typical     298 to 418
+fast        217 to 314
 ==========  ====================
 
 A fast view whose clock-to-output lies near the slow one was written with several corners loaded
 and must not be used.
 
-Points for the SoC's constraints:
-
-* ``scan_en`` needs a setup time of 1.31 ns at the slow corner, more than the 943 ps period. It
-  must be static in functional mode, where the functional SDC holds it at 0.
-* The models leave out path exceptions given with ``-to`` or ``-through``, so they can be tighter
-  than the constraints.
-
 Parasitics
-----------
+~~~~~~~~~~
 
 The kit's extraction rules hold a single model, so the three SPEF files of a level carry the same
-values, apart from rounding in the last digit, and the corner lies in the Liberty alone. We keep one file for each corner so that the
-SoC's flow can name them as it does for other blocks. The top's files come from the extraction that
-timed each view, and the partition's from one extraction of the routed partition. On the top's
-routed layout, the router's extraction gives a median of 19% more capacitance per net than the
-sign-off extraction and 2% less resistance, so timing with these files errs on the slow side.
+values, apart from rounding in the last digit, and the corner lies in the Liberty alone. We keep
+one file for each corner so that the SoC's flow can name them as it does for other blocks. On the
+top's routed layout, the router's extraction gives a median of 19% more capacitance per net than
+the sign-off extraction and 2% less resistance, so timing with these files errs on the slow side.
 
-Constraints
------------
+Open items
+----------
 
-The mode SDCs source their companions from their own folder, so the copies work together. The
-budgets also source the sign-off installation's SDC procedures (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``. Without that file, each budget must be given against the clock alone (``-clock
-clk``), which moves its reference from the mean register arrival to the clock port.
+These stand in ``signoff/pending`` with their figures, and the README's table repeats them.
+
+=================================  =================================================================
+Item                               Reason and figure
+=================================  =================================================================
+Top sign-off (placement, macros)   'tool:' rows. Sign-off's placement and macro checks compare the
+                                   partitions' bounding boxes, so the banks and the cells in the
+                                   notches count as overlaps (134 and 11,735 in top-signoff-8). The
+                                   project's own polygon check passes on every instance.
+Partition die area                 13,056 um2 against at most 8,800 um2
+Top die area                       57,485 um2 against at most 40,000 um2
+Partition starting utilization     34.0% of the notched core against 52%. Three outlines at 52% were
+                                   tried; the pocket, which must hold the banks and the top's logic,
+                                   sets the outline
+Top's levels row                   open while the partition's sign-off is open (die area)
+IR feed                            the feed above is this project's assumption, to be confirmed by
+                                   the SoC's grid
+DRC coverage                       sign-off's deck runs on a sample of windows
+=================================  =================================================================
 
 Make targets
 ------------
 
-``make handoff`` writes the top's abstract, its three views with their SPEF files and the
-partition's SPEF, and then fills both folders. ``make top-views`` stops before the folders. A
-stage is redone only when the content of its inputs changes, and the layout tool runs with
-``HANDOFF_THREADS`` threads (3).
+``make handoff`` writes the top's abstract, its three views with their SPEF files, the partition's
+SPEF and the stand-alone SDC files, and then fills both folders. ``make top-views`` stops before
+the folders. A stage is redone only when the content of its inputs changes, and the layout tool
+runs with ``HANDOFF_THREADS`` threads (3).
 
 ``make signoff`` takes both levels from the checkout through GDS and their whole sign-off runs, and
 then runs the project's own checks on the final layouts.
@@ -118,17 +287,20 @@ Step                                                  Checks
 ``part-signoff``                                      partition to GDS and its sign-off run
 ``top-signoff``                                       partition views, top to GDS and its sign-off run
 ``flat-timing``                                       both levels flat, two modes, three corners
+``check-port-budgets``, ``check-port-budgets-fails``  every partition port of every copy in its budget
 ``check-skew``, ``check-skew-fails``                  skew across the main domain
 ``check-slvt``, ``check-slvt-fails``                  SLVT share of each level
 ``check-utilization``, ``check-utilization-fails``    partition utilization
 ``check-floorplan``                                   partition floorplan, with its refusal case
 ``check-top``                                         top overlap, channels and pins, with refusal cases
+``check-sources``, ``check-sources-fails``            IR feed points against the final layout
 ``reset-check``, ``reset-check-fails``                four-state reset check on the RTL
+``reset-check-netlist``                               the same on the routed netlists
 ``scan-shift-part``, ``scan-shift-part-fails``        chain shift on the routed partition netlist
 ``scan-shift-top``, ``scan-shift-top-fails``          chain shift on the final top netlist
+``handoff``                                           the hand-off above, with the SDC checks
 ====================================================  ====================================================
 
 Every step runs even when an earlier one failed, with its log in ``build/checks``. The last line
-counts the steps that passed and failed, and the target fails if any step did. Note that
-``check-utilization`` fails while the partition's starting utilization stays open (Igualada-DFU
-specification, Partition sizes).
+counts the steps that passed and failed, and the target fails if any step did. ``check-utilization``
+fails while the partition's starting utilization stays open.

@@ -356,12 +356,20 @@ M7 and a fifth of M6, and the M6 straps cross every M5 supply pin of the partiti
 grid's M5 straps (0.12 um every 5.4 um) with via stacks to the rails and to M6, kept 1 um from the
 banks and 0.5 um from the partitions, and clear of the partitions' M5 signal pins.
 
-The block is fed from the package bumps. We assume a bump of each net every 48 um, the VSS array
-offset from the VDD array by half a pitch in both directions, and a 16 um landing pad that joins
-every M7 strap of its net beneath it. Sign-off's IR check takes nine feed points on each of those
-straps, 2 um apart, for the pad's contact along 16 um of strap. With three points 6 um apart the
-same layout read about a tenth more drop, because each point then carries a third of a strap's
-current through a 0.544 um square.
+The unit sits inside an application processor and is fed from the SoC's upper grid, above M7.
+The IR result holds only for the following feed, which is a requirement on the parent grid:
+
+* a connection of each net every 48 um in both directions, the VSS array offset from the VDD array
+  by 24 um (half a pitch) in both directions, the first VDD connection 12 um from the die's lower
+  left corner;
+* each connection a landing pad of 16 x 16 um that joins every M7 strap of its net beneath it
+  through the M8 and M9 layers of the parent;
+* no more drop above M7 than the SoC's own share of the 3% (the unit takes 2.0% in the top and
+  1.0% in the partitions).
+
+Sign-off's IR check takes nine feed points on each M7 strap under a pad, 2 um apart, for the pad's
+contact along 16 um of strap. With three points 6 um apart the same layout read about a tenth more
+drop, because each point then carries a third of a strap's current through a 0.544 um square.
 
 Clock tree
 ~~~~~~~~~~
