@@ -91,8 +91,8 @@ Address  Name          Access  Fields                                           
 0x08     ``COMMIT``    WO      any write copies the pending set to the committed set       reads 0
 0x0C     ``STATUS``    RW1C    sticky flags, write 1 to clear (see below)                  0
 0x10     ``QUEUE``     RO      [2:0] settings records in the frame queue                   0
-0x20+4n  ``SLICEn``    RW      [3:0] t0, [7:4] t1, [11:8] t2, [15:12] t3, [17:16] radius;   t0 1, others 0, radius 0
-                               pending, for slices n = 0 to 7
+0x20+4n  ``SLICEn``    RW      [3:0] t0, [7:4] t1, [11:8] t2, [15:12] t3,                  t0 1, others 0, radius 0
+                               [17:16] radius; pending, for slices n = 0 to 7
 =======  ============  ======  =========================================================  ==========================
 
 Bits not listed read as zero and ignore writes. Other addresses read as zero and ignore writes.

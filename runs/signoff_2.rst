@@ -40,8 +40,8 @@ top-signoff-4  top-route-7  FAIL, 26 pass; electrical (30 pins, slew up to      
                             0.735 ns); setup +54.7 ps, hold +8.7 ps             across the die
 top-signoff-5  top-route-8  FAIL, 27 pass; record written by this run, and      pending row of the record
                             failing only on its own pending row                 left in
-top-signoff-6  top-route-8  SIGNOFF OPEN, 28 pass; placement and macros open   'tool:' rows only
-                            on their 'tool:' rows, record compared
+top-signoff-6  top-route-8  SIGNOFF OPEN, 28 pass; placement and macros         'tool:' rows only
+                            open on their 'tool:' rows, record compared
 =============  ===========  ==================================================  ==========================
 
 The gate-level runs of top-signoff-2 failed from one random start of the routed netlist: the
