@@ -47,3 +47,9 @@ part-place-5,place,-30.7,-616.2,5.3,0,-,1231,8788,51.9,93.744 x 92.88,outline_tr
 part-place-6,place,46.9,0.0,7.1,0,-,1226,8683,54.6,91.152 x 90.72,outline_trials.rst
 top-place-4,place,-,-,-,-,-,-,-,114,199.152 x 196.56,outline_trials.rst
 top-place-5,place,24.2,0.0,20.9,0.099,-,3836,23943,71.3,193.968 x 205.2,outline_trials.rst
+part-signoff-4,sign-off,0.0,0.0,9.1,0,0,1282,9154,33.9,114.048 x 114.48,rebudget.rst
+top-signoff-7,sign-off,0.0,0.0,8.6,0,0,4023,24871,-,239.76 x 239.76,rebudget.rst
+flat-8,flat timing,0.0,0.0,8.6,-,-,-,-,-,-,rebudget.rst
+part-signoff-5,sign-off,0.0,0.0,9.4,0,0,1273,8952,33.9,114.048 x 114.48,rebudget.rst
+top-signoff-8,sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,rebudget.rst
+flat-9,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,rebudget.rst

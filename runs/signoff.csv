@@ -7,26 +7,26 @@ dfu_part,core_area_um2,12567.3
 dfu_part,die_area_um2,13056.2
 dfu_part,excepted_endpoints,0
 dfu_part,exceptions,2
-dfu_part,hold_slack_ns,0.009068
+dfu_part,hold_slack_ns,0.009375
 dfu_part,period_ns,0.943
-dfu_part,power_mw,60.0735
-dfu_part,setup_slack_ns,0.052841
+dfu_part,power_mw,60.0597
+dfu_part,setup_slack_ns,0.041976
 dfu_part,synth_cells,7632
 dfu_part,timed_endpoints,6882
 dfu_part,wire_length_um,79508.6
 dfu_top,bench_cycles,136477
 dfu_top,bench_rgb_pixels_per_kcycle,997.9
 dfu_top,bench_splat_pixels_per_kcycle,1000
-dfu_top,cell_area_um2,4022.67
+dfu_top,cell_area_um2,3936.63
 dfu_top,core_area_um2,57484.9
 dfu_top,die_area_um2,57484.9
 dfu_top,excepted_endpoints,551
 dfu_top,exceptions,10
-dfu_top,hold_slack_ns,0.008644
+dfu_top,hold_slack_ns,0.008448
 dfu_top,max_delays_ns,10.943
 dfu_top,period_ns,0.943
-dfu_top,power_mw,288.261
-dfu_top,setup_slack_ns,0.051333
-dfu_top,synth_cells,20675
+dfu_top,power_mw,287.862
+dfu_top,setup_slack_ns,0.044766
+dfu_top,synth_cells,21093
 dfu_top,timed_endpoints,20152
-dfu_top,wire_length_um,244125
+dfu_top,wire_length_um,233219
