@@ -152,6 +152,32 @@ Ports               Max (ps)     Min (ps)     Partition keeps of the period
 A negative minimum lets the top deliver an input that much before the mean arrival, or need an
 output held that long after it. Every port has a BUFx2 driver and 5 fF of load, the clock too.
 
+The first set was estimated from wire lengths and stage delays. Flat timing of both signed-off
+levels (flat-8) found the pixel broadcast arriving up to 423 ps after the mean arrival against
+400 ps, and the compositor taking up to 468 ps of the record outputs' period against 350 ps, while
+the partition's side of those ports needed 100 to 142 ps; the scan inputs arrived up to 12 ps
+before the mean arrival against a minimum of 0. The notch budgets therefore moved toward the
+measured split, and the minimums down, each by at least the spread between the four copies. The
+least margin to the budget of each port group over both modes and every corner, setup | hold in
+ps, before (old set, flat-8) and after (new set, flat-9):
+
+=====================  ===================  ===================  ===================  ===================
+Ports                  ``u_part_nw``        ``u_part_ne``        ``u_part_sw``        ``u_part_se``
+=====================  ===================  ===================  ===================  ===================
+``pix_*``              +34|+29, +90|+47     -20|+57, +118|+57    +25|+35, +79|+59     -23|+63, +108|+68
+``cell_ready``         +285|+2, +339|+75    +127|+62, +331|+80   +277|+10, +367|+77   +262|+18, +370|+75
+``cell_*`` outputs     -118|+33, +6|+46     -113|+39, +39|+47    -95|+37, +52|+42     -92|+41, +26|+44
+``cfg_*``              +239|+4, +208|+32    +225|+4, +201|+35    +193|+29, +182|+54   +180|+22, +177|+52
+``rst_n``              +218|+42, +193|+79   +213|+46, +190|+82   +207|+51, +168|+105  +206|+52, +166|+107
+``win_*``              +385|+15, +391|+21   +385|+11, +389|+15   +358|+14, +350|+43   +359|+26, +365|+8
+``scan_in``            +302|-12, +325|+30   +311|+1, +317|+30    +307|+2, +323|+37    +333|+5, +324|+42
+``scan_out``           +427|+7, +428|+12    +428|+4, +433|+10    +431|-1, +434|+2     +432|-1, +438|+4
+=====================  ===================  ===================  ===================  ===================
+
+The record outputs of ``u_part_nw`` (6 ps of setup) and the scan outputs of ``u_part_sw`` (2 ps of
+hold) came out thinner than the spread, because the top, closed against the partitions' views,
+spent part of what the partition left free. The rebudget record in runs/ has the details.
+
 The set is applied to the partition alone, in its own closure and sign-off. At the top, the copies
 are timed through their timing views, and flat timing of both levels checks every port of every
 copy against the same set (``make flat-timing check-port-budgets``): in flat-9 every port lies
