@@ -53,3 +53,8 @@ flat-8,flat timing,0.0,0.0,8.6,-,-,-,-,-,-,rebudget.rst
 part-signoff-5,sign-off,0.0,0.0,9.4,0,0,1273,8952,33.9,114.048 x 114.48,rebudget.rst
 top-signoff-8,sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,rebudget.rst
 flat-9,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,rebudget.rst
+part-signoff-6,sign-off,0.0,0.0,9.4,0,0,1273,8952,33.9,114.048 x 114.48,release_1.rst
+top-signoff-9,sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1.rst
+flat-10,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1.rst
+part-release-1,release,0.0,0.0,9.4,0,0,1273,8952,33.9,114.048 x 114.48,release_1.rst
+top-release-1,release,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1.rst

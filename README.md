@@ -13,41 +13,43 @@ The final top level: the four partitions in their four orientations, whose notch
 at the centre, the eight slice banks there, and the top's own cells (red: compositor, slicer and
 depth logic; green: stations and ports; grey: the rest).
 
-## Status: candidate for release 1.0
+## Status: release 1.0
 
-Every figure below comes from the layouts that this commit's flow builds, in the runs named in the
-table (run table: runs/runs.csv; records: runs/rebudget.rst, runs/outline_trials.rst). The release
-run from a clean clone is still to come. The SRAMs have typical-only models, derated by 10%, so every timing figure
+Release 1.0 is the run of commit f28e394 from a clean clone (runs/release_1.rst); later commits
+change only documents and records. Every figure below comes from the layouts that it builds, in the
+runs named in the table (run table: runs/runs.csv; records: runs/release_1.rst, runs/rebudget.rst,
+runs/outline_trials.rst). The SRAMs have typical-only models, derated by 10%, so every timing figure
 through a macro is an estimate. The RTL is frozen at commit 2382ee6.
 
 **Neither level is signed off.** The partition's sign-off run ends SIGNOFF OPEN on one item, the
-die-area goal of its limits. The top's last run failed its record check after the rebudget moved its figures, which are
-recorded now; otherwise it is open on that goal, on its own die-area goal,
-on the partition's open run and on two 'tool:' rows. Every check of the design's function, timing,
-power, routing and layout passes at both levels.
+die-area goal of its limits. The top's ends SIGNOFF OPEN on its own die-area goal, on the
+partition's open run and on two 'tool:' rows. Every other check of function, timing, power,
+routing and layout passes at both levels. `signoff run --release` fails at both levels,
+since it allows nothing open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | part-signoff-5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on its record check, since the rebudget moved its figures (recorded since); otherwise 25 checks pass, placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | top-signoff-8 |
-| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | part-signoff-5, top-signoff-8, flat-9 |
-| Hold at FF | >= 0 | partition +9.4 ps, top +8.4 ps, flat +8.5 ps | part-signoff-5, top-signoff-8, flat-9 |
-| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the rebudgeted set, least margin 2.3 ps | flat-9, `make check-port-budgets` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | part-signoff-6 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | top-signoff-9 |
+| Release bars | nothing open | **FAIL** at both levels (partition: goals; top: placement, macros, levels, goals) | part-release-1, top-release-1 |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | part-signoff-6, top-signoff-9, flat-10 |
+| Hold at FF | >= 0 | partition +9.4 ps, top +8.4 ps, flat +8.5 ps | part-signoff-6, top-signoff-9, flat-10 |
+| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the rebudgeted set, least margin 2.3 ps | flat-10, `make check-port-budgets` |
 | Splat throughput | >= 990 pixels per 1000 cycles | 1000 | bench `+test=workload` |
 | RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | bench `+test=workload` |
 | Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | bench, all runs |
 | Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | bench, all runs |
-| Skew across the main domain | <= 100 ps | 45.9 ps at SS, 44.5 at TT, 43.8 at FF, over all 9,994 registers on `clk` | flat-9, `make check-skew` |
-| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | part-signoff-5 |
-| Top die area | at most 40,000 um2 | **57,485 um2** (open) | top-signoff-8 |
-| Partition starting utilization | 52% | **33.9%** of the notched core (open) | part-signoff-5, `make check-utilization` |
+| Skew across the main domain | <= 100 ps | 45.9 ps at SS, 44.5 at TT, 43.8 at FF, over all 9,994 registers on `clk` | flat-10, `make check-skew` |
+| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | part-signoff-6 |
+| Top die area | at most 40,000 um2 | **57,485 um2** (open) | top-signoff-9 |
+| Partition starting utilization | 52% | **33.9%** of the notched core (open) | part-signoff-6, `make check-utilization` |
 | Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | `make check-top` |
-| SLVT share | <= 25% per level | 10.5% partition, 15.3% top | `make check-slvt` on part-signoff-5, top-signoff-8 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.49% partition; top 1.78% VDD, 1.85% VSS, fed as the integration notes require | part-signoff-5, top-signoff-8 |
-| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | part-signoff-5, top-signoff-8 |
-| Cells | planned 48,000 partition, 34,000 top (locked) | 7,639 partition, 21,093 top (synthesis) | part-signoff-5, top-signoff-8 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | top-signoff-8, part-signoff-5 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (top), 96.7% and 90% (partition) | top-signoff-8, part-signoff-5 |
+| SLVT share | <= 25% per level | 10.5% partition, 15.3% top | `make check-slvt` on part-signoff-6, top-signoff-9 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.49% partition; top 1.78% VDD, 1.85% VSS, fed as the integration notes require | part-signoff-6, top-signoff-9 |
+| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | part-signoff-6, top-signoff-9 |
+| Cells | planned 48,000 partition, 34,000 top (locked) | 7,639 partition, 21,093 top (synthesis) | part-signoff-6, top-signoff-9 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | top-signoff-9, part-signoff-6 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (top), 96.7% and 90% (partition) | top-signoff-9, part-signoff-6 |
 | Scan shift, every chain | pattern in and out | pass at both levels, cut chain caught | `make scan-shift-part`, `make scan-shift-top` |
 | Four-state reset check | no control output unknown | pass on RTL and on routed netlists | `make reset-check`, `make reset-check-netlist` |
 | Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | `make handoff` |
@@ -60,7 +62,7 @@ Closed:
 * The whole RTL at full size: four partitions of eight window macros each and the top with eight
   slice banks.
 * Both levels from the checkout through synthesis, scan, clock tree, routing, ECO and GDS, with
-  their whole sign-off runs (`make signoff`).
+  their whole sign-off runs, from a clean clone (`make signoff`: 22 passed, 1 failed, the open utilization item).
 * The partition's one rebudget from flat timing (runs/rebudget.rst): every port of every copy now
   lies within the one constraint set in both modes at SS, TT and FF, with extracted parasitics on
   both levels.
@@ -116,7 +118,7 @@ Verilator, OpenROAD and Python 3.
 | `make check-floorplan`, `make check-top` | the project's own floorplan, overlap and channel checks |
 | `make part-early`, `make top-early` | early sign-off of constraints and taps |
 | `make part-signoff`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count  |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count (release 1.0: 22 passed and 1 failed, the open utilization item) |
 | `make handoff` | the hand-off of both levels in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC standing alone, checked in a fresh session |
 | `make top-eco` | the ECO for slow edges on the top's routed database |
 | `make power-sources`, `make check-sources` | writes the IR check's feed points under the bumps, and checks them against the final layout |
