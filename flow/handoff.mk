@@ -59,7 +59,7 @@ $(PART_ROUTE)/route.v: $(PART_ROUTE)/route.def
 
 # STAND-ALONE SDC
 # Each mode's constraints written from the final database with the budgets
-# evaluated against its clock arrivals, so that they need no sign-off helper.
+# evaluated against its clock arrivals, so that they need none of sign-off's SDC procedures.
 # A fresh session on the hand-off netlist and SPEF must read them without a
 # warning and time them as the project's SDC does.
 PART_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(WINDOW_MACRO).lib
