@@ -377,3 +377,117 @@ Clock tree
 The clock enters at the north edge and runs down the spine to a root at the pocket centre, which
 feeds the four partition clock pins at the notch corners and the top's own registers. The top's tree
 is balanced against the partitions' insertion delay to hold 100 ps of skew across the main domain.
+
+Release 1.1: window macro clock gates
+-------------------------------------
+
+Release 1.1 is an ECO on the routed partition of release 1.0. It gates the clock pins of the 32
+window macros by the enables that the macros already sample. The RTL change is a patch to a copy of
+the frozen RTL, and the layout change is a scripted stage on the routed partition, so that the
+release 1.0 databases are still built as they were.
+
+Why the macros
+~~~~~~~~~~~~~~
+
+Under the workload at TT the partition draws 60.06 mW (part-signoff-6). The eight window macros take
+58.67 mW of it: 12 mW at the fixed 1.5 mW each, and 46.46 mW of internal power from ``rclk`` and
+``wclk``, which the macros' Liberty charges at 1.345 pJ for every edge whether or not the port is
+enabled. Under the same workload the macros' enables are rarely high (eight macros, part-signoff-6):
+
+============  ==========================  ===========================
+Port          Share of cycles enabled     Macro clock power (8 macros)
+============  ==========================  ===========================
+read          0.03% to 0.18%              23.2 mW
+write         0.4% to 5.0%                23.2 mW
+============  ==========================  ===========================
+
+Gating each clock pin by its own enable therefore removes nearly all of the 46.46 mW, about 186 mW
+over the four copies against the block's 287.9 mW (top-signoff-9). This rests on the macro model.
+A real register file with its enable low draws less clock power than the Liberty says, and would
+save less from a gate.
+
+The eight slice banks in the top are not gated. The slicer reads all eight for each output pixel,
+and under the top's workload every bank's ``ce_in`` is high in 72.3% of cycles (top-signoff-9). The banks' clock
+power is 22.8 mW in all, so a gate could save at most 27.7% of it, 6.3 mW or 2.2% of the block. That
+saving would need a second ECO on the top's routed database, in the pocket next to the slicer's read
+path. Release 1.1 leaves the top's netlist and layout
+as they are.
+
+Where the gates sit
+~~~~~~~~~~~~~~~~~~~
+
+Each macro's two clock pins are driven today by one buffer of its own (``clkbuf_macro_0`` to
+``clkbuf_macro_7``, BUFx12 LVT), placed in the row below the macro's pair channel and hung on the
+register tree two levels above the nearest leaf, so that the macro is clocked with its registers.
+The pair channels have no rows, so no cell can sit beside the clock pins themselves. A gate after
+the buffer would add its own delay (31 to 58 ps across the corners) to the macro's clock.
+
+The ECO therefore replaces each macro's buffer by two gates at the buffer's place, on the buffer's
+input net: ``u_read_gate`` drives ``rclk`` and ``u_write_gate`` drives ``wclk``, each over its own
+double-width M5 wire up the channel. The gates are ICGx5 in LVT, like the clock buffers. From the
+Liberty at a 30 ps input slew:
+
+=======  ==============================  ===================================
+Corner   BUFx12 into 50 to 60 fF (now)   ICGx5 into about 30 fF (release 1.1)
+=======  ==============================  ===================================
+SS       52.7 to 57.1 ps                 58.3 ps
+TT       38.9 to 41.9 ps                 41.4 ps
+FF       30.3 to 32.5 ps                 31.3 ps
+=======  ==============================  ===================================
+
+So the macros' clock moves by a few picoseconds at most. The paths that this can touch, measured on
+the release 1.0 layout with sign-off's parasitics:
+
+* the merge loop, which starts at a macro's registered read data: 158.9 ps of setup slack at SS;
+* setup into the macros' inputs: 125.9 ps at SS;
+* hold into the macros' inputs: 9.8 ps at FF (``wdata_in`` of ``u_slice1_ram2``), the one margin a
+  later macro clock can use up. The ECO repairs hold on the routed database if a pin misses.
+
+Skew across the main domain counts registers only, and the register tree is not changed. Its nets
+that fed the removed buffers now feed two gate clock pins instead of one buffer input.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Each gate's enable is the net that drives the macro's own enable pin, ``ren_in`` for the read gate
+and ``wen_in`` for the write gate, so at every edge the gate passes the clock exactly when the macro
+would have sampled an enable of 1. The gate's latch is open while the clock is low and closes at the
+rising edge, so the enable has a setup check at the gate's clock pin. It is timed like any other
+path, at SS with 5% OCV and 30 ps of uncertainty, and hold at FF with 8 ps. The same enables reach
+the macros' pins with 248.6 ps of setup slack at SS today, and the gate's clock pin sees the edge
+about one gate delay earlier than the macro's pin, so the margin stays above 150 ps.
+
+The macro's read data do not change in a cycle whose read enable is low, with the clock or without
+it, and a write needs its enable. The gated design therefore holds the same data at every edge as
+the ungated one, which the equivalence check proves with the gates taken as enables.
+
+Test enable
+~~~~~~~~~~~
+
+The gates' test enable is tied low by a tie cell beside them, in both modes. No register lies
+behind these gates, and the macros are not in the scan chains, so nothing needs the gate held open to
+shift. With the test enable low the gate follows the macro's enable in shift mode too, and a macro is
+clocked only in the shift cycles in which the chains' contents happen to set its enable. Tied to
+``scan_en`` instead, the gates would clock all 32 macros at every shift cycle for nothing, and the
+ECO would add 16 loads to the scan enable tree of each partition.
+
+Figures to reach
+~~~~~~~~~~~~~~~~
+
+==============================================  ==============================================
+Target                                          Release 1.1
+==============================================  ==============================================
+Partition power, workload at TT                 at most 30 mW (60.06 mW in release 1.0)
+Block power                                     reported before and after
+Every other limit                               as release 1.0, both modes, every corner
+Port budgets                                    the release 1.0 set, unchanged, every copy
+Frozen against the routed release 1.0 database  ports, pins, pin order, outline; no start cell
+                                                moved, and only the eight macro clock buffers
+                                                and the fill under the new cells removed
+==============================================  ==============================================
+
+The RTL patch adds the two gates to the window macro wrapper, with the test enable tied low. The
+partition's ECO stage inserts them on the routed database with every other cell held in place,
+routes the changed nets incrementally, repairs any hold miss that the moved macro clock causes,
+fills and streams the GDS. The top is signed off again on the ECO partition's views and GDS, with
+flat timing, the port budget check and the skew check run on the four ECO copies.
