@@ -359,6 +359,7 @@ part-signoff: $(PART_GDS) $(PART_ROUTE)/route.def
 include tools/sim.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.

@@ -390,25 +390,27 @@ Why the macros
 ~~~~~~~~~~~~~~
 
 Under the workload at TT the partition draws 60.06 mW (part-signoff-6). The eight window macros take
-58.67 mW of it: 12 mW at the fixed 1.5 mW each, and 46.46 mW of internal power from ``rclk`` and
-``wclk``, which the macros' Liberty charges at 1.345 pJ for every edge whether or not the port is
-enabled. Under the same workload the macros' enables are rarely high (eight macros, part-signoff-6):
+58.67 mW of it: 12 mW at the fixed 1.5 mW each, 1.03 mW of the Liberty's leakage, and 45.64 mW
+from ``rclk`` and ``wclk``, which the macros' Liberty charges at 1.345 pJ for every edge of the
+clock (16 pins at two edges a cycle and 1.06 GHz) whether or not the port is enabled. Under the same workload the macros' enables are rarely high (eight macros, part-signoff-6):
 
 ============  ==========================  ===========================
 Port          Share of cycles enabled     Macro clock power (8 macros)
 ============  ==========================  ===========================
-read          0.03% to 0.18%              23.2 mW
-write         0.4% to 5.0%                23.2 mW
+read          0.03% to 0.18%              22.8 mW
+write         0.4% to 5.0%                22.8 mW
 ============  ==========================  ===========================
 
-Gating each clock pin by its own enable therefore removes nearly all of the 46.46 mW, about 186 mW
-over the four copies against the block's 287.9 mW (top-signoff-9). This rests on the macro model.
+Gating each clock pin by its own enable therefore removes nearly all of the 45.64 mW, 178 to
+182 mW over the four copies against the block's 287.9 mW (top-signoff-9), which leaves the block
+at about 106 mW. This rests on the macro model.
 A real register file with its enable low draws less clock power than the Liberty says, and would
 save less from a gate.
 
 The eight slice banks in the top are not gated. The slicer reads all eight for each output pixel,
 and under the top's workload every bank's ``ce_in`` is high in 72.3% of cycles (top-signoff-9). The banks' clock
-power is 22.8 mW in all, so a gate could save at most 27.7% of it, 6.3 mW or 2.2% of the block. That
+power is 22.8 mW in all, so a gate could save at most 27.7% of it, 6.3 mW, or 6% of the block
+after release 1.1. That
 saving would need a second ECO on the top's routed database, in the pocket next to the slicer's read
 path. Release 1.1 leaves the top's netlist and layout
 as they are.
@@ -422,10 +424,15 @@ register tree two levels above the nearest leaf, so that the macro is clocked wi
 The pair channels have no rows, so no cell can sit beside the clock pins themselves. A gate after
 the buffer would add its own delay (31 to 58 ps across the corners) to the macro's clock.
 
-The ECO therefore replaces each macro's buffer by two gates at the buffer's place, on the buffer's
-input net: ``u_read_gate`` drives ``rclk`` and ``u_write_gate`` drives ``wclk``, each over its own
-double-width M5 wire up the channel. The gates are ICGx5 in LVT, like the clock buffers. From the
-Liberty at a 30 ps input slew:
+The ECO therefore replaces each macro's buffer by two gates on the buffer's input net:
+``u_read_gate`` drives ``rclk`` and ``u_write_gate`` drives ``wclk``, each over its own
+double-width M5 wire up the channel. The gates are ICGx5 in LVT, like the clock buffers. The
+rows at the buffers' places are full of the pin escapes of the channels (the first trial, with the
+gates there, left 133 router markers among them), and the free sites beside each buffer hold fewer
+than the two gates and their tie cell. The gates are therefore placed 10 um below the middle of
+their macro and legalized into the nearest free sites, with every other cell held in place.
+
+From the Liberty at a 30 ps input slew:
 
 =======  ==============================  ===================================
 Corner   BUFx12 into 50 to 60 fF (now)   ICGx5 into about 30 fF (release 1.1)
@@ -435,16 +442,29 @@ TT       38.9 to 41.9 ps                 41.4 ps
 FF       30.3 to 32.5 ps                 31.3 ps
 =======  ==============================  ===================================
 
-So the macros' clock moves by a few picoseconds at most. The paths that this can touch, measured on
-the release 1.0 layout with sign-off's parasitics:
+Two effects move the macros' clock further. The gates' clock pins load the two tree nets that fed
+the buffers by about 12 fF more (eight gate pins of 2.13 fF against four buffer pins of 1.16 fF),
+so those nets' drivers slow down and their slews rise. That delays the 246 registers under the same
+two tree nets as well, among them port registers of the ingress and egress, by an estimated 14 ps
+at SS and 7 ps at FF. The gates also see the slower slew and the longer wire to the macro. From
+the tables the macros' clock moves 15 to 22 ps later at SS and 6 to 10 ps at FF. The paths that this
+can touch, measured on the release 1.0 layout with sign-off's parasitics:
 
 * the merge loop, which starts at a macro's registered read data: 158.9 ps of setup slack at SS;
 * setup into the macros' inputs: 125.9 ps at SS;
-* hold into the macros' inputs: 9.8 ps at FF (``wdata_in`` of ``u_slice1_ram2``), the one margin a
-  later macro clock can use up. The ECO repairs hold on the routed database if a pin misses.
+* hold into the macros' inputs: 9.8 ps at FF (``wdata_in`` of ``u_slice1_ram2``), which a later
+  macro clock can use up. The ECO repairs hold on the routed database if a pin misses;
+* hold between registers under the two delayed tree nets and the others, the partition's port
+  paths in all four copies, and skew across the main domain, which the flat timing, port budget
+  and skew checks measure again on the ECO copies.
 
-Skew across the main domain counts registers only, and the register tree is not changed. Its nets
-that fed the removed buffers now feed two gate clock pins instead of one buffer input.
+The macros' Liberty has one typical corner, derated by 10% at SS and FF, so every margin at a
+macro pin is an estimate.
+
+An alternative keeps the tree's load nearly as it is: one gate for each macro in place of its buffer, its
+enable from ``ren_in`` and its test enable from ``wen_in``, since the latch takes the OR of the two.
+It would use the test enable as a functional input and clock both ports in every cycle of either
+enable, so it was not taken.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -454,12 +474,20 @@ and ``wen_in`` for the write gate, so at every edge the gate passes the clock ex
 would have sampled an enable of 1. The gate's latch is open while the clock is low and closes at the
 rising edge, so the enable has a setup check at the gate's clock pin. It is timed like any other
 path, at SS with 5% OCV and 30 ps of uncertainty, and hold at FF with 8 ps. The same enables reach
-the macros' pins with 248.6 ps of setup slack at SS today, and the gate's clock pin sees the edge
-about one gate delay earlier than the macro's pin, so the margin stays above 150 ps.
+the macros' pins with 248.6 ps of setup slack at SS today. The gate's setup time is 52 to 64 ps,
+against 50 ps at the macro, and its clock pin sees the edge about one gate delay earlier than the
+macro's pin, so a margin of more than 100 ps is expected.
 
 The macro's read data do not change in a cycle whose read enable is low, with the clock or without
 it, and a write needs its enable. The gated design therefore holds the same data at every edge as
-the ungated one, which the equivalence check proves with the gates taken as enables.
+the ungated one, which the equivalence check proves with the gates taken as enables. The patch
+instantiates the design's clock gate wrapper, whose cell is ICGx1, and the layout places ICGx5;
+equivalence compares the two by their function.
+
+Because the macro ignores an edge whose enable is low, a gate held open behaves at every port
+exactly like release 1.0, and no port test can see it. The patch therefore adds an assertion to
+the wrapper: from the second cycle on, each gated clock rises in exactly the cycles whose enable
+was high at the edge. The testbench's runs, coverage and mutants check it on the patched RTL.
 
 Test enable
 ~~~~~~~~~~~
@@ -481,9 +509,10 @@ Partition power, workload at TT                 at most 30 mW (60.06 mW in relea
 Block power                                     reported before and after
 Every other limit                               as release 1.0, both modes, every corner
 Port budgets                                    the release 1.0 set, unchanged, every copy
+Gated clock edges                               exactly in the enabled cycles (RTL assertion)
 Frozen against the routed release 1.0 database  ports, pins, pin order, outline; no start cell
                                                 moved, and only the eight macro clock buffers
-                                                and the fill under the new cells removed
+                                                removed (the fill is placed again)
 ==============================================  ==============================================
 
 The RTL patch adds the two gates to the window macro wrapper, with the test enable tied low. The
