@@ -16,6 +16,8 @@ RESET_RTL = $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) models/$(WINDOW_MACRO).sv model
 RESET_BENCH := tests/reset/dfu_reset_tb.sv
 RESET_PATCHES := $(sort $(wildcard tests/reset/*.patch))
 RESET_CLOCK_GATE := $(SIM_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The RTL's root, a patched copy for an ECO
+RESET_RTL_ROOT ?= $(CURDIR)
 
 # $(call reset_run,RTL_ROOT,OUT) leaves sim.log and the exit status in OUT.
 define reset_run
@@ -28,7 +30,7 @@ endef
 reset_failures = sed -n 's/.*\(RESET FAIL .*\) at [0-9.]* ns$$/\1/p' $(1) | sort -u
 
 reset-check:
-	@$(call reset_run,$(CURDIR),$(RESET_BUILD)/rtl)
+	@$(call reset_run,$(RESET_RTL_ROOT),$(RESET_BUILD)/rtl)
 	@grep -E 'RESET (PASS|FAIL)|unknown|rose|acknowledged' $(RESET_BUILD)/rtl/sim.log || tail -20 $(RESET_BUILD)/rtl/sim.log
 	@test "$$(cat $(RESET_BUILD)/rtl/status)" = 0 && grep -qx 'RESET PASS' $(RESET_BUILD)/rtl/sim.log
 
