@@ -192,3 +192,110 @@ eco-picture: runs/eco_part.png
 runs/eco_part.png: $(ECO_LAYOUT)/eco.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< --lef $(LEF_DIR)/$(WINDOW_MACRO).lef $(addprefix --lef ,$(SC_LEFS)) \
 	  --mark '*.u_read_gate.*' --mark '*.u_write_gate.*' --mark '*.u_gate_tie' -o $@
+
+# HAND-OFF
+# Release 1.1: the ECO partition and the top with it, as for release 1.0, in
+# build/handoff.
+.PHONY: handoff signoff
+ECO_HANDOFF := $(BUILD)/handoff
+ECO_PART_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(WINDOW_MACRO).lib
+ECO_TOP_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(ECO_PART)/dfu_part_slow.lib
+ECO_PART_HANDOFF_SDC := $(ECO_PART)/sdc/dfu_part_func.sdc $(ECO_PART)/sdc/dfu_part_shift.sdc
+ECO_TOP_HANDOFF_SDC := $(ECO_TOP)/sdc/dfu_top_func.sdc $(ECO_TOP)/sdc/dfu_top_shift.sdc
+
+$(ECO_PART)/sdc/dfu_part_%.sha: $(ECO_LAYOUT)/eco.def $(ECO_PART_SPEF) FORCE
+	$(call write_stamp,$(ECO_LAYOUT)/eco.odb $(ECO_LAYOUT)/eco.v $(ECO_PART_SPEF) $(PART_SDC_FILES) \
+	  $(ECO_PART_HANDOFF_LIBS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl)
+
+$(ECO_PART)/sdc/dfu_part_%.sdc: $(ECO_PART)/sdc/dfu_part_%.sha
+	@echo "stand-alone SDC of the ECO's dfu_part, $* mode"
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_DB=$(ECO_LAYOUT)/eco.odb \
+	  HANDOFF_SPEF=$(ECO_PART_SPEF) HANDOFF_SDC=constraints/dfu_part_$*.sdc HANDOFF_OUT=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_part_$*.log 2>&1 || { tail -30 $(@D)/dfu_part_$*.log; exit 1; }
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_NETLIST=$(ECO_LAYOUT)/eco.v \
+	  HANDOFF_TOP=dfu_part HANDOFF_SPEF=$(ECO_PART_SPEF) HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_part_$*.sdc \
+	  HANDOFF_REPORT=$(@D)/dfu_part_$*.check \
+	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_part_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_part_$*_check.log; exit 1; }
+	@cat $(@D)/dfu_part_$*.check
+
+$(ECO_TOP)/sdc/dfu_top_%.sha: $(TOP)/6_final.def $(ECO_TOP)/dfu_top_slow.spef FORCE
+	$(call write_stamp,$(TOP)/6_final.odb $(TOP)/6_final.v $(ECO_TOP)/dfu_top_slow.spef $(TOP_SDC_FILES) \
+	  $(ECO_TOP_HANDOFF_LIBS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl)
+
+$(ECO_TOP)/sdc/dfu_top_%.sdc: $(ECO_TOP)/sdc/dfu_top_%.sha
+	@echo "stand-alone SDC of dfu_top with the ECO's partition, $* mode"
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_TOP_HANDOFF_LIBS)' HANDOFF_DB=$(TOP)/6_final.odb \
+	  HANDOFF_SPEF=$(ECO_TOP)/dfu_top_slow.spef HANDOFF_SDC=constraints/dfu_top_$*.sdc HANDOFF_OUT=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_top_$*.log 2>&1 || { tail -30 $(@D)/dfu_top_$*.log; exit 1; }
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_TOP_HANDOFF_LIBS)' HANDOFF_NETLIST=$(TOP)/6_final.v \
+	  HANDOFF_TOP=dfu_top HANDOFF_SPEF=$(ECO_TOP)/dfu_top_slow.spef HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_top_$*.sdc \
+	  HANDOFF_REPORT=$(@D)/dfu_top_$*.check \
+	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_top_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_top_$*_check.log; exit 1; }
+	@cat $(@D)/dfu_top_$*.check
+
+ECO_PART_HANDOFF_INPUTS := $(ECO_PART_GDS) $(ECO_PART_LEF) $(ECO_LAYOUT)/eco.v $(ECO_PART_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PART)/dfu_part_$(corner).lib) $(ECO_PART_HANDOFF_SDC)
+ECO_TOP_HANDOFF_INPUTS := $(ECO_TOP_GDS) $(TOP_LEF) $(TOP)/6_final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/dfu_top_$(corner).lib $(ECO_TOP)/dfu_top_$(corner).spef) $(ECO_TOP_HANDOFF_SDC)
+
+handoff: $(ECO_HANDOFF)/dfu_part/SHA256SUMS $(ECO_HANDOFF)/dfu_top/SHA256SUMS
+
+$(ECO_HANDOFF)/dfu_part.sha: $(ECO_PART_HANDOFF_INPUTS) FORCE
+	$(call write_stamp,$(ECO_PART_HANDOFF_INPUTS))
+
+$(ECO_HANDOFF)/dfu_part/SHA256SUMS: $(ECO_HANDOFF)/dfu_part.sha
+	@echo "hand-off of the ECO's dfu_part"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(ECO_PART_GDS) $(ECO_PART_LEF) $(@D)/
+	@cp $(ECO_LAYOUT)/eco.v $(@D)/dfu_part.v
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(ECO_PART)/dfu_part_$$corner.lib $(@D)/; cp $(ECO_PART_SPEF) $(@D)/dfu_part_$$corner.spef; done
+	@cp $(ECO_PART_HANDOFF_SDC) $(@D)/
+	@cd $(@D) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@ls $(@D) | tr '\n' ' ' | fold -s -w 100; echo
+
+$(ECO_HANDOFF)/dfu_top.sha: $(ECO_TOP_HANDOFF_INPUTS) FORCE
+	$(call write_stamp,$(ECO_TOP_HANDOFF_INPUTS))
+
+$(ECO_HANDOFF)/dfu_top/SHA256SUMS: $(ECO_HANDOFF)/dfu_top.sha
+	@echo "hand-off of dfu_top with the ECO's partition"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(ECO_TOP_GDS) $(@D)/dfu_top.gds
+	@cp $(TOP)/6_final.v $(@D)/dfu_top.v
+	@cp $(TOP_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/dfu_top_$(corner).lib $(ECO_TOP)/dfu_top_$(corner).spef) $(@D)/
+	@cp $(ECO_TOP_HANDOFF_SDC) $(@D)/
+	@cd $(@D) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@ls $(@D) | tr '\n' ' ' | fold -s -w 100; echo
+
+# SIGN-OFF
+# Release 1.0's databases from the checkout, the ECO on them, the whole
+# sign-off runs of both ECO configurations, and the project's own checks on
+# the ECO layouts, each run even when an earlier one failed.
+signoff:
+	+@scripts/run_checks.sh \
+	  $(call signoff_step,part-signoff-1.0,part-signoff) \
+	  $(call signoff_step,top-build-1.0,part-views top-gds $(TOP)/final_overlap.txt) \
+	  $(call signoff_step,eco-part-equiv,eco-part-equiv) \
+	  $(call signoff_step,eco-part-signoff,eco-part-signoff) \
+	  $(call signoff_step,eco-top-signoff,eco-top-signoff) \
+	  $(call signoff_step,flat-timing,$(ECO_CHECK_VARS) flat-timing) \
+	  $(call signoff_step,check-port-budgets,$(ECO_CHECK_VARS) check-port-budgets) \
+	  $(call signoff_step,check-port-budgets-fails,$(ECO_CHECK_VARS) check-port-budgets-fails) \
+	  $(call signoff_step,check-skew,$(ECO_CHECK_VARS) check-skew) \
+	  $(call signoff_step,check-skew-fails,$(ECO_CHECK_VARS) check-skew-fails) \
+	  $(call signoff_step,check-slvt,$(ECO_CHECK_VARS) check-slvt) \
+	  $(call signoff_step,check-slvt-fails,$(ECO_CHECK_VARS) check-slvt-fails) \
+	  $(call signoff_step,check-utilization,$(ECO_CHECK_VARS) check-utilization) \
+	  $(call signoff_step,check-utilization-fails,$(ECO_CHECK_VARS) check-utilization-fails) \
+	  $(call signoff_step,check-floorplan,check-floorplan) \
+	  $(call signoff_step,check-top,check-top) \
+	  $(call signoff_step,check-sources,check-sources) \
+	  $(call signoff_step,check-sources-fails,check-sources-fails) \
+	  $(call signoff_step,reset-check,$(ECO_CHECK_VARS) RESET_RTL_ROOT=$(abspath $(ECO)) reset-check) \
+	  $(call signoff_step,reset-check-fails,reset-check-fails) \
+	  $(call signoff_step,reset-check-netlist,$(ECO_CHECK_VARS) reset-check-netlist) \
+	  $(call signoff_step,scan-shift-part,$(ECO_CHECK_VARS) scan-shift-part) \
+	  $(call signoff_step,scan-shift-part-fails,$(ECO_CHECK_VARS) scan-shift-part-fails) \
+	  $(call signoff_step,scan-shift-top,$(ECO_CHECK_VARS) scan-shift-top) \
+	  $(call signoff_step,scan-shift-top-fails,$(ECO_CHECK_VARS) scan-shift-top-fails) \
+	  $(call signoff_step,handoff,handoff)

@@ -1,8 +1,8 @@
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff_1.0
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff top-views signoff
+.PHONY: handoff-1.0 top-views signoff-1.0
 
 # TOP VIEWS
 # From the final database. Each corner is written in a session of its own,
@@ -102,7 +102,7 @@ PART_HANDOFF_INPUTS := $(PART_GDS) $(PART_LEF) $(PART_ROUTE)/route.v $(PART_SPEF
 TOP_HANDOFF_INPUTS := $(TOP)/6_final.gds $(TOP_LEF) $(TOP)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/dfu_top_$(corner).lib $(TOP)/dfu_top_$(corner).spef) $(TOP_HANDOFF_SDC)
 
-handoff: $(HANDOFF)/dfu_part/SHA256SUMS $(HANDOFF)/dfu_top/SHA256SUMS
+handoff-1.0: $(HANDOFF)/dfu_part/SHA256SUMS $(HANDOFF)/dfu_top/SHA256SUMS
 
 $(HANDOFF)/dfu_part.sha: $(PART_HANDOFF_INPUTS) FORCE
 	$(call write_stamp,$(PART_HANDOFF_INPUTS))
@@ -139,7 +139,7 @@ $(HANDOFF)/dfu_top/SHA256SUMS: $(HANDOFF)/dfu_top.sha
 
 signoff_step = '$(1)=$(MAKE) --no-print-directory $(2)'
 
-signoff:
+signoff-1.0:
 	+@scripts/run_checks.sh \
 	  $(call signoff_step,part-signoff,part-signoff) \
 	  $(call signoff_step,top-signoff,part-views top-signoff) \
@@ -163,4 +163,4 @@ signoff:
 	  $(call signoff_step,scan-shift-part-fails,scan-shift-part-fails) \
 	  $(call signoff_step,scan-shift-top,scan-shift-top) \
 	  $(call signoff_step,scan-shift-top-fails,scan-shift-top-fails) \
-	  $(call signoff_step,handoff,handoff)
+	  $(call signoff_step,handoff-1.0,handoff-1.0)

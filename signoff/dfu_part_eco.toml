@@ -63,14 +63,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # ECO
-# The clock gates of release 1.1 on the routed release 1.0 database. The
-# macros' clock buffers give way to the gates, and the fill is placed again
-# around them.
+# The clock gates of release 1.1 on the routed release 1.0 database
 [frozen]
 start = "build/part/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["clkbuf_macro_*", "FILLER_*"]
-reason = "each macro's clock buffer is replaced by its two clock gates, and the fill cells are removed and placed again around the new cells"
+except = ["clkbuf_macro_*"]
+reason = "each window macro's clock buffer is replaced by the macro's two clock gates"
 
 [[goal]]
 figure = "power_mw"
