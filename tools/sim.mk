@@ -191,3 +191,39 @@ reset-check-netlist-fails: $(SCAN_TOP_LAYOUT) $(PART_NETLIST) $(SCAN_CELLS) \
 	    echo "$$name: the reset check did not catch the lost reset"; exit 1; fi; \
 	  echo "$$name: caught"; echo "$$new" | head -3 | sed 's/^/  /'; \
 	done
+
+# CLOCK GATE ASSERTION
+# The bench's basic run on the patched RTL must pass, and fail on the gate
+# assertion alone once one read gate of each window macro is held open by its
+# test enable, which no port can see.
+ECO_GATE_BUILD := $(SIM_BUILD)/eco_gates
+eco_bench_files = python3 -c "import json, sys; design = json.load(open('designs/dfu_top_eco.json')); \
+  print('\n'.join(name.replace('$(ECO_RTL)/', sys.argv[1] + '/') for name in design['files'] + design['bench']['files']))"
+
+# $(call eco_bench_run,RTL_ROOT,OUT) leaves sim.log and the exit status in OUT.
+define eco_bench_run
+	mkdir -p $(2) && $(eco_bench_files) $(1) > $(2)/files.f; \
+	status=0; $(SIM_RUN) -f $(2)/files.f -v $(RESET_CLOCK_GATE) --top dfu_tb +test=basic > $(2)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(2)/status
+endef
+
+.PHONY: eco-gate-assertion eco-gate-assertion-fails
+eco-gate-assertion: eco-rtl
+	@$(call eco_bench_run,$(abspath $(ECO_RTL)),$(ECO_GATE_BUILD)/patched)
+	@test "$$(cat $(ECO_GATE_BUILD)/patched/status)" = 0 && grep -qx 'BENCH PASS' $(ECO_GATE_BUILD)/patched/sim.log \
+	  || { tail -20 $(ECO_GATE_BUILD)/patched/sim.log; exit 1; }
+	@echo "the patched RTL passes the basic run with its gate assertions"
+
+eco-gate-assertion-fails: eco-gate-assertion
+	@rm -rf $(ECO_GATE_BUILD)/open && mkdir -p $(ECO_GATE_BUILD)/open
+	@cp -r $(ECO_RTL) $(ECO_GATE_BUILD)/open/rtl
+	@sed -i "0,/\.test_enable(1'b0)/s//.test_enable(1'b1)/" $(ECO_GATE_BUILD)/open/rtl/common/dfu_window_ram.sv
+	@grep -q "test_enable(1'b1)" $(ECO_GATE_BUILD)/open/rtl/common/dfu_window_ram.sv || { echo "no gate was opened"; exit 1; }
+	@$(call eco_bench_run,$(abspath $(ECO_GATE_BUILD)/open/rtl),$(ECO_GATE_BUILD)/open)
+	@if test "$$(cat $(ECO_GATE_BUILD)/open/status)" = 0; then \
+	  tail -5 $(ECO_GATE_BUILD)/open/sim.log; echo "the bench passed an open read gate"; exit 1; fi
+	@grep -c 'read clock gate: edge 1 for a read enable of 0' $(ECO_GATE_BUILD)/open/sim.log \
+	  | xargs echo "gate assertion failures on the open read gate:"
+	@if grep '^ERROR' $(ECO_GATE_BUILD)/open/sim.log | grep -v 'read clock gate: edge 1 for a read enable of 0' | grep -q .; then \
+	  echo "the open gate failed on more than its assertion"; exit 1; fi
+	@echo "the bench refused an open read gate on its assertion, as it must"
