@@ -386,6 +386,7 @@ ci:
 	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
 	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
 	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
+	  'eco-gate-assertion=$(MAKE) --no-print-directory eco-gate-assertion-fails' \
 	  'eco-top-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_eco' \
 	  'part-place=$(MAKE) --no-print-directory part-place' \
 	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \

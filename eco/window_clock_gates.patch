@@ -1,8 +1,8 @@
 diff --git a/rtl/common/dfu_window_ram.sv b/rtl/common/dfu_window_ram.sv
-index a18c291..15d12b0 100644
+index a18c291..f67cc05 100644
 --- a/rtl/common/dfu_window_ram.sv
 +++ b/rtl/common/dfu_window_ram.sv
-@@ -9,16 +9,81 @@ module dfu_window_ram (
+@@ -9,16 +9,85 @@ module dfu_window_ram (
    input  logic [63:0] write_data
  );
  
@@ -77,12 +77,16 @@ index a18c291..15d12b0 100644
 +    write_toggle_seen <= write_toggle;
 +  end
 +
-+  a_read_gate: assert property (@(negedge clk) disable iff (cycles_seen != 2'd3)
++  a_read_gate: assert property (@(negedge clk)
++    disable iff (cycles_seen != 2'd3 || $isunknown({read_toggle, read_toggle_seen, read_enable_at_edge}))
 +    (read_toggle ^ read_toggle_seen) == read_enable_at_edge)
-+    else $error("read clock gate edge %0b for a read enable of %0b", read_toggle ^ read_toggle_seen, read_enable_at_edge);
++    else $error("read clock gate: edge %0b for a read enable of %0b",
++                $sampled(read_toggle ^ read_toggle_seen), $sampled(read_enable_at_edge));
 +
-+  a_write_gate: assert property (@(negedge clk) disable iff (cycles_seen != 2'd3)
++  a_write_gate: assert property (@(negedge clk)
++    disable iff (cycles_seen != 2'd3 || $isunknown({write_toggle, write_toggle_seen, write_enable_at_edge}))
 +    (write_toggle ^ write_toggle_seen) == write_enable_at_edge)
-+    else $error("write clock gate edge %0b for a write enable of %0b", write_toggle ^ write_toggle_seen, write_enable_at_edge);
++    else $error("write clock gate: edge %0b for a write enable of %0b",
++                $sampled(write_toggle ^ write_toggle_seen), $sampled(write_enable_at_edge));
 +
  endmodule

@@ -275,6 +275,7 @@ signoff:
 	+@scripts/run_checks.sh \
 	  $(call signoff_step,part-signoff-1.0,part-signoff) \
 	  $(call signoff_step,top-build-1.0,part-views top-gds $(TOP)/final_overlap.txt) \
+	  $(call signoff_step,eco-gate-assertion-fails,eco-gate-assertion-fails) \
 	  $(call signoff_step,eco-part-equiv,eco-part-equiv) \
 	  $(call signoff_step,eco-part-signoff,eco-part-signoff) \
 	  $(call signoff_step,eco-top-signoff,eco-top-signoff) \
