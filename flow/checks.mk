@@ -178,3 +178,27 @@ check-utilization-fails: $(FLAT_PART_DEF)
 	  cat $(FLAT)/broken/utilization.txt; echo "the utilization check passed a layout without its macros"; exit 1; fi
 	@grep FAIL $(FLAT)/broken/utilization.txt
 	@echo "the utilization check refused a layout without its macros, as it must"
+
+# ROUTER MARKERS
+# The router's markers at the notch pins, against the partition's GDS: no
+# metal may lie where it measured.
+MARKER_REPORT ?= $(PART_ROUTE)/final_drc.rpt
+MARKER_GDS ?= $(PART_GDS)
+
+.PHONY: check-marker-shapes check-marker-shapes-fails
+check-marker-shapes: $(MARKER_REPORT) $(MARKER_GDS) scripts/check_marker_shapes.py
+	@mkdir -p $(FLAT)
+	@$(PYTHON_EXE) scripts/check_marker_shapes.py $(MARKER_REPORT) $(MARKER_GDS) > $(FLAT)/marker_shapes.txt \
+	  || { cat $(FLAT)/marker_shapes.txt; exit 1; }
+	@tail -1 $(FLAT)/marker_shapes.txt
+
+# The check is fed the GDS with a metal stub in the notch beside a marked pin.
+check-marker-shapes-fails: $(MARKER_REPORT) $(MARKER_GDS)
+	@mkdir -p $(FLAT)/broken
+	@$(PYTHON_EXE) scripts/break_marker_shapes.py $(MARKER_GDS) -o $(FLAT)/broken/marker_shapes.gds
+	@if $(PYTHON_EXE) scripts/check_marker_shapes.py $(MARKER_REPORT) $(FLAT)/broken/marker_shapes.gds \
+	    > $(FLAT)/broken/marker_shapes.txt; then \
+	  cat $(FLAT)/broken/marker_shapes.txt; echo "the marker shape check passed a stub in the notch"; exit 1; fi
+	@grep FAIL $(FLAT)/broken/marker_shapes.txt | head -3
+	@rm -f $(FLAT)/broken/marker_shapes.gds
+	@echo "the marker shape check refused a stub in the notch, as it must"

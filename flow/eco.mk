@@ -181,7 +181,8 @@ eco-top-signoff: $(ECO_RTL)/patched $(ECO_TOP_GDS) $(TOP)/final_overlap.txt \
 # sign-off runs; scan shift and the four-state reset check on the ECO's
 # netlists.
 ECO_CHECK_VARS = FLAT=$(ECO)/flat FLAT_TOP_RUN=$(BUILD)/signoff/dfu_top_eco FLAT_PART_RUN=$(BUILD)/signoff/dfu_part_eco \
-  SIM_BUILD=$(ECO)/sim SCAN_PART_LAYOUT=$(ECO_LAYOUT)/eco.def SCAN_PART_NETLIST=$(ECO_LAYOUT)/eco.v
+  SIM_BUILD=$(ECO)/sim SCAN_PART_LAYOUT=$(ECO_LAYOUT)/eco.def SCAN_PART_NETLIST=$(ECO_LAYOUT)/eco.v \
+  MARKER_REPORT=$(ECO_LAYOUT)/final_drc.rpt MARKER_GDS=$(ECO_PART_GDS)
 
 eco_check = $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(1)
 
@@ -288,6 +289,8 @@ signoff:
 	  $(call signoff_step,check-slvt-fails,$(ECO_CHECK_VARS) check-slvt-fails) \
 	  $(call signoff_step,check-utilization,$(ECO_CHECK_VARS) check-utilization) \
 	  $(call signoff_step,check-utilization-fails,$(ECO_CHECK_VARS) check-utilization-fails) \
+	  $(call signoff_step,check-marker-shapes,$(ECO_CHECK_VARS) check-marker-shapes) \
+	  $(call signoff_step,check-marker-shapes-fails,$(ECO_CHECK_VARS) check-marker-shapes-fails) \
 	  $(call signoff_step,check-floorplan,check-floorplan) \
 	  $(call signoff_step,check-top,check-top) \
 	  $(call signoff_step,check-sources,check-sources) \
