@@ -145,6 +145,28 @@ report_checks -path_delay max -scenes slow -through [get_pins -hier */ENA] -digi
 # DETAILED ROUTE
 detailed_route -output_drc $out/route_drc.rpt
 
+# REPAIR
+# The macros' clock now comes later, which takes hold margin from their
+# inputs. Repair on extracted wires adds cells only where sites are free.
+proc hold_start_cells {block start_status} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+set extraction_rules $platform/rcx_patterns.rules
+hold_start_cells $block $start_status
+if {[info exists ::env(PART_ROUTE_HOOK)]} {
+  source $::env(PART_ROUTE_HOOK)
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
