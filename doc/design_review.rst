@@ -219,3 +219,75 @@ pin counts and their fit on every edge of all three outlines (the trials need th
 third M4 track), the macro row, the banks' fit, the centre station's fence, the pixel broadcast's
 six cycles and wire lengths in all four orientations, the spine wires from the north station, and
 the budget arithmetic.
+
+Release 1.1 clock gates
+-----------------------
+
+The specification's section on the window macro clock gates was read, before the ECO was built, by
+a reviewer who had no part in it, with the requirements and the rest of the specification. It
+worked the read in the first cycle after its enable rises, a read and a write of one macro in one
+cycle and in consecutive cycles, a blur read meeting a splat read, the first access after reset and
+the gates' state at power-up, the change from shift to functional mode, and the four orientations.
+It found the following, each now fixed in the section or in the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Two ICGx5 and a tie need 2.54 um a macro, and the free sites at the eight buffers' places
+       total 10.3 um for 21 um of cells; legalizing there would move start cells.
+     - high
+     - The gates go 10 um below the middle of their macro and are legalized into free sites with
+       every start cell locked. At the buffers' places a first trial left 133 router markers.
+     - ``[frozen]`` placement in part-eco-1; router markers 184, all at the notch pins
+   * - E2
+     - The two tree nets that fed the macro buffers gain about 12 fF, which delays the 246
+       registers under them, port registers among them, by about 14 ps at SS. Hold across
+       subtrees, port paths and skew were not in the section's list.
+     - medium
+     - Added to the section; the ECO copies are checked by flat timing, the port budget check and
+       the skew check.
+     - flat-11, ``make check-port-budgets``, ``make check-skew``
+   * - E3
+     - The macro clock moves 15 to 22 ps at SS and 6 to 10 ps at FF with the real slews, not a few
+       picoseconds; hold at ``wdata_in`` of ``u_slice1_ram2`` falls to 0 to 4 ps.
+     - medium
+     - Corrected. The ECO repairs hold on extracted wires with start cells held (3.1 ps before
+       the repair, 9.2 ps after); margins at macro pins are marked as estimates.
+     - part-eco-1 slack
+   * - E4
+     - A gate held open behaves as release 1.0 at every port, so a mutant on it survives and no
+       port test can see it.
+     - medium
+     - The patch adds an assertion that each gated clock rises in exactly the enabled cycles.
+     - ``make eco-gate-assertion-fails`` (an open read gate fails 3,308,394 times), in CI
+   * - E5
+     - 16 pins x 2 edges x 1.345 pJ x 1.06 GHz is 45.64 mW, not 46.46; 1.03 mW of the macros'
+       power is leakage; the saving is 178 to 182 mW, not 186.
+     - low
+     - Corrected.
+     - part-eco-1 power
+   * - E6
+     - The banks' 6.3 mW was weighed against the block before the ECO (2.2%); after it the block
+       draws about 106 mW, of which 6.3 mW is 6%.
+     - low
+     - Stated against the new total; the banks stay ungated.
+     - top-eco-1 power
+   * - E7
+     - The patch's clock gate wrapper names ICGx1, the layout places ICGx5.
+     - low
+     - Stated; equivalence compares them by function.
+     - part-eco-1 equiv, ``make eco-part-equiv``
+
+The reviewer found the rest sound: the gate passes the edge that samples an enable of 1, the latch
+blocks enable glitches while the clock is high, a read and a write on one edge keep their release
+1.0 order, the clear after reset gets every write edge, an unknown latch state at power-up
+resolves inside the minimum reset, shift clocks a macro only when its enable happens to be high,
+the four copies are alike, the enable keeps over 100 ps of setup margin, and the test enable tied
+low serves.

@@ -190,9 +190,9 @@ eco_check = $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(1)
 # The partition after the ECO, its new cells marked
 eco-picture: runs/eco_part.png
 
-runs/eco_part.png: $(ECO_LAYOUT)/eco.def scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< --lef $(LEF_DIR)/$(WINDOW_MACRO).lef $(addprefix --lef ,$(SC_LEFS)) \
-	  --mark '*.u_read_gate.*' --mark '*.u_write_gate.*' --mark '*.u_gate_tie' -o $@
+runs/eco_part.png: $(ECO_LAYOUT)/eco.def $(PART_ROUTE)/route.def scripts/eco_picture.py scripts/defparse.py
+	$(PYTHON_EXE) scripts/eco_picture.py $< --start $(PART_ROUTE)/route.def \
+	  --lef $(LEF_DIR)/$(WINDOW_MACRO).lef $(addprefix --lef ,$(SC_LEFS)) -o $@
 
 # HAND-OFF
 # Release 1.1: the ECO partition and the top with it, as for release 1.0, in
