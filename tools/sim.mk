@@ -194,8 +194,8 @@ reset-check-netlist-fails: $(SCAN_TOP_LAYOUT) $(PART_NETLIST) $(SCAN_CELLS) \
 
 # CLOCK GATE ASSERTION
 # The bench's basic run on the patched RTL must pass, and fail on the gate
-# assertion alone once one read gate of each window macro is held open by its
-# test enable, which no port can see.
+# assertions once one read gate of each window macro is held open by its test
+# enable, or once the write gates take the inverted clock. No port sees either.
 ECO_GATE_BUILD := $(SIM_BUILD)/eco_gates
 eco_bench_files = python3 -c "import json, sys; design = json.load(open('designs/dfu_top_eco.json')); \
   print('\n'.join(name.replace('$(ECO_RTL)/', sys.argv[1] + '/') for name in design['files'] + design['bench']['files']))"
@@ -227,3 +227,13 @@ eco-gate-assertion-fails: eco-gate-assertion
 	@if grep '^ERROR' $(ECO_GATE_BUILD)/open/sim.log | grep -v 'read clock gate: edge 1 for a read enable of 0' | grep -q .; then \
 	  echo "the open gate failed on more than its assertion"; exit 1; fi
 	@echo "the bench refused an open read gate on its assertion, as it must"
+	@rm -rf $(ECO_GATE_BUILD)/inverted && mkdir -p $(ECO_GATE_BUILD)/inverted
+	@cp -r $(ECO_RTL) $(ECO_GATE_BUILD)/inverted/rtl
+	@sed -i '/u_write_gate (/,/);/s/\.clk(clk)/.clk(!clk)/' $(ECO_GATE_BUILD)/inverted/rtl/common/dfu_window_ram.sv
+	@grep -q '\.clk(!clk)' $(ECO_GATE_BUILD)/inverted/rtl/common/dfu_window_ram.sv || { echo "no gate clock was inverted"; exit 1; }
+	@$(call eco_bench_run,$(abspath $(ECO_GATE_BUILD)/inverted/rtl),$(ECO_GATE_BUILD)/inverted)
+	@if test "$$(cat $(ECO_GATE_BUILD)/inverted/status)" = 0; then \
+	  tail -5 $(ECO_GATE_BUILD)/inverted/sim.log; echo "the bench passed an inverted write gate clock"; exit 1; fi
+	@grep -c 'write clock gate rose while the clock was low' $(ECO_GATE_BUILD)/inverted/sim.log \
+	  | xargs echo "gate assertion failures on the inverted write gate clock:"
+	@echo "the bench refused an inverted write gate clock on its assertion, as it must"
