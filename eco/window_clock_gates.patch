@@ -1,8 +1,8 @@
 diff --git a/rtl/common/dfu_window_ram.sv b/rtl/common/dfu_window_ram.sv
-index a18c291..f67cc05 100644
+index a18c291..5a385dc 100644
 --- a/rtl/common/dfu_window_ram.sv
 +++ b/rtl/common/dfu_window_ram.sv
-@@ -9,16 +9,85 @@ module dfu_window_ram (
+@@ -9,16 +9,94 @@ module dfu_window_ram (
    input  logic [63:0] write_data
  );
  
@@ -64,12 +64,21 @@ index a18c291..f67cc05 100644
 +    end
 +  end
 +
++  // Each gated edge comes with the rising clock, never with the falling one.
 +  always @(posedge read_clk) begin
 +    read_toggle <= !read_toggle;
++    if (cycles_seen == 2'd3) begin
++      a_read_gate_phase: assert (clk !== 1'b0)
++        else $error("read clock gate rose while the clock was low");
++    end
 +  end
 +
 +  always @(posedge write_clk) begin
 +    write_toggle <= !write_toggle;
++    if (cycles_seen == 2'd3) begin
++      a_write_gate_phase: assert (clk !== 1'b0)
++        else $error("write clock gate rose while the clock was low");
++    end
 +  end
 +
 +  always @(negedge clk) begin

@@ -14,6 +14,21 @@ dfu_part,setup_slack_ns,0.041976
 dfu_part,synth_cells,7632
 dfu_part,timed_endpoints,6882
 dfu_part,wire_length_um,79508.6
+dfu_part_eco,bench_cycles,136477
+dfu_part_eco,bench_rgb_pixels_per_kcycle,997.9
+dfu_part_eco,bench_splat_pixels_per_kcycle,1000
+dfu_part_eco,cell_area_um2,1292.09
+dfu_part_eco,core_area_um2,12567.3
+dfu_part_eco,die_area_um2,13056.2
+dfu_part_eco,excepted_endpoints,0
+dfu_part_eco,exceptions,2
+dfu_part_eco,hold_slack_ns,0.009163
+dfu_part_eco,period_ns,0.943
+dfu_part_eco,power_mw,14.5809
+dfu_part_eco,setup_slack_ns,0.041976
+dfu_part_eco,synth_cells,7636
+dfu_part_eco,timed_endpoints,6914
+dfu_part_eco,wire_length_um,79501.4
 dfu_top,bench_cycles,136477
 dfu_top,bench_rgb_pixels_per_kcycle,997.9
 dfu_top,bench_splat_pixels_per_kcycle,1000
@@ -30,3 +45,19 @@ dfu_top,setup_slack_ns,0.044766
 dfu_top,synth_cells,21093
 dfu_top,timed_endpoints,20152
 dfu_top,wire_length_um,233219
+dfu_top_eco,bench_cycles,136477
+dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
+dfu_top_eco,bench_splat_pixels_per_kcycle,1000
+dfu_top_eco,cell_area_um2,3936.63
+dfu_top_eco,core_area_um2,57484.9
+dfu_top_eco,die_area_um2,57484.9
+dfu_top_eco,excepted_endpoints,551
+dfu_top_eco,exceptions,10
+dfu_top_eco,hold_slack_ns,0.008448
+dfu_top_eco,max_delays_ns,10.943
+dfu_top_eco,period_ns,0.943
+dfu_top_eco,power_mw,105.947
+dfu_top_eco,setup_slack_ns,0.044766
+dfu_top_eco,synth_cells,21093
+dfu_top_eco,timed_endpoints,20152
+dfu_top_eco,wire_length_um,233219

@@ -105,10 +105,3 @@ from = ["u_reg_bridge.read_hold*"]
 gated_by = ["u_reg_port.u_acknowledge_sync.q$*"]
 reason = "read data held while the acknowledge is high, taken when the synchronized acknowledge is seen"
 
-# ECO
-# Release 1.1 changes only the partitions; the top's own layout is release
-# 1.0's.
-[frozen]
-start = "build/top/6_final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the clock gates of release 1.1 lie inside the partitions"
