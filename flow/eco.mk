@@ -269,13 +269,14 @@ $(ECO_HANDOFF)/dfu_top/SHA256SUMS: $(ECO_HANDOFF)/dfu_top.sha
 	@ls $(@D) | tr '\n' ' ' | fold -s -w 100; echo
 
 # SIGN-OFF
-# Release 1.0's databases from the checkout, the ECO on them, the whole
-# sign-off runs of both ECO configurations, and the project's own checks on
+# Release 1.0's databases from the checkout (its own sign-off runs are
+# make signoff-1.0), the ECO on them, the whole sign-off runs of both ECO
+# configurations, and the project's own checks on
 # the ECO layouts, each run even when an earlier one failed.
 signoff:
 	+@scripts/run_checks.sh \
-	  $(call signoff_step,part-signoff-1.0,part-signoff) \
-	  $(call signoff_step,top-build-1.0,part-views top-gds $(TOP)/final_overlap.txt) \
+	  $(call signoff_step,part-build-1.0,part-gds part-views) \
+	  $(call signoff_step,top-build-1.0,top-gds $(TOP)/final_overlap.txt) \
 	  $(call signoff_step,eco-gate-assertion-fails,eco-gate-assertion-fails) \
 	  $(call signoff_step,eco-part-equiv,eco-part-equiv) \
 	  $(call signoff_step,eco-part-signoff,eco-part-signoff) \
