@@ -9,6 +9,14 @@ views of both levels from the final layouts into ``build/handoff/dfu_top`` and
 for flat timing and gate-level simulation, because the top's netlist instantiates ``dfu_part``
 without defining it.
 
+This is release 1.1. It differs from release 1.0 only inside the partition: each window macro's
+two clock pins are driven by clock gates enabled by the macro's own enables (specification,
+Release 1.1), added by an ECO on the routed partition. The partition's outline, pins, abstract
+and port budgets are those of release 1.0, the abstract equal byte for byte, so a top built on
+release 1.0's views takes release 1.1's without a change of floorplan. Its timing views, GDS,
+netlist and SPEF are new. Release 1.0's views are still built by ``make handoff-1.0`` into
+``build/handoff_1.0``.
+
 Outline and pins
 ----------------
 
@@ -182,16 +190,21 @@ The set is applied to the partition alone, in its own closure and sign-off. At t
 are timed through their timing views, and flat timing of both levels checks every port of every
 copy against the same set (``make flat-timing check-port-budgets``): in flat-9 every port lies
 within its budget in both modes at SS, TT and FF, the least margin being 2.3 ps (hold of
-``scan_out`` in ``u_part_sw``). The top is closed against the partitions' timing views rather than
+``scan_out`` in ``u_part_sw``). With release 1.1's partitions (flat-12) the least margin is
+3.6 ps, the record outputs of ``u_part_nw`` keeping 4 ps of setup and the scan outputs of
+``u_part_sw`` 4 ps of hold. The top is closed against the partitions' timing views rather than
 the budgets, so the SoC should keep that check when it changes the top's surroundings.
 
 Power
 -----
 
-The top draws about 288 mW at SS, 240 mW of it in the four partitions. The specification's 3%
-static drop is shared as 2.0% in the top and 1.0% in each partition; sign-off measured 1.78% on
-VDD and 1.85% on VSS in the top (top-signoff-8) and 0.49% in the partition (part-signoff-5). The top's result holds only for this feed from the
-SoC's upper grid, which is a requirement on the parent:
+Under the workload at TT the block draws about 106 mW in release 1.1, 58 mW of it in the four
+partitions (288 and 240 mW in release 1.0, before the macros' clocks were gated). These figures
+rest on the macros' Liberty, which charges a fixed energy for each clock edge. The specification's
+3% static drop is shared as 2.0% in the top and 1.0% in each partition; sign-off measured 0.93% on
+VDD and 1.04% on VSS in the top (top-eco-2) and 0.46% in the partition (part-eco-2). The grid was
+sized for release 1.0's current, with 1.78% and 1.85% in the top. The top's result holds only for
+this feed from the SoC's upper grid, which is a requirement on the parent:
 
 * a connection of each net every 48 um in both directions, the VSS array offset from the VDD array
   by 24 um in both directions, the first VDD connection centred 12 um from the die's lower left
@@ -283,11 +296,11 @@ Item                               Reason and figure
 =================================  =================================================================
 Top sign-off (placement, macros)   'tool:' rows. Sign-off's placement and macro checks compare the
                                    partitions' bounding boxes, so the banks and the cells in the
-                                   notches count as overlaps (134 and 11,735 in top-signoff-8). The
+                                   notches count as overlaps (134 and 11,735 in top-eco-2). The
                                    project's own polygon check passes on every instance.
 Partition die area                 13,056 um2 against at most 8,800 um2
 Top die area                       57,485 um2 against at most 40,000 um2
-Partition starting utilization     34.0% of the notched core against 52%. Three outlines at 52% were
+Partition starting utilization     34.1% of the notched core against 52%. Three outlines at 52% were
                                    tried; the pocket, which must hold the banks and the top's logic,
                                    sets the outline
 Top's levels row                   open while the partition's sign-off is open (die area)
@@ -304,8 +317,9 @@ SPEF and the stand-alone SDC files, and then fills both folders. ``make top-view
 the folders. A stage is redone only when the content of its inputs changes, and the layout tool
 runs with ``HANDOFF_THREADS`` threads (3).
 
-``make signoff`` takes both levels from the checkout through GDS and their whole sign-off runs, and
-then runs the project's own checks on the final layouts.
+``make signoff`` builds release 1.0's databases from the checkout, runs the ECO on the routed
+partition, runs the whole sign-off of both ECO configurations, and then the project's own checks
+on the ECO layouts. ``make signoff-1.0`` is release 1.0's, with the steps below.
 
 ====================================================  ====================================================
 Step                                                  Checks

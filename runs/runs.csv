@@ -58,3 +58,6 @@ top-signoff-9,sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1.rs
 flat-10,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1.rst
 part-release-1,release,0.0,0.0,9.4,0,0,1273,8952,33.9,114.048 x 114.48,release_1.rst
 top-release-1,release,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1.rst
+part-eco-1,ECO sign-off,0.0,0.0,9.2,0,0,1292,9229,34.1,114.048 x 114.48,eco_1.rst
+top-eco-1,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,eco_1.rst
+flat-11,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,eco_1.rst

@@ -13,90 +13,117 @@ The final top level: the four partitions in their four orientations, whose notch
 at the centre, the eight slice banks there, and the top's own cells (red: compositor, slicer and
 depth logic; green: stations and ports; grey: the rest).
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is the run of commit f28e394 from a clean clone (runs/release_1.rst); later commits
-change only documents and records. Every figure below comes from the layouts that it builds, in the
-runs named in the table (run table: runs/runs.csv; records: runs/release_1.rst, runs/rebudget.rst,
-runs/outline_trials.rst). The SRAMs have typical-only models, derated by 10%, so every timing figure
-through a macro is an estimate. The RTL is frozen at commit 2382ee6.
+Release 1.1 is release 1.0 with one ECO: the 32 window macros' clock pins are gated by the enables
+that the macros sample, which cuts the partition's power under the workload from 60.06 to
+14.58 mW and the block's from 287.9 to 105.9 mW (specification, Release 1.1; record
+runs/eco_1.rst). The ECO is a patch to a copy of the frozen RTL (`eco/`) and a scripted stage on
+the routed release 1.0 partition; the top's layout is release 1.0's. Release 1.1 is the run of
+commit b17674e from a clean clone (runs/release_1_1.rst), which builds release 1.0's databases and
+the ECO on them; later commits change only documents and records. Release 1.0 (commit f28e394,
+runs/release_1.rst) is still built by the same checkout: `make signoff-1.0` and `make handoff-1.0`
+run its configurations, `signoff/dfu_part.toml` and `signoff/dfu_top.toml`. The SRAMs have
+typical-only models, derated by 10%, so every timing and power figure through a macro is an
+estimate; the gates' saving rests on the macros' Liberty, which charges every clock edge whatever
+the enables, and a real register file with its enable low would save less. The RTL is frozen at
+commit 2382ee6, and the testbench at release 1.0.
 
-**Neither level is signed off.** The partition's sign-off run ends SIGNOFF OPEN on one item, the
-die-area goal of its limits. The top's ends SIGNOFF OPEN on its own die-area goal, on the
-partition's open run and on two 'tool:' rows. Every other check of function, timing, power,
-routing and layout passes at both levels. `signoff run --release` fails at both levels,
-since it allows nothing open.
+**Neither level is signed off.** The ECO partition's sign-off run ends SIGNOFF OPEN on one item,
+the die-area goal of its limits, which the ECO does not touch. The top's ends SIGNOFF OPEN on its
+own die-area goal, on the partition's open run and on two 'tool:' rows. Every other check of
+function, timing, power, routing and layout passes at both levels, and the ECO's own targets are
+met.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | part-signoff-6 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | top-signoff-9 |
-| Release bars | nothing open | **FAIL** at both levels (partition: goals; top: placement, macros, levels, goals) | part-release-1, top-release-1 |
-| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | part-signoff-6, top-signoff-9, flat-10 |
-| Hold at FF | >= 0 | partition +9.4 ps, top +8.4 ps, flat +8.5 ps | part-signoff-6, top-signoff-9, flat-10 |
-| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the rebudgeted set, least margin 2.3 ps | flat-10, `make check-port-budgets` |
-| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | bench `+test=workload` |
-| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | bench `+test=workload` |
-| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | bench, all runs |
-| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | bench, all runs |
-| Skew across the main domain | <= 100 ps | 45.9 ps at SS, 44.5 at TT, 43.8 at FF, over all 9,994 registers on `clk` | flat-10, `make check-skew` |
-| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | part-signoff-6 |
-| Top die area | at most 40,000 um2 | **57,485 um2** (open) | top-signoff-9 |
-| Partition starting utilization | 52% | **33.9%** of the notched core (open) | part-signoff-6, `make check-utilization` |
-| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | `make check-top` |
-| SLVT share | <= 25% per level | 10.5% partition, 15.3% top | `make check-slvt` on part-signoff-6, top-signoff-9 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.49% partition; top 1.78% VDD, 1.85% VSS, fed as the integration notes require | part-signoff-6, top-signoff-9 |
-| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | part-signoff-6, top-signoff-9 |
-| Cells | planned 48,000 partition, 34,000 top (locked) | 7,639 partition, 21,093 top (synthesis) | part-signoff-6, top-signoff-9 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | top-signoff-9, part-signoff-6 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% (top), 96.7% and 90% (partition) | top-signoff-9, part-signoff-6 |
-| Scan shift, every chain | pattern in and out | pass at both levels, cut chain caught | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset check | no control output unknown | pass on RTL and on routed netlists | `make reset-check`, `make reset-check-netlist` |
-| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | `make handoff` |
+| Target | Limit | Release 1.1 | Release 1.0, where it moved | Run |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | part-eco-2 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass (no power goal) | top-eco-2 |
+| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | part-eco-2 |
+| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | top-eco-2 |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | part-eco-2 |
+| Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | part-eco-2, `make eco-part-equiv` |
+| Gate assertion | each gated clock rises in exactly the enabled cycles, on the rising clock | holds in every bench run; an open gate and an inverted gate clock are caught | | `make eco-gate-assertion-fails` |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | part-eco-2, top-eco-2, flat-12 |
+| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | part-eco-2, top-eco-2, flat-12 |
+| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | flat-12, `make check-port-budgets` |
+| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | bench `+test=workload` |
+| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | bench `+test=workload` |
+| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | bench, all runs |
+| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | bench, all runs |
+| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | flat-12, `make check-skew` |
+| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | part-eco-2 |
+| Top die area | at most 40,000 um2 | **57,485 um2** (open) | | top-eco-2 |
+| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | part-eco-2, `make check-utilization` |
+| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | `make check-top` |
+| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | `make check-slvt` on part-eco-2, top-eco-2 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | part-eco-2, top-eco-2 |
+| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | part-eco-2, top-eco-2 |
+| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | part-eco-2, top-eco-2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | | top-eco-2, part-eco-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition) | partition 96.7% | top-eco-2, part-eco-2 |
+| Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | `make signoff` (scan-shift-part, scan-shift-top) |
+| Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | `make signoff` (reset-check, reset-check-netlist) |
+| Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | `make check-marker-shapes`, runs/router_markers.rst |
+| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | `make handoff` |
+
+Figures of release 1.1 are those of the clean-clone run of b17674e; release 1.0's are those of
+part-signoff-6, top-signoff-9 and flat-10 (commit f28e394).
 
 Closed:
 
 * Specification, interface specification, design review and integration notes (doc/), the
   reference model and the generated testbench cases. The testbench passes all twelve runs at both
-  levels, and CI runs it with coverage.
+  levels on the released and on the patched RTL, and CI runs it with coverage and mutants on both.
 * The whole RTL at full size: four partitions of eight window macros each and the top with eight
   slice banks.
-* Both levels from the checkout through synthesis, scan, clock tree, routing, ECO and GDS, with
-  their whole sign-off runs, from a clean clone (`make signoff`: 22 passed, 1 failed, the open utilization item).
-* The partition's one rebudget from flat timing (runs/rebudget.rst): every port of every copy now
-  lies within the one constraint set in both modes at SS, TT and FF, with extracted parasitics on
-  both levels.
-* Flat timing, flat skew, the SLVT share of each level, the scan shift through every chain of the
-  routed netlists, the four-state reset check, and the hand-off views of both levels with
+* Both levels from the checkout through synthesis, scan, clock tree, routing, ECO and GDS, and
+  release 1.1's clock gate ECO on the routed partition, with the whole sign-off runs of both ECO
+  configurations, from a clean clone (`make signoff`).
+* The ECO's plan and its independent reading (design review, Release 1.1 clock gates, E1 to E7),
+  equivalence of the patched RTL with the ECO's netlist, the gate assertions and their failing
+  cases.
+* The partition's one rebudget from flat timing (runs/rebudget.rst), which the ECO copies still
+  meet.
+* Flat timing, flat skew, the SLVT share of each level, the scan shift through every chain and the
+  four-state reset check on the ECO's netlists, and the hand-off of the ECO databases with
   stand-alone SDC files (`make handoff`).
+* The router's markers at the notch pins, explained and checked against the GDS
+  (runs/router_markers.rst).
 
 Open (signoff/pending lists each with its figure and cause):
 
-* The outline. The partition fills 33.9% of its notched core against the specification's 52%
+* The outline. The partition fills 34.1% of its notched core against the specification's 52%
   starting utilization, and its die (13,056 um2) and the top's (57,485 um2) miss the limits' goals
-  of 8,800 and 40,000 um2. Three outlines at 52% were taken through placement of both levels
-  (runs/outline_trials.rst): the pocket, which must hold the eight banks and the top's compositor,
-  slicer and divider beside them, is too small at any such outline. An independent reading of the
-  trials found no outline under the goals that works.
+  of 8,800 and 40,000 um2, in both releases. Three outlines at 52% were taken through placement of
+  both levels (runs/outline_trials.rst): the pocket, which must hold the eight banks and the top's
+  compositor, slicer and divider beside them, is too small at any such outline. An independent
+  reading of the trials found no outline under the goals that works.
 * The top's placement and macro checks compare the partitions' bounding boxes, so cells and banks
   in the notches count as overlaps (134 and 11,735). These rows start with 'tool:', and the
   project's own polygon check (`scripts/check_overlap.py`, run by `make check-top` and
-  `make top-signoff`) stands in and passes on all 115,392 instances. Tried again on the final
-  layout: unchanged.
+  `make top-signoff`) stands in and passes on all 115,392 instances. Tried again on the ECO's
+  layouts: unchanged.
 * The top's levels row is open while the partition's run is open.
 * The IR feed (a connection of each net every 48 um with a 16 um pad on the M7 straps) is this
   project's assumption, stated as a requirement on the SoC's grid (integration notes, Power).
 * Sign-off's DRC deck runs on a sample of windows (116 of 576 at the top, 36 of 144 in the
-  partition); a second draw of the top's windows passed earlier, and the rest were not checked.
+  partition), and the rest were not checked.
 
 Weaknesses:
 
+* The gates load the two clock tree nets that fed the macros' buffers, so 246 registers of each
+  partition are clocked about 14 ps later at SS. Skew grew from 45.9 to 57.2 ps flat (limit 100),
+  and the hold repair that followed added 259 delay cells, most of them away from the macros.
 * The top is closed against the partitions' timing views, not against their budgets, so it can
-  spend what a partition leaves free at a port. After the rebudget the record outputs of
-  `u_part_nw` keep 6 ps of setup margin to their budget and the scan outputs of `u_part_sw` 2 ps of
-  hold margin, less than the spread between the copies that the rebudget aimed for.
-* The partition's router leaves 187 markers, all at the notch edges' pins, which it measures against
-  the die's notch as if it were metal; sign-off's routing and deck checks pass.
+  spend what a partition leaves free at a port. With the ECO the record outputs of `u_part_nw`
+  keep 4 ps of setup margin to their budget and the scan outputs of `u_part_sw` 4 ps of hold
+  margin, less than the spread between the copies that the rebudget aimed for.
+* The slice banks are not gated: they are read in 72.3% of cycles, and a gate would save at most
+  6.3 mW (specification, Release 1.1).
+* The router's markers at the notch pins stay in its report. They can be removed at their cause by
+  obstructions with pockets at the pins and a reroute of the 42 `cell_*` nets, which was tried only
+  outside the flow (runs/router_markers.rst).
 * SLICES_PER_PART stays at 2: three would come nearer the planned cell count but needs the
   paired-word bank layout, an architecture change.
 
@@ -118,8 +145,13 @@ Verilator, OpenROAD and Python 3.
 | `make check-floorplan`, `make check-top` | the project's own floorplan, overlap and channel checks |
 | `make part-early`, `make top-early` | early sign-off of constraints and taps |
 | `make part-signoff`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks and the hand-off, with a pass and fail count (release 1.0: 22 passed and 1 failed, the open utilization item) |
-| `make handoff` | the hand-off of both levels in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC standing alone, checked in a fresh session |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's databases, the ECO on them, the whole sign-off runs of both ECO configurations, then the project's own checks on the ECO layouts and the hand-off, with a pass and fail count |
+| `make signoff-1.0`, `make handoff-1.0` | release 1.0's sign-off runs, checks and hand-off, as released |
+| `make handoff` | the hand-off of release 1.1 in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC standing alone, checked in a fresh session |
+| `make eco-rtl`, `make eco-part`, `make eco-part-signoff`, `make eco-top-signoff` | the patched RTL copy, the partition's clock gate ECO, and the sign-off runs of the ECO configurations |
+| `make eco-part-equiv`, `make eco-gate-assertion-fails` | equivalence of the patched RTL with the ECO's netlist, and the gate assertions with their failing cases |
+| `make check-marker-shapes` | the router's notch markers against the partition's GDS (ECO layout with the ECO's variables, as in `make signoff`) |
+| `make eco-picture` | the picture of the partition after the ECO (runs/eco_part.png) |
 | `make top-eco` | the ECO for slow edges on the top's routed database |
 | `make power-sources`, `make check-sources` | writes the IR check's feed points under the bumps, and checks them against the final layout |
 | `make flat-timing`, `make check-port-budgets`, `make check-skew`, `make check-slvt`, `make check-utilization` | flat timing and the project's own target checks |
@@ -132,6 +164,7 @@ Verilator, OpenROAD and Python 3.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan, budgets, integration notes |
+| `eco/` | the ECO's patch to the RTL, applied to a copy in build/eco |
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `part/` (partition), `top/` |
 | `models/` | simulation models of the two macros |
 | `model/` | bit-exact reference model |
