@@ -390,9 +390,10 @@ Why the macros
 ~~~~~~~~~~~~~~
 
 Under the workload at TT the partition draws 60.06 mW (part-signoff-6). The eight window macros take
-58.67 mW of it: 12 mW at the fixed 1.5 mW each, 1.03 mW of the Liberty's leakage, and 45.64 mW
-from ``rclk`` and ``wclk``, which the macros' Liberty charges at 1.345 pJ for every edge of the
-clock (16 pins at two edges a cycle and 1.06 GHz) whether or not the port is enabled. Under the same workload the macros' enables are rarely high (eight macros, part-signoff-6):
+58.67 mW of it: 12 mW at the fixed 1.5 mW each, 1.03 mW of the Liberty's leakage, and 45.64 mW from
+``rclk`` and ``wclk``, which the macros' Liberty charges at 1.345 pJ for every edge of the clock (16
+pins at two edges a cycle and 1.06 GHz) whether or not the port is enabled. Under the same workload
+the macros' enables are rarely high (eight macros, part-signoff-6):
 
 ============  ==========================  ===========================
 Port          Share of cycles enabled     Macro clock power (8 macros)
@@ -408,12 +409,10 @@ A real register file with its enable low draws less clock power than the Liberty
 save less from a gate.
 
 The eight slice banks in the top are not gated. The slicer reads all eight for each output pixel,
-and under the top's workload every bank's ``ce_in`` is high in 72.3% of cycles (top-signoff-9). The banks' clock
-power is 22.8 mW in all, so a gate could save at most 27.7% of it, 6.3 mW, or 6% of the block
-after release 1.1. That
-saving would need a second ECO on the top's routed database, in the pocket next to the slicer's read
-path. Release 1.1 leaves the top's netlist and layout
-as they are.
+and under the top's workload every bank's ``ce_in`` is high in 72.3% of cycles (top-signoff-9). The
+banks' clock power is 22.8 mW in all, so a gate could save at most 27.7% of it, 6.3 mW, or 6% of the
+block after release 1.1. That saving would need a second ECO on the top's routed database, in the
+pocket next to the slicer's read path. Release 1.1 leaves the top's netlist and layout as they are.
 
 Where the gates sit
 ~~~~~~~~~~~~~~~~~~~
@@ -461,10 +460,10 @@ can touch, measured on the release 1.0 layout with sign-off's parasitics:
 The macros' Liberty has one typical corner, derated by 10% at SS and FF, so every margin at a
 macro pin is an estimate.
 
-An alternative keeps the tree's load nearly as it is: one gate for each macro in place of its buffer, its
-enable from ``ren_in`` and its test enable from ``wen_in``, since the latch takes the OR of the two.
-It would use the test enable as a functional input and clock both ports in every cycle of either
-enable, so it was not taken.
+An alternative keeps the tree's load nearly as it is: one gate for each macro in place of its
+buffer, its enable from ``ren_in`` and its test enable from ``wen_in``, since the latch takes the OR
+of the two. It would use the test enable as a functional input and clock both ports in every cycle
+of either enable, so it was not taken.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -492,10 +491,10 @@ was high at the edge. The testbench's runs, coverage and mutants check it on the
 Test enable
 ~~~~~~~~~~~
 
-The gates' test enable is tied low by a tie cell beside them, in both modes. No register lies
-behind these gates, and the macros are not in the scan chains, so nothing needs the gate held open to
-shift. With the test enable low the gate follows the macro's enable in shift mode too, and a macro is
-clocked only in the shift cycles in which the chains' contents happen to set its enable. Tied to
+The gates' test enable is tied low by a tie cell beside them, in both modes. No register lies behind
+these gates, and the macros are not in the scan chains, so nothing needs the gate held open to
+shift. With the test enable low the gate follows the macro's enable in shift mode too, and a macro
+is clocked only in the shift cycles in which the chains' contents happen to set its enable. Tied to
 ``scan_en`` instead, the gates would clock all 32 macros at every shift cycle for nothing, and the
 ECO would add 16 loads to the scan enable tree of each partition.
 
