@@ -13,15 +13,17 @@ ECO_TOP_GDS := $(ECO_TOP)/dfu_top.gds
   eco-top-gds eco-top-views eco-top-signoff eco-checks eco-picture eco-assertion-fails
 
 # PATCHED RTL
-# The released RTL stays as it is; the ECO's change is applied to a copy.
+# The released RTL and testbench stay as they are; the ECO's changes are
+# applied to a copy of both.
 eco-rtl: $(ECO_RTL)/patched
 
 $(ECO)/rtl.sha: FORCE
-	$(call write_stamp,$(sort $(shell find rtl -type f)) $(ECO_PATCHES))
+	$(call write_stamp,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES))
 
 $(ECO_RTL)/patched: $(ECO)/rtl.sha
-	@rm -rf $(ECO_RTL) && mkdir -p $(ECO)
+	@rm -rf $(ECO_RTL) $(ECO)/tb && mkdir -p $(ECO)
 	@cp -r rtl $(ECO_RTL)
+	@cp -r tb $(ECO)/tb
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
 	@printf '%s\n' $(ECO_PATCHES) > $@
