@@ -484,9 +484,10 @@ instantiates the design's clock gate wrapper, whose cell is ICGx1, and the layou
 equivalence compares the two by their function.
 
 Because the macro ignores an edge whose enable is low, a gate held open behaves at every port
-exactly like release 1.0, and no port test can see it. The patch therefore adds an assertion to
-the wrapper: from the second cycle on, each gated clock rises in exactly the cycles whose enable
-was high at the edge. The testbench's runs, coverage and mutants check it on the patched RTL.
+exactly like release 1.0, and no port test can see it. The patch therefore adds assertions to the wrapper: from the second cycle on, each gated clock
+rises in exactly the cycles whose enable was high at the edge, and only while ``clk`` is high. A
+patch to a copy of the testbench adds a monitor on every window macro that fails a run when a macro
+clock rises while the main clock is low, because mutants are run without the RTL's assertions.
 
 Test enable
 ~~~~~~~~~~~
