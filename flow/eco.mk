@@ -18,12 +18,14 @@ ECO_TOP_GDS := $(ECO_TOP)/dfu_top.gds
 eco-rtl: $(ECO_RTL)/patched
 
 $(ECO)/rtl.sha: FORCE
-	$(call write_stamp,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES))
+	$(call write_stamp,$(sort $(shell find rtl tb models -type f)) $(ECO_PATCHES))
 
+# The macro models go along, for the checks that take the copy as their root.
 $(ECO_RTL)/patched: $(ECO)/rtl.sha
-	@rm -rf $(ECO_RTL) $(ECO)/tb && mkdir -p $(ECO)
+	@rm -rf $(ECO_RTL) $(ECO)/tb $(ECO)/models && mkdir -p $(ECO)
 	@cp -r rtl $(ECO_RTL)
 	@cp -r tb $(ECO)/tb
+	@cp -r models $(ECO)/models
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
 	@printf '%s\n' $(ECO_PATCHES) > $@
