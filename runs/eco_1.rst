@@ -108,7 +108,8 @@ Cells added / removed          -                   285 / 8
 Cells moved / resized          -                   0 / 0
 Nets rerouted                  -                   1,178
 SLVT share                     10.5%               10.2%
-Mutants (all / control)        96.7% / 90%         96.7% / 90%
+Mutants (all / control)        96.7% / 90%         93.3% / 90%, 96.7%
+                                                   with the monitor
 =============================  ==================  ==================
 
 The cells added are the 16 gates, 8 ties, 259 delay cells and 2 buffers of the hold repair. The
