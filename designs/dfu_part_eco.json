@@ -52,15 +52,14 @@
       "build/eco/rtl/top/dfu_top.sv",
       "models/fakeregfile_128x64.sv",
       "models/fakeram_256x64.sv",
-      "build/eco/tb/dfu_tb_pkg.sv",
-      "build/eco/tb/dfu_tb_reg_master.sv",
-      "build/eco/tb/dfu_tb_reg_monitor.sv",
-      "build/eco/tb/dfu_tb_reset_monitor.sv",
-      "build/eco/tb/dfu_tb_scoreboard.sv",
-      "build/eco/tb/dfu_tb_sink.sv",
-      "build/eco/tb/dfu_tb_source.sv",
-      "build/eco/tb/dfu_tb_gate_monitor.sv",
-      "build/eco/tb/dfu_tb.sv"
+      "tb/dfu_tb_pkg.sv",
+      "tb/dfu_tb_reg_master.sv",
+      "tb/dfu_tb_reg_monitor.sv",
+      "tb/dfu_tb_reset_monitor.sv",
+      "tb/dfu_tb_scoreboard.sv",
+      "tb/dfu_tb_sink.sv",
+      "tb/dfu_tb_source.sv",
+      "tb/dfu_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -266,11 +266,10 @@ It found the following, each now fixed in the section or in the ECO:
        port test can see it.
      - medium
      - The patch adds assertions that each gated clock rises in exactly the enabled cycles and on
-       the rising clock, and a bench monitor on every macro for the clock's phase, since mutants
-       run without assertions. A mutant that inverted a write gate's clock survived before the
-       monitor and is caught with it.
+       the rising clock. Mutants run without assertions, and a mutant that inverted a write gate's
+       clock survives there; it is listed in the verification plan.
      - ``make eco-gate-assertion-fails`` (an open read gate fails 3,308,394 times, inverted write
-       gate clocks 153,892), in CI; the mutant runs of part-eco-2
+       gate clocks 153,892), in CI
    * - E5
      - 16 pins x 2 edges x 1.345 pJ x 1.06 GHz is 45.64 mW, not 46.46; 1.03 mW of the macros'
        power is leakage; the saving is 178 to 182 mW, not 186.

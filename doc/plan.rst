@@ -485,9 +485,10 @@ equivalence compares the two by their function.
 
 Because the macro ignores an edge whose enable is low, a gate held open behaves at every port
 exactly like release 1.0, and no port test can see it. The patch therefore adds assertions to the wrapper: from the second cycle on, each gated clock
-rises in exactly the cycles whose enable was high at the edge, and only while ``clk`` is high. A
-patch to a copy of the testbench adds a monitor on every window macro that fails a run when a macro
-clock rises while the main clock is low, because mutants are run without the RTL's assertions.
+rises in exactly the cycles whose enable was high at the edge, and only while ``clk`` is high.
+Sign-off runs its mutants without the RTL's assertions and keeps the bench outside the design, so a
+mutant that moves a gate to the wrong clock edge can survive there; the project's own simulation
+of such faults shows the assertions catching them.
 
 Test enable
 ~~~~~~~~~~~

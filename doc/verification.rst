@@ -283,22 +283,24 @@ Release 1.1
 -----------
 
 Release 1.1 gates the window macros' clocks (specification, Release 1.1). Its sign-off runs the same
-bench, coverage and mutants on a patched copy of the RTL, with a patched copy of the testbench. A
+bench, coverage and mutants on a patched copy of the RTL. A
 gate that stays open, or that runs on the wrong clock edge, changes nothing at the ports, because a
 macro ignores an edge whose enable is low and the design never reads a word in the cycle that
-writes it. Two checks cover the gates:
+writes it. The gates are covered as follows:
 
 * assertions in the window macro wrapper: from the second cycle on, each gated clock rises exactly in
   the cycles whose enable was high at the edge, and only while ``clk`` is high;
-* a monitor bound to every window macro in the bench, which fails a run when ``rclk`` or ``wclk``
-  rises while the bench's main clock is low. The mutants are run without the RTL's assertions, and
-  before the monitor the mutant that inverted the clock of ``u_slice1_ram0.u_write_gate`` survived.
-  It is caught in ``tail`` now.
+* the mutant check, which runs without the RTL's assertions, keeps one survivor in the gates:
+  ``rtl/common/dfu_clock_gate.sv:9: ... clk inverted at pin CLK of u_slice1_ram0.u_write_gate.u_icg``.
+  The write gate then opens on the falling edge and the macro takes the write half a cycle early,
+  with the address and data of the edge to come. The design never reads a word in the cycle that
+  writes it, so no port changes, as for the register file's gate above. A bench monitor bound to
+  the macros would see it, but sign-off refuses a bench that reaches inside the design.
 
 ``make eco-gate-assertion-fails`` runs the basic case on the patched RTL, then with every read gate
 held open by its test enable (3,308,394 assertion failures) and with every write gate on the
-inverted clock (153,892), both of which must fail. The three survivors of the partition's draw are
-those of release 1.0 above.
+inverted clock (153,892), the survivor's fault, both of which must fail. The other three survivors
+of the partition's draw are those of release 1.0 above.
 
 Scan shift and reset checks
 ---------------------------

@@ -13,18 +13,16 @@ ECO_TOP_GDS := $(ECO_TOP)/dfu_top.gds
   eco-top-gds eco-top-views eco-top-signoff eco-checks eco-picture eco-assertion-fails
 
 # PATCHED RTL
-# The released RTL and testbench stay as they are; the ECO's changes are
-# applied to a copy of both.
+# The released RTL stays as it is; the ECO's change is applied to a copy.
 eco-rtl: $(ECO_RTL)/patched
 
 $(ECO)/rtl.sha: FORCE
-	$(call write_stamp,$(sort $(shell find rtl tb models -type f)) $(ECO_PATCHES))
+	$(call write_stamp,$(sort $(shell find rtl models -type f)) $(ECO_PATCHES))
 
 # The macro models go along, for the checks that take the copy as their root.
 $(ECO_RTL)/patched: $(ECO)/rtl.sha
 	@rm -rf $(ECO_RTL) $(ECO)/tb $(ECO)/models && mkdir -p $(ECO)
 	@cp -r rtl $(ECO_RTL)
-	@cp -r tb $(ECO)/tb
 	@cp -r models $(ECO)/models
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO) < $$patch || { echo "$$patch does not apply"; exit 1; }; done

@@ -49,17 +49,14 @@ clock came later than the reviewer's estimate (E3 in the design review). The sta
 hold on extracted wires with the project's 6 ps margin, adding delay cells only in free sites:
 258 HB1xp67, one HB2xp67 and two buffers. Hold at FF went to 9.2 ps.
 
-The first mutant run on the patched RTL left one survivor in the gates: the clock inverted at the
+The mutant run on the patched RTL leaves one survivor in the gates: the clock inverted at the
 ``CLK`` pin of ``u_slice1_ram0.u_write_gate.u_icg``. Such a gate writes half a cycle early, which
-no port shows, and sign-off runs its mutants without the RTL's assertions. Two tests now see it:
-
-* the patch's gate assertions, which also require each gated clock to rise while ``clk`` is high;
-  ``make eco-gate-assertion-fails`` shows an open read gate (3,308,394 failures in the basic run)
-  and inverted write gate clocks (153,892) caught;
-* a bench monitor, ``eco/gate_monitor_bench.patch`` on a copy of the testbench, bound to every
-  window macro, which fails a run when a macro clock rises while the bench's main clock is low. The
-  mutant is now caught (``test=tail``: "write clock rose while the main clock was low"), and the
-  partition's mutant score went from 93.3% to 96.7%.
+no port shows, and sign-off runs its mutants without the RTL's assertions. The patch's assertions
+therefore also require each gated clock to rise while ``clk`` is high, and
+``make eco-gate-assertion-fails`` shows an open read gate (3,308,394 failures in the basic run)
+and inverted write gate clocks (153,892) caught. A bench monitor bound to every macro caught the
+mutant in a trial, but sign-off's design check refuses a bench that reaches inside the design
+("bench/inside"), so the survivor stays, listed in the verification plan.
 
 Sign-off
 --------
@@ -108,8 +105,7 @@ Cells added / removed          -                   285 / 8
 Cells moved / resized          -                   0 / 0
 Nets rerouted                  -                   1,178
 SLVT share                     10.5%               10.2%
-Mutants (all / control)        96.7% / 90%         93.3% / 90%, 96.7%
-                                                   with the monitor
+Mutants (all / control)        96.7% / 90%         93.3% / 90%
 =============================  ==================  ==================
 
 The cells added are the 16 gates, 8 ties, 259 delay cells and 2 buffers of the hold repair. The

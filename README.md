@@ -27,8 +27,7 @@ run its configurations, `signoff/dfu_part.toml` and `signoff/dfu_top.toml`. The 
 typical-only models, derated by 10%, so every timing and power figure through a macro is an
 estimate; the gates' saving rests on the macros' Liberty, which charges every clock edge whatever
 the enables, and a real register file with its enable low would save less. The RTL is frozen at
-commit 2382ee6, and the testbench at release 1.0; release 1.1 adds a gate monitor to a copy of it
-(`eco/`).
+commit 2382ee6, and the testbench at release 1.0.
 
 **Neither level is signed off.** The ECO partition's sign-off run ends SIGNOFF OPEN on one item,
 the die-area goal of its limits, which the ECO does not touch. The top's ends SIGNOFF OPEN on its
@@ -44,7 +43,7 @@ met.
 | Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | top-eco-2 |
 | ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | part-eco-2 |
 | Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | part-eco-2, `make eco-part-equiv` |
-| Gate assertions and bench monitor | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught, and the mutant that inverted a gate's clock | | `make eco-gate-assertion-fails`, part-eco-2 mutants |
+| Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | `make eco-gate-assertion-fails` |
 | Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | part-eco-2, top-eco-2, flat-12 |
 | Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | part-eco-2, top-eco-2, flat-12 |
 | Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | flat-12, `make check-port-budgets` |
@@ -62,7 +61,7 @@ met.
 | Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | part-eco-2, top-eco-2 |
 | Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | part-eco-2, top-eco-2 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | | top-eco-2, part-eco-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 96.7% and 90% (partition) | | top-eco-2, part-eco-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | top-eco-2, part-eco-2 |
 | Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | `make signoff` (scan-shift-part, scan-shift-top) |
 | Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | `make signoff` (reset-check, reset-check-netlist) |
 | Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | `make check-marker-shapes`, runs/router_markers.rst |
@@ -165,7 +164,7 @@ Verilator, OpenROAD and Python 3.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan, budgets, integration notes |
-| `eco/` | the ECO's patches to the RTL and the testbench, applied to copies in build/eco |
+| `eco/` | the ECO's patch to the RTL, applied to a copy in build/eco |
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `part/` (partition), `top/` |
 | `models/` | simulation models of the two macros |
 | `model/` | bit-exact reference model |
