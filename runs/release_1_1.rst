@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-The release run took a clean clone of commit a68a3d0 with an empty build folder and ran
+The release run took a clean clone of commit 7d1ef8b with an empty build folder and ran
 ``make signoff``: release 1.0's databases from the checkout, the clock gate ECO on the routed
 partition, the whole sign-off runs of both ECO configurations (part-eco-2, top-eco-2), and the
 project's own checks on the ECO layouts (flat-12) and the hand-off. The clone has no lock folder
@@ -29,8 +29,11 @@ The final DEFs equal those of the working build: release 1.0's partition (c05f85
 (bc3a8a34), as recorded for release 1.0, and the ECO's partition (33b42405). Every figure of the
 README's table was compared with this run.
 
-An earlier clean run, of commit b17674e, ended with 27 passed and 2 failed: check-utilization (the
-open item) and the four-state reset check on the patched RTL, which could not read the macro
-models from the patched copy's root. Commit a68a3d0 copies them there. That run's layouts and
-figures equal this one's, apart from the partition's mutants (93.3% there, before the bench
-monitor).
+Two earlier clean runs did not count:
+
+* commit b17674e ended with 27 passed and 2 failed: check-utilization (the open item) and the
+  four-state reset check on the patched RTL, which could not read the macro models from the
+  patched copy's root. Commit a68a3d0 copies them there. Its layouts and figures equal this run's.
+* commit a68a3d0 added a bench monitor on the macros' gated clocks, as a patch to a copy of the
+  testbench, and both ECO sign-off runs failed sign-off's design check on it ("the bench reaches
+  inside the design"). Commit 7d1ef8b takes it out again.

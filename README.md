@@ -20,7 +20,7 @@ that the macros sample, which cuts the partition's power under the workload from
 14.58 mW and the block's from 287.9 to 105.9 mW (specification, Release 1.1; record
 runs/eco_1.rst). The ECO is a patch to a copy of the frozen RTL (`eco/`) and a scripted stage on
 the routed release 1.0 partition; the top's layout is release 1.0's. Release 1.1 is the run of
-commit fc7510d from a clean clone (runs/release_1_1.rst), which builds release 1.0's databases and
+commit 7d1ef8b from a clean clone (runs/release_1_1.rst), which builds release 1.0's databases and
 the ECO on them; later commits change only documents and records. Release 1.0 (commit f28e394,
 runs/release_1.rst) is still built by the same checkout: `make signoff-1.0` and `make handoff-1.0`
 run its configurations, `signoff/dfu_part.toml` and `signoff/dfu_top.toml`. The SRAMs have
@@ -67,7 +67,7 @@ met.
 | Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | `make check-marker-shapes`, runs/router_markers.rst |
 | Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | `make handoff` |
 
-Figures of release 1.1 are those of the clean-clone run of fc7510d; release 1.0's are those of
+Figures of release 1.1 are those of the clean-clone run of 7d1ef8b; release 1.0's are those of
 part-signoff-6, top-signoff-9 and flat-10 (commit f28e394).
 
 Closed:
