@@ -38,7 +38,8 @@ met.
 | Target | Limit | Release 1.1 | Release 1.0, where it moved | Run |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | part-eco-2 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass (no power goal) | top-eco-2 |
+| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | CI |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | top-eco-2 |
 | Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | part-eco-2 |
 | Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | top-eco-2 |
 | ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | part-eco-2 |
