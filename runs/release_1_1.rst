@@ -15,12 +15,33 @@ part-eco-2             SIGNOFF OPEN, 28 passed; open: goals (die area 13,056 um2
 top-eco-2              SIGNOFF OPEN, 25 passed; open: placement and macros ('tool:' rows),
                        levels (the partition's run is open), goals (die area 57,485 um2)
 flat-12                PASS, worst setup +40.6 ps, worst hold +8.5 ps over 6 modes and corners
-make signoff           RESULT
+make signoff           28 passed, 1 failed: check-utilization (34.1% against 52%, an open item)
 =====================  ==========================================================================
 
 Excerpts::
 
-EXCERPTS
+   SIGNOFF OPEN dfu_part_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN dfu_top_eco (not signed off): 25 passed; open: placement, macros, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   PASS flat timing: worst setup 40.6 ps, worst hold 8.5 ps over 6 modes and corners (both levels signed off, extracted parasitics, propagated clocks)
+   PASS port budgets: every port of 4 copies within its budget in 2 modes at 3 corners, least margin 3.6 ps
+   func_SS  9994 registers  spread 57.2 ps
+   PASS skew: at most 100 ps at every corner
+   PASS slvt dfu_part: 10.2% of 9229 cells (LVT 1188, RVT 7100, SLVT 941), limit 25%
+   FAIL utilization 34.1% of the core polygon, the specification's starting utilization is 52%
+   PASS marker shapes: 184 markers (92 Lef58SpacingEndOfLine, 92 Short; M4 100, M5 84), 0 with foreign metal within 0.040 um
+   115392 instances checked against 4 outlines: PASS
+   RESET PASS
+   SCAN PASS
+   PASS handoff sdc: dfu_part_func.sdc, 0 warnings, setup 34.4555 (project 34.4555), hold 29.0002 (project 29.0002), ...
+   PASS handoff sdc: dfu_top_func.sdc, 0 warnings, setup 39.4076 (project 39.4076), hold 27.7062 (project 27.7062), ...
+   checks: 28 passed, 1 failed
+
+Figures of the two sign-off runs: partition power 14.58 mW, setup +42.0 ps, hold +9.2 ps, IR drop
+0.46%, mutants 93.3% and 90% (survivor 8 is the gate's inverted clock, verification plan, Release
+1.1), coverage 100% of lines and 99.2% of branches; top (block) power 105.95 mW, setup +44.8 ps,
+hold +8.4 ps, IR drop 0.93% on VDD and 1.04% on VSS, mutants 96.7% and 85%. The frozen check gave
+285 cells added, 8 removed, 0 moved and 1,178 nets rerouted.
 
 Comparison with the working build
 ---------------------------------

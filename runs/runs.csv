@@ -61,3 +61,6 @@ top-release-1,release,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1.rst
 part-eco-1,ECO sign-off,0.0,0.0,9.2,0,0,1292,9229,34.1,114.048 x 114.48,eco_1.rst
 top-eco-1,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,eco_1.rst
 flat-11,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,eco_1.rst
+part-eco-2,ECO sign-off,0.0,0.0,9.2,0,0,1292,9229,34.1,114.048 x 114.48,release_1_1.rst
+top-eco-2,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1_1.rst
+flat-12,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1_1.rst

@@ -61,7 +61,7 @@ met.
 | Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | part-eco-2, top-eco-2 |
 | Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | part-eco-2, top-eco-2 |
 | Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | part-eco-2, top-eco-2 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.4% branches (top); 100% and 100% (partition); in CI | | top-eco-2, part-eco-2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | top-eco-2, part-eco-2 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | top-eco-2, part-eco-2 |
 | Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | `make signoff` (scan-shift-part, scan-shift-top) |
 | Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | `make signoff` (reset-check, reset-check-netlist) |
