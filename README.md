@@ -80,7 +80,7 @@ Closed:
   slice banks.
 * Both levels from the checkout through synthesis, scan, clock tree, routing, ECO and GDS, and
   release 1.1's clock gate ECO on the routed partition, with the whole sign-off runs of both ECO
-  configurations, from a clean clone (`make signoff`).
+  configurations, from a clean clone (`make signoff`: 28 passed, 1 failed, the open utilization item).
 * The ECO's plan and its independent reading (design review, Release 1.1 clock gates, E1 to E7),
   equivalence of the patched RTL with the ECO's netlist, the gate assertions and their failing
   cases.
