@@ -30,8 +30,8 @@ routing and by the flow's timing; the notch pins give 184 markers in every layou
 Placement of the gates            Router markers   Result
 ================================  ===============  ======================================
 at the buffers' places            317              133 new markers among the pin escapes
-                                                   under the channels ("more nets than
-                                                   tracks"); not routable
+                                                   under the channels (more nets than
+                                                   tracks); not routable
 6 um below the macro              187              3 ``Tie`` joints besides the notch
 10 um below the macro (kept)      184              notch markers only
 14 um below the macro             187              3 ``Tie`` joints besides the notch
@@ -74,7 +74,9 @@ Sign-off
    PASS skew: at most 100 ps at every corner
    PASS slvt dfu_part: 10.2% of 9229 cells (LVT 1188, RVT 7100, SLVT 941), limit 25%
    FAIL utilization 34.1% of the core polygon, the specification's starting utilization is 52%
-   VERDICT: EQUIVALENT (exit 0), the patched RTL against the ECO's routed netlist, scan_en = 0
+
+The equivalence check (``make eco-part-equiv``) proves the patched RTL equal to the ECO's routed
+netlist with ``scan_en`` held at 0, the gates taken as enables.
 
 In the first whole run of the top its levels check read the partition's run before the
 partition's die-area row was listed, and failed on it; with the row the partition's run is OPEN

@@ -22,7 +22,6 @@ Excerpts::
 
    SIGNOFF OPEN dfu_part_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF OPEN dfu_top_eco (not signed off): 25 passed; open: placement, macros, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
    PASS flat timing: worst setup 40.6 ps, worst hold 8.5 ps over 6 modes and corners (both levels signed off, extracted parasitics, propagated clocks)
    PASS port budgets: every port of 4 copies within its budget in 2 modes at 3 corners, least margin 3.6 ps
    func_SS  9994 registers  spread 57.2 ps
@@ -37,7 +36,8 @@ Excerpts::
    PASS handoff sdc: dfu_top_func.sdc, 0 warnings, setup 39.4076 (project 39.4076), hold 27.7062 (project 27.7062), ...
    checks: 28 passed, 1 failed
 
-Figures of the two sign-off runs: partition power 14.58 mW, setup +42.0 ps, hold +9.2 ps, IR drop
+The equivalence step (eco-part-equiv) proved the patched RTL equal to the ECO's routed netlist,
+with ``scan_en`` held at 0. Figures of the two sign-off runs: partition power 14.58 mW, setup +42.0 ps, hold +9.2 ps, IR drop
 0.46%, mutants 93.3% and 90% (survivor 8 is the gate's inverted clock, verification plan, Release
 1.1), coverage 100% of lines and 99.2% of branches; top (block) power 105.95 mW, setup +44.8 ps,
 hold +8.4 ps, IR drop 0.93% on VDD and 1.04% on VSS, mutants 96.7% and 85%. The frozen check gave
