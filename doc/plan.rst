@@ -521,3 +521,168 @@ partition's ECO stage inserts them on the routed database with every other cell 
 routes the changed nets incrementally, repairs any hold miss that the moved macro clock causes,
 fills and streams the GDS. The top is signed off again on the ECO partition's views and GDS, with
 flat timing, the port budget check and the skew check run on the four ECO copies.
+
+Release 1.2: 1200 MHz grade
+---------------------------
+
+Release 1.2 is a speed grade of release 1.1: the same function, latency, pins and footprint at
+1200 MHz (833 ps). Both levels are built again from synthesis at 833 ps, from the frozen RTL with
+release 1.1's clock gate patch, in build folders of their own. The 1.06 GHz product stays release
+1.1 and is built as before. Every other limit of the 1.06 GHz design holds for the grade, with the
+stream and register port delays unchanged in absolute time.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+We timed release 1.1's routed databases at 833 ps (the grade's constraints on the layouts of
+part-eco-2 and top-eco-2, wires extracted from the layouts, propagated clocks, SS with 5% OCV and
+30 ps of uncertainty). The worst path of each failing endpoint was put into a class by its start and
+end registers (``scripts/path_classes.py``):
+
+==============================  =========  =========  =========  ====================================
+Class                           Partition  Top        Flat       Worst path and what it is short of
+==============================  =========  =========  =========  ====================================
+Blur                            -75.5, 83             -75.5, 332 ``capture_weight`` to ``product_low``:
+                                                                 26 stages, 15 of them a ripple of
+                                                                 full adders from synthesis at 943 ps
+Merge loop                      -63.1, 39             -63.1, 156 ``contribution_hit`` to
+                                                                 ``merge_word``: 24 stages, and the
+                                                                 merge registers' gated branch clocked
+                                                                 47.5 ps ahead of the launch
+Read-modify-write, other        -46.6, 16             -46.6, 64  ingress fraction to
+                                                                 ``contribution_value``, 17 stages
+Normalization divider           -39.5, 60             -39.5, 240 ``divisor`` to ``remainder``,
+                                                                 24 stages
+Partition egress                -43.7, 1                         ``cell_ready`` to ``request``: the
+                                                                 budget leaves 303 ps, the path needs
+                                                                 347
+Window clear and schedule       -9.5, 2               -9.5, 8    ingress width to ``clear_pending``
+Slicer divider                             -70.6, 314 -70.6, 314 ``divisor`` to ``remainder``,
+                                                                 21 stages, 828 ps of data
+Slicer blend                               -70.3, 150 -70.3, 157 ``blend_y`` to ``blend_z``, 25 stages
+Compositor                                 -52.6, 8   -52.6, 8   ``scale`` to ``product``, 21 stages
+Input streams                              -37.9, 11  -48.6, 20  ``s_splat_tvalid`` to ``y_count``:
+                                                                 470 ps outside, 8 stages, capture
+                                                                 clocked 58 ps ahead of the mean
+Output stream                              -8.2, 14   -18.9, 16  ``m_rgb_tready`` to ``m_rgb_tdata``
+Bank read to register                      -5.8, 3    -5.8, 3    bank to ``corner_step``, 12 stages
+==============================  =========  =========  =========  ====================================
+
+Each cell gives the worst slack in ps and the number of failing endpoints. The partition has 201
+failing endpoints, the top 500 and flat timing 1,318. No path fails in the other classes at 833 ps:
+
+* window macro read to register and register to macro (the macros' 240 ps derated access included),
+* the spine stations and the pixel broadcast, whose worst copy (``u_part_sw``) keeps 130.5 ps
+  through its pixel ports,
+* scan (5.5 ns of setup slack in shift mode), the register port (4 ns budgets on a 10 ns clock) and
+  the resets.
+
+Hold does not depend on the period. It is +11.7 ps at FF in the partition, +9.6 ps at the top and
++9.7 ps flat. The port budget check at 833 ps fails once, at the record outputs of ``u_part_nw``,
+whose top side takes 512 ps against the 500 ps budget.
+
+Means
+~~~~~
+
+Most failing paths are long arithmetic that synthesis built for 943 ps, mostly in RVT (7,100 of
+the partition's 9,229 cells in release 1.1). Synthesis at 833 ps rebuilds them and takes LVT
+freely. By its own layout estimate it meets 833 ps with 1 ps to spare in the partition (7,835
+cells, 21.1% LVT, 8.0% SLVT) and 2 ps at the top (21,717 cells against 21,105), for 0.4% and 0.6%
+more cell area. Synthesis and repair may use SLVT up to the 25% limit at each level. A trial of the
+partition from synthesis at 833 ps, with the window gates hung on the tree as below and the other
+stages as in release 1.1, closed global routing at +15.5 ps setup and +6.8 ps hold.
+
+For each class:
+
+* Blur, normalization divider, slicer divider and blend, compositor, read-modify-write: synthesis at
+  833 ps, Vt and sizing in repair. Barring the full adder cells gave 14% more partition cells and
+  17% more top cells for 2 ps of estimate, so they stay in the library.
+* Merge loop: synthesis at 833 ps as above. The gated branch of the merge registers is clocked
+  early by the tree builder, which balances gated branches only coarsely, and the flow's skew bound
+  stays. The flat skew check covers the result.
+* Partition egress: the port budget of ``cell_ready`` (below).
+* Input and output streams: synthesis at 833 ps. The streams' 470, 420 and 380 ps outside stay, and
+  the registers behind the stream ports are clocked by the top's tree as before.
+* Bank read: synthesis at 833 ps. The banks stay where they are.
+
+No class calls for a moved macro or station, useful skew or an RTL change. If a path report shows
+that the implementation cannot close a path, an RTL change for speed goes into a patch of its own,
+applied to a copy, with the report that calls for it.
+
+Budgets
+~~~~~~~
+
+The grade has one budget set for all four copies, derived from the flat timing of release 1.1 at
+833 ps. Each budget covers the worst copy's top side with a margin at least as large as the spread
+between the copies, and leaves the partition's side what its paths need with margin, in 10 ps
+steps. Times count from each copy's mean clock arrival, as in the 1.06 GHz set.
+
+===================  ==========  ==========  ================  =================================
+Ports                1.06 GHz    Grade       Top side, worst   Partition side at 833 ps
+                                             copy (spread)
+===================  ==========  ==========  ================  =================================
+``pix_*``            500 in      500 in      439 ps (41)       303 ps, pins go to flops
+``cell_ready``       500 in      300 in      173 ps (45)       503 ps for a 347 ps path
+``cell_*`` outputs   500 out     560 out     512 ps (48)       243 ps for about 142 ps
+spine inputs         450 in      450 in      291 ps (37)       353 ps
+spine outputs        500 out     500 out     154 ps (42)       303 ps
+===================  ==========  ==========  ================  =================================
+
+The minimum budgets stay as in the 1.06 GHz set (-10 ps on ``pix_*``, -60 ps on ``cell_ready``,
+0 on the record outputs, -30 ps on the spine inputs and -20 ps on the spine outputs), since hold
+does not move with the period. The pixel broadcast reaches the far pair (``u_part_sw`` and
+``u_part_se``) within one cycle and within its 500 ps budget, so the pipeline keeps its cycle count
+and the ten-cycle bound from pixel to cell update holds as in release 1.1. The scan ports at the top
+keep 40% of the main clock period outside, 333 ps in functional mode.
+
+Clock gates from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window macros' 16 clock gates come from the patched RTL through synthesis (ICGx1 in the
+netlist). The clock tree stage takes their clock inputs off the clock net before the tree is built,
+sizes them to ICGx5 LVT, places each macro's pair side by side under its pair channel, and hangs
+them on the register tree two levels above the nearest leaf, where release 1.0 hung the macros'
+clock buffers. The tree is then evened out and repaired as in release 1.1's flow, before routing.
+Release 1.1 instead put the gates on the routed database beside two tree nets, which raised the
+skew across the main domain from 45.9 to 57.2 ps and took 259 delay cells of hold repair.
+
+Notch pins
+~~~~~~~~~~
+
+The grade's route cuts a pocket at the outer end of each of the 92 notch pins in the notch
+obstruction of M4 and M5, 0.072 um deep and 0.072 um to each side, before detailed routing. This
+removes the 184 router markers at the pins at their cause (router markers record, Removing the
+markers). The other layers
+keep the notch, and the placement blockage stays.
+
+What stays
+~~~~~~~~~~
+
+* The top's outline and pins, the partition's outline and notch, the floorplan rules (Floorplan),
+  the macros' places and the power grids.
+* The RTL and its cycle counts, the testbench, the one-cycle merge and the ten-cycle bound.
+* The clock tree settings, the stages and their margins. Violations left after routing are fixed by
+  the scripted ECO stages on the routed databases.
+
+Figures to reach
+~~~~~~~~~~~~~~~~
+
+=========================================  ===================================================
+Target                                     Release 1.2
+=========================================  ===================================================
+Setup at SS, 5% OCV, 30 ps uncertainty     at least 0 at 833 ps, each level and flat, both modes
+Hold at FF, 8 ps uncertainty               at least 0, each level and flat, both modes
+Port budgets                               the grade's set, every port of every copy, SS, TT
+                                           and FF
+Skew, main domain through the hierarchy    at most 100 ps
+SLVT                                       at most 25% at each level
+Static IR drop                             1.0% partition, 2.0% top
+Routing layers                             M1 to M5 partition, M1 to M7 top
+Throughput, latency                        990 a kcycle on both streams, 10 cycles, merge in one
+Die area                                   13,057 um2 partition, 57,485 um2 top
+Partition power, workload at 1200 MHz      at most 20 mW, on the macro model
+=========================================  ===================================================
+
+The timing through the window macros and the banks rests on typical-only models with a 10%
+derate, so every margin at a macro pin is an estimate. If 833 ps is missed after three different,
+well-founded attempts, the grade stays open with its best figure, and the period is not changed.
