@@ -539,34 +539,34 @@ part-eco-2 and top-eco-2, wires extracted from the layouts, propagated clocks, S
 30 ps of uncertainty). The worst path of each failing endpoint was put into a class by its start and
 end registers (``scripts/path_classes.py``):
 
-==============================  =========  =========  =========  ====================================
-Class                           Partition  Top        Flat       Worst path and what it is short of
-==============================  =========  =========  =========  ====================================
-Blur                            -75.5, 83             -75.5, 332 ``capture_weight`` to ``product_low``:
-                                                                 26 stages, 15 of them a ripple of
-                                                                 full adders from synthesis at 943 ps
-Merge loop                      -63.1, 39             -63.1, 156 ``contribution_hit`` to
-                                                                 ``merge_word``: 24 stages, and the
-                                                                 merge registers' gated branch clocked
-                                                                 47.5 ps ahead of the launch
-Read-modify-write, other        -46.6, 16             -46.6, 64  ingress fraction to
-                                                                 ``contribution_value``, 17 stages
-Normalization divider           -39.5, 60             -39.5, 240 ``divisor`` to ``remainder``,
-                                                                 24 stages
-Partition egress                -43.7, 1                         ``cell_ready`` to ``request``: the
-                                                                 budget leaves 303 ps, the path needs
-                                                                 347
-Window clear and schedule       -9.5, 2               -9.5, 8    ingress width to ``clear_pending``
-Slicer divider                             -70.6, 314 -70.6, 314 ``divisor`` to ``remainder``,
-                                                                 21 stages, 828 ps of data
-Slicer blend                               -70.3, 150 -70.3, 157 ``blend_y`` to ``blend_z``, 25 stages
-Compositor                                 -52.6, 8   -52.6, 8   ``scale`` to ``product``, 21 stages
-Input streams                              -37.9, 11  -48.6, 20  ``s_splat_tvalid`` to ``y_count``:
-                                                                 470 ps outside, 8 stages, capture
-                                                                 clocked 58 ps ahead of the mean
-Output stream                              -8.2, 14   -18.9, 16  ``m_rgb_tready`` to ``m_rgb_tdata``
-Bank read to register                      -5.8, 3    -5.8, 3    bank to ``corner_step``, 12 stages
-==============================  =========  =========  =========  ====================================
+==============================  ==========  ==========  ==========  ====================================
+Class                           Partition   Top         Flat        Worst path and what it is short of
+==============================  ==========  ==========  ==========  ====================================
+Blur                            -75.5, 83               -75.5, 332  ``capture_weight`` to ``product_low``:
+                                                                    26 stages, 15 of them a ripple of
+                                                                    full adders from synthesis at 943 ps
+Merge loop                      -63.1, 39               -63.1, 156  ``contribution_hit`` to
+                                                                    ``merge_word``: 24 stages, and the
+                                                                    merge registers' gated branch clocked
+                                                                    47.5 ps ahead of the launch
+Read-modify-write, other        -46.6, 16               -46.6, 64   ingress fraction to
+                                                                    ``contribution_value``, 17 stages
+Normalization divider           -39.5, 60               -39.5, 240  ``divisor`` to ``remainder``,
+                                                                    24 stages
+Partition egress                -43.7, 1                            ``cell_ready`` to ``request``: the
+                                                                    budget leaves 303 ps, the path needs
+                                                                    347
+Window clear and schedule       -9.5, 2                 -9.5, 8     ingress width to ``clear_pending``
+Slicer divider                              -70.6, 314  -70.6, 314  ``divisor`` to ``remainder``,
+                                                                    21 stages, 828 ps of data
+Slicer blend                                -70.3, 150  -70.3, 157  ``blend_y`` to ``blend_z``, 25 stages
+Compositor                                  -52.6, 8    -52.6, 8    ``scale`` to ``product``, 21 stages
+Input streams                               -37.9, 11   -48.6, 20   ``s_splat_tvalid`` to ``y_count``:
+                                                                    470 ps outside, 8 stages, capture
+                                                                    clocked 58 ps ahead of the mean
+Output stream                               -8.2, 14    -18.9, 16   ``m_rgb_tready`` to ``m_rgb_tdata``
+Bank read to register                       -5.8, 3     -5.8, 3     bank to ``corner_step``, 12 stages
+==============================  ==========  ==========  ==========  ====================================
 
 Each cell gives the worst slack in ps and the number of failing endpoints. The partition has 201
 failing endpoints, the top 500 and flat timing 1,318. No path fails in the other classes at 833 ps:
