@@ -65,16 +65,24 @@ PART_SYNTH := $(PART)/synth
 PART_FLOORPLAN := $(PART)/floorplan
 PART_PLACE := $(PART)/place
 PART_NETLIST := $(PART_SYNTH)/dfu_part.v
-PART_FUNC_SDC := constraints/dfu_part_func.sdc
-PART_SHIFT_SDC := constraints/dfu_part_shift.sdc
-PART_SDC_FILES := constraints/common.sdc constraints/dfu_part_budgets.sdc $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
+# A constraint set is named by its prefix: the set's _func, _shift, _flow
+# and _budgets files. A speed grade has a set of its own.
+PART_SDC_SET ?= constraints/dfu_part
+PART_FUNC_SDC := $(PART_SDC_SET)_func.sdc
+PART_SHIFT_SDC := $(PART_SDC_SET)_shift.sdc
+PART_BUDGETS_SDC := $(PART_SDC_SET)_budgets.sdc
+PART_SDC_FILES := constraints/common.sdc $(PART_BUDGETS_SDC) $(PART_FUNC_SDC) $(PART_SHIFT_SDC)
 # From the clock tree on, the layout reads its own SDC with scan_en free.
-PART_FLOW_SDC := constraints/dfu_part_flow.sdc
+PART_FLOW_SDC := $(PART_SDC_SET)_flow.sdc
 PART_LAYOUT_SDC_FILES := $(PART_SDC_FILES) $(PART_FLOW_SDC)
 # An outline trial from flow/part/trials, by name
 PART_TRIAL ?=
 PART_FLOORPLAN_TCL := $(addprefix flow/part/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) \
   $(if $(PART_TRIAL),flow/part/trials/$(PART_TRIAL).tcl)
+# The clock tree script; a grade may have its own.
+PART_CTS_TCL ?= flow/part/cts.tcl
+# The detailed route script and any file that it sources beside settings.tcl
+PART_ROUTE_TCL ?= flow/part/route.tcl
 PART_DEF := $(PART_PLACE)/place.def
 PART_PLACED_NETLIST := $(PART_PLACE)/place.v
 PART_LEF := $(PART)/dfu_part.lef
@@ -158,7 +166,7 @@ $(PART_PLACE)/check_%.sha: $(PART_DEF) FORCE
 
 $(PART_PLACE)/check_%.rpt: $(PART_PLACE)/check_%.sha
 	@echo "placed checks of dfu_part, $* mode"
-	@$(PART_PNR_ENV) PART_DB=$(PART_PLACE)/place.odb PART_SDC=constraints/dfu_part_$*.sdc PART_REPORT=$@.new \
+	@$(PART_PNR_ENV) PART_DB=$(PART_PLACE)/place.odb PART_SDC=$(PART_SDC_SET)_$*.sdc PART_REPORT=$@.new \
 	  $(PNR_RUN) flow/part/check.tcl > $(@D)/check_$*.log 2>&1 || { tail -30 $(@D)/check_$*.log; exit 1; }
 	@mv $@.new $@
 	@grep -c PASS $@ | xargs echo "passed:"
@@ -171,13 +179,13 @@ part-cts: $(PART_CTS)/cts.def
 
 $(PART_CTS)/inputs.sha: $(PART_DEF) FORCE
 	$(call write_stamp,$(PART_PLACE)/inputs.sha $(PART_DEF) $(PART_LAYOUT_SDC_FILES) flow/part/settings.tcl flow/part/corners.tcl \
-	  flow/part/cts.tcl tools/tools.mk $(PART_PNR_HOOK_FILES) $(FAST_LIBS),'$(PLACE_DONT_USE)')
+	  $(PART_CTS_TCL) tools/tools.mk $(PART_PNR_HOOK_FILES) $(FAST_LIBS),'$(PLACE_DONT_USE)')
 
 $(PART_CTS)/cts.def: $(PART_CTS)/inputs.sha
 	@echo "clock tree of dfu_part"
 	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_PLACED=$(PART_PLACE)/place.odb PART_SDC=$(PART_FLOW_SDC) \
 	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
-	  $(PNR_RUN) flow/part/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	  $(PNR_RUN) $(PART_CTS_TCL) > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 	@grep -aE '^(corner|tns|wns|worst slack)' $(@D)/cts.log
 
 # GLOBAL ROUTE
@@ -203,13 +211,13 @@ PART_ROUTE := $(PART)/route
 part-route: $(PART_ROUTE)/route.def
 
 $(PART_ROUTE)/inputs.sha: $(PART_GROUTE)/groute.def FORCE
-	$(call write_stamp,$(PART_GROUTE)/inputs.sha $(PART_GROUTE)/groute.def flow/part/route.tcl flow/part/settings.tcl)
+	$(call write_stamp,$(PART_GROUTE)/inputs.sha $(PART_GROUTE)/groute.def $(PART_ROUTE_TCL) flow/part/settings.tcl)
 
 $(PART_ROUTE)/route.def: $(PART_ROUTE)/inputs.sha
 	@echo "detailed route of dfu_part"
 	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_GROUTE_DB=$(PART_GROUTE)/groute.odb PART_SDC=$(PART_FLOW_SDC) \
 	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
-	  $(PNR_RUN) flow/part/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	  $(PNR_RUN) $(firstword $(PART_ROUTE_TCL)) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
 	@grep -c 'violation type' $(@D)/final_drc.rpt | xargs echo "router markers:"
 	@grep -aE '^(tns|wns|worst slack)' $(@D)/route.log
 
@@ -360,6 +368,9 @@ include tools/sim.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+ifndef G1200_STAGE
+-include flow/g1200.mk
+endif
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.

@@ -12,7 +12,7 @@ FLAT_LIBS_FF := $(FAST_LIBS) $(MACRO_LIBS)
 SKEW_MAX_PS := 100
 SLVT_MAX_PCT := 25
 PART_UTILIZATION_MIN_PCT := 52
-MAIN_PERIOD_PS := 943
+MAIN_PERIOD_PS ?= 943
 SHIFT_PERIOD_PS := 10000
 
 .PHONY: flat-timing check-port-budgets check-port-budgets-fails check-skew check-skew-fails check-slvt check-slvt-fails check-utilization check-utilization-fails
@@ -86,7 +86,7 @@ $(FLAT)/sessions/%.tsv: $(FLAT)/sessions/%.sha
 	@FLAT_THREADS=$(FLAT_THREADS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LIBS='$(FLAT_LIBS_$(call flat_corner,$*))' \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
 	  FLAT_TOP_SPEF=$(call flat_top_spef,$(call flat_corner,$*)) FLAT_PART_SPEF=$(call flat_part_spef,$(call flat_corner,$*)) \
-	  FLAT_SDC=constraints/dfu_top_$(call flat_mode,$*).sdc FLAT_RESULT=$@.new FLAT_PATHS=$(@D)/$*_paths.txt \
+	  FLAT_SDC=$(TOP_SDC_SET)_$(call flat_mode,$*).sdc FLAT_RESULT=$@.new FLAT_PATHS=$(@D)/$*_paths.txt \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 	@mv $@.new $@
 
@@ -103,7 +103,7 @@ flat-timing: $(FLAT_SESSIONS)
 # PORT BUDGETS
 # Every port of every partition copy, from the flat sessions, against the one
 # budget set of the partition's constraints.
-PORT_BUDGET_ARGS = --budgets constraints/dfu_part_budgets.sdc --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+PORT_BUDGET_ARGS = --budgets $(PART_BUDGETS_SDC) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
   --period func=$(MAIN_PERIOD_PS) --period shift=$(SHIFT_PERIOD_PS)
 
 check-port-budgets: $(FLAT_SESSIONS)
@@ -114,10 +114,10 @@ check-port-budgets: $(FLAT_SESSIONS)
 # The check is fed the budgets with the pixel broadcast's cut by 150 ps.
 check-port-budgets-fails: $(FLAT_SESSIONS)
 	@mkdir -p $(FLAT)/broken
-	@python3 scripts/flat_break.py budgets constraints/dfu_part_budgets.sdc --variable pixel_inputs --cut 150 \
+	@python3 scripts/flat_break.py budgets $(PART_BUDGETS_SDC) --variable pixel_inputs --cut 150 \
 	  -o $(FLAT)/broken/tight_budgets.sdc
 	@if python3 scripts/check_port_budgets.py $(FLAT)/sessions \
-	    $(subst constraints/dfu_part_budgets.sdc,$(FLAT)/broken/tight_budgets.sdc,$(PORT_BUDGET_ARGS)) \
+	    $(subst $(PART_BUDGETS_SDC),$(FLAT)/broken/tight_budgets.sdc,$(PORT_BUDGET_ARGS)) \
 	    > $(FLAT)/broken/port_budgets.txt; then \
 	  cat $(FLAT)/broken/port_budgets.txt; echo "the port budget check passed a pixel budget cut by 150 ps"; exit 1; fi
 	@grep FAIL $(FLAT)/broken/port_budgets.txt

@@ -6,8 +6,11 @@ TOP_PNR_THREADS ?= 6
 TOP := $(BUILD)/top
 TOP_SYNTH := $(TOP)/synth
 TOP_NETLIST := $(TOP_SYNTH)/dfu_top.v
-TOP_FUNC_SDC := constraints/dfu_top_func.sdc
-TOP_SHIFT_SDC := constraints/dfu_top_shift.sdc
+# The constraint set by its prefix, as for the partition. The stream and
+# register port budgets are absolute and shared by every speed grade.
+TOP_SDC_SET ?= constraints/dfu_top
+TOP_FUNC_SDC := $(TOP_SDC_SET)_func.sdc
+TOP_SHIFT_SDC := $(TOP_SDC_SET)_shift.sdc
 TOP_SDC_FILES := constraints/common.sdc constraints/dfu_top_budgets.sdc $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 # A floorplan trial from flow/top/trials, by name
@@ -123,8 +126,8 @@ $(TOP)/5_route.def: $(TOP)/4_cts.def $(TOP)/route.sha
 
 # Every endpoint constrained, every constraint matching and every supply pin
 # connected, in both modes.
-$(TOP)/check_%.rpt: $(TOP)/3_place.def flow/top/check.tcl constraints/dfu_top_%.sdc
-	$(TOP_PNR_ENV) TOP_SDC=constraints/dfu_top_$*.sdc TOP_REPORT=$@.new \
+$(TOP)/check_%.rpt: $(TOP)/3_place.def flow/top/check.tcl $(TOP_SDC_SET)_%.sdc
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_SDC_SET)_$*.sdc TOP_REPORT=$@.new \
 	  $(PNR_RUN) flow/top/check.tcl > $(TOP)/check_$*.log 2>&1 || { tail -30 $(TOP)/check_$*.log; exit 1; }
 	@mv $@.new.endpoints $@.endpoints
 	@mv $@.new $@
