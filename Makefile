@@ -218,7 +218,7 @@ $(PART_ROUTE)/route.def: $(PART_ROUTE)/inputs.sha
 	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_GROUTE_DB=$(PART_GROUTE)/groute.odb PART_SDC=$(PART_FLOW_SDC) \
 	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
 	  $(PNR_RUN) $(firstword $(PART_ROUTE_TCL)) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
-	@{ grep -c 'violation type' $(@D)/final_drc.rpt || true; } | xargs echo "router markers:"
+	@test -f $(@D)/final_drc.rpt && { grep -c 'violation type' $(@D)/final_drc.rpt || true; } | xargs echo "router markers:"
 	@grep -aE '^(tns|wns|worst slack)' $(@D)/route.log
 
 # GDS

@@ -67,7 +67,7 @@ $(ECO_LAYOUT)/eco.def: $(ECO_LAYOUT)/inputs.sha
 	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
 	  $(PNR_RUN) flow/part/eco_gates.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	@grep -aE '^(removed|corner)' $(@D)/eco.log
-	@{ grep -c 'violation type' $(@D)/final_drc.rpt || true; } | xargs echo "router markers:"
+	@test -f $(@D)/final_drc.rpt && { grep -c 'violation type' $(@D)/final_drc.rpt || true; } | xargs echo "router markers:"
 
 $(ECO_LAYOUT)/eco.v $(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.def
 
