@@ -399,6 +399,7 @@ ci:
 	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
 	  'eco-gate-assertion=$(MAKE) --no-print-directory eco-gate-assertion-fails' \
 	  'eco-top-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_eco' \
+	  'g1200-lock=signoff run signoff/dfu_part_1200.toml --only lock --out $(BUILD)/signoff/ci_part_1200 && signoff run signoff/dfu_top_1200.toml --only lock --out $(BUILD)/signoff/ci_top_1200' \
 	  'part-place=$(MAKE) --no-print-directory part-place' \
 	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
 	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
