@@ -24,3 +24,73 @@ g1200-rtl:
 # Any target of the flow, for the grade: make g1200-part-synth, and so on.
 g1200-%: g1200-rtl
 	+@$(call g1200_make,$*)
+
+# SIGN-OFF RUNS
+# The grade's own configurations, in the main build's sign-off folder. The
+# top's run reads the partition's report for its levels and power.
+.PHONY: g1200-part-signoff g1200-top-signoff signoff-1200 handoff-1200
+G1200_SIGNOFF_JOBS ?= 6
+
+g1200-part-signoff:
+	+@$(call g1200_make,part-gds part-views)
+	signoff run signoff/dfu_part_1200.toml -j $(G1200_SIGNOFF_JOBS) --out $(BUILD)/signoff/dfu_part_1200
+
+g1200-top-signoff:
+	+@$(call g1200_make,part-views top-gds $(G1200)/top/final_overlap.txt)
+	@test -f $(BUILD)/signoff/dfu_part_1200/report.json || { echo "the grade's partition sign-off run is missing"; exit 1; }
+	signoff run signoff/dfu_top_1200.toml -j $(G1200_SIGNOFF_JOBS) --out $(BUILD)/signoff/dfu_top_1200
+
+# PROJECT CHECKS
+# Flat timing and the port, skew and SLVT checks on both sign-off runs of the
+# grade; scan shift and the four-state reset check on its netlists. The
+# grade's RTL lists already name the patched copy, so the reset check takes
+# the checkout as its root.
+G1200_CHECK_VARS = FLAT_TOP_RUN=$(BUILD)/signoff/dfu_top_1200 FLAT_PART_RUN=$(BUILD)/signoff/dfu_part_1200
+
+# HAND-OFF
+# As for the 1.06 GHz releases, with the routed DEF of each level and the
+# partition's constraint set beside the stand-alone SDC.
+G1200_HANDOFF := $(BUILD)/handoff_1200
+G1200_PART_CONSTRAINTS := constraints/common.sdc $(wildcard constraints/dfu_part_1200_*.sdc)
+
+handoff-1200: g1200-rtl
+	+@$(call g1200_make,HANDOFF=$(G1200_HANDOFF) handoff-1.0)
+	@cp $(G1200)/part/route/route.def $(G1200_HANDOFF)/dfu_part/dfu_part.def
+	@cp $(G1200)/top/6_final.def $(G1200_HANDOFF)/dfu_top/dfu_top.def
+	@mkdir -p $(G1200_HANDOFF)/dfu_part/constraints
+	@cp $(G1200_PART_CONSTRAINTS) $(G1200_HANDOFF)/dfu_part/constraints/
+	@for level in dfu_part dfu_top; do \
+	  (cd $(G1200_HANDOFF)/$$level && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS.new \
+	  && mv SHA256SUMS.new SHA256SUMS); done
+	@ls -R $(G1200_HANDOFF) | tr '\n' ' ' | fold -s -w 100; echo
+
+# The grade from a clean checkout: both levels, both whole sign-off runs and
+# the project's own checks on the grade's layouts, each run even when an
+# earlier one failed. The 52% starting utilization is release 1.1's open
+# item and the grade keeps its outline, so the utilization check is not run
+# here.
+signoff-1200:
+	+@scripts/run_checks.sh \
+	  $(call signoff_step,g1200-part-signoff,g1200-part-signoff) \
+	  $(call signoff_step,g1200-top-signoff,g1200-top-signoff) \
+	  $(call signoff_step,g1200-part-equiv,g1200-part-equiv) \
+	  $(call signoff_step,flat-timing,g1200-flat-timing $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-port-budgets,g1200-check-port-budgets $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-port-budgets-fails,g1200-check-port-budgets-fails $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-skew,g1200-check-skew $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-skew-fails,g1200-check-skew-fails $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-slvt,g1200-check-slvt $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-slvt-fails,g1200-check-slvt-fails $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-marker-shapes,g1200-check-marker-shapes $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-marker-shapes-fails,g1200-check-marker-shapes-fails $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-floorplan,g1200-check-floorplan) \
+	  $(call signoff_step,check-top,g1200-check-top) \
+	  $(call signoff_step,check-sources,g1200-check-sources) \
+	  $(call signoff_step,reset-check,g1200-reset-check $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,reset-check-fails,g1200-reset-check-fails) \
+	  $(call signoff_step,reset-check-netlist,g1200-reset-check-netlist $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,scan-shift-part,g1200-scan-shift-part) \
+	  $(call signoff_step,scan-shift-part-fails,g1200-scan-shift-part-fails) \
+	  $(call signoff_step,scan-shift-top,g1200-scan-shift-top) \
+	  $(call signoff_step,scan-shift-top-fails,g1200-scan-shift-top-fails) \
+	  $(call signoff_step,handoff-1200,handoff-1200)

@@ -74,10 +74,10 @@ $(PART)/sdc/dfu_part_%.sha: $(PART_ROUTE)/route.def $(PART_SPEF) FORCE
 $(PART)/sdc/dfu_part_%.sdc: $(PART)/sdc/dfu_part_%.sha
 	@echo "stand-alone SDC of dfu_part, $* mode"
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(PART_HANDOFF_LIBS)' HANDOFF_DB=$(PART_ROUTE)/route.odb \
-	  HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=constraints/dfu_part_$*.sdc HANDOFF_OUT=$@ \
+	  HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=$(PART_SDC_SET)_$*.sdc HANDOFF_OUT=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_part_$*.log 2>&1 || { tail -30 $(@D)/dfu_part_$*.log; exit 1; }
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(PART_HANDOFF_LIBS)' HANDOFF_NETLIST=$(PART_ROUTE)/route.v \
-	  HANDOFF_TOP=dfu_part HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_part_$*.sdc \
+	  HANDOFF_TOP=dfu_part HANDOFF_SPEF=$(PART_SPEF) HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=$(PART_SDC_SET)_$*.sdc \
 	  HANDOFF_REPORT=$(@D)/dfu_part_$*.check \
 	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_part_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_part_$*_check.log; exit 1; }
 	@cat $(@D)/dfu_part_$*.check
@@ -89,10 +89,10 @@ $(TOP)/sdc/dfu_top_%.sha: $(TOP)/6_final.def $(TOP)/dfu_top_slow.spef FORCE
 $(TOP)/sdc/dfu_top_%.sdc: $(TOP)/sdc/dfu_top_%.sha
 	@echo "stand-alone SDC of dfu_top, $* mode"
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(TOP_HANDOFF_LIBS)' HANDOFF_DB=$(TOP)/6_final.odb \
-	  HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=constraints/dfu_top_$*.sdc HANDOFF_OUT=$@ \
+	  HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=$(TOP_SDC_SET)_$*.sdc HANDOFF_OUT=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_top_$*.log 2>&1 || { tail -30 $(@D)/dfu_top_$*.log; exit 1; }
 	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(TOP_HANDOFF_LIBS)' HANDOFF_NETLIST=$(TOP)/6_final.v \
-	  HANDOFF_TOP=dfu_top HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_top_$*.sdc \
+	  HANDOFF_TOP=dfu_top HANDOFF_SPEF=$(TOP)/dfu_top_slow.spef HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=$(TOP_SDC_SET)_$*.sdc \
 	  HANDOFF_REPORT=$(@D)/dfu_top_$*.check \
 	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_top_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_top_$*_check.log; exit 1; }
 	@cat $(@D)/dfu_top_$*.check
