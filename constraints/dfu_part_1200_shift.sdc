@@ -1,7 +1,8 @@
 # The 1200 MHz grade (833 ps); otherwise as the 1.06 GHz set.
 create_clock -name clk -period 10000 [get_ports clk]
 
-# In shift mode every scan flop takes its scan input and every clock gate is open.
+# In shift mode every scan flop takes its scan input and every clock gate with
+# its test enable on scan_en is open. The window gates follow their enables.
 set_case_analysis 1 [get_ports scan_en]
 
 set here [file dirname [info script]]

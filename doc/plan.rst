@@ -579,28 +579,37 @@ failing endpoints, the top 500 and flat timing 1,318. No path fails in the other
 
 Hold does not depend on the period. It is +11.7 ps at FF in the partition, +9.6 ps at the top and
 +9.7 ps flat. The port budget check at 833 ps fails once, at the record outputs of ``u_part_nw``,
-whose top side takes 512 ps against the 500 ps budget.
+whose top side takes 512 ps against the 500 ps budget, in both modes at SS.
 
 Means
 ~~~~~
 
-Most failing paths are long arithmetic that synthesis built for 943 ps, mostly in RVT (7,100 of
-the partition's 9,229 cells in release 1.1). Synthesis at 833 ps rebuilds them and takes LVT
-freely. By its own layout estimate it meets 833 ps with 1 ps to spare in the partition (7,835
-cells, 21.1% LVT, 8.0% SLVT) and 2 ps at the top (21,717 cells against 21,105), for 0.4% and 0.6%
-more cell area. Synthesis and repair may use SLVT up to the 25% limit at each level. A trial of the
-partition from synthesis at 833 ps, with the window gates hung on the tree as below and the other
-stages as in release 1.1, closed global routing at +15.5 ps setup and +6.8 ps hold.
+Most failing paths are long arithmetic that synthesis built for 943 ps. Their cells are already
+fast: of the worst paths' data cells, the blur has 13 in SLVT and 12 in LVT, the normalization
+divider 22 and 1, the merge loop 21 and 2, and the slicer divider 5 and 15. Vt swaps in repair
+therefore have little left on these paths, and they close only when synthesis builds them again for
+833 ps. By its own layout estimate synthesis at 833 ps meets the period with 1 ps to spare in the
+partition (7,835 cells, 21.1% LVT, 8.0% SLVT) and 2 ps at the top (21,717 cells against 21,105),
+for 0.4% and 0.6% more cell area. The estimate takes the clock as ideal. Synthesis and repair may
+use SLVT up to the 25% limit at each level.
 
 For each class:
 
 * Blur, normalization divider, slicer divider and blend, compositor, read-modify-write: synthesis at
   833 ps, Vt and sizing in repair. Barring the full adder cells gave 14% more partition cells and
   17% more top cells for 2 ps of estimate, so they stay in the library.
-* Merge loop: synthesis at 833 ps as above. The gated branch of the merge registers is clocked
-  early by the tree builder, which balances gated branches only coarsely, and the flow's skew bound
-  stays. The flat skew check covers the result.
-* Partition egress: the port budget of ``cell_ready`` (below).
+* Merge loop: synthesis at 833 ps as above. In release 1.1 the gated branch of the merge registers
+  is clocked 47.5 ps ahead of the contribution registers, because the tree builder balances gated
+  branches only coarsely, and that is three quarters of the miss. The skew check over the whole
+  domain cannot see a local skew of this size, so the merge loop's class and its skew are judged
+  on the routed partition's path report.
+* Register to window macro: the grade hangs the gates where release 1.0 hung the macros' clock
+  buffers, so the macros are clocked 15 to 22 ps earlier than in release 1.1, which takes setup from
+  the paths into the macros (125.9 ps in release 1.0 at 943 ps, about 16 ps at 833 ps). Hold
+  padding at the macro inputs also costs setup there. This is the class to watch at the macros, and
+  it is reported with the macros' own setup and hold checks derated by 10% as well.
+* Partition egress: the port budget of ``cell_ready`` (below). Of the 347 ps that the path needs,
+  317 ps are delay cells that hold repair put in for the -60 ps minimum budget.
 * Input and output streams: synthesis at 833 ps. The streams' 470, 420 and 380 ps outside stay, and
   the registers behind the stream ports are clocked by the top's tree as before.
 * Bank read: synthesis at 833 ps. The banks stay where they are.
@@ -623,14 +632,17 @@ Ports                1.06 GHz    Grade       Top side, worst   Partition side at
 ===================  ==========  ==========  ================  =================================
 ``pix_*``            500 in      500 in      439 ps (41)       303 ps, pins go to flops
 ``cell_ready``       500 in      300 in      173 ps (45)       503 ps for a 347 ps path
-``cell_*`` outputs   500 out     560 out     512 ps (48)       243 ps for about 142 ps
-spine inputs         450 in      450 in      291 ps (37)       353 ps
+``cell_*`` outputs   500 out     560 out     512 ps (48)       243 ps for 217 to 231 ps
+spine inputs         450 in      450 in      291 ps (28)       353 ps
 spine outputs        500 out     500 out     154 ps (42)       303 ps
 ===================  ==========  ==========  ================  =================================
 
 The minimum budgets stay as in the 1.06 GHz set (-10 ps on ``pix_*``, -60 ps on ``cell_ready``,
-0 on the record outputs, -30 ps on the spine inputs and -20 ps on the spine outputs), since hold
-does not move with the period. The pixel broadcast reaches the far pair (``u_part_sw`` and
+0 on the record outputs and -30 ps on the spine inputs), except on the spine outputs. There the
+top's need to hold ``scan_out`` and ``win_*`` varies by 23 and 18 ps between the copies, more than
+the 8 to 9 ps of margin that -20 ps left in the grade's first build, so the grade holds them until
+40 ps after the mean arrival. The partition pays for it with delay cells on outputs that keep more
+than 300 ps of setup. The pixel broadcast reaches the far pair (``u_part_sw`` and
 ``u_part_se``) within one cycle and within its 500 ps budget, so the pipeline keeps its cycle count
 and the ten-cycle bound from pixel to cell update holds as in release 1.1. The scan ports at the top
 keep 40% of the main clock period outside, 333 ps in functional mode.
@@ -652,8 +664,10 @@ Notch pins
 The grade's route cuts a pocket at the outer end of each of the 92 notch pins in the notch
 obstruction of M4 and M5, 0.072 um deep and 0.072 um to each side, before detailed routing. This
 removes the 184 router markers at the pins at their cause (router markers record, Removing the
-markers). The other layers
-keep the notch, and the placement blockage stays.
+markers). The other layers keep the notch, and the placement blockage stays. Each pocket lets the
+partition's router use up to 0.168 x 0.072 um of M4 or M5 outside the partition's outline, so the
+marker shape check must find no shape in the notch on any layer of the grade's GDS, and the
+abstract that the top reads must keep the release's pins and obstructions.
 
 What stays
 ~~~~~~~~~~
@@ -661,8 +675,12 @@ What stays
 * The top's outline and pins, the partition's outline and notch, the floorplan rules (Floorplan),
   the macros' places and the power grids.
 * The RTL and its cycle counts, the testbench, the one-cycle merge and the ten-cycle bound.
-* The clock tree settings, the stages and their margins. Violations left after routing are fixed by
-  the scripted ECO stages on the routed databases.
+* The flow's stages, their settings and margins, except the two changes above: the partition's
+  clock tree stage hangs the synthesized gates on the tree, and its route stage cuts the pockets.
+  Violations left after routing are fixed by the scripted ECO stages on the routed databases.
+* Scan: ``scan_en`` is static in functional mode and needs about 1.0 ns of setup (integration
+  notes, Resets and modes). A shift leaves every register and the window macros' contents
+  arbitrary, so functional operation after a shift starts with a reset of the minimum length.
 
 Figures to reach
 ~~~~~~~~~~~~~~~~
@@ -679,7 +697,11 @@ SLVT                                       at most 25% at each level
 Static IR drop                             1.0% partition, 2.0% top
 Routing layers                             M1 to M5 partition, M1 to M7 top
 Throughput, latency                        990 a kcycle on both streams, 10 cycles, merge in one
-Die area                                   13,057 um2 partition, 57,485 um2 top
+Die area                                   13,057 um2 partition, 57,485 um2 top (the grade's
+                                           goals, release 1.1's outlines)
+Partition starting utilization             52%, release 1.1's open item, unchanged by the grade
+Die area of the 1.06 GHz goals             8,800 and 40,000 um2, release 1.1's open items
+Channels between partitions                at most 12 um
 Partition power, workload at 1200 MHz      at most 20 mW, on the macro model
 =========================================  ===================================================
 

@@ -7,12 +7,16 @@
 G1200 := $(BUILD)/g1200
 G1200_RTL := $(G1200)/eco/rtl
 G1200_PERIOD_PS := 833
+# The top's repair buffers in SLVT took its share to 24.8% against the 25%
+# limit; in LVT the top closed with more setup margin and 23.0%.
+G1200_TOP_DONT_USE := $(PLACE_DONT_USE) BUF*_ASAP7_75t_SL
 G1200_VARS = BUILD=$(G1200) PART_SDC_SET=constraints/dfu_part_1200 TOP_SDC_SET=constraints/dfu_top_1200 \
   COMMON_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(COMMON_RTL))' \
   PART_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(PART_RTL))' \
   TOP_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(TOP_RTL))' \
   PART_TRIAL=g1200 TOP_TRIAL=g1200 PART_CTS_TCL=flow/part/cts_gated.tcl \
   PART_ROUTE_TCL="flow/part/route_pockets.tcl flow/part/notch_pockets.tcl" \
+  TOP_PLACE_DONT_USE='$(G1200_TOP_DONT_USE)' \
   MAIN_PERIOD_PS=$(G1200_PERIOD_PS) G1200_STAGE=1 $(G1200_EXTRA_VARS)
 
 g1200_make = $(MAKE) --no-print-directory $(G1200_VARS) $(1)
@@ -66,9 +70,8 @@ handoff-1200: g1200-rtl
 
 # The grade from a clean checkout: both levels, both whole sign-off runs and
 # the project's own checks on the grade's layouts, each run even when an
-# earlier one failed. The 52% starting utilization is release 1.1's open
-# item and the grade keeps its outline, so the utilization check is not run
-# here.
+# earlier one failed. The grade keeps release 1.1's outline, so the
+# utilization check fails as it does there.
 signoff-1200:
 	+@scripts/run_checks.sh \
 	  $(call signoff_step,g1200-part-signoff,g1200-part-signoff) \
@@ -81,16 +84,32 @@ signoff-1200:
 	  $(call signoff_step,check-skew-fails,g1200-check-skew-fails $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-slvt,g1200-check-slvt $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-slvt-fails,g1200-check-slvt-fails $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-utilization,g1200-check-utilization $(G1200_CHECK_VARS)) \
+	  $(call signoff_step,check-utilization-fails,g1200-check-utilization-fails $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-marker-shapes,g1200-check-marker-shapes $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-marker-shapes-fails,g1200-check-marker-shapes-fails $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-floorplan,g1200-check-floorplan) \
 	  $(call signoff_step,check-top,g1200-check-top) \
 	  $(call signoff_step,check-sources,g1200-check-sources) \
 	  $(call signoff_step,reset-check,g1200-reset-check $(G1200_CHECK_VARS)) \
-	  $(call signoff_step,reset-check-fails,g1200-reset-check-fails) \
+	  $(call signoff_step,reset-check-fails,reset-check-fails) \
 	  $(call signoff_step,reset-check-netlist,g1200-reset-check-netlist $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,scan-shift-part,g1200-scan-shift-part) \
 	  $(call signoff_step,scan-shift-part-fails,g1200-scan-shift-part-fails) \
 	  $(call signoff_step,scan-shift-top,g1200-scan-shift-top) \
 	  $(call signoff_step,scan-shift-top-fails,g1200-scan-shift-top-fails) \
 	  $(call signoff_step,handoff-1200,handoff-1200)
+
+# PICTURES
+# Each level of the grade as routed, drawn as for the 1.06 GHz releases.
+.PHONY: g1200-pictures
+g1200-pictures: runs/g1200_part.png runs/g1200_top.png
+
+runs/g1200_part.png: $(G1200)/part/route/route.def flow/part/picture.tcl
+	$(call part_picture,$<,$(G1200)/part/route,0.25)
+
+runs/g1200_top.png: $(G1200)/top/6_final.def flow/top/route_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(G1200)/part/dfu_part.lef \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  openroad -exit -no_init flow/top/route_image.tcl > $(G1200)/top/route_image.log 2>&1 \
+	  || { tail -30 $(G1200)/top/route_image.log; exit 1; }

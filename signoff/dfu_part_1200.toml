@@ -53,7 +53,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["win_*", "scan_out*"]
-output_ns = [-0.020, 0.500]
+output_ns = [-0.040, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

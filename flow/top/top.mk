@@ -52,9 +52,11 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 # LAYOUT
 TOP_LIBS = $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_SLOW_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(TOP_PART_FAST_LIB)
+# Cells kept out of the top's repair; a grade may bar more.
+TOP_PLACE_DONT_USE ?= $(PLACE_DONT_USE)
 TOP_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_TRIAL='$(TOP_TRIAL)' TOP_VTS='L R SL' TOP_LIBS='$(TOP_LIBS)' TOP_FAST_LIBS='$(TOP_FAST_LIBS)' \
   PART_LEF=$(TOP_PART_LEF) TOP_BUILD=$(TOP) TOP_THREADS=$(TOP_PNR_THREADS) \
-  TOP_DONT_USE='$(PLACE_DONT_USE)' TOP_REPAIR_DESIGN_ARGS='$(TOP_REPAIR_DESIGN_ARGS)' \
+  TOP_DONT_USE='$(TOP_PLACE_DONT_USE)' TOP_REPAIR_DESIGN_ARGS='$(TOP_REPAIR_DESIGN_ARGS)' \
   TOP_CTS_ARGS='$(TOP_CTS_ARGS)' TOP_CTS_HOOK='$(TOP_CTS_HOOK)' TOP_EXTRACT_ARGS='$(TOP_EXTRACT_ARGS)'
 
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -70,7 +72,7 @@ top-place: $(TOP)/3_place.def $(TOP)/unconstrained.txt $(TOP)/overlap.txt $(TOP)
 
 $(TOP)/place.sha: $(TOP)/floorplan.sha FORCE
 	$(call write_stamp,$(TOP)/floorplan.sha flow/top/place.tcl flow/top/paths.tcl flow/top/scan_stitch.tcl \
-	  flow/top/scan_trace.tcl tools/top_tools.mk,'$(PLACE_DONT_USE)')
+	  flow/top/scan_trace.tcl tools/top_tools.mk,'$(TOP_PLACE_DONT_USE)')
 
 $(TOP)/3_place.def: $(TOP)/2_floorplan.odb $(TOP)/place.sha
 	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
