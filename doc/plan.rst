@@ -637,6 +637,11 @@ spine inputs         450 in      450 in      291 ps (28)       353 ps
 spine outputs        500 out     500 out     154 ps (42)       303 ps
 ===================  ==========  ==========  ================  =================================
 
+On release 1.1's layouts the record outputs cannot meet the rule on both sides: the worst top side
+(512 ps) and the worst partition side (231 ps) leave 60 ps to share, and the spreads need 63 ps.
+The budget of 560 ps counts on the grade's top, synthesized at 833 ps, taking less for the record
+select, and the grade's layouts are checked against the rule port by port.
+
 The minimum budgets stay as in the 1.06 GHz set (-10 ps on ``pix_*``, -60 ps on ``cell_ready``,
 0 on the record outputs and -30 ps on the spine inputs), except on the spine outputs. There the
 top's need to hold ``scan_out`` and ``win_*`` varies by 23 and 18 ps between the copies, more than
