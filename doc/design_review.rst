@@ -294,3 +294,130 @@ blocks enable glitches while the clock is high, a read and a write on one edge k
 resolves inside the minimum reset, shift clocks a macro only when its enable happens to be high,
 the four copies are alike, the enable keeps over 100 ps of setup margin, and the test enable tied
 low serves.
+
+Release 1.2: 1200 MHz grade
+---------------------------
+
+The specification's section on the 1200 MHz grade had an independent reading, by a reviewer who had
+no part in writing it, before the grade's flow was complete. The reading took the requirements, the
+rest of the specification and the path reports of release 1.1 at 833 ps, and worked the merge loop with the macros' derated
+access, the pixel broadcast to the far pair, each copy's ports against the one budget set, hold at
+FF after the Vt changes, scan shift and the change to functional mode, and static IR drop at the
+higher clock. It found the following, each now fixed in the section or the flow, or covered by a
+run of the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - On release 1.1's layouts no record output budget meets the margin rule on both sides: the
+       worst top side (512 ps) and partition side (231 ps) leave 60 ps, the spreads need 63 ps.
+     - high
+     - Stated in the section. The budget of 560 ps stands on the grade's faster top: its record
+       select takes at most 461 ps (spread 22 ps), and the routed partition keeps 63.6 ps of setup
+       to the budget at its record outputs.
+     - flat-1200-2, ``make check-port-budgets``; part-1200-2 slack
+   * - G2
+     - The merge loop's capture clock comes 47.5 ps early through the merge gate's branch, three
+       quarters of its miss, and the skew check over the domain cannot see a local skew of this
+       size.
+     - medium
+     - The claim on the skew check is taken out; the merge loop's class is reported on the routed
+       partition. There it keeps +44.3 ps with 7.5 ps of local skew.
+     - part-1200-2 path classes
+   * - G3
+     - The grade clocks the macros earlier than release 1.1, which takes setup from the paths into
+       the macros, and hold padding at the macro inputs costs setup there; the macros' own checks
+       carry no derate.
+     - medium
+     - Named in the section as the class to watch. On the grade: setup into the macros +23.4 ps
+       (+18.4 with the macros' checks 10% longer), hold at FF +23.6 ps (+18.6).
+     - ``scripts/macro_paths.tcl`` on part-1200-2
+   * - G4
+     - The -20 ps minimum on the spine outputs leaves ``scan_out`` 7 ps against a spread of 8 and
+       ``win_*`` 13 against 33.
+     - medium
+     - The grade holds the spine outputs to -40 ps. Their least hold margin is now 34 ps
+       (``scan_out``) and 35 ps (``win_*``), against 7.5 ps before; the top's needs still spread by
+       64 ps on ``win_*``, because ``u_part_se`` keeps 99 ps.
+     - flat-1200-2, ``make check-port-budgets`` (flat-1200-1 before)
+   * - G5
+     - The stream registers are clocked 58 to 69 ps before the mean arrival, and flat timing is
+       10.7 ps worse than the top alone; synthesis's estimate sees neither.
+     - medium
+     - Not fixed. On the grade the top alone keeps +15.9 ps at ``s_splat_tvalid``, and flat timing
+       +1.2 ps, the least of the block; the output stream keeps +24.1 ps. The registers behind the
+       input ports are clocked 70 to 80 ps before the domain's mean arrival. Listed as a weakness.
+     - flat-1200-2 path classes
+   * - G6
+     - ``scan_en`` is never timed at sign-off, but the flow repairs its paths at 833 ps, and the
+       specification does not say that functional operation after a shift starts with a reset.
+     - medium
+     - The section now says so, beside the integration notes' static ``scan_en`` with about 1.0 ns
+       of setup. The flow keeps ``scan_en`` free so that hold repair covers the shift paths, as in
+       both releases.
+     - specification, Release 1.2, What stays
+   * - G7
+     - The grade's die-area goals are its fixed outlines, the 52% starting utilization and the
+       1.06 GHz goals are missing from its targets, and ``make signoff-1200`` skipped the
+       utilization check.
+     - medium
+     - The targets list them as release 1.1's open items; ``make signoff-1200`` runs the
+       utilization check, which fails as listed in ``signoff/pending``.
+     - ``make signoff-1200``
+   * - G8
+     - The failing paths' cells are already mostly LVT and SLVT, so Vt changes in repair have
+       little left.
+     - low
+     - Corrected: the paths close by synthesis at 833 ps.
+     - part-1200-2 and top-1200-2 path classes
+   * - G9
+     - A failing read path into ``merge_word`` would be hidden behind the failing merge paths in a
+       report of one path an endpoint.
+     - low
+     - Timed on its own on the grade: +95.9 ps from the macros' read data.
+     - ``scripts/macro_paths.tcl`` on part-1200-2
+   * - G10
+     - Of the 347 ps that ``cell_ready`` to ``request`` needs, 317 ps are hold delay cells for the
+       -60 ps minimum.
+     - low
+     - Stated; the maximum of 300 ps leaves the partition 503 ps, and the minimum stays.
+     - part-1200-2 slack
+   * - G11
+     - The pockets let the router draw outside the outline, and the router markers record left
+       the GDS merge, the abstract and the top's metal at the pins unchecked.
+     - low
+     - The marker shape check finds no shape in the notch on the grade's GDS, the grade's abstract
+       equals release 1.1's byte for byte, and both sign-off runs pass their routing, DRC and LVS
+       checks (the DRC on sampled windows).
+     - ``make signoff-1200`` (check-marker-shapes)
+   * - G12
+     - The shift constraints say that every clock gate is open, which is wrong for the window
+       gates.
+     - low
+     - Corrected in the grade's shift constraints.
+     - constraints
+   * - G13
+     - "What stays" said that the tree and route stages stay, which the grade changes.
+     - low
+     - Reworded.
+     - specification
+   * - G14
+     - A trial's figures had no run record, the spine inputs' spread was mismatched, the port check
+       missed in two modes, and the rebudget had no note with the port slacks before and after.
+     - low
+     - Corrected; the trial sentence is gone, and the grade's record gives the port slacks before
+       and after.
+     - grade record
+
+The reading found the rest sound: the pixel broadcast's worst copy keeps 61 ps against a spread
+of 41 ps and 130.5 ps of slack, and uses 6 of its 10 cycles; the other port budgets and minimums
+meet the margin rule; the window gates' enables keep about 66 ps of setup; the top's scan ports
+get 333 ps in functional mode; static IR drop scales to about 0.5% in the partition and 1.07% at
+the top; and the partition's power comes to about 15 mW.

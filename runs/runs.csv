@@ -64,3 +64,11 @@ flat-11,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,eco_1.rst
 part-eco-2,ECO sign-off,0.0,0.0,9.2,0,0,1292,9229,34.1,114.048 x 114.48,release_1_1.rst
 top-eco-2,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1_1.rst
 flat-12,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1_1.rst
+part-1200-1,grade sign-off,0.0,0.0,7.4,0,0,1323,9447,-,114.048 x 114.48,release_1_2.rst
+top-1200-1,grade sign-off,0.0,0.0,2.6,0,0,3981,25645,-,239.76 x 239.76,release_1_2.rst
+flat-1200-1,flat timing,0.0,0.0,8.0,-,-,-,-,-,-,release_1_2.rst
+top-1200-t1,trial to final,-13.6,-75.2,7.9,-,-,-,26279,-,239.76 x 239.76,release_1_2.rst
+top-1200-t2,trial to final,0.0,0.0,7.6,-,-,-,25722,-,239.76 x 239.76,release_1_2.rst
+part-1200-2,grade sign-off,0.0,0.0,8.4,0,0,1316,9441,34.3,114.048 x 114.48,release_1_2.rst
+top-1200-2,grade sign-off,0.0,0.0,7.7,0,0,4004,25972,-,239.76 x 239.76,release_1_2.rst
+flat-1200-2,flat timing,0.0,0.0,7.7,-,-,-,-,-,-,release_1_2.rst

@@ -14,6 +14,21 @@ dfu_part,setup_slack_ns,0.041976
 dfu_part,synth_cells,7632
 dfu_part,timed_endpoints,6882
 dfu_part,wire_length_um,79508.6
+dfu_part_1200,bench_cycles,136564
+dfu_part_1200,bench_rgb_pixels_per_kcycle,997.9
+dfu_part_1200,bench_splat_pixels_per_kcycle,1000
+dfu_part_1200,cell_area_um2,1315.68
+dfu_part_1200,core_area_um2,12567.3
+dfu_part_1200,die_area_um2,13056.2
+dfu_part_1200,excepted_endpoints,0
+dfu_part_1200,exceptions,2
+dfu_part_1200,hold_slack_ns,0.008416
+dfu_part_1200,period_ns,0.833
+dfu_part_1200,power_mw,14.7753
+dfu_part_1200,setup_slack_ns,0.028226
+dfu_part_1200,synth_cells,7876
+dfu_part_1200,timed_endpoints,6914
+dfu_part_1200,wire_length_um,81555.2
 dfu_part_eco,bench_cycles,136477
 dfu_part_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_part_eco,bench_splat_pixels_per_kcycle,1000
@@ -45,6 +60,22 @@ dfu_top,setup_slack_ns,0.044766
 dfu_top,synth_cells,21093
 dfu_top,timed_endpoints,20152
 dfu_top,wire_length_um,233219
+dfu_top_1200,bench_cycles,136564
+dfu_top_1200,bench_rgb_pixels_per_kcycle,997.9
+dfu_top_1200,bench_splat_pixels_per_kcycle,1000
+dfu_top_1200,cell_area_um2,4003.89
+dfu_top_1200,core_area_um2,57484.9
+dfu_top_1200,die_area_um2,57484.9
+dfu_top_1200,excepted_endpoints,551
+dfu_top_1200,exceptions,10
+dfu_top_1200,hold_slack_ns,0.007687
+dfu_top_1200,max_delays_ns,10.833
+dfu_top_1200,period_ns,0.833
+dfu_top_1200,power_mw,111.092
+dfu_top_1200,setup_slack_ns,0.015875
+dfu_top_1200,synth_cells,22009
+dfu_top_1200,timed_endpoints,20152
+dfu_top_1200,wire_length_um,228093
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000

@@ -47,6 +47,7 @@ CLASSES = [
     ('spine stations and frame queue', lambda s, e, sk, ek: has(r'u_(station|decode|frame_queue)\.', e)),
     ('input streams', lambda s, e, sk, ek: has(r'^s_(splat|depth)|u_splat_in\.', s + ' ' + e)),
     ('resets', lambda s, e, sk, ek: has(r'reset|rst_n', s + ' ' + e)),
+    ('partition outputs', lambda s, e, sk, ek: ek.startswith('output port')),
 ]
 
 BOUNDARY = re.compile(r'^(u_part_(?:nw|ne|sw|se))/')

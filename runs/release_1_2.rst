@@ -1,0 +1,182 @@
+Release 1.2: 1200 MHz grade
+===========================
+
+The grade is release 1.1's function at 833 ps in release 1.1's footprint (specification, Release
+1.2). Both levels are built from synthesis at 833 ps in ``build/g1200`` from the patched RTL of
+release 1.1, with the grade's constraint sets, the window gates hung on the partition's tree in
+the clock tree stage, and pockets at the notch pins before detailed routing. The 1.06 GHz builds
+are untouched: their stamps did not change, and the rebuilt release 1.0 and 1.1 DEFs kept their
+recorded checksums (c05f8535, 33b42405, bc3a8a34).
+
+Runs
+----
+
+=================  ========================================================================
+Run                What and result
+=================  ========================================================================
+before-1200        release 1.1's layouts (part-eco-2, top-eco-2) timed at 833 ps with the
+                   grade's constraints, each level and flat, wires extracted from the layouts
+part-1200-1        first grade partition, budgets of the plan: SIGNOFF PASS, 28 passed,
+                   setup +37.0 ps, hold +7.4 ps
+top-1200-1         first grade top, SLVT allowed in repair: 27 passed, open on the two 'tool:'
+                   rows (and the record, not yet written); setup +31.7, hold +2.6 ps; SLVT 24.7%
+flat-1200-1        flat on those: setup +27.4, hold +8.0 ps; port budgets least margin 7.5 ps
+                   (``win_*`` hold at ``u_part_sw``)
+top-1200-t1        trial on part-1200-1's views, SLVT barred in the top's repair: the repair
+                   swapped SLVT cells away (3.2%) and missed by 13.6 ps; not kept
+top-1200-t2        trial, SLVT barred for the repair buffers only: +28.7 ps, 23.0%; kept
+part-1200-2        spine outputs held to -40 ps: SIGNOFF PASS, 28 passed, setup +28.2 ps,
+                   hold +8.4 ps
+top-1200-2         LVT repair buffers, on part-1200-2's views: 27 passed, open on the two
+                   'tool:' rows; setup +15.9, hold +7.7 ps; SLVT 24.7%
+flat-1200-2        flat on part-1200-2 and top-1200-2: setup +1.2, hold +7.7 ps; port budgets
+                   least margin 24.6 ps
+=================  ========================================================================
+
+The top's synthesis reads the partition's slow view, so part-1200-2's small change moved the
+top's netlist (22,009 cells against 21,694 in top-1200-t2), and top-1200-2 came out with less
+setup margin and more SLVT than the trial that chose its setting.
+
+Sign-off lines of the kept runs::
+
+   SIGNOFF PASS dfu_part_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL dfu_top_1200 (not signed off): 27 passed; failed: placement, macros; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS flat timing: worst setup 1.2 ps, worst hold 7.7 ps over 6 modes and corners (both levels signed off, extracted parasitics, propagated clocks)
+   PASS port budgets: every port of 4 copies within its budget in 2 modes at 3 corners, least margin 24.6 ps
+   PASS skew: at most 100 ps at every corner
+   PASS slvt dfu_top: 24.7% of 25972 cells (LVT 5407, RVT 14138, SLVT 6427), limit 25%
+   PASS slvt dfu_part: 10.8% of 9441 cells (LVT 1500, RVT 6922, SLVT 1019), limit 25%
+   FAIL utilization 34.3% of the core polygon, the specification's starting utilization is 52%
+   PASS marker shapes: 0 markers (; ), 0 with foreign metal within 0.040 um, 0 at pins on the notch edges, 0 unread lines, 0 shapes in the notch
+
+The top's two failures are the 'tool:' rows of release 1.1, still true on the grade's layout (144
+placement overlaps and 11,079 macro overlaps against the partitions' bounding boxes); the
+project's polygon check passes all 111,600 instances of the final top, fill included. The utilization miss is
+release 1.1's open item. Both are in ``signoff/pending``. The records were written by the two
+sign-off runs with ``--record``, which is why their record check reads as not applicable.
+
+Paths by class
+--------------
+
+Worst setup slack at SS in func mode, in ps, before (release 1.1's layouts at 833 ps) and after
+(the grade's layouts). Each level alone is timed by the project's path class report on its own
+routed database; flat timing on the sign-off netlists and parasitics.
+
+==============================  ===============  ===============  ===============
+Class                           Partition        Top              Flat
+==============================  ===============  ===============  ===============
+Blur                            -75.5 / +34.1                     -75.5 / +37.5
+Merge loop                      -63.1 / +44.3                     -63.1 / +49.7
+Read-modify-write, other        -46.6 / +33.5                     -46.6 / +39.4
+Normalization divider           -39.5 / +24.1                     -39.5 / +28.2
+Register to window macro        met / +23.4                       met / +35.3
+Partition egress                -43.7 / +68.7
+Slicer divider                                   -70.6 / +37.4    -70.6 / +42.1
+Slicer                                           -70.3 / +19.9    -70.3 / +7.4
+Compositor                                       -52.6 / +48.8    -52.6 / +55.3
+Input streams                                    -37.9 / +15.7    -48.6 / +1.2
+Output stream                                    -8.2 / +36.8     -18.9 / +24.1
+Bank read to register                            -5.8 / +55.3     -5.8 / +59.4
+Scan ports in func mode                          met / +18.9      met / +5.6
+==============================  ===============  ===============  ===============
+
+The merge loop's capture clock now comes 7.5 ps before its launch (47.5 ps in release 1.1). The
+flat slicer figure is the path from ``s_depth_tuser`` into the depth window, and the scan figure
+the path from ``scan_in[3]`` into the splat input register in func mode: like the input streams
+they start at the top's input ports. The registers behind those ports are clocked 70 to 80 ps
+before the domain's mean arrival, from which the input delays count, and flat timing, whose mean
+includes the partitions' later registers, gives them about 11 ps less than the top alone. This is
+the block's least margin at 833 ps.
+
+At the window macros (part-1200-2, ``scripts/macro_paths.tcl``): read data to the merge and
+forward registers +95.9 ps; setup into the macros +23.4 ps, +18.4 ps with the macros' own checks
+10% longer; hold into the macros at FF +23.6 ps, +18.6 ps so derated. The macros' timing rests on
+typical-only models with a 10% derate, so these margins are estimates.
+
+Cells and Vt
+------------
+
+================================  ================  ================  ================
+Figure                            Release 1.1       Grade, partition  Grade, top
+================================  ================  ================  ================
+Cells after synthesis             7,636 / 21,093    7,876             22,009
+Cells in the final layout         9,229 / 25,151    9,441             25,972
+LVT, RVT, SLVT (final)            partition 1,188,  1,500, 6,922,     5,407, 14,138,
+                                  7,100, 941        1,019             6,427
+SLVT share                        10.2% / 15.3%     10.8%             24.7%
+Cell area                         1,292 / 3,937     1,316 um2         4,004 um2
+================================  ================  ================  ================
+
+The top's SLVT share is within 0.3 points of the limit. Synthesis gives 16.1%, and the repair of
+the tree and route stages takes the rest. By the flow's own count, SLVT repair buffers gave 24.8%
+(top-1200-1) and LVT ones 23.0% on the same inputs (top-1200-t2); on part-1200-2's views the
+check gives 24.7% (top-1200-2).
+
+Power and IR drop
+-----------------
+
+=================================  ===================  ===================
+Figure                             Release 1.1          Grade
+=================================  ===================  ===================
+Partition power, workload at TT    14.58 mW (943 ps)    14.78 mW (833 ps)
+Block power, workload at TT        105.95 mW            111.1 mW
+Partition IR drop                  0.46%                0.39% VDD, 0.38% VSS
+Top IR drop                        0.93% / 1.04%        1.19% VDD, 1.07% VSS
+=================================  ===================  ===================
+
+The partition's power goal of the grade (at most 20 mW) is met. The power rests on the macros'
+Liberty, as in release 1.1.
+
+Budget set and margins
+----------------------
+
+The grade's set (specification, Release 1.2, Budgets) was moved once from the 1.06 GHz set, on
+flat timing of release 1.1 at 833 ps, and its spine output minimum once more on flat-1200-1.
+
+===================  ==========  ==========  ==========  ==========================================
+Ports                1.06 GHz    Grade       Before      Least margin after, setup | hold (copy)
+===================  ==========  ==========  ==========  ==========================================
+``pix_*``            500, -10    500, -10    +61         +75 (sw) | +46 (nw)
+``cell_ready``       500, -60    300, -60    -43.7 (a)   +131 (se) | +68 (nw)
+``cell_*`` outputs   500, 0      560, 0      -11.7       +99 (nw) | +25 (se)
+spine inputs         450, -30    450, -30    +159        +171 (se) | +31 (nw, ``scan_in``)
+spine outputs        500, -20    500, -40    +7 hold     +228 (sw) | +34 (se, ``scan_out``)
+===================  ==========  ==========  ==========  ==========================================
+
+Before gives the least margin on release 1.1's layouts at 833 ps, except (a), which
+is the partition's own miss at its ``cell_ready`` input. Before the second move, flat-1200-1 kept
+7.5 ps of hold at ``win_*`` of ``u_part_sw``, against a spread of the top's needs of 18 ps.
+
+Clock tree and skew
+-------------------
+
+The 16 window gates hang on the partition's tree two levels above the nearest leaf, beside their
+macros. Flat skew across the main domain is 56.1 ps at SS, 44.3 ps at TT and 39.2 ps at FF over
+9,994 registers (release 1.1: 57.2, 51.8 and 48.9 ps).
+
+Notch pins
+----------
+
+The route stage cut 50 pockets on M4 and 42 on M5 (52 and 44 obstructions) before detailed
+routing. The router's final report is empty, against 184 markers in release 1.1, and the GDS has
+no shape in the notch on any layer. The partition's abstract equals release 1.1's byte for byte,
+so the top reads the same pins and obstructions.
+
+Pictures
+--------
+
+.. image:: g1200_part.png
+
+.. image:: g1200_top.png
+
+The partition (0.25 um a pixel) and the top (0.5 um a pixel) as routed, drawn by
+``make g1200-pictures``.
+
+Not checked or weak
+-------------------
+
+* The input ports at the top keep the least setup margin of the block in flat timing (+1.2 ps at
+  ``s_splat_tvalid``). No tree change was made for them.
+* The top's SLVT share, 24.7% against 25%.
+* Sign-off's DRC ran on sampled windows (36 of 144 in the partition, 116 of 576 at the top).
+* Timing and power through the macros are estimates on typical-only models.
