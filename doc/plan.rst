@@ -678,7 +678,9 @@ What stays
 ~~~~~~~~~~
 
 * The top's outline and pins, the partition's outline and notch, the floorplan rules (Floorplan),
-  the macros' places and the power grids.
+  the macros' places and the power grids. The pin placer follows the netlist, so the grade's top
+  floorplan puts every signal pin back where release 1.1's top has it, and a check compares the
+  grade's final top with release 1.1's pins.
 * The RTL and its cycle counts, the testbench, the one-cycle merge and the ten-cycle bound.
 * The flow's stages, their settings and margins, except the two changes above: the partition's
   clock tree stage hangs the synthesized gates on the tree, and its route stage cuts the pockets.

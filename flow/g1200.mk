@@ -17,6 +17,8 @@ G1200_VARS = BUILD=$(G1200) PART_SDC_SET=constraints/dfu_part_1200 TOP_SDC_SET=c
   PART_TRIAL=g1200 TOP_TRIAL=g1200 PART_CTS_TCL=flow/part/cts_gated.tcl \
   PART_ROUTE_TCL="flow/part/route_pockets.tcl flow/part/notch_pockets.tcl" \
   TOP_PLACE_DONT_USE='$(G1200_TOP_DONT_USE)' \
+  TOP_FLOORPLAN_TCL=flow/top/floorplan_fixed_pins.tcl \
+  TOP_FLOORPLAN_FILES="flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl" \
   MAIN_PERIOD_PS=$(G1200_PERIOD_PS) G1200_STAGE=1 $(G1200_EXTRA_VARS)
 
 g1200_make = $(MAKE) --no-print-directory $(G1200_VARS) $(1)
@@ -92,6 +94,8 @@ signoff-1200:
 	  $(call signoff_step,check-marker-shapes-fails,g1200-check-marker-shapes-fails $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,check-floorplan,g1200-check-floorplan) \
 	  $(call signoff_step,check-top,g1200-check-top) \
+	  $(call signoff_step,check-pin-places,g1200-check-pin-places) \
+	  $(call signoff_step,check-pin-places-fails,g1200-check-pin-places-fails) \
 	  $(call signoff_step,check-sources,g1200-check-sources) \
 	  $(call signoff_step,reset-check,g1200-reset-check $(G1200_CHECK_VARS)) \
 	  $(call signoff_step,reset-check-fails,reset-check-fails) \
@@ -115,3 +119,29 @@ runs/g1200_top.png: $(G1200)/top/6_final.def flow/top/route_image.tcl
 	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	  openroad -exit -no_init flow/top/route_image.tcl > $(G1200)/top/route_image.log 2>&1 \
 	  || { tail -30 $(G1200)/top/route_image.log; exit 1; }
+
+# PINS OF RELEASE 1.1
+# The grade's top floorplan puts every signal pin where release 1.1's top has
+# it, from flow/top/pin_places.tcl, which this writes from release 1.1's
+# final top layout. The check compares the grade's final top with the file,
+# and must refuse a top with one pin moved.
+.PHONY: top-pin-places g1200-check-pin-places g1200-check-pin-places-fails
+top-pin-places: $(TOP)/6_final.def scripts/top_pin_places.py
+	python3 scripts/top_pin_places.py $< -o flow/top/pin_places.tcl
+
+g1200-check-pin-places: g1200-rtl
+	+@$(call g1200_make,$(G1200)/top/6_final.def)
+	@python3 scripts/top_pin_places.py $(G1200)/top/6_final.def --check flow/top/pin_places.tcl \
+	  > $(G1200)/top/pin_places.txt || { cat $(G1200)/top/pin_places.txt; exit 1; }
+	@tail -1 $(G1200)/top/pin_places.txt
+
+g1200-check-pin-places-fails: g1200-rtl
+	+@$(call g1200_make,$(G1200)/top/6_final.def)
+	@mkdir -p $(G1200)/top/broken
+	@python3 scripts/check_top_break.py $(G1200)/top/6_final.def --pin-east m_rgb_tvalid \
+	  -o $(G1200)/top/broken/pin_moved.def > /dev/null
+	@if python3 scripts/top_pin_places.py $(G1200)/top/broken/pin_moved.def --check flow/top/pin_places.tcl \
+	    > $(G1200)/top/broken/pin_places.txt; then \
+	  cat $(G1200)/top/broken/pin_places.txt; echo "the pin place check passed a moved pin"; exit 1; fi
+	@grep FAIL $(G1200)/top/broken/pin_places.txt | head -2
+	@echo "the pin place check refused a moved pin, as it must"

@@ -15,8 +15,11 @@ TOP_SDC_FILES := constraints/common.sdc constraints/dfu_top_budgets.sdc $(TOP_FU
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 # A floorplan trial from flow/top/trials, by name
 TOP_TRIAL ?=
+# The floorplan script; a grade may have its own, with the files it reads
+TOP_FLOORPLAN_TCL ?= flow/top/floorplan.tcl
+TOP_FLOORPLAN_FILES ?=
 TOP_FLOW := $(addprefix flow/top/,settings.tcl read.tcl floorplan.tcl pdn.tcl scan_swap.tcl place.tcl) \
-  $(if $(TOP_TRIAL),flow/top/trials/$(TOP_TRIAL).tcl)
+  $(if $(TOP_TRIAL),flow/top/trials/$(TOP_TRIAL).tcl) $(TOP_FLOORPLAN_FILES)
 
 # PARTITION VIEWS
 # The partition's abstract and slow timing view come from its own flow.
@@ -66,7 +69,7 @@ $(TOP)/floorplan.sha: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) FORCE
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha
 	$(TOP_PNR_ENV) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FUNC_SDC) \
-	  $(PNR_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; exit 1; }
+	  $(PNR_RUN) $(TOP_FLOORPLAN_TCL) > $(TOP)/floorplan.log 2>&1 || { tail -30 $(TOP)/floorplan.log; exit 1; }
 
 top-place: $(TOP)/3_place.def $(TOP)/unconstrained.txt $(TOP)/overlap.txt $(TOP)/channels.txt $(TOP)/pins.txt
 
