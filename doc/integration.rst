@@ -17,6 +17,28 @@ release 1.0's views takes release 1.1's without a change of floorplan. Its timin
 netlist and SPEF are new. Release 1.0's views are still built by ``make handoff-1.0`` into
 ``build/handoff_1.0``.
 
+The 1200 MHz grade (release 1.2) is the same block at 833 ps, built from synthesis at both levels
+(specification, Release 1.2). Its outline, pins and partition abstract are release 1.1's: the
+abstract is equal byte for byte, and every top pin is put back where release 1.1 has it. Its views
+come from ``make handoff-1200`` into ``build/handoff_1200``, which also holds each level's routed
+DEF and the partition's constraint set. Everything below holds for the grade with ``clk`` at
+833 ps, the scan ports' functional budget at 333 ps, and the partition budgets of the grade:
+
+==================  ===========  ===========  ===================================
+Ports               Max (ps)     Min (ps)     Partition keeps of the period
+==================  ===========  ===========  ===================================
+``pix_*``           500 in       -10          303
+``cell_ready``      300 in       -60          503
+``cell_valid``,     560 out      0            243
+``cell_data``
+spine inputs        450 in       -30          353
+spine outputs       500 out      -40          303
+==================  ===========  ===========  ===================================
+
+As for release 1.1, ``scan_en`` is static in functional mode. A shift leaves every register and
+the window macros' contents arbitrary, so functional operation after a shift starts with a reset
+of the minimum length.
+
 Outline and pins
 ----------------
 

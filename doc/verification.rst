@@ -302,6 +302,16 @@ held open by its test enable (3,308,394 assertion failures) and with every write
 inverted clock (153,892), the survivor's fault, both of which must fail. The other three survivors
 of the partition's draw are those of release 1.0 above.
 
+Release 1.2
+-----------
+
+The 1200 MHz grade runs release 1.1's patched RTL, unchanged, at 833 ps. Its sign-off runs the
+same bench, coverage and mutants on its own copy of that RTL, with the same survivors as release
+1.1, and the bench's clock period follows the configuration. CI checks the lock of the grade's two
+configurations; it does not repeat their function checks, which are release 1.1's on the same RTL.
+Scan shift through every chain and the four-state reset check run on the grade's netlists in
+``make signoff-1200``.
+
 Scan shift and reset checks
 ---------------------------
 
