@@ -320,9 +320,9 @@ run of the grade:
        worst top side (512 ps) and partition side (231 ps) leave 60 ps, the spreads need 63 ps.
      - high
      - Stated in the section. The budget of 560 ps stands on the grade's faster top: its record
-       select takes at most 461 ps (spread 22 ps), and the routed partition keeps 63.6 ps of setup
-       to the budget at its record outputs.
-     - flat-1200-2, ``make check-port-budgets``; part-1200-2 slack
+       select takes at most 501 ps (spread 49 ps, margins +59 to +108 ps), and the routed partition
+       keeps 63.6 ps of setup to the budget at its record outputs.
+     - flat-1200-3, ``make check-port-budgets``; part-1200-2 slack
    * - G2
      - The merge loop's capture clock comes 47.5 ps early through the merge gate's branch, three
        quarters of its miss, and the skew check over the domain cannot see a local skew of this
@@ -343,18 +343,19 @@ run of the grade:
      - The -20 ps minimum on the spine outputs leaves ``scan_out`` 7 ps against a spread of 8 and
        ``win_*`` 13 against 33.
      - medium
-     - The grade holds the spine outputs to -40 ps. Their least hold margin is now 34 ps
-       (``scan_out``) and 35 ps (``win_*``), against 7.5 ps before; the top's needs still spread by
-       64 ps on ``win_*``, because ``u_part_se`` keeps 99 ps.
-     - flat-1200-2, ``make check-port-budgets`` (flat-1200-1 before)
+     - The grade holds the spine outputs to -40 ps. Their least hold margin is now 45 ps
+       (``scan_out``) and 38 ps (``win_*``), against 7.5 ps before; the top's needs still spread by
+       59 ps on ``win_*``, because ``u_part_se`` keeps 97 ps.
+     - flat-1200-3, ``make check-port-budgets`` (flat-1200-1 before)
    * - G5
      - The stream registers are clocked 58 to 69 ps before the mean arrival, and flat timing is
        10.7 ps worse than the top alone; synthesis's estimate sees neither.
      - medium
-     - Not fixed. On the grade the top alone keeps +15.9 ps at ``s_splat_tvalid``, and flat timing
-       +1.2 ps, the least of the block; the output stream keeps +24.1 ps. The registers behind the
-       input ports are clocked 70 to 80 ps before the domain's mean arrival. Listed as a weakness.
-     - flat-1200-2 path classes
+     - Not fixed in the tree. The kept top keeps +42.1 ps alone and +27.0 ps flat at the input
+       streams, and over 60 ps at the output stream; an earlier top (top-1200-2) kept +1.2 ps flat.
+       The registers behind the input ports are clocked 70 to 80 ps before the domain's mean
+       arrival. Listed as a weakness.
+     - flat-1200-3 path classes
    * - G6
      - ``scan_en`` is never timed at sign-off, but the flow repairs its paths at 833 ps, and the
        specification does not say that functional operation after a shift starts with a reset.
@@ -376,7 +377,7 @@ run of the grade:
        little left.
      - low
      - Corrected: the paths close by synthesis at 833 ps.
-     - part-1200-2 and top-1200-2 path classes
+     - part-1200-2 and top-1200-3 path classes
    * - G9
      - A failing read path into ``merge_word`` would be hidden behind the failing merge paths in a
        report of one path an endpoint.

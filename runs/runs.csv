@@ -72,3 +72,5 @@ top-1200-t2,trial to final,0.0,0.0,7.6,-,-,-,25722,-,239.76 x 239.76,release_1_2
 part-1200-2,grade sign-off,0.0,0.0,8.4,0,0,1316,9441,34.3,114.048 x 114.48,release_1_2.rst
 top-1200-2,grade sign-off,0.0,0.0,7.7,0,0,4004,25972,-,239.76 x 239.76,release_1_2.rst
 flat-1200-2,flat timing,0.0,0.0,7.7,-,-,-,-,-,-,release_1_2.rst
+top-1200-3,grade sign-off,0.0,0.0,1.5,0,0,3987,25862,-,239.76 x 239.76,release_1_2.rst
+flat-1200-3,flat timing,0.0,0.0,8.4,-,-,-,-,-,-,release_1_2.rst

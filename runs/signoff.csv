@@ -63,19 +63,19 @@ dfu_top,wire_length_um,233219
 dfu_top_1200,bench_cycles,136564
 dfu_top_1200,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_1200,bench_splat_pixels_per_kcycle,1000
-dfu_top_1200,cell_area_um2,4003.89
+dfu_top_1200,cell_area_um2,3986.57
 dfu_top_1200,core_area_um2,57484.9
 dfu_top_1200,die_area_um2,57484.9
 dfu_top_1200,excepted_endpoints,551
 dfu_top_1200,exceptions,10
-dfu_top_1200,hold_slack_ns,0.007687
+dfu_top_1200,hold_slack_ns,0.001513
 dfu_top_1200,max_delays_ns,10.833
 dfu_top_1200,period_ns,0.833
-dfu_top_1200,power_mw,111.092
-dfu_top_1200,setup_slack_ns,0.015875
+dfu_top_1200,power_mw,111.096
+dfu_top_1200,setup_slack_ns,0.037144
 dfu_top_1200,synth_cells,22009
 dfu_top_1200,timed_endpoints,20152
-dfu_top_1200,wire_length_um,228093
+dfu_top_1200,wire_length_um,228059
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000

@@ -5,7 +5,7 @@ RGB and depth pixels into a grid of 64 by 64 pixel cells and eight depth slices,
 with its own radius, normalizes and composites the slices front to back, and slices the composited
 grid trilinearly against a second depth stream to give an RGB output stream at one pixel a clock.
 It is built in ASAP7 at 1.06 GHz as one top level (`dfu_top`) and four copies of one hardened
-partition (`dfu_part`).
+partition (`dfu_part`), and as a 1200 MHz speed grade of the same block in the same footprint.
 
 ![Top level: the four partitions by their notched outlines (blue), the eight slice banks in the pocket (amber), and the top's cells in the spine and channels](runs/top_layout.png)
 
@@ -13,7 +13,20 @@ The final top level: the four partitions in their four orientations, whose notch
 at the centre, the eight slice banks there, and the top's own cells (red: compositor, slicer and
 depth logic; green: stations and ports; grey: the rest).
 
-## Status: release 1.1
+## Status: release 1.1 and the 1200 MHz grade
+
+Two grades exist. Release 1.1 is the 1.06 GHz product, built by `make signoff` as below. Release 1.2
+is its 1200 MHz grade (833 ps): the same RTL, function, latency, pins and footprint, with both
+levels built again from synthesis at 833 ps in `build/g1200` by `make signoff-1200`
+(specification, Release 1.2; record runs/release_1_2.rst). The grade's partition signs off with
+**SIGNOFF PASS**. Its top ends SIGNOFF OPEN on the two 'tool:' rows of release 1.1 only, still true
+on the grade's layout; every other check passes. Flat timing of both levels passes at 833 ps with
++27.0 ps of setup and +8.4 ps of hold, and every port of the four copies is within the grade's one
+budget set by at least 16.9 ps. The grade's figures come from runs part-1200-2, top-1200-3 and
+flat-1200-3 of the working build at commit G1200_COMMIT; the clean-clone run of `make signoff-1200`
+is in runs/release_1_2.rst.
+
+### Release 1.1
 
 Release 1.1 is release 1.0 with one ECO: the 32 window macros' clock pins are gated by the enables
 that the macros sample, which cuts the partition's power under the workload from 60.06 to
@@ -35,41 +48,43 @@ own die-area goal, on the partition's open run and on two 'tool:' rows. Every ot
 function, timing, power, routing and layout passes at both levels, and the ECO's own targets are
 met.
 
-| Target | Limit | Release 1.1 | Release 1.0, where it moved | Run |
-|---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | part-eco-2 |
-| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | CI |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | top-eco-2 |
-| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | part-eco-2 |
-| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | top-eco-2 |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | part-eco-2 |
-| Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | part-eco-2, `make eco-part-equiv` |
-| Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | `make eco-gate-assertion-fails` |
-| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | part-eco-2, top-eco-2, flat-12 |
-| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | part-eco-2, top-eco-2, flat-12 |
-| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | flat-12, `make check-port-budgets` |
-| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | bench `+test=workload` |
-| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | bench `+test=workload` |
-| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | bench, all runs |
-| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | bench, all runs |
-| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | flat-12, `make check-skew` |
-| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | part-eco-2 |
-| Top die area | at most 40,000 um2 | **57,485 um2** (open) | | top-eco-2 |
-| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | part-eco-2, `make check-utilization` |
-| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | `make check-top` |
-| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | `make check-slvt` on part-eco-2, top-eco-2 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | part-eco-2, top-eco-2 |
-| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | part-eco-2, top-eco-2 |
-| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | part-eco-2, top-eco-2 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | top-eco-2, part-eco-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | top-eco-2, part-eco-2 |
-| Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | `make signoff` (scan-shift-part, scan-shift-top) |
-| Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | `make signoff` (reset-check, reset-check-netlist) |
-| Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | `make check-marker-shapes`, runs/router_markers.rst |
-| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | `make handoff` |
+| Target | Limit | Release 1.1 | Release 1.0, where it moved | Release 1.2, 1200 MHz grade | Run |
+|---|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | **SIGNOFF PASS**, 28 checks (part-1200-2) | part-eco-2 |
+| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | pass in CI on both grade configurations | CI |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | top-eco-2 |
+| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | part-eco-2 |
+| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | **111.1 mW** at 833 ps | top-eco-2 |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | not applicable: built from synthesis | part-eco-2 |
+| Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | sign-off's equivalence check passes on the grade's netlists; `make signoff-1200` runs the project's own | part-eco-2, `make eco-part-equiv` |
+| Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | same RTL as release 1.1 | `make eco-gate-assertion-fails` |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | part-eco-2, top-eco-2, flat-12 |
+| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | part-eco-2, top-eco-2, flat-12 |
+| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | all within the grade's set, least margin 16.9 ps | flat-12, `make check-port-budgets` |
+| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | 1000 | bench `+test=workload` |
+| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | 997.9 | bench `+test=workload` |
+| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | 6 cycles | bench, all runs |
+| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | 1 cycle | bench, all runs |
+| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | flat-12, `make check-skew` |
+| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | 13,056 um2 (grade goal at most 13,057: met; the 8,800 goal stays release 1.1's open item) | part-eco-2 |
+| Top die area | at most 40,000 um2 | **57,485 um2** (open) | | 57,485 um2 (grade goal at most 57,485: met; the 40,000 goal stays open) | top-eco-2 |
+| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | **34.3%** (open, as release 1.1) | part-eco-2, `make check-utilization` |
+| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | the same floorplan, `make check-top` passes | `make check-top` |
+| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | `make check-slvt` on part-eco-2, top-eco-2 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | part-eco-2, top-eco-2 |
+| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | met at both levels | part-eco-2, top-eco-2 |
+| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | part-eco-2, top-eco-2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | top-eco-2, part-eco-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | 93.3% and 90% (partition), 96.7% and 85% (top), survivors as release 1.1 | top-eco-2, part-eco-2 |
+| Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | pass at both levels on the grade's netlists, cut chain caught | `make signoff` (scan-shift-part, scan-shift-top) |
+| Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | pass on the RTL and the grade's netlists | `make signoff` (reset-check, reset-check-netlist) |
+| Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | **0**: pockets in the notch obstruction at each pin; no shape in the notch | `make check-marker-shapes`, runs/router_markers.rst |
+| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | `make handoff` |
 
 Figures of release 1.1 are those of the clean-clone run of 7d1ef8b; release 1.0's are those of
-part-signoff-6, top-signoff-9 and flat-10 (commit f28e394).
+part-signoff-6, top-signoff-9 and flat-10 (commit f28e394). The grade's limits hold `clk` at
+833 ps and set the die-area goals at release 1.1's footprint; every other limit is the 1.06 GHz
+design's. Its figures are those of part-1200-2, top-1200-3 and flat-1200-3 (commit G1200_COMMIT).
 
 Closed:
 
@@ -90,7 +105,12 @@ Closed:
   four-state reset check on the ECO's netlists, and the hand-off of the ECO databases with
   stand-alone SDC files (`make handoff`).
 * The router's markers at the notch pins, explained and checked against the GDS
-  (runs/router_markers.rst).
+  (runs/router_markers.rst), and removed at their cause in the grade's flow.
+* The 1200 MHz grade: its plan and its independent reading (design review, Release 1.2, G1 to
+  G14), both levels from synthesis at 833 ps with the window gates from synthesis hung on the
+  partition's tree, notch pockets, release 1.1's top pins kept, the grade's budget set, the
+  partition's SIGNOFF PASS, the top's run open only on the 'tool:' rows, flat timing, port budgets,
+  skew, SLVT, scan shift and reset checks on its layouts, and its hand-off (`make handoff-1200`).
 
 Open (signoff/pending lists each with its figure and cause):
 
@@ -105,7 +125,10 @@ Open (signoff/pending lists each with its figure and cause):
   project's own polygon check (`scripts/check_overlap.py`, run by `make check-top` and
   `make top-signoff`) stands in and passes on all 115,392 instances. Tried again on the ECO's
   layouts: unchanged.
-* The top's levels row is open while the partition's run is open.
+* The top's levels row is open while the partition's run is open (release 1.1). The grade's
+  partition passes, so the grade's top passes its levels row.
+* The grade keeps release 1.1's outline (34.3% utilization), and its top's two 'tool:' rows stay
+  (158 and 10,698 overlaps on its layout).
 * The IR feed (a connection of each net every 48 um with a 16 um pad on the M7 straps) is this
   project's assumption, stated as a requirement on the SoC's grid (integration notes, Power).
 * Sign-off's DRC deck runs on a sample of windows (116 of 576 at the top, 36 of 144 in the
@@ -122,9 +145,18 @@ Weaknesses:
   margin, less than the spread between the copies that the rebudget aimed for.
 * The slice banks are not gated: they are read in 72.3% of cycles, and a gate would save at most
   6.3 mW (specification, Release 1.1).
-* The router's markers at the notch pins stay in its report. They can be removed at their cause by
-  obstructions with pockets at the pins and a reroute of the 42 `cell_*` nets, which was tried only
-  outside the flow (runs/router_markers.rst).
+* The router's markers at the notch pins stay in release 1.1's report; the grade's flow removes them
+  by pockets at the pins (runs/release_1_2.rst).
+* In the grade the registers behind the top's input ports are clocked 70 to 80 ps before the
+  domain's mean arrival, from which the stream input delays count. The kept top keeps +27.0 ps flat
+  there, but an earlier build kept +1.2 ps; no tree change was made for them. The top alone keeps
+  only +1.5 ps of hold at FF at the splat data inputs (flat timing +8.4 ps).
+* The grade top's SLVT share moves with small changes of its inputs (22.6% kept, 24.7% in an
+  earlier build, against 25%).
+* The grade's `win_*` outputs keep at least 38 ps of hold margin to their budget, but the top's
+  needs spread by 59 ps between the copies, more than the margin rule asks.
+* Timing through the macros at 833 ps rests on typical-only models with a 10% derate; setup into
+  the window macros keeps +23.4 ps, +18.4 ps with their own checks derated too.
 * SLICES_PER_PART stays at 2: three would come nearer the planned cell count but needs the
   paired-word bank layout, an architecture change.
 
@@ -148,6 +180,10 @@ Verilator, OpenROAD and Python 3.
 | `make part-signoff`, `make top-signoff` | each level to GDS and its whole sign-off run |
 | `make signoff` | release 1.1 from a clean checkout: release 1.0's databases, the ECO on them, the whole sign-off runs of both ECO configurations, then the project's own checks on the ECO layouts and the hand-off, with a pass and fail count |
 | `make signoff-1.0`, `make handoff-1.0` | release 1.0's sign-off runs, checks and hand-off, as released |
+| `make signoff-1200` | the 1200 MHz grade from a clean checkout: both levels from synthesis in build/g1200, both whole sign-off runs, the project's own checks on its layouts and its hand-off, with a pass and fail count |
+| `make handoff-1200` | the grade's hand-off in build/handoff_1200, with each level's routed DEF and the partition's constraint set |
+| `make g1200-part-synth`, `make g1200-top-gds`, ... | any stage of the flow for the grade; `make g1200-part-signoff`, `make g1200-top-signoff` its sign-off runs; `make g1200-pictures` its pictures |
+| `make top-pin-places` | writes release 1.1's top pins (flow/top/pin_places.tcl), which the grade keeps |
 | `make handoff` | the hand-off of release 1.1 in build/handoff: GDS, LEF, netlist, Liberty and SPEF per corner, and each mode's SDC standing alone, checked in a fresh session |
 | `make eco-rtl`, `make eco-part`, `make eco-part-signoff`, `make eco-top-signoff` | the patched RTL copy, the partition's clock gate ECO, and the sign-off runs of the ECO configurations |
 | `make eco-part-equiv`, `make eco-gate-assertion-fails` | equivalence of the patched RTL with the ECO's netlist, and the gate assertions with their failing cases |
