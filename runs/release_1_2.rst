@@ -140,8 +140,9 @@ Liberty, as in release 1.1.
 Budget set and margins
 ----------------------
 
-The grade's set (specification, Release 1.2, Budgets) was moved once from the 1.06 GHz set, on
-flat timing of release 1.1 at 833 ps, and its spine output minimum once more on flat-1200-1.
+The grade's set (specification, Release 1.2, Budgets) was derived from flat timing of release 1.1
+at 833 ps, and moved once from the grade's own flat timing (flat-1200-1), at the spine outputs'
+minimum. The port slacks before and after are below.
 
 ===================  ==========  ==========  ==========  ==========================================
 Ports                1.06 GHz    Grade       Before      Least margin after, setup | hold (copy)
@@ -156,6 +157,15 @@ spine outputs        500, -20    500, -40    +7 hold     +208 (se) | +38 (ne, ``
 Before gives the least margin on release 1.1's layouts at 833 ps, except (a), which
 is the partition's own miss at its ``cell_ready`` input. Before the second move, flat-1200-1 kept
 7.5 ps of hold at ``win_*`` of ``u_part_sw``, against a spread of the top's needs of 18 ps.
+
+Fixes on the routed databases
+-----------------------------
+
+No setup or hold violation was left after routing at either level. The partition's route stage
+repairs on extracted wires, routes the changes again and keeps a round only if it gains: on
+part-1200-2 it found 5 hold misses and put in 155 hold buffers, with 41 cells resized. The top's
+scripted ECO stage for slow edges on the routed database upsized 4 drivers, then 1, and left one
+slow edge, as in release 1.1, which sign-off's electrical check passes.
 
 Clock tree and skew
 -------------------
