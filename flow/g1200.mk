@@ -39,11 +39,11 @@ G1200_SIGNOFF_JOBS ?= 6
 # --record writes the runs' figures into runs/signoff.csv
 G1200_SIGNOFF_ARGS ?=
 
-g1200-part-signoff:
+g1200-part-signoff: g1200-rtl
 	+@$(call g1200_make,part-gds part-views)
 	signoff run signoff/dfu_part_1200.toml -j $(G1200_SIGNOFF_JOBS) $(G1200_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_part_1200
 
-g1200-top-signoff:
+g1200-top-signoff: g1200-rtl
 	+@$(call g1200_make,part-views top-gds $(G1200)/top/final_overlap.txt)
 	@test -f $(BUILD)/signoff/dfu_part_1200/report.json || { echo "the grade's partition sign-off run is missing"; exit 1; }
 	signoff run signoff/dfu_top_1200.toml -j $(G1200_SIGNOFF_JOBS) $(G1200_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_top_1200
