@@ -34,7 +34,8 @@ that the macros sample, which cuts the partition's power under the workload from
 runs/eco_1.rst). The ECO is a patch to a copy of the frozen RTL (`eco/`) and a scripted stage on
 the routed release 1.0 partition; the top's layout is release 1.0's. Release 1.1 is the run of
 commit 7d1ef8b from a clean clone (runs/release_1_1.rst), which builds release 1.0's databases and
-the ECO on them; later commits change only documents and records. Release 1.0 (commit f28e394,
+the ECO on them. Later commits add the 1200 MHz grade beside it and leave release 1.1's scripts,
+constraints and build stamps as they were. Release 1.0 (commit f28e394,
 runs/release_1.rst) is still built by the same checkout: `make signoff-1.0` and `make handoff-1.0`
 run its configurations, `signoff/dfu_part.toml` and `signoff/dfu_top.toml`. The SRAMs have
 typical-only models, derated by 10%, so every timing and power figure through a macro is an
@@ -47,6 +48,8 @@ the die-area goal of its limits, which the ECO does not touch. The top's ends SI
 own die-area goal, on the partition's open run and on two 'tool:' rows. Every other check of
 function, timing, power, routing and layout passes at both levels, and the ECO's own targets are
 met.
+
+The table gives release 1.1 and the grade side by side.
 
 | Target | Limit | Release 1.1 | Release 1.0, where it moved | Release 1.2, 1200 MHz grade | Run |
 |---|---|---|---|---|---|
