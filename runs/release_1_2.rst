@@ -8,6 +8,25 @@ the clock tree stage, and pockets at the notch pins before detailed routing. The
 are untouched: their stamps did not change, and the rebuilt release 1.0 and 1.1 DEFs kept their
 recorded checksums (c05f8535, 33b42405, bc3a8a34).
 
+Release run
+-----------
+
+A clean clone of commit 3d6f821 with an empty build folder ran ``make signoff-1200``: both levels
+from synthesis, both whole sign-off runs, the project's own checks on the grade's layouts and the
+hand-off. It ended with 26 passed and 1 failed, the utilization check, which is release 1.1's open
+item. The final DEFs equal those of the working build below (partition c64b966b, top 0e8a8f84),
+and every figure of this record and of the README's grade column was the same in the clean run.
+The clone has no lock folder beside it, so sign-off's lock check is not applicable there; CI runs
+it on both grade configurations. Excerpts::
+
+   SIGNOFF PASS dfu_part_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN dfu_top_1200 (not signed off): 27 passed; open: placement, macros; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS handoff sdc: dfu_top_func.sdc, 0 warnings, setup 24.8878 (project 24.8878), hold 11.4550 (project 11.4550), ...
+   checks: 26 passed, 1 failed
+
+The same run checked both records (``record``, within 2% of ``runs/signoff.csv``) and the
+equivalence of the grade's placed partition netlist with the patched RTL (``g1200-part-equiv``).
+
 Runs
 ----
 

@@ -23,8 +23,8 @@ levels built again from synthesis at 833 ps in `build/g1200` by `make signoff-12
 on the grade's layout; every other check passes. Flat timing of both levels passes at 833 ps with
 +27.0 ps of setup and +8.4 ps of hold, and every port of the four copies is within the grade's one
 budget set by at least 16.9 ps. The grade's figures come from runs part-1200-2, top-1200-3 and
-flat-1200-3 of the working build at commit G1200_COMMIT; the clean-clone run of `make signoff-1200`
-is in runs/release_1_2.rst.
+flat-1200-3, and a clean clone of commit 3d6f821 rebuilt the same layouts and figures with
+`make signoff-1200` (26 passed, 1 failed, the open utilization item; runs/release_1_2.rst).
 
 ### Release 1.1
 
@@ -87,7 +87,7 @@ The table gives release 1.1 and the grade side by side.
 Figures of release 1.1 are those of the clean-clone run of 7d1ef8b; release 1.0's are those of
 part-signoff-6, top-signoff-9 and flat-10 (commit f28e394). The grade's limits hold `clk` at
 833 ps and set the die-area goals at release 1.1's footprint; every other limit is the 1.06 GHz
-design's. Its figures are those of part-1200-2, top-1200-3 and flat-1200-3 (commit G1200_COMMIT).
+design's. Its figures are those of part-1200-2, top-1200-3 and flat-1200-3 (commit 3d6f821, clean clone).
 
 Closed:
 
@@ -113,7 +113,8 @@ Closed:
   G14), both levels from synthesis at 833 ps with the window gates from synthesis hung on the
   partition's tree, notch pockets, release 1.1's top pins kept, the grade's budget set, the
   partition's SIGNOFF PASS, the top's run open only on the 'tool:' rows, flat timing, port budgets,
-  skew, SLVT, scan shift and reset checks on its layouts, and its hand-off (`make handoff-1200`).
+  skew, SLVT, scan shift and reset checks on its layouts, and its hand-off (`make handoff-1200`),
+  from a clean clone (`make signoff-1200`: 26 passed, 1 failed, the open utilization item).
 
 Open (signoff/pending lists each with its figure and cause):
 
