@@ -46,6 +46,11 @@ hold +8.4 ps, IR drop 0.93% on VDD and 1.04% on VSS, mutants 96.7% and 85%. The 
 Comparison with the working build
 ---------------------------------
 
+After the 1200 MHz grade was added, a clean clone of commit 346bdc0 ran ``make signoff`` again on
+another machine of the same kind: 28 passed and 1 failed (check-utilization), both sign-off runs
+as above, flat timing +40.6 ps and +8.5 ps, port budgets least margin 3.6 ps, and the same three
+final DEF checksums.
+
 The final DEFs equal those of the working build: release 1.0's partition (c05f8535) and top
 (bc3a8a34), as recorded for release 1.0, and the ECO's partition (33b42405). Every figure of the
 README's table was compared with this run.

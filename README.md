@@ -35,7 +35,8 @@ runs/eco_1.rst). The ECO is a patch to a copy of the frozen RTL (`eco/`) and a s
 the routed release 1.0 partition; the top's layout is release 1.0's. Release 1.1 is the run of
 commit 7d1ef8b from a clean clone (runs/release_1_1.rst), which builds release 1.0's databases and
 the ECO on them. Later commits add the 1200 MHz grade beside it and leave release 1.1's scripts,
-constraints and build stamps as they were. Release 1.0 (commit f28e394,
+constraints and build stamps as they were: a clean clone of 346bdc0 gave release 1.1's result and
+DEFs again. Release 1.0 (commit f28e394,
 runs/release_1.rst) is still built by the same checkout: `make signoff-1.0` and `make handoff-1.0`
 run its configurations, `signoff/dfu_part.toml` and `signoff/dfu_top.toml`. The SRAMs have
 typical-only models, derated by 10%, so every timing and power figure through a macro is an
