@@ -406,7 +406,9 @@ include tools/sim.mk
 ifndef G1200_STAGE
 -include flow/g1200.mk
 -include flow/b13.mk
+-include flow/b14.mk
 endif
+-include flow/b14_stages.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.

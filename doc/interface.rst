@@ -86,7 +86,7 @@ Register map
 =======  ============  ======  =========================================================  ==========================
 Address  Name          Access  Fields                                                     Reset
 =======  ============  ======  =========================================================  ==========================
-0x00     ``ID``        RO      ``0x44465501``                                              ``0x44465501``
+0x00     ``ID``        RO      ``0x44465502`` (``0x44465501`` up to release 1.3)          ``0x44465502``
 0x04     ``FRAME``     RW      [11:0] width ``W``, [27:16] height ``H``; pending           W 3840, H 2160
 0x08     ``COMMIT``    WO      any write copies the pending set to the committed set       reads 0
 0x0C     ``STATUS``    RW1C    sticky flags, write 1 to clear (see below)                  0
@@ -101,7 +101,9 @@ as the pending set.
 
 ``STATUS`` bits: [0] splat start of frame missing, [1] splat start of frame early, [2] splat line
 end mismatch, [3] depth start of frame missing, [4] depth start of frame early, [5] depth line end
-mismatch.
+mismatch, [6] output back-pressure (from release 1.4): set by a rising edge of ``clk`` at which
+``m_rgb_tvalid`` is high and ``m_rgb_tready`` low, and reads 1 from at most two cycles after that
+edge. Releases up to 1.3 read bit 6 as 0.
 
 Partition ports
 ---------------

@@ -1,0 +1,56 @@
+# RELEASE 1.4: THE OUTPUT BACK-PRESSURE FLAG IN METAL
+# A metal-only change on release 1.3's routed top: STATUS bit 6 and ID's
+# revision byte 0x02 by pin changes on spare cells and the revision field's
+# tie cells (eco/backpressure_flag.eco), in a build folder of its own. The
+# partition is release 1.3's. The changed RTL (eco/backpressure_flag.patch
+# on release 1.3's patched RTL) is synthesized only as the reference for
+# equivalence; the changed testbench is eco/backpressure_tb.patch on a copy
+# of tb/.
+B14 := $(BUILD)/b14
+B14_DIR ?= $(B14)
+B14_PATCHES := $(B13_PATCHES) eco/backpressure_flag.patch
+B14_TB_PATCH := eco/backpressure_tb.patch
+B14_CHANGES := eco/backpressure_flag.eco
+B14_VARS = $(subst $(B13),$(B14),$(B13_VARS)) ECO_PATCHES='$(B14_PATCHES)' TOP_PART_VIEWS=$(B13)/part \
+  B14_DIR=$(B14)
+b14_make = $(MAKE) --no-print-directory $(B14_VARS) $(1)
+# The base's stages run with the base's own variables.
+b14_base_make = $(MAKE) --no-print-directory $(B13_VARS) B14_DIR=$(B14) $(1)
+
+# CHANGED RTL AND TESTBENCH
+.PHONY: b14-rtl
+b14-rtl: $(B14)/eco/tb/patched
+	+@$(call b14_make,eco-rtl)
+
+$(B14)/eco/tb.sha: FORCE
+	$(call write_stamp,$(sort $(shell find tb -type f)) $(B14_TB_PATCH))
+
+$(B14)/eco/tb/patched: $(B14)/eco/tb.sha
+	@rm -rf $(B14)/eco/tb && mkdir -p $(B14)/eco
+	@cp -r tb $(B14)/eco/tb
+	@patch -s -p1 -d $(B14)/eco < $(B14_TB_PATCH) || { echo "$(B14_TB_PATCH) does not apply"; exit 1; }
+	@echo $(B14_TB_PATCH) > $@
+	@echo "testbench patched in $(B14)/eco/tb: $(B14_TB_PATCH)"
+
+# The reference netlist for equivalence: the changed RTL synthesized as the
+# base's top was, against the base partition's views.
+.PHONY: b14-top-synth
+b14-top-synth: b14-rtl
+	+@$(call b14_make,top-synth)
+
+# EXPECTED SLACK
+# See flow/b14_stages.mk.
+.PHONY: b14-estimate
+b14-estimate:
+	+@$(call b14_base_make,$(B13)/top/6_final.def b14-inner-estimate)
+
+# NETS BY FUNCTION
+# The nets that the change taps, found in the base's final netlist by their
+# logic function over register states (the plan's feasibility table).
+.PHONY: b14-nets
+b14-nets: eco/backpressure_flag.nets scripts/eco_nets.py
+	+@$(call b13_make,$(B13)/top/6_final.def)
+	@mkdir -p $(B14)/top
+	python3 scripts/eco_nets.py $(B13)/top/6_final.v --lib $(TYPICAL_LIBS) --def $(B13)/top/6_final.def --show 12 \
+	  --targets eco/backpressure_flag.nets > $(B14)/top/nets.txt
+	@cat $(B14)/top/nets.txt
