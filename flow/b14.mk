@@ -35,8 +35,8 @@ $(B14)/eco/tb/patched: $(B14)/eco/tb.sha
 # The reference netlist for equivalence: the changed RTL synthesized as the
 # base's top was, against the base partition's views.
 .PHONY: b14-top-synth
-b14-top-synth: b14-rtl
-	+@$(call b14_make,top-synth)
+b14-top-synth:
+	+@$(call b14_make,eco-rtl top-synth)
 
 # EXPECTED SLACK
 # See flow/b14_stages.mk.
@@ -54,3 +54,12 @@ b14-nets: eco/backpressure_flag.nets scripts/eco_nets.py
 	python3 scripts/eco_nets.py $(B13)/top/6_final.v --lib $(TYPICAL_LIBS) --def $(B13)/top/6_final.def --show 12 \
 	  --targets eco/backpressure_flag.nets > $(B14)/top/nets.txt
 	@cat $(B14)/top/nets.txt
+
+# THE METAL CHANGE
+# See flow/b14_stages.mk: make b14-layout and make b14-gds.
+.PHONY: b14-layout b14-gds
+b14-layout:
+	+@$(call b14_base_make,$(B13)/top/6_final.def b14-inner-layout)
+
+b14-gds:
+	+@$(call b14_base_make,$(B13)/top/6_final.def part-gds b14-inner-gds)

@@ -1,0 +1,40 @@
+# ROUTING OF A METAL-ONLY CHANGE
+# A scratch session on the scratch DEF, in which every net outside the change
+# is special wire: the router sees only the changed nets, which it routes on
+# the change's layers, and keeps to every other shape.
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(ECO_THREADS)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $::env(PART_LEF)
+read_def $::env(ECO_SCRATCH)
+set block [ord::get_db_block]
+
+set layers $::env(ECO_LAYERS)
+set changed {}
+set in [open $::env(ECO_NETS)]
+while {[gets $in line] >= 0} {
+  lappend changed [lindex [split $line \t] 0]
+}
+close $in
+set regular 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr regular
+  }
+}
+puts "eco: $regular regular nets, [llength $changed] changed"
+if {$regular != [llength $changed]} {
+  error "eco: the scratch DEF holds other regular nets than the change's"
+}
+# The design's own layer range, so that a kept wire above the change's layers
+# is not routed anew; the changed nets keep to the change's layers.
+set_routing_layers -signal $::env(ECO_DESIGN_LAYERS)
+set_net_routing -layers $layers [get_nets $changed]
+global_route -verbose
+detailed_route -no_timing -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1
+puts "eco: check_wiring faults [check_wiring]"
+write_def $::env(ECO_OUT)/routed.def
