@@ -63,3 +63,37 @@ b14-layout:
 
 b14-gds:
 	+@$(call b14_base_make,$(B13)/top/6_final.def part-gds b14-inner-gds)
+
+# SPARE MAP AND CHECK
+# The changed top's map, with the change's cells marked used, and the spare
+# check with the change list: used pins as listed, every other spare pin
+# still tied and every other output open, the revision byte 0x02.
+.PHONY: b14-spare-map b14-check-spares b14-check-spares-fails
+B14_CHECK_SPARES = python3 scripts/check_spares.py $(1) $(B14)/layout/spare_map.tsv $(B13_SPARE_LEFS) \
+  --clusters 29 --reach $(B13_TOP_REACH) --revision --revision-value 0x02 --changes $(B14_CHANGES)
+
+$(B14)/layout/spare_map.tsv: $(B14)/layout/6_final.def flow/spare_map.tcl flow/spare_map_used.tcl flow/spares.tcl $(B14_CHANGES)
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DB=$(B14)/layout/6_final.odb SPARE_MAP=$@ SPARE_PART_LEF=$(B13)/part/dfu_part.lef \
+	  SPARE_CHANGES=$(B14_CHANGES) $(PNR_RUN) flow/spare_map.tcl > $(B14)/layout/spare_map.log 2>&1 \
+	  || { tail -20 $(B14)/layout/spare_map.log; exit 1; }
+	@grep -a '^spare map' $(B14)/layout/spare_map.log
+
+b14-spare-map: b14-layout
+	+@$(MAKE) --no-print-directory $(B14)/layout/spare_map.tsv
+	@cp $(B14)/layout/spare_map.tsv runs/spare_map_top_rev2.tsv
+
+b14-check-spares: b14-spare-map
+	@$(call B14_CHECK_SPARES,$(B14)/layout/6_final.def) > $(B14)/layout/spares_check.txt \
+	  || { cat $(B14)/layout/spares_check.txt; exit 1; }
+	@cat $(B14)/layout/spares_check.txt
+
+# The check must refuse the changed top with a used spare input left on its
+# tie net.
+b14-check-spares-fails: b14-spare-map
+	@mkdir -p $(B14)/layout/broken
+	@python3 scripts/break_spares.py $(B14)/layout/6_final.def --break used-tied --changes $(B14_CHANGES) \
+	  -o $(B14)/layout/broken/used_tied.def
+	@if $(call B14_CHECK_SPARES,$(B14)/layout/broken/used_tied.def) > $(B14)/layout/broken/used_tied.txt; then \
+	  cat $(B14)/layout/broken/used_tied.txt; echo "the spare check passed a used spare left tied"; exit 1; fi
+	@grep FAIL $(B14)/layout/broken/used_tied.txt | head -3
+	@echo "the spare check refused the used spare left tied, as it must"

@@ -1,6 +1,8 @@
 # RELEASE 1.4: STAGES ON THE BASE'S TOP
 # Run within the base's own variables (make b14-<stage> calls them), so that
 # $(TOP) is the base's top and $(B14_DIR) the release's folder.
+# Only within the base's variables, so that no other build takes them up.
+ifdef G1200_STAGE
 B14_DIR ?= $(BUILD)/b14
 B14_CHANGES ?= eco/backpressure_flag.eco
 
@@ -74,3 +76,4 @@ $(B14_LAYOUT)/6_final.gds: $(B14_LAYOUT)/6_final.def $(TOP_PART_GDS) flow/top/gd
 	@if grep -q 'Macro not found' $(B14_LAYOUT)/gds.log; then grep 'Macro not found' $(B14_LAYOUT)/gds.log; exit 1; fi
 	@mv $(B14_LAYOUT)/6_final.new.gds $@
 	@tail -1 $(B14_LAYOUT)/gds.log
+endif

@@ -47,9 +47,22 @@ def signal_net(design):
     sys.exit("break_spares: no signal net with loads to connect to")
 
 
-def plan(design, mode, name):
+def plan(design, mode, name, changes=None):
     """Returns (component to drop, {net: pins to remove}, {net: pins to add}, text)."""
     remove, add = {}, {}
+    if mode == "used-tied":
+        # a spare input that the change took into use, put back on its tie net
+        for net_name, inst, pin in changes:
+            cell = plain(inst)
+            if net_name == "-" or spare_part(cell) not in GATES | {"flop"} or pin == output_pin(design.components[cell][0]):
+                continue
+            if name is not None and cell != name:
+                continue
+            tie = f"spare_{SPARE_NAME.match(cell).group(1)}_lo"
+            remove[plain(net_name)] = {(cell, pin)}
+            add[tie] = [(cell, pin)]
+            return None, remove, add, f"{cell} {pin} moved from {plain(net_name)} back to {tie}"
+        sys.exit("break_spares: the change list takes no spare input into use")
     if mode == "driven-output":
         cell = pick(design, name, GATES | {"flop", "tiehi"})
         pin = output_pin(design.components[cell][0])
@@ -117,14 +130,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write a copy of a DEF with one spare cell broken.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--break", dest="mode", required=True, choices=("driven-output", "missing", "untied"))
+    parser.add_argument("--break", dest="mode", required=True, choices=("driven-output", "missing", "untied", "used-tied"))
+    parser.add_argument("--changes", help="pin list of a metal change, for used-tied")
     parser.add_argument("--name", help="spare instance to break, by default the first in name order")
     args = parser.parse_args()
 
     design = Design(args.def_file, "M5", {})
     if design.errors:
         sys.exit(f"break_spares: {args.def_file}: {design.errors[0]}")
-    dropped, remove, add, text = plan(design, args.mode, args.name)
+    changes = None
+    if args.mode == "used-tied":
+        if not args.changes:
+            sys.exit("break_spares: used-tied needs --changes")
+        changes = [line.split() for line in open(args.changes) if line.strip() and not line.lstrip().startswith("#")]
+    dropped, remove, add, text = plan(design, args.mode, args.name, changes)
     edited = set(remove) | set(add)
 
     # nets left without connections are deleted

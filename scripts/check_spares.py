@@ -35,6 +35,8 @@ REVISION_BITS = 8
 ALT_DISTANCE = 3.0
 
 MAP_COLUMNS = ("kind", "cluster", "name", "master", "x_um", "y_um", "orient", "tie_net", "clock_net")
+# the map of a layout after a metal change has a tenth column: used or -
+USE_COLUMN = "use"
 KINDS = ("gate", "flop", "tiehi", "tielo", "rev_bit", "rev_alt")
 TOLERANCE = 0.001 + 1e-9
 SHOWN = 5
@@ -673,6 +675,25 @@ class Design:
 
 # SPARE MAP
 
+def read_changes(path):
+    """Pins of a metal change: {(instance, pin): net or None}."""
+    pins, errors = {}, []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            if len(words) != 3:
+                errors.append(f"changes line {number}: {len(words)} fields, not 3")
+                continue
+            net, inst, pin = words
+            pins[(plain(inst), pin)] = None if net == "-" else plain(net)
+    if not pins and not errors:
+        errors.append("change list has no pins")
+    return pins, errors
+
+
 def read_map(path):
     rows, errors = [], []
     with open(path) as handle:
@@ -681,12 +702,16 @@ def read_map(path):
             if not text.strip() or text.lstrip().startswith("#"):
                 continue
             fields = text.split("\t")
-            if tuple(fields) == MAP_COLUMNS:
+            if tuple(fields) in (MAP_COLUMNS, MAP_COLUMNS + (USE_COLUMN,)):
                 continue
-            if len(fields) != len(MAP_COLUMNS):
-                errors.append(f"map line {number}: {len(fields)} fields, not {len(MAP_COLUMNS)}")
+            if len(fields) not in (len(MAP_COLUMNS), len(MAP_COLUMNS) + 1):
+                errors.append(f"map line {number}: {len(fields)} fields, not {len(MAP_COLUMNS)} or {len(MAP_COLUMNS) + 1}")
                 continue
-            row = dict(zip(MAP_COLUMNS, fields))
+            row = dict(zip(MAP_COLUMNS + (USE_COLUMN,), fields))
+            row.setdefault(USE_COLUMN, "-")
+            if row[USE_COLUMN] not in ("-", "used"):
+                errors.append(f"map line {number}: use {row[USE_COLUMN]}, not used or -")
+                continue
             if row["kind"] not in KINDS:
                 errors.append(f"map line {number}: unknown kind {row['kind']}")
                 continue
@@ -720,6 +745,9 @@ class Check:
         for row in rows:
             self.by_name.setdefault(row["name"], row)
         self.failed = []
+        # pins and cells that a metal change took into use
+        self.used_pins = getattr(args, "used_pins", {}) or {}
+        self.used_cells = {inst for inst, _ in self.used_pins}
 
     def result(self, rule, needs, run):
         missing = [f"no {section} section" for section in needs if section not in self.design.sections]
@@ -881,9 +909,12 @@ class Check:
                     expected.update((name, pin) for pin in macro.outputs())
                 else:
                     clocks = macro.clocks() if part == "flop" else []
-                    expected.update((name, pin) for pin in macro.inputs() if pin not in clocks)
+                    expected.update((name, pin) for pin in macro.inputs()
+                                    if pin not in clocks and (name, pin) not in self.used_pins)
             for row in self.rows:
                 if row["cluster"] != cluster or row["kind"] in ("rev_bit", "rev_alt"):
+                    continue
+                if row["name"] in self.used_cells:
                     continue
                 want = "-" if row["kind"] == "tiehi" else net_name
                 if row["tie"] != want:
@@ -911,6 +942,8 @@ class Check:
         for name in self.spares:
             match = SPARE_NAME.match(name)
             if match and match.group(2) == "tielo":
+                continue
+            if name in self.used_cells:
                 continue
             outputs += self.open_outputs(name, problems)
         if not clusters:
@@ -1039,6 +1072,28 @@ class Check:
             problems.insert(0, text)
         return problems, f"{text}, {registers} registers, {len(means)} clusters"
 
+    def used(self):
+        problems = []
+        for (inst, pin), net in sorted(self.used_pins.items()):
+            if inst not in self.components:
+                problems.append(f"{inst} of the change not in DEF")
+                continue
+            on = self.design.pin_nets.get((inst, pin), [])
+            if net is None:
+                if on:
+                    problems.append(f"{inst} {pin} is on {on[0]}, not open")
+            elif on != [net]:
+                problems.append(f"{inst} {pin} is on {', '.join(on) or 'no net'}, not {net}")
+        spares_used = sorted(cell for cell in self.used_cells if SPARE_NAME.match(cell))
+        for row in self.rows:
+            want = "used" if row["name"] in self.used_cells else "-"
+            if row["kind"] in ("rev_bit", "rev_alt") and row["name"] in self.used_cells:
+                want = "used"
+            if row[USE_COLUMN] != want:
+                problems.append(f"{row['name']} has use {row[USE_COLUMN]} in map, not {want}")
+        return problems, (f"{len(self.used_pins)} pins of the change as listed, {len(spares_used)} spare cells used, "
+                          f"the map marks them")
+
     def revision(self):
         problems = []
         bits = defaultdict(list)
@@ -1055,7 +1110,6 @@ class Check:
                 problems.append(f"bit {bit} has {len(bits.get(bit, []))} tie cells in DEF")
             else:
                 ties[bit] = bits[bit][0]
-        value = sum(1 << bit for bit, (_, level) in ties.items() if level == "hi")
 
         bit_rows = {row["name"]: row for row in self.rows if row["kind"] == "rev_bit"}
         alt_rows = {row["name"]: row for row in self.rows if row["kind"] == "rev_alt"}
@@ -1073,7 +1127,26 @@ class Check:
                                 "in map, not - and -")
 
         farthest = 0.0
+        value = 0
         for bit, (name, level) in sorted(ties.items()):
+            alternate = f"rev_alt_{bit}"
+            if (name, "H" if level == "hi" else "L") in self.used_pins and alternate in self.components:
+                # the metal change moved this bit's net to the alternate
+                alt_macro = self.macro(alternate, problems)
+                bit_macro = self.macro(name, problems)
+                if alt_macro is not None and bit_macro is not None:
+                    on = [net for pin in alt_macro.outputs() for net in self.design.pin_nets.get((alternate, pin), [])]
+                    if len(on) != 1:
+                        problems.append(f"{alternate} output is on {len(on)} nets")
+                    elif not [pin for pin in self.nets[on[0]].pins
+                              if not is_spare(pin[0]) and self.direction(*pin) == "INPUT"]:
+                        problems.append(f"{on[0]} from {alternate} reaches no logic input")
+                    self.open_outputs(name, problems)
+                    if self.components[alternate][0].startswith("TIEHI"):
+                        value |= 1 << bit
+                continue
+            if level == "hi":
+                value |= 1 << bit
             master = self.components[name][0]
             if not master.startswith("TIEHI" if level == "hi" else "TIELO"):
                 problems.append(f"{name} is {master}")
@@ -1091,7 +1164,6 @@ class Check:
                     if not loads:
                         problems.append(f"{on[0]} from {name} reaches no logic input")
 
-            alternate = f"rev_alt_{bit}"
             if alternate not in self.components:
                 problems.append(f"{alternate} not in DEF")
                 continue
@@ -1101,7 +1173,7 @@ class Check:
             row = alt_rows.get(alternate)
             if row is None:
                 problems.append(f"{alternate} not in map as rev_alt")
-            elif row["tie_net"] != "-":
+            elif row["tie_net"] != "-" and alternate not in self.used_cells:
                 problems.append(f"{alternate} has tie_net {row['tie_net']} in map, not -")
             near, far = self.centre(alternate), self.centre(name)
             if near is None or far is None:
@@ -1112,8 +1184,9 @@ class Check:
                 if distance > ALT_DISTANCE:
                     problems.append(f"{alternate} is {distance:.3f} um from {name}, limit {ALT_DISTANCE:g} um")
             self.open_outputs(alternate, problems)
-        if value != REVISION:
-            problems.insert(0, f"revision byte reads 0x{value:02X}, not 0x{REVISION:02X}")
+        wanted = self.args.revision_value
+        if value != wanted:
+            problems.insert(0, f"revision byte reads 0x{value:02X}, not 0x{wanted:02X}")
         return problems, (f"revision byte 0x{value:02X}, {len(ties)} bit ties on logic, "
                           f"alternates within {farthest:.3f} um")
 
@@ -1128,11 +1201,15 @@ def main():
     parser.add_argument("--clusters", type=int, required=True, help="number of clusters expected")
     parser.add_argument("--reach", type=float, required=True, help="largest register to cluster distance, um")
     parser.add_argument("--revision", action="store_true", help="check the revision field as well")
+    parser.add_argument("--revision-value", type=lambda text: int(text, 0), default=REVISION,
+                        help="revision byte expected, default 0x01")
+    parser.add_argument("--changes", help="pin list of a metal change: its spares are checked as used")
     parser.add_argument("--strap-layer", default="M5")
     args = parser.parse_args()
     start = time.monotonic()
 
-    unreadable = [path for path in [args.def_file, args.map_file] + args.lef if not os.path.isfile(path)]
+    unreadable = [path for path in [args.def_file, args.map_file] + args.lef + ([args.changes] if args.changes else [])
+                  if not os.path.isfile(path)]
     if unreadable:
         print(f"spares: FAIL cannot read {' '.join(unreadable)}")
         return 1
@@ -1140,7 +1217,11 @@ def main():
     library = Library(args.lef)
     design = Design(args.def_file, args.strap_layer, library.vias)
     rows, map_errors = read_map(args.map_file)
-    errors = library.errors + design.errors + map_errors
+    change_errors = []
+    args.used_pins = {}
+    if args.changes:
+        args.used_pins, change_errors = read_changes(args.changes)
+    errors = library.errors + design.errors + map_errors + change_errors
     seconds = time.monotonic() - start
     if errors:
         more = f" (+{len(errors) - SHOWN} more)" if len(errors) > SHOWN else ""
@@ -1158,6 +1239,9 @@ def main():
     check.result("straps", ("COMPONENTS", "SPECIALNETS"), check.straps)
     check.result("reach", ("COMPONENTS",), check.reach)
     rules = 6
+    if args.changes:
+        check.result("used", ("COMPONENTS", "NETS"), check.used)
+        rules += 1
     if args.revision:
         check.result("revision", ("COMPONENTS", "NETS"), check.revision)
         rules += 1
