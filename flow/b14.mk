@@ -15,17 +15,19 @@ B14_VARS = $(subst $(B13),$(B14),$(B13_VARS)) ECO_PATCHES='$(B14_PATCHES)' TOP_P
   B14_DIR=$(B14)
 b14_make = $(MAKE) --no-print-directory $(B14_VARS) $(1)
 # The base's stages run with the base's own variables.
-b14_base_make = $(MAKE) --no-print-directory $(B13_VARS) B14_DIR=$(B14) $(1)
+b14_base_make = $(MAKE) --no-print-directory $(B13_VARS) B14_DIR=$(B14) B14_STAGES=1 $(1)
 
 # CHANGED RTL AND TESTBENCH
 .PHONY: b14-rtl
-b14-rtl: $(B14)/eco/tb/patched
+# The RTL copy first: its rule clears the folder's old testbench copy.
+b14-rtl:
 	+@$(call b14_make,eco-rtl)
+	+@$(MAKE) --no-print-directory $(B14)/eco/tb/patched
 
 $(B14)/eco/tb.sha: FORCE
 	$(call write_stamp,$(sort $(shell find tb -type f)) $(B14_TB_PATCH))
 
-$(B14)/eco/tb/patched: $(B14)/eco/tb.sha
+$(B14)/eco/tb/patched: $(B14)/eco/tb.sha $(B14)/eco/rtl/patched
 	@rm -rf $(B14)/eco/tb && mkdir -p $(B14)/eco
 	@cp -r tb $(B14)/eco/tb
 	@patch -s -p1 -d $(B14)/eco < $(B14_TB_PATCH) || { echo "$(B14_TB_PATCH) does not apply"; exit 1; }
@@ -97,3 +99,26 @@ b14-check-spares-fails: b14-spare-map
 	  cat $(B14)/layout/broken/used_tied.txt; echo "the spare check passed a used spare left tied"; exit 1; fi
 	@grep FAIL $(B14)/layout/broken/used_tied.txt | head -3
 	@echo "the spare check refused the used spare left tied, as it must"
+
+# PROJECT CHECKS
+# On the changed top's sign-off run and netlist with the base's partition:
+# flat timing, port budgets, skew, SLVT, scan shift and the reset checks.
+# make b14-<check> runs a check of the flow with these.
+B14_SIGNOFF_RUN := $(BUILD)/signoff/dfu_top_1200_rev2
+B14_CHECK_VARS = FLAT_TOP_RUN=$(B14_SIGNOFF_RUN) FLAT_PART_RUN=$(BUILD)/signoff/dfu_part_1200_base \
+  SCAN_TOP_LAYOUT=$(B14)/layout/6_final.def SCAN_TOP_NETLIST=$(B14)/layout/6_final.v \
+  SCAN_TOP_CHAIN_FILE=$(B14)/layout/scan_chains.txt \
+  SCAN_PART_LAYOUT=$(B13)/part/route/route.def SCAN_PART_NETLIST=$(B13)/part/route/route.v
+
+b14-%:
+	+@$(call b14_make,eco-rtl $* $(B14_CHECK_VARS))
+
+# PICTURE
+# The changed top's cells, the spares (used ones in green) and the changed
+# nets' new wire in white.
+.PHONY: b14-picture
+b14-picture: runs/b14_top.png
+
+runs/b14_top.png: $(B14)/layout/spare_map.tsv $(B14)/layout/6_final.def scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def $(B14)/layout/6_final.def --map $(B14)/layout/spare_map.tsv \
+	  --wires $(B14)/layout/nets.txt --start $(B13)/top/6_final.def --lef $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(B13)/part/dfu_part.lef -o $@ --resolution 0.3

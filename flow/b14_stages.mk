@@ -1,8 +1,9 @@
 # RELEASE 1.4: STAGES ON THE BASE'S TOP
 # Run within the base's own variables (make b14-<stage> calls them), so that
 # $(TOP) is the base's top and $(B14_DIR) the release's folder.
-# Only within the base's variables, so that no other build takes them up.
-ifdef G1200_STAGE
+# Only when make b14-<stage> asks, within the base's variables, so that no
+# other build takes them up.
+ifeq ($(B14_STAGES),1)
 B14_DIR ?= $(BUILD)/b14
 B14_CHANGES ?= eco/backpressure_flag.eco
 

@@ -1,15 +1,55 @@
 #!/usr/bin/env python3
 """Draws a level's placed cells from its DEF, with the spare cells of its map
-over them in a colour of their own."""
+over them in a colour of their own. After a metal change (a map with a use
+column), the used spares have a colour of their own, and --wires draws the
+changed nets' wire from the DEF."""
 
 import argparse
+import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-LAYERS = {"die": (1, 0), "block": (6, 0), "macro": (2, 0), "cell": (3, 0), "spare": (4, 0), "revision": (5, 0)}
-STYLE = {"die": 0xFFFFFF, "block": 0xE0C040, "macro": 0x5A7D3A, "cell": 0x707070, "spare": 0xFF3030, "revision": 0x30C0FF}
+LAYERS = {"die": (1, 0), "block": (6, 0), "macro": (2, 0), "cell": (3, 0), "spare": (4, 0), "revision": (5, 0),
+          "used": (7, 0), "wire": (8, 0)}
+STYLE = {"die": 0xFFFFFF, "block": 0xE0C040, "macro": 0x5A7D3A, "cell": 0x707070, "spare": 0xFF3030, "revision": 0x30C0FF,
+         "used": 0x40FF40, "wire": 0xFFFFFF}
+
+
+def n_in_def(path, name, cache={}):
+    if path not in cache:
+        text = open(path).read()
+        cache[path] = {m.replace("\\", "") for m in re.findall(r"^\s*-\s+(\S+)", text[text.index("\nNETS "):], re.M)}
+    return name in cache[path]
+
+
+def net_wires(path, names):
+    """Segments (x0, y0, x1, y1) in um of the named nets' regular wire."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from eco_def import net_parts, sections, split_statements
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = sections(text)["NETS"]
+    segments = []
+    found = set()
+    for name, statement in split_statements(text[start[1]:start[2]]):
+        if name.replace("\\", "") not in names:
+            continue
+        found.add(name.replace("\\", ""))
+        wire = net_parts(statement)[2]
+        for path_text in re.split(r"\bNEW\b", wire):
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\d+)?\s*\)", path_text):
+                point = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units)
+                if last is not None and "RECT" not in path_text:
+                    segments.append((*last, *point))
+                last = point
+    missing = names - found
+    if missing:
+        raise SystemExit(f"spare_picture: nets not in the DEF: {' '.join(sorted(missing))}")
+    return segments
 
 
 def lef_sizes(paths):
@@ -58,17 +98,22 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--resolution", type=float, default=0.25, help="um a pixel")
+    parser.add_argument("--wires", help="file whose first column names the nets whose wire is drawn")
+    parser.add_argument("--start", help="DEF before the change: wire that it has too is left out")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     die, cells = components(args.def_path)
     spares = set()
     revision = set()
+    used = set()
     for line in open(args.map):
         if line.startswith("#") or line.startswith("kind\t"):
             continue
         fields = line.rstrip("\n").split("\t")
         (revision if fields[0].startswith("rev_") else spares).add(fields[2].replace("\\", ""))
+        if len(fields) > 9 and fields[9] == "used":
+            used.add(fields[2].replace("\\", ""))
     if not spares:
         raise SystemExit(f"spare_picture: no spares in {args.map}")
 
@@ -88,12 +133,22 @@ def main():
             # Spares are drawn larger than they are, so that a cluster shows at this scale.
             grow = 2 * args.resolution
             box = db.DBox(x - grow, y - grow, x + width + grow, y + height + grow)
-            top.shapes(index["revision" if name in revision else "spare"]).insert(box)
+            layer = "used" if name in used else "revision" if name in revision else "spare"
+            top.shapes(index[layer]).insert(box)
             drawn += 1
         else:
             # Hardened partitions are drawn as frames, so that the cells in their notches show.
             layer = "block" if master == "dfu_part" else "macro" if width > 5 or height > 5 else "cell"
             top.shapes(index[layer]).insert(db.DBox(x, y, x + width, y + height))
+    wires = 0
+    if args.wires:
+        names = {line.split()[0].replace("\\", "") for line in open(args.wires) if line.strip()}
+        half = args.resolution
+        old = set(net_wires(args.start, names & set(n for n in names if n_in_def(args.start, n)))) if args.start else set()
+        for x0, y0, x1, y1 in set(net_wires(args.def_path, names)) - old:
+            top.shapes(index["wire"]).insert(db.DBox(min(x0, x1) - half, min(y0, y1) - half,
+                                                     max(x0, x1) + half, max(y0, y1) + half))
+            wires += 1
     if drawn != len(spares) + len(revision):
         raise SystemExit(f"spare_picture: {drawn} of {len(spares) + len(revision)} mapped cells found in the DEF")
 
@@ -104,7 +159,7 @@ def main():
     view.show_layout(layout, False)
     view.active_cellview().cell = top
     view.max_hier()
-    for key in ("die", "block", "macro", "cell", "spare", "revision"):
+    for key in ("die", "block", "macro", "cell", "spare", "revision", "wire", "used"):
         node = lay.LayerProperties()
         node.source = f"{LAYERS[key][0]}/{LAYERS[key][1]}@1"
         node.fill_color = STYLE[key]
@@ -116,7 +171,8 @@ def main():
     width = int(box.width() / args.resolution)
     height = int(box.height() / args.resolution)
     view.save_image(args.output, width, height)
-    print(f"spare_picture: {args.output}, {len(spares)} spares and {len(revision)} revision cells, {width} x {height}")
+    print(f"spare_picture: {args.output}, {len(spares)} spares ({len(used)} used) and {len(revision)} revision cells, "
+          f"{wires} wire segments, {width} x {height}")
 
 
 if __name__ == "__main__":
