@@ -20,11 +20,13 @@ RESET_CLOCK_GATE := $(SIM_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RESET_RTL_ROOT ?= $(CURDIR)
 # Models that a patched RTL adds, beside the macros'
 RESET_MODELS ?=
+# Plusargs of the reset bench, such as a later revision's +id=HEX
+RESET_PLUSARGS ?=
 
 # $(call reset_run,RTL_ROOT,OUT) leaves sim.log and the exit status in OUT.
 define reset_run
 	mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(RESET_RTL)) $(abspath $(RESET_BENCH)) > $(2)/files.f; \
-	status=0; $(SIM_RUN) -f $(2)/files.f -v $(RESET_CLOCK_GATE) --top dfu_reset_tb > $(2)/sim.log 2>&1 || status=$$?; \
+	status=0; $(SIM_RUN) -f $(2)/files.f -v $(RESET_CLOCK_GATE) --top dfu_reset_tb $(RESET_PLUSARGS) > $(2)/sim.log 2>&1 || status=$$?; \
 	echo $$status > $(2)/status
 endef
 
@@ -155,7 +157,7 @@ RESET_NETLIST_CASES := $(basename $(notdir $(RESET_NETLIST_PATCHES)))
 # sim.log and the exit status in OUT.
 define reset_netlist_run
 	mkdir -p $(2) && printf '%s\n' $(abspath $(SCAN_MACRO_MODELS)) $(1) $(abspath $(RESET_BENCH)) > $(2)/files.f; \
-	status=0; $(SIM_RUN) -nospecify -v $(abspath $(SCAN_CELLS)) -f $(2)/files.f --top dfu_reset_tb \
+	status=0; $(SIM_RUN) -nospecify -v $(abspath $(SCAN_CELLS)) -f $(2)/files.f --top dfu_reset_tb $(RESET_PLUSARGS) \
 	  > $(2)/sim.log 2>&1 || status=$$?; echo $$status > $(2)/status
 endef
 
