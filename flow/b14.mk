@@ -11,7 +11,7 @@ B14_DIR ?= $(B14)
 B14_PATCHES := $(B13_PATCHES) eco/backpressure_flag.patch
 B14_TB_PATCH := eco/backpressure_tb.patch
 B14_CHANGES := eco/backpressure_flag.eco
-B14_VARS = $(subst $(B13),$(B14),$(B13_VARS)) ECO_PATCHES='$(B14_PATCHES)' TOP_PART_VIEWS=$(B13)/part \
+B14_VARS = $(subst $(B13),$(B14),$(B13_VARS)) ECO_PATCHES='$(B14_PATCHES)' TOP_PART_VIEWS=$(B13)/part RESET_PLUSARGS=+id=44465502 \
   B14_DIR=$(B14)
 b14_make = $(MAKE) --no-print-directory $(B14_VARS) $(1)
 # The base's stages run with the base's own variables.
@@ -122,3 +122,76 @@ b14-picture: runs/b14_top.png
 runs/b14_top.png: $(B14)/layout/spare_map.tsv $(B14)/layout/6_final.def scripts/spare_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def $(B14)/layout/6_final.def --map $(B14)/layout/spare_map.tsv \
 	  --wires $(B14)/layout/nets.txt --start $(B13)/top/6_final.def --lef $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(B13)/part/dfu_part.lef -o $@ --resolution 0.3
+
+# MASKS
+# Shapes added and removed on each layer against the base's DEF.
+.PHONY: b14-masks
+b14-masks: $(B14)/layout/layers.txt
+
+$(B14)/layout/layers.txt: $(B14)/layout/6_final.def scripts/eco_layers.py
+	python3 scripts/eco_layers.py $(B13)/top/6_final.def $(B14)/layout/6_final.def --lef $(TECH_LEF) > $@.new \
+	  || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# SIGN-OFF RUN OF THE CHANGED TOP
+# Against the base's partition run, whose report the top's levels and power
+# read.
+.PHONY: b14-top-signoff handoff-1.4 signoff-1.4
+B14_SIGNOFF_ARGS ?=
+
+b14-top-signoff: b14-rtl b14-top-synth b14-layout b14-gds
+	+@$(call b13_make,part-views)
+	@test -f $(BUILD)/signoff/dfu_part_1200_base/report.json || { echo "the base's partition sign-off run is missing"; exit 1; }
+	signoff run signoff/dfu_top_1200_rev2.toml -j $(B13_SIGNOFF_JOBS) $(B14_SIGNOFF_ARGS) --out $(B14_SIGNOFF_RUN)
+
+# HAND-OFF
+# The changed top's database, DEF, netlist and GDS with its spare map and a
+# change note; the partition is release 1.3's, with its constraint set.
+B14_HANDOFF := $(BUILD)/handoff_1.4
+
+handoff-1.4: b14-spare-map b14-masks
+	+@$(call b13_make,$(B13)/part/route/route.def part-gds)
+	@rm -rf $(B14_HANDOFF) && mkdir -p $(B14_HANDOFF)/dfu_top $(B14_HANDOFF)/dfu_part/constraints
+	@python3 scripts/eco_note.py --title "dfu_top release 1.4: output back-pressure flag and revision 0x02 in metal" \
+	  --changes $(B14_CHANGES) --nets $(B14)/layout/nets.txt --layers $(B14)/layout/layers.txt \
+	  --map $(B14)/layout/spare_map.tsv --timing $(B14)/layout/final.log -o $(B14_HANDOFF)/dfu_top/change_note.txt
+	@cp $(B14)/layout/6_final.odb $(B14_HANDOFF)/dfu_top/dfu_top.odb
+	@cp $(B14)/layout/6_final.def $(B14_HANDOFF)/dfu_top/dfu_top.def
+	@cp $(B14)/layout/6_final.v $(B14_HANDOFF)/dfu_top/dfu_top.v
+	@cp $(B14)/layout/6_final.gds $(B14_HANDOFF)/dfu_top/dfu_top.gds
+	@cp $(B14)/layout/spare_map.tsv $(B14_HANDOFF)/dfu_top/spare_map.tsv
+	@cp $(B14_CHANGES) $(B14_HANDOFF)/dfu_top/
+	@cp $(B13)/part/route/route.def $(B14_HANDOFF)/dfu_part/dfu_part.def
+	@cp $(B13)/part/dfu_part.gds $(B13)/part/dfu_part.lef $(B14_HANDOFF)/dfu_part/
+	@cp $(B13)/part/spare_map.tsv $(B14_HANDOFF)/dfu_part/spare_map.tsv
+	@cp $(G1200_PART_CONSTRAINTS) $(B14_HANDOFF)/dfu_part/constraints/
+	@for level in dfu_part dfu_top; do \
+	  (cd $(B14_HANDOFF)/$$level && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS.new \
+	  && mv SHA256SUMS.new SHA256SUMS); done
+	@ls -R $(B14_HANDOFF) | tr '\n' ' ' | fold -s -w 100; echo
+	@head -14 $(B14_HANDOFF)/dfu_top/change_note.txt
+
+# The release from a clean checkout: the base built, the change applied, both
+# levels' sign-off (the partition's is the base's, unchanged), the project's
+# checks on the changed top and the hand-off, each run even when an earlier
+# one failed.
+signoff-1.4:
+	+@scripts/run_checks.sh \
+	  $(call signoff_step,b13-part-signoff,b13-part-signoff) \
+	  $(call signoff_step,b14-top-signoff,b14-top-signoff) \
+	  $(call signoff_step,check-spares,b14-check-spares) \
+	  $(call signoff_step,check-spares-fails,b14-check-spares-fails) \
+	  $(call signoff_step,masks,b14-masks) \
+	  $(call signoff_step,flat-timing,b14-flat-timing) \
+	  $(call signoff_step,check-port-budgets,b14-check-port-budgets) \
+	  $(call signoff_step,check-port-budgets-fails,b14-check-port-budgets-fails) \
+	  $(call signoff_step,check-skew,b14-check-skew) \
+	  $(call signoff_step,check-skew-fails,b14-check-skew-fails) \
+	  $(call signoff_step,check-slvt,b14-check-slvt) \
+	  $(call signoff_step,check-slvt-fails,b14-check-slvt-fails) \
+	  $(call signoff_step,reset-check,b14-reset-check) \
+	  $(call signoff_step,reset-check-netlist,b14-reset-check-netlist) \
+	  $(call signoff_step,scan-shift-top,b14-scan-shift-top) \
+	  $(call signoff_step,scan-shift-top-fails,b14-scan-shift-top-fails) \
+	  $(call signoff_step,handoff-1.4,handoff-1.4)

@@ -9,7 +9,7 @@ module dfu_reset_tb;
   localparam int RESET_EDGES = 3;        // edges with the reset low before the ports must be low
   localparam int RUN_CYCLES = 400;       // clk cycles after the release
   localparam int ACK_TIMEOUT = 40;       // reg_clk cycles
-  localparam logic [31:0] ID_VALUE = 32'h44465501;
+  localparam logic [31:0] ID_VALUE = 32'h44465501;  // +id=HEX for a later revision
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -55,6 +55,13 @@ module dfu_reset_tb;
   localparam string CONTROL_NAMES [CONTROLS] = '{"s_splat_tready", "s_depth_tready", "m_rgb_tvalid",
                                                  "m_rgb_tuser", "m_rgb_tlast", "reg_ack"};
   int errors = 0;
+  logic [31:0] id_value;
+
+  initial begin
+    if (!$value$plusargs("id=%h", id_value)) begin
+      id_value = ID_VALUE;
+    end
+  end
   int unknown_edges [CONTROLS];
   int main_edges = 0;
   int reg_edges = 0;
@@ -128,8 +135,8 @@ module dfu_reset_tb;
       begin
         wait (reg_ack === 1'b1);
         $display("ID read acknowledged %.1f ns after the release", $realtime - RESET_LENGTH);
-        if (reg_rdata !== ID_VALUE) begin
-          fail($sformatf("ID read back as %h", reg_rdata));
+        if (reg_rdata !== id_value) begin
+          fail($sformatf("ID read back as %h, not %h", reg_rdata, id_value));
         end
       end
       begin
