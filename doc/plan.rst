@@ -931,7 +931,7 @@ Release 1.4: output back-pressure flag in metal
 -----------------------------------------------
 
 Release 1.4 is a late functional change on release 1.3's base, made at the top in metal only: the
-base's masks up to the first metal are taken as made, and software asks for one more sticky flag.
+base layers (the cells, up to the contacts) are taken as made, and software asks for one more sticky flag.
 The change uses spare cells and the revision field's tie cells of release 1.3's routed top; every
 cell of that top keeps its master, place and orientation, and the partition is release 1.3's,
 unchanged. The release is built in ``build/b14`` from the base that ``build/b13`` holds, and signed
@@ -944,7 +944,10 @@ The change
   ``m_rgb_tvalid`` is high and ``m_rgb_tready`` low (the sink held a beat back). The register sets
   at the next edge, so a read reads 1 from one cycle after the stall edge, within the two allowed.
   Write 1 to clear, as the other bits; a set and a clear in the same cycle leave it set; the main
-  reset clears it, and a stall at the edge where the reset is low sets nothing.
+  reset clears it as it clears bits 5:0, through the reset synchronizer: the flag is 0 from the
+  third ``clk`` edge after ``rst_n`` falls (the fourth if the first stage resolves late). A stall
+  at the two edges before that may set it briefly, and a ``STATUS`` read acknowledged in those
+  cycles may read 1, as the interface specification allows for any register read then.
 * ``ID`` reads 0x44465502: the revision byte goes from 0x01 to 0x02 in the revision field's tie
   cells.
 * Nothing else changes: no other register, bit, latency, throughput, port, clock or mode. The
@@ -965,157 +968,186 @@ it gives ``STATUS`` bits 5:0 as before. Bit 6 depends on the sink's timing, whic
 knows: the changed bench (``eco/backpressure_tb.patch``) watches the output port at every edge and
 predicts the flag by the specification's rule (set by an edge with ``tvalid`` high and ``tready``
 low, cleared by a write of 1 unless set in the same cycle, cleared by the main reset), and every
-``STATUS`` read compares bits 5:0 with the model and bit 6 with that prediction.
+``STATUS`` read compares bits 5:0 with the model and bit 6 with that prediction. The bench sees
+the ports only, and the ``clk`` edge at which a read samples or a clear acts depends on the phase
+of the two clocks, so where a stall, a clear or the reset falls within the few cycles of an
+access's own crossing, either value is accepted for that read, and the bench counts such reads;
+outside them the comparison is exact.
 
 Feasibility on the base
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Read from release 1.3's final top netlist and spare map by ``scripts/eco_nets.py``, which finds
-nets by their logic function over register states (random patterns through the Liberty functions
-of the cells); places are cell origins in um. The output stage stands at the south end of the
-spine (y about 36 to 40), the register file at the north (y about 160 to 188).
+Read from release 1.3's final top netlist and spare map by ``scripts/eco_nets.py`` (``make
+b14-nets``), which finds nets by their logic function over register states (random patterns
+through the Liberty functions of the cells); places are cell origins in um. The output stage
+stands at the south end of the spine (y about 36 to 42), the register file and its bridge at the
+north (y about 160 to 190).
 
-====================  ===============================================  =====================  ==========
-Signal                Net, driver                                      Place                  Layers now
-====================  ===============================================  =====================  ==========
-``m_rgb_tvalid``      ``net3459``, INVx1 ``_24633_`` (the port         123.4, 37.3            M2-M3
-                      buffer's input, the flop's QN inverted)
-``!moved``            ``_04517_``, QN of ``u_back.u_rgb.moved``        115.9, 39.2            M2-M7
-``status_write``      ``_06592_``, AND2x2 ``_25857_``                  120.8, 168.5           M2-M4
-``access_wdata[6]``   ``_06553_``, INVx1 ``_25818_``                   115.2, 182.8           M2-M5
-``!rst_n`` (main)     ``net2630``, BUFx2 ``rebuffer2630`` (15 pins)    121.1, 170.4           M2-M5
-``sel_status``        ``_06081_``, AND2x2 ``_25372_``                  121.2, 168.8           M2-M4
-``read_data[6]``      ``_06448_``, AO332x1 ``_25714_``, into AO32x1    120.7, 165.8           M2-M5
-                      ``_25715_`` pin A1, the enable mux of
-                      ``u_reg_bridge.read_hold[6]`` (122.5, 183.6)
-====================  ===============================================  =====================  ==========
+======================  ===============================================  =====================  ==========
+Signal                  Net, driver                                      Place                  Layers now
+======================  ===============================================  =====================  ==========
+``m_rgb_tvalid``        ``net3459``, INVx1 ``_24633_`` (the port         123.4, 37.3            M2-M3
+                        buffer's input, the flop's QN inverted)
+``!moved``              ``_04517_``, QN of ``u_back.u_rgb.moved``        115.9, 39.2            M2-M7
+``status_write``        ``_06592_``, AND2x2 ``_25857_``                  120.8, 168.5           M2-M4
+``access_wdata[6]``     ``_06553_``, INVx1 ``_25818_``                   115.2, 182.8           M2-M5
+``!rst_n`` (main)       ``net2630``, BUFx2 ``rebuffer2630`` (15 pins)    121.1, 170.4           M2-M5
+``!access_valid``       ``net1454``, BUFx3 ``rebuffer1454``              119.3, 182.5           M2-M6
+``!sel_status``         ``_06098_``, INVx1 ``_25388_``                   121.1, 165.2           M2-M4
+old D of                ``_06449_``, AO32x1 ``_25715_`` (the enable mux  121.9, 180.4           M2-M3
+``read_hold[6]``        of the register at 122.5, 183.6)
+======================  ===============================================  =====================  ==========
 
-The main reset's inverted copies ``net2629``, ``net2631`` and ``_05854_`` stand nearer, but carry
-34 to 47 pins and reach M6 or M7; ``net2630`` has 15 pins and stays on M2 to M5. ``_04517_`` is
-the only net with ``!moved``; it reaches M7 on its way north, so it keeps its wiring and gains a
-branch (below).
+The main reset's inverted copies ``net2629``, ``net2631`` and ``_05854_`` stand nearer the register
+file, but carry 34 to 47 pins and reach M6 or M7; ``net2630`` has 15 pins. ``_04517_`` is the only
+net with ``!moved`` at the output stage (``net3907``, an inverted copy, stands 59 um north at 116.5,
+98.0).
 
-Where the flag flop stands. The flop goes beside the register file, in cluster c22 (centre 120.1,
-163.1, on ``clknet_leaf_134``, the leaf of the ``STATUS`` registers). Only ``stall`` then crosses
-the die, once, south to north. With the flop beside the output stage, the clear (from the
-register bridge) would cross south and the flag north again for the read, two crossings and a
-read path of about 240 um. ``stall`` is formed at the output stage (cluster c14, centre 119.1,
-42.5, the leaf of ``m_rgb_tvalid``) as ``nstall = NAND2(m_rgb_tvalid, !moved)``, and the
-cluster's BUFx4 drives the 120 um crossing. No buffer between is needed: the estimate below gives
-a slew of 47 ps at the far end and 444 ps of setup slack, and a mid-way BUFx4 (cluster c04 at
-120.7, 102.3) is the spare if the routed wire says otherwise.
+Where the flag flop stands. The flop goes beside the register bridge's read hold, in cluster c23
+(centre 119.8, 185.4, on ``clknet_leaf_143``, the leaf of ``access_valid`` and ``read_hold``). Only
+``stall`` then crosses the die, once, south to north. With the flop beside the output stage, the
+clear (from the register bridge) would cross south and the flag north again for the read, two
+crossings and a read path of about 290 um. Cluster c22, beside the ``STATUS`` registers, would
+save 23 um of the crossing, but its tie net reaches its cells on M4, so taking five of them into
+use cuts M4 wire; c23's cells are all reached on M3 or below (the masks, below). ``stall`` is
+formed at the output stage (cluster c14, centre 119.1, 42.5, the leaf of ``m_rgb_tvalid``) as
+``nstall = NAND2(m_rgb_tvalid, !moved)``, and the cluster's BUFx4 drives the 146 um crossing. No
+buffer between is needed: the estimate below gives 433 ps of setup slack, with about 65 to 90 ps
+of slew at the far end, and the BUFx4 of cluster c04 (120.7, 102.3), 0.6 um from the crossing,
+is the spare if the routed wire says otherwise. No single M3 track is free along the whole spine,
+so the crossing jogs on M2; the only congestion in the spine is over the register file.
 
 Gates, all spares (LVT), with their distance to what they join (Manhattan, cell origins):
 
 ===========================  =============================================  ==========================
 Spare (cluster)              Function                                       Joins (distance)
 ===========================  =============================================  ==========================
-``spare_c14_nand2_1``        ``nstall = !(m_rgb_tvalid & !moved)``          ``net3459`` 4.2 um,
-(c14)                                                                       ``_04517_`` 8.9 um
-``spare_c14_buf4_0`` (c14)   drives ``nstall`` north                        NAND2 5.8 um
-``spare_c22_nand2_0``        ``nclear = !(status_write & wdata[6])``        ``_06592_`` 5.0 um,
-(c22)                                                                       ``_06553_`` 22.5 um
-``spare_c22_flop_0`` (c22)   the flag register; QN = ``!flag``              on ``clknet_leaf_134``
-``spare_c22_inv1_0`` (c22)   ``flag = !QN``                                 flop 7.0 um
-``spare_c22_nand2_1``        ``nkeep = !(flag & nclear)``                   INV 3.1 um
-(c22)                        
-``spare_c22_aoi21_0``        D = ``!((nstall & nkeep) | !rst_n)``           ``net2630`` 8.7 um,
-(c22)                                                                       crossing 119.7 um
-``spare_c22_ao22_0`` (c22)   ``read_data'[6] = (sel_status & flag) |        ``_06081_`` 7.8 um,
-                             read_data[6]`` (B1 and B2 both on              ``_06448_`` 4.3 um,
-                             ``read_data[6]``)                              AO32 A1 20.1 um
+``spare_c14_nand2_0`` (c14)  ``nstall = !(m_rgb_tvalid & !moved)``          ``_24633_`` 10.9 um,
+                                                                            ``moved`` 4.5 um
+``spare_c14_buf4_0`` (c14)   drives ``nstall`` north                        NAND2 3.5 um
+``spare_c23_nand2_0`` (c23)  ``nclear = !(status_write & wdata[6])``        ``_25857_`` 19.4 um,
+                                                                            ``_25818_`` 4.9 um
+``spare_c23_flop_0`` (c23)   the flag register; QN = ``!flag``              on ``clknet_leaf_143``
+``spare_c23_inv1_0`` (c23)   ``flag = !QN``                                 flop 2.0 um
+``spare_c23_nand2_1`` (c23)  ``nkeep = !(flag & nclear)``                   INV 1.7 um
+``spare_c23_aoi21_0`` (c23)  D = ``!((nstall & nkeep) | !rst_n)``           ``rebuffer2630`` 17.4 um,
+                                                                            crossing 145.8 um
+``spare_c23_nor2_1`` (c23)   ``rsel = !(!access_valid | !sel_status)``      ``rebuffer1454`` 3.5 um,
+                                                                            ``_25388_`` 22.6 um
+``spare_c23_ao22_0`` (c23)   ``read_hold[6]``'s D' = ``(rsel & flag) | D``  AO32 7.0 um,
+                             (B1 and B2 both on the old D)                  ``read_hold[6]`` 4.3 um
 ===========================  =============================================  ==========================
 
 So D = ``rst_n & (stall | (flag & !clear))``, the RTL's next state, and the flop stores the flag
 in the RTL's polarity (D is the next flag, QN its complement), as synthesis maps the RTL register.
 The set is ``stall``; the clear is ``clear = status_write & access_wdata[6]``, so a set and a
 clear together leave the flag set; the reset term wins over both. The read path puts
-``sel_status & flag`` into bit 6 of the read data ahead of the read-hold register's enable mux,
-where the ``STATUS`` address has read 0 so far; the other registers' bit 6 are unchanged, since
-``sel_status`` is low for them.
+``access_valid & sel_status & flag`` into the read-hold register's D after its enable mux: with
+``access_valid`` high the register takes ``read_data[6] | (sel_status & flag)``, and with it low
+the term is 0 and the register holds, as before. ``read_data[6]`` has read 0 at the ``STATUS``
+address so far, and ``sel_status`` is low at every other address, so no other register's bit 6
+changes.
 
-New and changed nets, their route length (half perimeter of the pins now, so the least length),
-and the slack expected before routing (``make b14-estimate``: the change applied in memory to the
-base's final database, every net estimated from placement with M3's resistance and capacitance,
-the flow's functional constraints, OCV 5%, uncertainty 30 ps setup and 8 ps hold; worst path
-through the net):
+New and changed nets, their least length (half perimeter of the pins now) and the slack expected
+before routing (``make b14-estimate``: the change applied in memory to the base's final database,
+every net estimated from placement with M3's resistance and capacitance, the flow's functional
+constraints, OCV 5%, uncertainty 30 ps setup and 8 ps hold; worst path through the net):
 
-====================  ======  ======================================  ============  ==========
-Net                   Length  Worst path through it                   Setup at SS   Hold at FF
-====================  ======  ======================================  ============  ==========
-``eco_bp_nset_c14``    5.8    ``moved`` to the flag flop              +443.8        +108.1
-``eco_bp_nset``       119.7   the crossing, same path                 +443.8        +108.1
-``eco_bp_nclear``      4.4    write data to the flag flop             +275.4        +63.1
-``eco_bp_flag_n``      7.0    flag flop to itself, and to read hold   +547.9        +44.6
-``eco_bp_flag``        3.1    same                                    +547.9        +44.6
-``eco_bp_nkeep``       2.2    flag flop to itself                     +275.4        +44.6
-``eco_bp_next``        6.9    flag flop to itself                     +275.4        +44.6
-``eco_bp_read``       20.1    address to ``read_hold[6]``             +121.2        +62.8
-``_04517_``           52.9    existing ``moved`` paths                +119.7        +54.5
-``net3459``            5.3    ``m_rgb_tvalid`` to its port            +175.2        +63.3
-``_06592_``            9.1    existing ``STATUS`` write paths         +254.7        +93.1
-``_06553_``           26.8    existing write data paths               +488.1        +63.1
-``_06081_``            7.9    existing address decode paths           +241.8        +98.2
-``_06448_``            4.3    address to ``read_hold[6]``             +121.2        +81.2
-``net2630``           18.6    main reset paths                        +214.0        +94.5
-====================  ======  ======================================  ============  ==========
+======================  ======  ======================================  ============  ==========
+Net                     Length  Worst path through it                   Setup at SS   Hold at FF
+======================  ======  ======================================  ============  ==========
+``eco_bp_nset_c14``      3.5    ``moved`` to the flag flop              +433.3        +126.7
+``eco_bp_nset``         145.8   the crossing, same path                 +433.3        +126.7
+``eco_bp_nclear``        6.0    write data to the flag flop             +270.4        +58.7
+``eco_bp_flag_n``        2.0    flag flop to itself and to read hold    +648.7        +38.1
+``eco_bp_flag``          4.2    same                                    +648.7        +38.1
+``eco_bp_nkeep``         3.3    flag flop to itself                     +270.4        +39.3
+``eco_bp_next``          3.2    flag flop to itself                     +270.4        +39.3
+``eco_bp_rsel``          3.6    address to ``read_hold[6]``             +344.3        +100.9
+``eco_bp_hold_d``        4.3    address to ``read_hold[6]``             +121.4        +38.1
+``_04517_``             52.9    existing ``moved`` paths                +125.2        +51.8
+``net3459``             10.9    ``m_rgb_tvalid`` to its port            +163.8        +67.4
+``_06592_``             19.4    existing ``STATUS`` write paths         +238.7        +97.9
+``_06553_``             26.8    existing write data paths               +516.1        +53.1
+``net2630``             18.6    main reset paths                        +206.5        +96.9
+``net1454``             26.4    existing read-hold enable paths         +190.9        +71.4
+``_06098_``             22.6    existing address decode paths           +213.2        +113.6
+``_06449_``              7.0    address to ``read_hold[6]``             +121.4        +65.1
+======================  ======  ======================================  ============  ==========
 
-The flag loop's hold (+44.6 ps) is its own QN through three gates back to its own D, so it holds
-with no skew in it; the crossing's hold is its length. The estimate times every net of the top on
-placement, not only the changed ones, so the figures set expectations; the routed change is
-judged on the flow's extraction and then on sign-off's.
+The flag loop's hold (+39 ps) is its own QN through three gates back to its own D, so it holds
+with no skew in it, and the read hold's own loop through the AO32 and the AO22 keeps +38 ps; the
+crossing's hold is its length. The estimate times every net of the top on placement, not only the
+changed ones, so the figures set expectations; the routed change is judged on the flow's
+extraction and then on sign-off's.
 
 The spare flop
 ~~~~~~~~~~~~~~
 
-* Clock: ``spare_c22_flop_0`` already hangs on ``clknet_leaf_134``, an ungated leaf of the main
-  tree that also clocks ``STATUS`` bits 5:0; the pending and committed settings beside it are on
-  gated clocks (``u_frame_gate``, ``u_slice_gate``, ``u_commit_gate``). The flop takes no gated
-  clock and no enable; its hold comes from its own loop and the inputs' paths above, judged on the
-  changed layout at FF. No clock wire changes.
+* Clock: ``spare_c23_flop_0`` already hangs on ``clknet_leaf_143``, an ungated leaf of the main
+  tree that also clocks ``u_reg_bridge.access_valid`` and ``read_hold``; the pending and committed
+  settings of the register file are on gated clocks (``u_frame_gate``, ``u_slice_gate``,
+  ``u_commit_gate``). The flop takes no gated clock and no enable; its hold comes from its own
+  loop and the inputs' paths above, judged on the changed layout at FF. No clock wire changes.
 * Reset: no scan flop of the kit has a reset, so the reset is logic: the AOI21's B input takes the
   main reset's inverted copy, and D is 0 at every edge with the reset low, as for the other
   ``STATUS`` bits.
-* Scan: the flop stays off the chains, with SE and SI on the cluster's TIELO. Its D, its QN and
-  the five gates of the flag are therefore not tested by scan: about 40 stuck-at faults (6 cells)
-  of the top's logic go untested, and a fault there shows only as a wrong bit 6. Putting it on a
-  chain would cut a chain between two registers and change the pattern set; this change does not.
-  In shift mode the flop keeps capturing its D, so after a shift it holds what its logic gave it;
+* Scan: the flop stays off the chains, with SE and SI on the cluster's TIELO, so the chains and
+  their order stay. Untested by scan are the flop, the six gates of its D cone (the NAND2 and the
+  BUFx4 at the output stage, the two NAND2, the INV and the AOI21 beside the flop), the NOR2 of the
+  read select, the AO22's flag side and its B pins (made redundant by joining both to the old D),
+  and the new branches of the seven tapped nets: about 70 stuck-at faults, each seen only as a
+  wrong bit 6. The
+  pattern set's expected responses change too: ``read_hold[6]`` is on a chain and, in a capture
+  cycle with the ``STATUS`` address selected, now takes the flag, which no pattern controls, so
+  that bit's capture must be masked or the patterns generated again. Putting the flop on a chain
+  would cut a chain between two registers and change the pattern set; this change does not. In
+  shift mode the flop keeps capturing its D, so after a shift it holds what its logic gave it;
   functional operation starts with the main reset, which clears it.
-* Start-up: before the first reset edge the flop holds an unknown value, and in gate simulation
-  (which starts at random or X) bit 6 reads unknown until an edge with ``rst_n`` low. The bench
-  reads ``STATUS`` only after the reset.
+* Start-up: before the reset reaches it the flop holds an unknown value, and in gate simulation
+  (which starts at random or X) bit 6 reads unknown until the third ``clk`` edge after ``rst_n``
+  falls, when the synchronized reset reaches the flag. The bench reads ``STATUS`` only after the
+  reset.
 
 The masks
 ~~~~~~~~~
 
-Every changed pin is an M1 pin of a cell, reached by a VIA12 on an M2 wire, so the change needs
-V1 and M2, and a VIA12 changes M1's shapes too (its landing; sign-off counts it on M1). The
-crossing needs a long vertical layer: M3 or M5. The nets that lose pins (the two clusters' tie
-nets, ``read_data[6]``, the revision bits' nets) are routed again whole, and the tie nets and
-``read_data[6]`` have wire on M4 and M5 now, so the set is **M1, V1, M2, V2, M3, V3, M4, V4 and
-M5**: nine layers, the fewest with which each changed net is routed by the router rather than cut
-by hand. A cut-in-place edit (removing only the vias and stubs at each freed pin and leaving the
-rest of a tie net's wire) could keep to M1, V1, M2, V2 and M3 if the crossing fits on M3; it leaves
-dead wire on the tie nets and is not taken here. V5 to V9, M6 to M9, Pad and the base layers (cells,
-V0) stay as made, and ``[frozen] layers`` names each of them.
+Every changed pin is a cell pin on M1 (the flop's D also on M2), reached by a VIA12 on an M2 wire,
+so the change needs V1 and M2. A VIA12's M1 landing (18 by 22 nm) lies within the cell's pin, and
+the top has no M1 wire of its own, so the merged M1 drawing may well stay as made; sign-off counts
+a via on both of its metals, and so does this plan, which lists M1. The crossing needs a long
+vertical layer, and M3 is the lowest. So the flow asks every new wire to keep to M2 and M3, and
+a net that loses a pin is cut in place: the via and the stub that reach the freed pin go, and every
+piece of wire that then hangs from one point, and the rest of the net stays as it is. The cut at
+each freed pin was worked through on the base's DEF: at clusters c14 and c23 and on the revision
+and read-hold nets it ends on M3 or below (c22's tie net reaches its cells on M4, which is why the
+flop is not there). The layer setting binds the router only loosely, though, and where a changed
+net already has wire above M3 (``_04517_`` up to M7, ``net2630`` and ``net1454`` up to M5 and M6)
+the router may join its branch to that wire, or reshape a piece of it; a trial route showed it
+doing so on ``_04517_`` (a VIA45 and a VIA34 onto its M5 trunk), on ``net2630`` (M4 pieces
+reshaped) and on one M4 jog of the crossing. The set is therefore **M1, V1, M2, V2, M3, V3, M4, V4
+and M5**, nine layers as sign-off counts them, with the layers above M3 carrying a few tens of
+shapes on three nets and everything else of the change on M3 and below; the record gives the
+count on each layer. Routing the losing nets again whole, which the first form of this plan did,
+also gave nine layers, with about ten times as many shapes above M3 (the tie nets' trunks). V5 to
+V9, M6 to M9, Pad and the base layers (cells, V0) stay as made, and ``[frozen] layers`` names each
+of them.
 
 How the flow holds every other net: the router moves neighbours and trunks to make way, and
 neither wire status nor dont_touch stops it. So the change is routed in a scratch session, from a
 DEF in which every net outside the change is a special net whose wire is its shapes, which the
-router treats as fixed; only the changed nets are regular. Nets that gain pins only
-(``net3459``, ``_04517_``, ``_06592_``, ``_06553_``, ``_06081_``, ``net2630``) keep their wire and
-gain a branch; nets that lose a pin and the new nets are routed whole, on M2 to M5. Their wiring
-is then spliced into the patched DEF, whose other nets are the base's, word for word. The spliced
-DEF is read into a new database, extracted and timed; sign-off's ``frozen`` check compares it with
-the base's DEF.
+router treats as fixed; only the changed nets are regular. Nets that gain pins only keep their
+wire and gain a branch; nets that lose a pin are cut in place and gain their new branches; the new
+nets are routed whole; all are asked to keep to M2 and M3. Their wiring is then spliced into the
+patched DEF, whose other nets are the base's, word for word. The spliced DEF is read into a new
+database, extracted and timed; sign-off's ``frozen`` check compares it with the base's DEF.
 
 The revision byte
 ~~~~~~~~~~~~~~~~~
 
 Bit 0's net (``_06078_``) moves from its TIEHI (``u_revision.g_bit[0].g_hi.u_tie``) to the TIELO
-beside it (``rev_alt_0``, 0.2 um away), and bit 1's net (``_06096_``) from its TIELO to the TIEHI
-beside it (``rev_alt_1``, 0.2 um): ``ID`` reads 0x44465502. The tie cells that then drive nothing
+beside it (``rev_alt_0``, 0.7 um away, two rows up), and bit 1's net (``_06096_``) from its TIELO
+to the TIEHI beside it (``rev_alt_1``, 0.2 um): ``ID`` reads 0x44465502. The tie cells that then drive nothing
 stay, open.
 
 The RTL and the bench
@@ -1124,8 +1156,8 @@ The RTL and the bench
 * ``eco/backpressure_flag.patch`` applies to a copy of the base's patched RTL (release 1.1's
   window gates and the revision field): ``dfu_rgb`` gives ``stall = m_rgb_tvalid && !moved``,
   ``dfu_back`` and ``dfu_top`` carry it to ``dfu_reg_file``, which holds the flag as ``STATUS``
-  bit 6 with the rule above, and the revision parameter gives 0x02. Its synthesized netlist is the
-  reference for equivalence and is not laid out.
+  bit 6 with the rule above, and the package's ID gives the revision 0x02. Its synthesized
+  netlist is the reference for equivalence and is not laid out.
 * ``tb/`` stays as release 1.1 to 1.3's locked regression. ``eco/backpressure_tb.patch`` applies
   to a copy: it expects ``ID`` 0x44465502, predicts bit 6 in every case from its own view of the
   output port, and adds a case for the flag (a one-cycle stall, a long stall, a clear, a clear and
@@ -1147,8 +1179,8 @@ Target                                     Release 1.4
 =========================================  ===================================================
 Every target of release 1.3                as in its table, at 833 ps, each level and flat
 A metal-only change                        ``frozen`` passes: 0 cells added, removed, moved and
-                                           resized; the base layers and every layer outside
-                                           M1 to M5 and V1 to V4 unchanged (9 changed masks)
+                                           resized; the base layers and every layer outside M1
+                                           to M5 and V1 to V4 unchanged (9 changed masks)
 New paths                                  setup and hold at least 0 at SS and FF, each stated
 Function                                   ``ID`` 0x44465502; bit 6 as specified, in RTL and in
                                            gate simulation of the final netlist; equivalence

@@ -6,3 +6,4 @@ rst_n=u_main_reset_sync.rst_sync_n
 wdata6=u_reg_bridge.access_wdata[6]
 sel_status=~u_reg_bridge.access_addr[5] & ~u_reg_bridge.access_addr[4] & ~u_reg_bridge.access_addr[3] & ~u_reg_bridge.access_addr[2] & u_reg_bridge.access_addr[1] & u_reg_bridge.access_addr[0]
 status_write=u_reg_bridge.access_valid & u_reg_bridge.access_write & ~u_reg_bridge.access_addr[5] & ~u_reg_bridge.access_addr[4] & ~u_reg_bridge.access_addr[3] & ~u_reg_bridge.access_addr[2] & u_reg_bridge.access_addr[1] & u_reg_bridge.access_addr[0]
+access_valid=u_reg_bridge.access_valid

@@ -26,7 +26,8 @@ b14-inner-estimate: $(B14_CHANGES) flow/eco_changes.tcl flow/top/eco_estimate.tc
 # result read into the release's own database, extracted and timed. Nothing
 # is written into the base's folder.
 B14_LAYOUT := $(B14_DIR)/layout
-B14_ECO_LAYERS ?= M2-M5
+B14_ECO_LAYERS ?= M2-M3
+B14_CUT_LAYERS ?= M1,M2,M3
 B14_DESIGN_LAYERS ?= M2-M7
 B14_ECO_THREADS ?= 4
 B14_PNR_ENV = $(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) ECO_OUT=$(B14_LAYOUT) ECO_NETS=$(B14_LAYOUT)/nets.txt
@@ -36,11 +37,11 @@ b14-inner-layout: $(B14_LAYOUT)/final.log
 b14-inner-gds: $(B14_LAYOUT)/6_final.gds
 
 $(B14_LAYOUT)/prepare.sha: $(TOP)/6_final.def FORCE
-	$(call write_stamp,$(TOP)/6_final.def $(B14_CHANGES) scripts/eco_def.py $(TECH_LEF))
+	$(call write_stamp,$(TOP)/6_final.def $(B14_CHANGES) scripts/eco_def.py $(TECH_LEF) $(SC_LEFS),$(B14_CUT_LAYERS))
 
 $(B14_LAYOUT)/nets.txt: $(B14_LAYOUT)/prepare.sha
 	python3 scripts/eco_def.py prepare $(TOP)/6_final.def --changes $(B14_CHANGES) --lef $(TECH_LEF) \
-	  -o $(B14_LAYOUT)/patched.def --scratch $(B14_LAYOUT)/scratch.def --nets $@.new
+	  $(addprefix --cell-lef ,$(SC_LEFS)) --cut-layers $(B14_CUT_LAYERS) -o $(B14_LAYOUT)/patched.def --scratch $(B14_LAYOUT)/scratch.def --nets $@.new
 	@mv $@.new $@
 
 $(B14_LAYOUT)/route.sha: $(B14_LAYOUT)/nets.txt FORCE

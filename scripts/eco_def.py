@@ -4,8 +4,12 @@
     eco_def.py prepare BASE.def --changes LIST --lef TECH.lef -o PATCHED.def \
         --scratch SCRATCH.def --nets NETS.txt
         Applies the change list (NET INSTANCE PIN, or - INSTANCE PIN) to the
-        base's NETS. A net that only gains pins keeps its wire; a net that
-        loses a pin, and every new net, loses its wire and is routed again.
+        base's NETS. A net that only gains pins keeps its wire. A net that
+        loses a pin keeps its wire too, cut at that pin: the pin's via goes,
+        and then every piece of wire that hangs from one point only, on the
+        layers that --cut-layers names (a piece on another layer stops the
+        script, since the change would then reach that layer). Every new net
+        is routed whole.
         PATCHED.def is the base with those nets changed and every other net
         word for word. SCRATCH.def is PATCHED.def with every unchanged net
         moved into SPECIALNETS, its wire written as special wire of the same
@@ -66,6 +70,177 @@ def format_net(name, pins, properties, wire):
         lines.append("      " + wire.strip())
     text = "\n".join(lines)
     return text if text.endswith(";") else text + " ;"
+
+
+def pin_shapes(lefs):
+    """Macro -> size and {pin: [(layer, rectangle in um)]} on M1 and M2."""
+    macros = {}
+    for path in lefs:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+                rects = []
+                for port in re.finditer(r"LAYER\s+(M1|M2)\s*;(.*?)(?=LAYER|END)", pin.group(2), re.S):
+                    rects += [(port.group(1), tuple(map(float, r))) for r in
+                              re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", port.group(2))]
+                pins[pin.group(1)] = rects
+            if size:
+                macros[match.group(1)] = ((float(size.group(1)), float(size.group(2))), pins)
+    return macros
+
+
+def placed_rects(macro, x, y, orient, units):
+    """Pins' rectangles (pin, layer, x1, y1, x2, y2) in DEF units, for a cell
+    placed at x, y."""
+    (width, height), pins = macro
+    out = []
+    for pin, rects in pins.items():
+        for layer, (x1, y1, x2, y2) in rects:
+            if orient == "N":
+                box = (x1, y1, x2, y2)
+            elif orient == "FS":
+                box = (x1, height - y2, x2, height - y1)
+            elif orient == "S":
+                box = (width - x2, height - y2, width - x1, height - y1)
+            elif orient == "FN":
+                box = (width - x2, y1, width - x1, y2)
+            else:
+                raise SystemExit(f"eco_def: orientation {orient} not handled")
+            out.append((pin, layer, x + round(box[0] * units), y + round(box[1] * units),
+                        x + round(box[2] * units), y + round(box[3] * units)))
+    return out
+
+
+def wire_items(wire):
+    """A net's wire as items: (kind, layer, data, text). kind is seg, via or
+    patch; data holds the points."""
+    body = re.sub(r"^\+\s+(ROUTED|FIXED|COVER)\s+", "", wire.strip()).rstrip(";").strip()
+    items = []
+    for path in re.split(r"\bNEW\b", body):
+        text = " ".join(path.split())
+        if not text:
+            continue
+        tokens = re.findall(r"\([^)]*\)|[^\s()]+", text)
+        layer = tokens[0]
+        points, last, via, patch = [], None, None, False
+        for token in tokens[1:]:
+            if token.startswith("("):
+                values = token.strip("()").split()
+                if patch:
+                    continue
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                last = (x, y)
+                points.append(last)
+            elif token == "RECT":
+                patch = True
+            elif token == "TAPER":
+                continue
+            else:
+                via = token
+        if patch:
+            items.append(("patch", layer, tuple(points), text))
+        elif via and len(points) == 1:
+            items.append(("via", via, points[0], text))
+        elif via:
+            raise SystemExit(f"eco_def: wire and via in one path: {text}")
+        else:
+            items.append(("seg", layer, tuple(points), text))
+    return items
+
+
+def via_metals(name):
+    match = re.match(r"VIA(\d)(\d)", name)
+    if not match:
+        raise SystemExit(f"eco_def: via {name} of unknown layers")
+    return f"M{match.group(1)}", f"M{match.group(2)}"
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def on_pin(item, shapes):
+    """Whether a wire item lands on one of the pin shapes (layer, box): a
+    VIA12 in an M1 shape, or a via or a wire end on M2 in an M2 shape."""
+    kind, name, data, _ = item
+    for layer, *box in shapes:
+        if kind == "via":
+            if (layer == "M1" and name.startswith("VIA12")) or (layer == "M2" and name.startswith("VIA23")):
+                if inside(data, box):
+                    return True
+        elif layer == "M2" and name == "M2" and any(inside(point, box) for point in (data[0], data[-1])):
+            return True
+    return False
+
+
+def cut_wire(wire, lost_shapes, cut_layers, kept_shapes=()):
+    """The wire without what lands on the freed pins and the pieces that
+    then hang from one point; a wire end on the M2 shape of a pin that the
+    net keeps holds there. Returns the new wire text and what was removed."""
+    anchors = [(layer, box) for layer, *box in kept_shapes if layer == "M2"]
+
+    def anchored(layer, point):
+        return any(layer == shape_layer and inside(point, box) for shape_layer, box in anchors)
+
+    items = wire_items(wire)
+    removed = []
+    keep = []
+    for item in items:
+        if on_pin(item, lost_shapes):
+            removed.append(item)
+        else:
+            keep.append(item)
+
+    def touches(item, layer, point):
+        kind, name, data, _ = item
+        if kind == "via":
+            return point == data and layer in via_metals(name)
+        if name != layer:
+            return False
+        if kind == "patch":
+            return point == data[0]
+        for (ax, ay), (bx, by) in zip(data, data[1:]):
+            if min(ax, bx) <= point[0] <= max(ax, bx) and min(ay, by) <= point[1] <= max(ay, by):
+                return True
+        return len(data) == 1 and data[0] == point
+
+    changed = True
+    while changed:
+        changed = False
+        for item in list(keep):
+            kind, name, data, _ = item
+            if kind == "via":
+                bottom, top = via_metals(name)
+                ends = [(top, data)] + ([] if bottom == "M1" else [(bottom, data)])
+                # a VIA12 holds on its pin; its top must reach other wire
+                linked = [end for end in ends if anchored(*end)
+                          or any(other is not item and touches(other, *end) for other in keep)]
+                hanging = len(linked) < len(ends) if bottom == "M1" else len(linked) <= 1
+                layers = {top} | ({bottom} if bottom != "M1" else set())
+            elif kind == "patch":
+                hanging = not anchored(name, data[0]) and not any(
+                    other is not item and touches(other, name, data[0]) for other in keep)
+                layers = {name}
+            else:
+                points = {p for other in keep if other is not item
+                          for p in ([other[2]] if other[0] == "via" else other[2])
+                          if touches(item, name, p) and touches(other, name, p)}
+                points |= {p for p in (data[0], data[-1]) if anchored(name, p)}
+                hanging = len(points) <= 1
+                layers = {name}
+            if hanging:
+                if not layers <= set(cut_layers):
+                    raise SystemExit(f"eco_def: cutting would reach {' '.join(sorted(layers))}: {item[3]}")
+                keep.remove(item)
+                removed.append(item)
+                changed = True
+    if not keep:
+        return "", removed
+    return "+ ROUTED " + "\n      NEW ".join(item[3] for item in keep), removed
 
 
 def read_changes(path):
@@ -185,6 +360,7 @@ def prepare(args):
             where[pin] = name
 
     lost, gained, created = set(), set(), []
+    lost_pins = {}
     for net_name, inst, pin in read_changes(args.changes):
         if inst not in components:
             raise SystemExit(f"eco_def: no instance {inst}")
@@ -192,6 +368,7 @@ def prepare(args):
         if old is not None:
             nets[old]["pins"].remove((inst, pin))
             lost.add(old)
+            lost_pins.setdefault(old, []).append((inst, pin))
         if net_name == "-":
             continue
         if net_name not in nets:
@@ -205,10 +382,37 @@ def prepare(args):
     for name in sorted(changed):
         if not nets[name]["pins"]:
             raise SystemExit(f"eco_def: net {name} is left with no pins")
-    route = lost | set(created)
+    route = set(created)
     keep = changed - route
     for name in route:
         nets[name]["wire"] = ""
+    cut_count = 0
+    if lost:
+        macros = pin_shapes(args.cell_lef)
+        places = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                                 text[c1:c2], re.M):
+            places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+        for name in sorted(lost - set(created)):
+            if not nets[name]["wire"]:
+                continue
+            shapes = []
+            for inst, pin in lost_pins[name]:
+                master, x, y, orient = places[inst]
+                pin_shapes_placed = [r[1:] for r in placed_rects(macros[master], x, y, orient, units) if r[0] == pin]
+                if not any(on_pin(item, pin_shapes_placed) for item in wire_items(nets[name]["wire"])):
+                    raise SystemExit(f"eco_def: {name}: no wire found on the freed pin {inst} {pin}")
+                shapes += pin_shapes_placed
+            kept = []
+            for inst, pin in nets[name]["pins"]:
+                if inst in places and places[inst][0] in macros:
+                    master, x, y, orient = places[inst]
+                    kept += [r[1:] for r in placed_rects(macros[master], x, y, orient, units) if r[0] == pin]
+            nets[name]["wire"], removed = cut_wire(nets[name]["wire"], shapes, args.cut_layers.split(","), kept)
+            left = [item for item in wire_items(nets[name]["wire"]) if on_pin(item, shapes)] if nets[name]["wire"] else []
+            if left:
+                raise SystemExit(f"eco_def: {name}: wire still lands on a freed pin: {left[0][3]}")
+            cut_count += len(removed)
 
     def nets_text(names):
         out = []
@@ -246,9 +450,11 @@ def prepare(args):
     open(args.scratch, "w").write(scratch)
     with open(args.nets, "w") as out:
         for name in sorted(changed):
-            out.write(f"{name}\t{'keep' if name in keep else 'route'}\t{len(nets[name]['pins'])}\n")
-    print(f"eco_def: {len(changed)} nets change ({len(keep)} keep their wire and gain pins, {len(route)} are routed "
-          f"again, {len(created)} of them new); {len(held)} nets held as special wire")
+            mode = "route" if name in route else "cut" if name in lost else "keep"
+            out.write(f"{name}\t{mode}\t{len(nets[name]['pins'])}\n")
+    print(f"eco_def: {len(changed)} nets change ({len(keep - lost)} keep their wire and gain pins, "
+          f"{len(lost - set(created))} are cut at their freed pins ({cut_count} pieces of wire removed), "
+          f"{len(route)} new ones are routed); {len(held)} nets held as special wire")
 
 
 def splice(args):
@@ -286,6 +492,8 @@ def main():
     p.add_argument("base")
     p.add_argument("--changes", required=True)
     p.add_argument("--lef", required=True)
+    p.add_argument("--cell-lef", action="append", default=[], help="cell LEFs, for the pins that a net loses")
+    p.add_argument("--cut-layers", default="M1,M2,M3", help="layers on which wire may be cut away")
     p.add_argument("-o", "--output", required=True)
     p.add_argument("--scratch", required=True)
     p.add_argument("--nets", required=True)

@@ -60,6 +60,9 @@ def _block(text, start):
 
 
 def to_python(function):
+    # a constant drives every pattern: 1 is all ones, not the lowest bit
+    if function.strip() in ("1", "0"):
+        return "mask" if function.strip() == "1" else "0"
     expr = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     return re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expr)
 

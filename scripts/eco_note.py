@@ -15,8 +15,9 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    for name in ("title", "changes", "nets", "layers", "map", "timing", "output"):
+    for name in ("title", "changes", "nets", "layers", "map", "timing"):
         parser.add_argument(f"--{name}", required=True)
+    parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     layers = open(args.layers).read()
