@@ -86,13 +86,12 @@
       "+test=settings",
       "+test=tail",
       "+test=stale",
-      "+test=markers",
+      "+test=markers,backpressure",
       "+test=main_reset",
       "+test=reg_reset",
       "+test=both_resets",
       "+test=regs",
-      "+test=pressure",
-      "+test=backpressure"
+      "+test=pressure"
     ],
     "timescale": "1ns/1ps"
   },
