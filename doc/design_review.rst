@@ -547,3 +547,114 @@ The reading found the rest sound: the cluster counts give 1.7% of the placed cel
 3 to 5 um from its bits, the kit has no mux cell and SDFHx1 has only QN, the straps cost little
 room, and a spare flop with D, SE and SI tied low leaves the chains and the change to functional
 mode as they are.
+
+Release 1.4: output back-pressure flag in metal
+-----------------------------------------------
+
+The specification's section on the metal change had an independent reading, by a reviewer who had
+no part in writing it, after the section was committed and before the change was routed. The
+reading took the requirements, the section, the change list, the base's final netlist, DEF, spare
+map and congestion report, the estimate's path report and both RTL copies, and worked a stall on
+the last beat of a frame and on the first beat after reset, a ``STATUS`` read in the cycle that
+the flag sets and a clear in the same cycle as a set, the main reset in the cycle of a stall, the
+crossing from the south spine to the register file at 833 ps, hold at FF beside gated registers,
+the change from shift to functional mode with the flag flop off the chains and its state before
+the first reset, equivalence with a spare flop of another name, LVS with freed tie nets and open
+ties, DRC's sampled windows against the changed nets, and the mask set against ``[frozen]
+layers``. It applied the change list to the base's netlist in memory and ran 1,024 random patterns
+through the cells' functions: the flag's next state, reset priority and polarity, the read path,
+the revision byte and every other register's next state came out as the RTL says. It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Sign-off's DRC runs on 116 of the die's 576 windows of 10 um, drawn the same way for the
+       changed top as for the base; of the windows that the change touches, some were never
+       drawn, and 17 rule classes that stock blocks break are not judged anywhere.
+     - high
+     - Sign-off's DRC was run again with other draws (``--seed``) until every window with a
+       changed shape had been checked; the stock rule classes stay unjudged (open, as in earlier
+       releases). The router's own rule check over the whole changed top adds what it measures.
+     - DRC runs of the record; ``make b14-router-drc``
+   * - C2
+     - The flag clears through the main reset's synchronizer, at the third ``clk`` edge after
+       ``rst_n`` falls; a read acknowledged just after ``rst_n`` falls can still give 1, which the
+       section's wording did not allow.
+     - medium
+     - The section states the rule as the synchronizer delivers it; the bench accepts either value
+       for a read whose access the reset falls into.
+     - specification; changed bench, test ``backpressure``
+   * - C3
+     - The bench cannot know from the ports at which ``clk`` edge a read samples or a clear acts,
+       so an exact prediction of bit 6 near a stall fails falsely or must look inside, which gate
+       simulation cannot.
+     - medium
+     - The bench computes the sampling edge from the register port's handshake (the fourth
+       ``clk`` edge after the request's ``reg_clk`` edge) and checks exactly there, with either
+       value only where a ``clk`` edge coincides with that ``reg_clk`` edge or a reset falls
+       within the access; every ``STATUS`` read of the committed runs was checked exactly. The
+       bench is therefore stricter than "at most two cycles": a change of the port's latency
+       fails it (listed).
+     - changed bench, all 12 runs, RTL and gate level
+   * - C4
+     - How a net that gains pins keeps its wire was not said; ``_04517_`` has wire up to M7 and
+       carries the worst existing path that the change touches.
+     - medium
+     - Such nets stay regular with their wire in the scratch session, and the router adds a
+       branch; the per-layer count shows that nothing of ``_04517_`` on M6 and M7 changed, and
+       ``frozen`` passes on V5 to M9. The router did join ``_04517_``'s branch on its M5 trunk.
+     - ``make b14-masks``; sign-off ``frozen``
+   * - C5
+     - Equivalence must pair ``spare_c23_flop_0`` (then ``spare_c22_flop_0``) with the RTL's
+       ``u_reg_file.backpressure``, and an undecided point fails.
+     - medium
+     - Sign-off's equivalence passed on the changed top against the changed RTL's synthesized
+       netlist, with the spare flop unnamed in the RTL.
+     - sign-off ``equiv``
+   * - C6
+     - The section said the masks up to the first metal were taken as made and then counted M1;
+       and the nine layers came from routing the losing nets whole, while a cut in place was not
+       tried.
+     - medium
+     - The wording is fixed (the base layers are taken as made; M1 is counted for the VIA12
+       landings as sign-off counts them). The cut in place was built and taken: changed shapes
+       above M3 fell from about 500 to 42, but the router still joined three branches on higher wire,
+       so the set stays nine layers as counted.
+     - ``make b14-masks``; the record
+   * - C7
+     - No single M3 or M5 track is free along the crossing, the far-end slew was misquoted as
+       the buffer's output slew, and the spine's congestion lies over the register file.
+     - low
+     - Figures corrected; the routed crossing and its slack come from the flow's extraction and
+       sign-off.
+     - ``make b14-layout`` path report; sign-off ``slack``
+   * - C8
+     - The net finder evaluated a TIEHI as 1 in one pattern only.
+     - low
+     - Fixed: a constant drives every pattern; a target equal to constant 1 now finds the
+       revision's TIEHI nets.
+     - ``make b14-nets``
+   * - C9
+     - Scan capture responses change (``read_hold[6]`` takes the uncontrolled flag in a capture
+       with the ``STATUS`` address), and the untested faults were undercounted.
+     - low
+     - Stated in the section, with about 70 untested stuck-at faults.
+     - specification
+   * - C10
+     - Factual slips: ``net3907`` also carries ``!moved``; ``rev_alt_0`` is 0.7 um away; bit 6
+       is unknown until the synchronized reset arrives.
+     - low
+     - Fixed in the section.
+     - specification
+
+The reading found the rest sound: ``m_rgb_tvalid & !moved`` is high exactly after each stall
+edge, on a frame's last beat and on the first beat after reset alike; the flag flop hangs on an
+ungated leaf and its hold at FF is its own loop; open tie cells and freed tie pins passed LVS in
+the base; the read path leaves every other register's bit 6 as it was.

@@ -1129,7 +1129,8 @@ reshaped) and on one M4 jog of the crossing. The set is therefore **M1, V1, M2, 
 and M5**, nine layers as sign-off counts them, with the layers above M3 carrying a few tens of
 shapes on three nets and everything else of the change on M3 and below; the record gives the
 count on each layer. Routing the losing nets again whole, which the first form of this plan did,
-also gave nine layers, with about ten times as many shapes above M3 (the tie nets' trunks). V5 to
+also gave nine layers, with about ten times as many changed shapes above M3 (the tie nets'
+trunks). V5 to
 V9, M6 to M9, Pad and the base layers (cells, V0) stay as made, and ``[frozen] layers`` names each
 of them.
 

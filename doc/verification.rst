@@ -459,3 +459,40 @@ Not checked here:
   model, and both simulators shifted every chain correctly.
 * The order of the partition's chains, which no chain file records. Their lengths and ends agree
   with the stitch's own report in the placement log.
+
+Release 1.4: the back-pressure flag
+-----------------------------------
+
+The locked bench in ``tb/`` stays the regression of releases 1.1 to 1.3 and still passes on
+release 1.3's RTL (CI, ``b13-top-function``). Release 1.4's bench is ``eco/backpressure_tb.patch``
+on a copy of it, run on the changed RTL by the changed top's configuration, in CI too
+(``b14-top-function``). What the patch changes:
+
+* ``ID`` is expected as 0x44465502.
+* ``STATUS`` bit 6 is predicted from the output port in every run: each ``clk`` edge with
+  ``m_rgb_tvalid`` high and ``m_rgb_tready`` low is a stall, a write of 1 to bit 6 and the main
+  reset clear the prediction, and each ``STATUS`` read is compared at its sampling edge, the fourth
+  ``clk`` edge after the ``reg_clk`` edge that raises the request (two synchronizer stages, the
+  access, the read hold). A read sees stalls up to two edges before that edge; a clear there keeps a
+  stall at the edge before it. Either value is accepted only where a ``clk`` edge coincides with the
+  request's ``reg_clk`` edge or a reset falls within the access; in the committed runs every read
+  was compared exactly. Bits 5:0 keep their comparison with the model's files.
+* The sink gains a hold input that pulls ``m_rgb_tready`` low at once, and the test
+  ``backpressure`` (run after ``markers`` in one run, since sign-off takes at most 12 runs) drives
+  the flag through a one-cycle stall, a long stall with a read and a clear in it, reads and
+  clears with one stall at each offset from three edges before the sampling edge to one after,
+  a set and a clear together, 32 read and clear pairs under random back-pressure, a main reset
+  with the flag set and a stall at the reset's first edge, and a whole run without back-pressure
+  that must leave the flag 0.
+
+Sign-off's mutant draw took no mutant from the flag's lines at its default seed, and one at seed 2
+(``status_write`` inverted), which the ``backpressure`` run caught. In a separate scratch run, 37
+further mutants of the flag's RTL lines (each stuck, inverted and operator change of the new
+register line, its reset, the read multiplexer's bit, the write data index, the stall term and the
+revision bits) ran through all 12 runs in Verilator and were all caught; that run is not a make
+target.
+
+Weak points: the bench uses the RTL's exact latencies, so it is stricter than the interface's "at
+most two cycles", and a change of the register port's latency would fail it rather than pass; the
+tolerance windows (a coincident edge, a reset within a ``STATUS`` access) are not exercised by the
+committed runs, and were tried only in a scratch run at 14 reset offsets.

@@ -11,6 +11,7 @@ B14_DIR ?= $(B14)
 B14_PATCHES := $(B13_PATCHES) eco/backpressure_flag.patch
 B14_TB_PATCH := eco/backpressure_tb.patch
 B14_CHANGES := eco/backpressure_flag.eco
+B14_DRC_THREADS ?= 4
 B14_VARS = $(subst $(B13),$(B14),$(B13_VARS)) ECO_PATCHES='$(B14_PATCHES)' TOP_PART_VIEWS=$(B13)/part RESET_PLUSARGS=+id=44465502 \
   B14_DIR=$(B14)
 b14_make = $(MAKE) --no-print-directory $(B14_VARS) $(1)
@@ -129,7 +130,8 @@ runs/b14_top.png: $(B14)/layout/spare_map.tsv $(B14)/layout/6_final.def scripts/
 b14-masks: $(B14)/layout/layers.txt
 
 $(B14)/layout/layers.txt: $(B14)/layout/6_final.def scripts/eco_layers.py
-	python3 scripts/eco_layers.py $(B13)/top/6_final.def $(B14)/layout/6_final.def --lef $(TECH_LEF) > $@.new \
+	python3 scripts/eco_layers.py $(B13)/top/6_final.def $(B14)/layout/6_final.def --lef $(TECH_LEF) \
+	  --windows $(B14)/layout/windows.txt > $@.new \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -195,3 +197,47 @@ signoff-1.4:
 	  $(call signoff_step,scan-shift-top,b14-scan-shift-top) \
 	  $(call signoff_step,scan-shift-top-fails,b14-scan-shift-top-fails) \
 	  $(call signoff_step,handoff-1.4,handoff-1.4)
+
+# ROUTER'S RULE CHECK
+# The router's own rules over the whole changed top; sign-off's deck runs on
+# sampled windows. It must report no violation.
+.PHONY: b14-router-drc
+b14-router-drc: b14-layout
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(B14_DRC_THREADS) ECO_OUT=$(B14)/layout \
+	  $(PNR_RUN) flow/top/eco_drc.tcl > $(B14)/layout/check_drc.log 2>&1 || { tail -20 $(B14)/layout/check_drc.log; exit 1; }
+	@grep -a 'Number of violations' $(B14)/layout/check_drc.log | tail -1
+	@grep -aq 'Number of violations = 0\.' $(B14)/layout/check_drc.log || { echo "the router's rule check found violations"; exit 1; }
+
+# THE BASE'S IR DROP
+# Release 1.2's and release 1.3's top sign-off runs compared: where the drop
+# rose, and the power in the one-row strips beside the banks where it did.
+.PHONY: b14-ir-cause
+b14-ir-cause:
+	python3 scripts/ir_compare.py --before $(BUILD)/signoff/dfu_top_1200 $(G1200)/top/6_final.def \
+	  --after $(BUILD)/signoff/dfu_top_1200_base $(B13)/top/6_final.def --strip 122 152 69 72.6 --strip 125 152 168 172
+
+# DRC OF THE CHANGED WINDOWS
+# Sign-off's deck runs on sampled windows; two more draws of the changed
+# top, each a run of its own, and the windows of all three runs against the
+# windows that hold a changed shape. The check must refuse a window that no
+# run drew (one outside the die).
+.PHONY: b14-drc-windows b14-drc-windows-fails
+B14_DRC_SEEDS := 1 2
+
+b14-drc-windows: b14-masks
+	@test -f $(B14_SIGNOFF_RUN)/report.json || { echo "the changed top's sign-off run is missing"; exit 1; }
+	@for seed in $(B14_DRC_SEEDS); do \
+	  signoff run signoff/dfu_top_1200_rev2.toml --only drc --seed $$seed -j $(B13_SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/dfu_top_1200_rev2_drc$$seed > $(B14)/layout/drc_seed$$seed.log 2>&1 & done; wait
+	@for seed in $(B14_DRC_SEEDS); do grep -a '^SIGNOFF\|drc ' $(B14)/layout/drc_seed$$seed.log | tail -2; \
+	  grep -aq '^PASS  drc' $(B14)/layout/drc_seed$$seed.log || { echo "DRC with seed $$seed did not pass"; exit 1; }; done
+	$(PYTHON_EXE) scripts/drc_windows.py --touched $(B14)/layout/windows.txt $(B14_SIGNOFF_RUN) \
+	  $(foreach seed,$(B14_DRC_SEEDS),$(BUILD)/signoff/dfu_top_1200_rev2_drc$(seed))
+
+b14-drc-windows-fails:
+	@{ cat $(B14)/layout/windows.txt; echo "30 30"; } > $(B14)/layout/windows_broken.txt
+	@if $(PYTHON_EXE) scripts/drc_windows.py --touched $(B14)/layout/windows_broken.txt $(B14_SIGNOFF_RUN) \
+	    $(foreach seed,$(B14_DRC_SEEDS),$(BUILD)/signoff/dfu_top_1200_rev2_drc$(seed)) > $(B14)/layout/windows_broken.out; then \
+	  cat $(B14)/layout/windows_broken.out; echo "the window check passed a window that no run drew"; exit 1; fi
+	@tail -1 $(B14)/layout/windows_broken.out
+	@echo "the window check refused a window that no run drew, as it must"

@@ -53,7 +53,11 @@ def elements(text):
             layer = tokens[0]
             last = None
             points = []
+            after_rect = False
             for token in tokens[1:]:
+                if token.startswith("(") and after_rect:
+                    after_rect = False
+                    continue
                 if token.startswith("("):
                     values = token.strip("()").split()
                     x = last[0] if values[0] == "*" else values[0]
@@ -61,7 +65,7 @@ def elements(text):
                     last = (x, y)
                     points.append(last)
                 elif token in ("RECT",):
-                    continue
+                    after_rect = True
                 elif token in ("TAPER",):
                     continue
                 else:
@@ -80,6 +84,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--windows", help="file for the 10 um squares that hold a changed shape, x y a line")
     args = parser.parse_args()
     start_text = open(args.start).read()
     final_text = open(args.final).read()
@@ -88,6 +93,7 @@ def main():
     after = elements(nets_section(final_text))
     added, removed = Counter(), Counter()
     nets = set()
+    squares = set()
     unknown = set()
     for name in set(before) | set(after):
         old, new = before.get(name, set()), after.get(name, set())
@@ -96,6 +102,10 @@ def main():
         nets.add(name)
         for counter, items in ((added, new - old), (removed, old - new)):
             for item in items:
+                points = [item[2]] if item[0] in ("via", "rect") else list(item[2])
+                for point in points:
+                    if point and all(str(v).lstrip("-").isdigit() for v in point):
+                        squares.add((int(point[0]) // 10000, int(point[1]) // 10000))
                 if item[0] == "via":
                     layers = vias.get(item[1])
                     if not layers:
@@ -112,7 +122,12 @@ def main():
     print(f"{'layer':6s} {'added':>6s} {'removed':>8s}")
     for layer in order:
         print(f"{layer:6s} {added[layer]:6d} {removed[layer]:8d}")
-    print(f"eco_layers: {len(nets)} nets changed; layers changed ({len(order)}): {' '.join(order)}")
+    if args.windows:
+        with open(args.windows, "w") as out:
+            for x, y in sorted(squares):
+                out.write(f"{x} {y}\n")
+    print(f"eco_layers: {len(nets)} nets changed, in {len(squares)} squares of 10 um; "
+          f"layers changed ({len(order)}): {' '.join(order)}")
     return 0
 
 
