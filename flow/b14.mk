@@ -142,7 +142,7 @@ $(B14)/layout/layers.txt: $(B14)/layout/6_final.def scripts/eco_layers.py
 .PHONY: b14-top-signoff handoff-1.4 signoff-1.4
 B14_SIGNOFF_ARGS ?=
 
-b14-top-signoff: b14-rtl b14-top-synth b14-layout b14-gds
+b14-top-signoff: b14-rtl b14-top-synth b14-layout b14-gds b14-overlap
 	+@$(call b13_make,part-views)
 	@test -f $(BUILD)/signoff/dfu_part_1200_base/report.json || { echo "the base's partition sign-off run is missing"; exit 1; }
 	signoff run signoff/dfu_top_1200_rev2.toml -j $(B13_SIGNOFF_JOBS) $(B14_SIGNOFF_ARGS) --out $(B14_SIGNOFF_RUN)
@@ -185,6 +185,9 @@ signoff-1.4:
 	  $(call signoff_step,check-spares,b14-check-spares) \
 	  $(call signoff_step,check-spares-fails,b14-check-spares-fails) \
 	  $(call signoff_step,masks,b14-masks) \
+	  $(call signoff_step,router-drc,b14-router-drc) \
+	  $(call signoff_step,drc-windows,b14-drc-windows) \
+	  $(call signoff_step,drc-windows-fails,b14-drc-windows-fails) \
 	  $(call signoff_step,flat-timing,b14-flat-timing) \
 	  $(call signoff_step,check-port-budgets,b14-check-port-budgets) \
 	  $(call signoff_step,check-port-budgets-fails,b14-check-port-budgets-fails) \
@@ -241,3 +244,12 @@ b14-drc-windows-fails:
 	  cat $(B14)/layout/windows_broken.out; echo "the window check passed a window that no run drew"; exit 1; fi
 	@tail -1 $(B14)/layout/windows_broken.out
 	@echo "the window check refused a window that no run drew, as it must"
+
+# OVERLAPS
+# The changed top against the partitions' polygons, which sign-off's
+# placement and macro checks compare as boxes.
+.PHONY: b14-overlap
+b14-overlap: b14-layout
+	python3 scripts/check_overlap.py $(B14)/layout/6_final.def --lef $(B13)/part/dfu_part.lef --lef $(LEF_DIR)/$(BANK_MACRO).lef \
+	  $(addprefix --lef ,$(SC_LEFS)) > $(B14)/layout/final_overlap.txt || { cat $(B14)/layout/final_overlap.txt; exit 1; }
+	@tail -1 $(B14)/layout/final_overlap.txt
