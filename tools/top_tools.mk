@@ -25,3 +25,10 @@ TOP_CTS_HOOK := tools/top_cts.tcl
 # EXTRACTION
 # Timing sees extracted wires at once, without a SPEF round trip.
 TOP_EXTRACT_ARGS := -for_timing
+
+# METAL CHANGE
+# The router's own steps for the change's scratch route, its wiring check on
+# the spliced database, and its rule check over the whole changed top.
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+ECO_CHECK_HOOK := tools/eco_check.tcl
+ECO_DRC_TCL := tools/eco_drc.tcl
