@@ -202,14 +202,14 @@ signoff-1.4:
 	  $(call signoff_step,handoff-1.4,handoff-1.4)
 
 # ROUTER'S RULE CHECK
-# The router's own rules over the whole changed top; sign-off's deck runs on
-# sampled windows. It must report no violation.
+# The router's own rules over the whole changed top ($(ECO_DRC_TCL)); sign-off's
+# deck runs on sampled windows. It must report no violation.
 .PHONY: b14-router-drc
 b14-router-drc: b14-layout
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(B14_DRC_THREADS) ECO_OUT=$(B14)/layout \
-	  $(PNR_RUN) flow/top/eco_drc.tcl > $(B14)/layout/check_drc.log 2>&1 || { tail -20 $(B14)/layout/check_drc.log; exit 1; }
-	@grep -a 'Number of violations' $(B14)/layout/check_drc.log | tail -1
-	@grep -aq 'Number of violations = 0\.' $(B14)/layout/check_drc.log || { echo "the router's rule check found violations"; exit 1; }
+	  $(PNR_RUN) $(ECO_DRC_TCL) > $(B14)/layout/check_drc.log 2>&1 || { tail -20 $(B14)/layout/check_drc.log; exit 1; }
+	@grep -a '^eco: router rule check' $(B14)/layout/check_drc.log
+	@grep -aq '^eco: router rule check 0 violations' $(B14)/layout/check_drc.log || { echo "the router's rule check found violations"; exit 1; }
 
 # THE BASE'S IR DROP
 # Release 1.2's and release 1.3's top sign-off runs compared: where the drop

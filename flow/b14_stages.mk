@@ -45,11 +45,12 @@ $(B14_LAYOUT)/nets.txt: $(B14_LAYOUT)/prepare.sha
 	@mv $@.new $@
 
 $(B14_LAYOUT)/route.sha: $(B14_LAYOUT)/nets.txt FORCE
-	$(call write_stamp,$(B14_LAYOUT)/nets.txt $(B14_LAYOUT)/scratch.def flow/top/eco_route.tcl $(TOP_PART_LEF),$(B14_ECO_LAYERS) $(B14_DESIGN_LAYERS) $(B14_ECO_THREADS))
+	$(call write_stamp,$(B14_LAYOUT)/nets.txt $(B14_LAYOUT)/scratch.def flow/top/eco_route.tcl $(ECO_ROUTE_HOOK) $(TOP_PART_LEF),$(B14_ECO_LAYERS) $(B14_DESIGN_LAYERS) $(B14_ECO_THREADS))
 
 $(B14_LAYOUT)/routed.def: $(B14_LAYOUT)/route.sha
 	cd $(B14_LAYOUT) && PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(B14_ECO_THREADS) PART_LEF=$(abspath $(TOP_PART_LEF)) \
 	  ECO_SCRATCH=scratch.def ECO_NETS=nets.txt ECO_OUT=. ECO_LAYERS=$(B14_ECO_LAYERS) ECO_DESIGN_LAYERS=$(B14_DESIGN_LAYERS) \
+	  ECO_ROUTE_HOOK=$(if $(ECO_ROUTE_HOOK),$(abspath $(ECO_ROUTE_HOOK))) \
 	  $(PNR_RUN) $(abspath flow/top/eco_route.tcl) > route.log 2>&1 || { tail -30 route.log; exit 1; }
 	@grep -a '^eco:' $(B14_LAYOUT)/route.log
 	@test ! -s $(B14_LAYOUT)/route_drc.rpt || { echo "the router left markers: $(B14_LAYOUT)/route_drc.rpt"; exit 1; }
@@ -58,8 +59,8 @@ $(B14_LAYOUT)/6_final.def: $(B14_LAYOUT)/routed.def scripts/eco_def.py
 	python3 scripts/eco_def.py splice $(B14_LAYOUT)/patched.def $(B14_LAYOUT)/routed.def --nets $(B14_LAYOUT)/nets.txt -o $@.new
 	@mv $@.new $@
 
-$(B14_LAYOUT)/6_final.odb: $(B14_LAYOUT)/6_final.def flow/top/eco_db.tcl
-	$(B14_PNR_ENV) ECO_DEF=$(B14_LAYOUT)/6_final.def $(PNR_RUN) flow/top/eco_db.tcl > $(B14_LAYOUT)/db.log 2>&1 \
+$(B14_LAYOUT)/6_final.odb: $(B14_LAYOUT)/6_final.def flow/top/eco_db.tcl $(ECO_CHECK_HOOK)
+	$(B14_PNR_ENV) ECO_DEF=$(B14_LAYOUT)/6_final.def ECO_CHECK_HOOK=$(ECO_CHECK_HOOK) $(PNR_RUN) flow/top/eco_db.tcl > $(B14_LAYOUT)/db.log 2>&1 \
 	  || { tail -30 $(B14_LAYOUT)/db.log; exit 1; }
 	@grep -a '^eco:' $(B14_LAYOUT)/db.log
 

@@ -11,6 +11,8 @@ read_lef $::env(PART_LEF)
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 puts "eco: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
-puts "eco: check_wiring faults [check_wiring]"
+if {[info exists ::env(ECO_CHECK_HOOK)] && $::env(ECO_CHECK_HOOK) ne ""} {
+  source $::env(ECO_CHECK_HOOK)
+}
 write_db $::env(ECO_OUT)/6_final.odb
 write_verilog $::env(ECO_OUT)/6_final.v

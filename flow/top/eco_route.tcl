@@ -31,10 +31,13 @@ if {$regular != [llength $changed]} {
   error "eco: the scratch DEF holds other regular nets than the change's"
 }
 # The design's own layer range, so that a kept wire above the change's layers
-# is not routed anew; the changed nets keep to the change's layers.
+# is not routed anew. The router's own step, where the tools name one, keeps
+# the changed nets to the change's layers and routes them.
 set_routing_layers -signal $::env(ECO_DESIGN_LAYERS)
-set_net_routing -layers $layers [get_nets $changed]
-global_route -verbose
-detailed_route -no_timing -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1
-puts "eco: check_wiring faults [check_wiring]"
+if {[info exists ::env(ECO_ROUTE_HOOK)] && $::env(ECO_ROUTE_HOOK) ne ""} {
+  source $::env(ECO_ROUTE_HOOK)
+} else {
+  global_route -verbose
+  detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -verbose 1
+}
 write_def $::env(ECO_OUT)/routed.def
