@@ -107,6 +107,22 @@ dfu_top_1200_base,setup_slack_ns,0.029029
 dfu_top_1200_base,synth_cells,21627
 dfu_top_1200_base,timed_endpoints,20152
 dfu_top_1200_base,wire_length_um,226667
+dfu_top_1200_rev2,bench_cycles,136564
+dfu_top_1200_rev2,bench_rgb_pixels_per_kcycle,997.9
+dfu_top_1200_rev2,bench_splat_pixels_per_kcycle,1000
+dfu_top_1200_rev2,cell_area_um2,4022.05
+dfu_top_1200_rev2,core_area_um2,57484.9
+dfu_top_1200_rev2,die_area_um2,57484.9
+dfu_top_1200_rev2,excepted_endpoints,551
+dfu_top_1200_rev2,exceptions,10
+dfu_top_1200_rev2,hold_slack_ns,0.008199
+dfu_top_1200_rev2,max_delays_ns,10.833
+dfu_top_1200_rev2,period_ns,0.833
+dfu_top_1200_rev2,power_mw,111.32
+dfu_top_1200_rev2,setup_slack_ns,0.029592
+dfu_top_1200_rev2,synth_cells,21592
+dfu_top_1200_rev2,timed_endpoints,20154
+dfu_top_1200_rev2,wire_length_um,226944
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000
