@@ -376,3 +376,27 @@ Step                                                  Checks
 Every step runs even when an earlier one failed, with its log in ``build/checks``. The last line
 counts the steps that passed and failed, and the target fails if any step did. ``check-utilization``
 fails while the partition's starting utilization stays open.
+
+Release 1.4: what changes for integration
+-----------------------------------------
+
+Release 1.4 is release 1.3's top changed in metal only, with release 1.3's partition. For the
+SoC:
+
+* The register map gains ``STATUS`` bit 6, output back-pressure (interface specification), and
+  ``ID`` reads 0x44465502. Software that wrote ones to ``STATUS`` to clear it now clears bit 6
+  too; a read of bit 6 was 0 before.
+* The die, pins, pin order, ports, clocks, modes, constraint set, budget set, power grid and
+  partition views are release 1.3's; sign-off's ``frozen`` check compares the changed top with
+  release 1.3's final DEF and passes on the base layers, pins, outline, ports and clock tree.
+* Masks: M1 to M5 and V1 to V4 change (M1 by via landings within the cells' pins); the base
+  layers, V5 to V9 and M6 to M9 are release 1.3's. ``make handoff-1.4`` writes a change note with
+  the shapes added and removed on each layer, the changed nets, the spare cells taken into use
+  and each changed net's slack.
+* Scan: the chains and their order are release 1.3's. The flag's register is a spare flop off
+  the chains, and ``read_hold[6]`` now captures it in a capture cycle with the ``STATUS`` address
+  selected, so that bit's capture must be masked or the patterns generated again; about 70
+  stuck-at faults of the flag's logic are not tested by scan.
+* Hand-off: ``build/handoff_1.4`` holds the changed top's database, DEF, netlist and GDS, its
+  spare map with the used cells marked, the change list and the change note, and the partition's
+  DEF, GDS, LEF, spare map and constraint set.

@@ -81,3 +81,8 @@ top-base-3,base sign-off,0.0,0.0,7.3,0,0,4028,26201,-,239.76 x 239.76,release_1_
 flat-base-3,flat timing,0.0,0.0,7.3,-,-,-,-,-,-,release_1_3.rst
 top-base-4,base sign-off,0.0,0.0,8.2,0,0,4022,26117,-,239.76 x 239.76,release_1_3.rst
 flat-base-4,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,release_1_3.rst
+top-rev2-1,metal change (first form),0.0,0.0,8.2,-,0,4022,26117,-,239.76 x 239.76,release_1_4.rst
+flat-rev2-1,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,release_1_4.rst
+top-rev2-2,metal change (cut trial),0.0,0.0,8.2,-,-,4022,26117,-,239.76 x 239.76,release_1_4.rst
+top-rev2-3,metal change sign-off,0.0,0.0,8.2,0,0,4022,26117,-,239.76 x 239.76,release_1_4.rst
+flat-rev2-2,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,release_1_4.rst
