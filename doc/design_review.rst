@@ -552,8 +552,8 @@ Release 1.4: output back-pressure flag in metal
 -----------------------------------------------
 
 The specification's section on the metal change had an independent reading, by a reviewer who had
-no part in writing it, after the section was committed and before the change was routed. The
-reading took the requirements, the section, the change list, the base's final netlist, DEF, spare
+no part in writing it, after the section was committed; the first form of the change was routed
+while the reading went on, and the reading did not see that layout. The reading took the requirements, the section, the change list, the base's final netlist, DEF, spare
 map and congestion report, the estimate's path report and both RTL copies, and worked a stall on
 the last beat of a frame and on the first beat after reset, a ``STATUS`` read in the cycle that
 the flag sets and a clear in the same cycle as a set, the main reset in the cycle of a stall, the
