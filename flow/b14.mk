@@ -154,6 +154,7 @@ B14_HANDOFF := $(BUILD)/handoff_1.4
 
 handoff-1.4: b14-spare-map b14-masks
 	+@$(call b13_make,$(B13)/part/route/route.def part-gds)
+	+@$(MAKE) --no-print-directory $(B13)/part/spare_map.tsv
 	@rm -rf $(B14_HANDOFF) && mkdir -p $(B14_HANDOFF)/dfu_top $(B14_HANDOFF)/dfu_part/constraints
 	@python3 scripts/eco_note.py --title "dfu_top release 1.4: output back-pressure flag and revision 0x02 in metal" \
 	  --changes $(B14_CHANGES) --nets $(B14)/layout/nets.txt --layers $(B14)/layout/layers.txt \
