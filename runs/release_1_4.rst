@@ -190,6 +190,19 @@ an LVT BUFx12f leaf (19.2 uW, 15.5 uW in RVT before) and 73 registers (50 before
 34.6. The whole top's power is the same (111.3 mW against 111.1 mW): the drop rose because more
 current is drawn in strips that the grid feeds only along their rails, not because more is drawn.
 
+Clean checkout
+--------------
+
+A clean clone of commit 8653c71 ran ``make signoff-1.4``: ``checks: 20 passed, 0 failed``.
+It built release 1.3's base from synthesis (final DEFs 439ada59 and 0744bc56, release 1.3's
+recorded checksums), applied the change (DEF 605e2a4e, the working build's), and gave the
+figures above: partition SIGNOFF PASS (28 passed), changed top SIGNOFF OPEN (28 passed; open:
+placement, macros), flat +23.9 / +8.2 ps, port budgets least margin 10.4 ps, 21 of 21 changed
+windows drawn by the three DRC runs. The clone has no lock folder beside it, so sign-off's lock
+check is not applicable there; CI runs it. An earlier clean clone of 44d79f3 gave the same
+layouts and 19 passed, 1 failed: the hand-off copied the base partition's spare map, which a clean
+checkout had not written; 8653c71 writes it.
+
 Runs
 ----
 

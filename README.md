@@ -38,7 +38,13 @@ its layout; equivalence with the changed RTL, the changed bench (`eco/backpressu
 RTL and final netlist, coverage and mutants pass. Every new path meets (the crossing +373.0 ps
 setup and +168.3 ps hold, the read hold +66.1 and +43.6 ps, on the flow's extraction); flat timing
 passes with +23.9 ps and +8.2 ps, every port within the budget set by 10.4 ps. The figures come
-from top-rev2-3 and flat-rev2-2 of commit 44d79f3.
+from top-rev2-3 and flat-rev2-2 of commit 44d79f3. A clean clone of commit 8653c71 ran
+`make signoff-1.4`: 20 passed, 0 failed, the partition SIGNOFF PASS and the changed top SIGNOFF
+OPEN on the 'tool:' rows only, with the same figures; it rebuilt release 1.3's DEFs with their
+recorded checksums (partition 439ada59, top 0744bc56) and the changed top's DEF equal to the
+working build's (605e2a4e). An earlier clean clone of 44d79f3 gave the same layouts and failed
+only the hand-off, on the base partition's spare map, mended in 8653c71. CI passed from a clean
+clone of 44d79f3 (18 passed, 0 failed, about 23 minutes).
 
 Open or weak for release 1.4: the two 'tool:' rows; nine masks change as sign-off counts them (M1
 to M5 and V1 to V4), 42 shapes above M3 where the router joined three nets' own wire, not the
