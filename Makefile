@@ -407,6 +407,7 @@ ifndef G1200_STAGE
 -include flow/g1200.mk
 -include flow/b13.mk
 -include flow/b14.mk
+-include flow/b15.mk
 endif
 -include flow/b14_stages.mk
 

@@ -1194,3 +1194,298 @@ derate, so every margin at a macro pin is an estimate. A target missed after thr
 well-founded attempts stays open with its best figure and what limits it; no limit is changed.
 
 
+
+Release 1.5: 1333 MHz grade
+---------------------------
+
+Release 1.5 is a speed grade of release 1.4: release 1.4's function (``STATUS`` bit 6, ``ID``
+0x44465502) at 1333 MHz (750 ps), in release 1.1's footprint, with spare cells and the revision
+field as in release 1.3. Both levels are built again from synthesis at 750 ps, by release 1.3's
+method, in a build folder of their own (``build/b15``), from release 1.4's RTL with three more
+patches for speed. The locked testbench is release 1.4's. Every other limit of the 1200 MHz grade
+holds: 30 and 8 ps of uncertainty, the stream and register port delays in absolute time (470, 420
+and 380 ps, 4 ns), ``reg_clk`` and shift at 10 ns, the IR, layer, cell, throughput and die-area
+limits. The specification's bounds stay: a merge into the cell in flight takes one cycle, a pixel
+accepted reaches its cell within 10 cycles, and both streams carry at least 990 beats a kcycle.
+
+Paths at 750 ps
+~~~~~~~~~~~~~~~
+
+Release 1.4's signed-off layouts (release 1.3's partition and release 1.4's changed top) were timed
+at 750 ps at SS with 5% OCV and 30 ps of uncertainty, on sign-off's parasitics with propagated
+clocks, the partition against the grade's budget set below, and each endpoint's worst path put into
+its class (``make b15-paths-before``):
+
+==============================  ==========  ==========  ==========  ====================================
+Class                           Partition   Top         Flat        Worst path and what it is short of
+==============================  ==========  ==========  ==========  ====================================
+Blur                            -53.5, 74               -48.8, 288  ``radius`` to ``request_weight``:
+                                                                    16 stages, the tap distance, its
+                                                                    tap select and a 4 by 4 product
+Register to window macro        -50.4, 14               -35.4, 40   ``merge_cell`` to the macro's write
+                                                                    pins, 13 stages and the macro's
+                                                                    derated setup
+Read-modify-write, other        -47.3, 36               -42.2, 124  ingress colour to
+                                                                    ``contribution_value``, 22 stages
+Merge loop                      -39.5, 39               -32.0, 148  ``merge_remainder`` to
+                                                                    ``merge_word``: 24 stages, the
+                                                                    fraction's carry into the 16-bit add
+Normalization divider           -35.7, 87               -32.0, 312  ``remainder`` to ``remainder``,
+                                                                    21 stages
+Window clear and schedule       -23.1, 16               -16.8, 48   ingress width to ``clear_pending``
+Input streams                               -57.8, 69   -59.1, 67   ``s_splat_tuser`` to ``row_count``:
+                                                                    470 ps outside, 9 stages, the
+                                                                    capture clocked 66 to 69 ps ahead
+                                                                    of the mean arrival
+Slicer                                      -55.1, 199  -51.1, 196  ``corner_weight_x`` to ``blend_x``,
+                                                                    19 stages
+Slicer divider                              -46.7, 174  -39.1, 105  ``divisor`` to ``remainder``,
+                                                                    17 stages
+Bank read to register                       -34.1, 6    -30.6, 6    bank to ``corner_step``, 14 stages
+Compositor                                  -25.6, 17   -20.2, 13   ``operand`` to ``product``,
+                                                                    17 stages
+Output stream                               -24.3, 6    -25.5, 7    ``m_rgb_tready`` to ``m_rgb_tuser``:
+                                                                    380 ps outside, 9 stages, the
+                                                                    capture 70 ps ahead of the mean
+Register port                               -16.9, 1                ``access_addr`` to ``read_hold``,
+                                                                    10 stages (release 1.4's flag term)
+Scan ports in functional mode               -2.9, 1     -2.6, 2     ``scan_in`` with 40% of the period
+                                                                    outside
+==============================  ==========  ==========  ==========  ====================================
+
+Each cell gives the worst slack in ps and the number of failing endpoints: 266 in the partition,
+473 at the top and 1,356 flat. No path fails in the other classes (window macro read, the spine
+stations and the pixel broadcast, the record hand-off, scan in shift mode, the register port's
+4 ns budgets, the resets). Hold does not depend on the period.
+
+Release 1.4's ports were timed the same way against the grade's budget set (``make
+b15-ports-before``, flat, SS and FF): every port of the four copies is within it by at least
+10.4 ps, and the table under Budgets gives the top's side.
+
+Synthesis at 750 ps
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL, unchanged, synthesized at 750 ps (``make b15-estimate``) meets the period by
+synthesis's own layout estimate with 0 ps to spare in the partition (7,870 cells) and 1 ps at the
+top (23,031 cells), for 0.3% and 0.6% more cell area than release 1.3's synthesis at 833 ps. Placed by the grade's flow
+(``make b15-estimate-part-place b15-estimate-top-place``), with ideal clocks and wires estimated
+from placement, the partition keeps +9.2 ps and the top +22.3 ps, at 16.0% SLVT in the partition.
+Endpoints below +50 ps by class (``make b15-paths-estimate``):
+
+==============================  ===================  ============================================
+Class                           Worst, endpoints     Worst path
+==============================  ===================  ============================================
+Merge loop                      +9.2, 39             ``contribution_value`` to ``merge_word``,
+                                                     21 stages
+Read-modify-write, other        +17.2, 20            ingress fraction to ``contribution_value``
+Blur                            +19.2, 32            ``capture_weight`` to ``product_high``
+Normalization divider           +37.0, 7             ``divisor`` to ``remainder``
+Slicer                          +22.3, 139           ``blend_y`` to ``blend_z``, 24 stages
+Input streams                   +24.4, 30            ``s_splat_tuser`` to ``row_count``, with an
+                                                     ideal clock
+Slicer divider                  +28.0, 32            ``divisor_triple`` to ``remainder``
+Compositor                      +28.7, 3             ``scale`` to ``product``
+Bank read to register           +32.6, 7             bank to ``corner_step``
+==============================  ===================  ============================================
+
+In release 1.3 the placed figures were no better than the signed-off ones (partition +25.8 ps
+placed and +35.4 ps at sign-off; top +23.1 and +29.0 ps), because the repair on extracted wires
+gave back what the tree took. So synthesis and Vt close the arithmetic classes at 750 ps (blur, normalization
+divider, read-modify-write, slicer, slicer divider, compositor, bank read, window and schedule, the
+register port), and repair may use SLVT up to the 25% cap. Three classes need RTL:
+
+* The input streams. With an ideal clock they keep +24.4 ps, but the layouts clock the capture
+  registers 66 to 69 ps ahead of the mean arrival at which the 470 ps count, and nine stages of
+  acceptance logic lie between the port and the counters. Synthesis cannot win 60 ps there.
+* The merge loop, which binds the block (below): +9.2 ps with an ideal clock, where the partition's
+  gated merge branch has cost up to 47.5 ps of skew before (Release 1.2).
+* The record hand-off: the partition's record outputs need 217 to 231 ps of their side and the
+  top took up to 498 ps on release 1.4's layout at 750 ps, which leaves no budget that both sides
+  meet with their spreads in 720 ps.
+
+The output stream's worst path (``m_rgb_tready`` into the output register's enable, 9 stages) meets
+with an ideal clock by more than 50 ps; its capture is clocked 70 ps early in the layouts, and
+synthesis at 750 ps builds the enable's fan-out for the period. It is left to synthesis, and the
+first layout judges it.
+
+RTL changes
+~~~~~~~~~~~
+
+Three patches, applied in this order after release 1.4's (``eco/window_clock_gates.patch``,
+``eco/revision_field.patch``, ``eco/backpressure_flag.patch``), each with the class it closes in
+its header:
+
+======================  ===========================================  =====================  ==============
+Patch, class            Change                                       Cycles                 Area
+======================  ===========================================  =====================  ==============
+``stream_slices``,      a register slice at each stream input        splat beat to cell 7   114 flops,
+input streams           (``dfu_stream_slice``: an output register    (6 before, 10          about 45 um2
+                        and a skid register, ready a register),      allowed); depth beat
+                        42 bits of splat, 12 of depth                to pixel one more
+``record_arrival``,     the compositor takes the fetched copy's      one more a record      41 flops and a
+record hand-off         record and valid into an arrival register    (about 13 a record,    clock gate,
+                        before any logic, clocked in the arrival     8 records a column)    about 15 um2
+                        phase only
+``merge_split``,        the merge sum formed for a hit (on the       merge in one cycle,    8 more 16-bit
+merge loop              merge register, with and without the         as before              adds a copy,
+                        fraction's carry) and for a miss (on the                            about 25 um2
+                        forwarded word or the read data) side by
+                        side, the hit selecting last
+======================  ===========================================  =====================  ==============
+
+Back-pressure. The slice holds its beat in the output register while the splat or depth logic
+behind it is not ready, takes one more beat into the skid register, and lowers the port's ready on
+the next edge; when the logic takes the held beat, the skid beat moves up and ready rises again on
+the next edge. It passes one beat a clock and drops none, as the stream rules ask. The port's ready
+is low from the third edge of a main reset and for two edges after it, as before: the slice's ready
+is a register on the main reset, like the one it replaces. The beats in the slice at a main reset
+are dropped with every other beat in flight. The record hand-off keeps its request and answer (one
+record a request): the partition holds the record after its one-cycle valid, so the arrival
+register sees the same record on every edge of the arrival phase. No output stage is added:
+``m_rgb`` and ``STATUS`` bit 6 are release 1.4's, the flag set by a ``clk`` edge at which the port
+holds a beat back.
+
+Cycles. A splat beat is taken by the slice at edge 0, reaches the input register and counters at
+edge 1, decode at 2, the centre station at 3, the partition's input register at 4, the contribution
+register at 5, the merge register at 6 and is written at edge 7: 7 cycles at every copy, against
+the 10 allowed. Throughput is unchanged: both slices pass a beat a clock, the compositor needs
+about 13 cycles a record, 104 a column and 6,240 a grid row of 60 columns, against the 245,760
+splat beats of a 4K grid row.
+
+The merge loop
+~~~~~~~~~~~~~~
+
+The merge loop binds the block: it must close in one cycle whatever the period. In release 1.4's
+RTL placed at 750 ps its worst path is, at SS with an ideal clock: the contribution register's
+clock to output (73 ps), the 10-bit sum of the fraction and the remainder (an OR3, nine full-adder
+carries and four other gates, 423 ps to the carry), the 16-bit add of the integer part and the carry (four AND3
+stages, an inverter and an AO32, 184 ps), 31 ps of setup and 30 ps of uncertainty: it closes at
+740.8 ps. In the split form the carry of the fraction only selects between two sums that are formed
+at the same time, so the path is the longer of the carry (about 495 ps with its clock to output)
+and the 16-bit add from the merge register (about 330 ps), then one multiplexer (about 30 ps):
+about 585 ps with setup and uncertainty. The miss side starts at the window macro's read data,
+whose derated access is about 240 ps, then the macro select, the forward select, the 16-bit add and
+the last multiplexer: about 560 ps. The grade's layout gives the period at which the loop closes
+(the runs record), and the block's speed is bounded by it and by the slowest class above.
+
+The stream inputs
+~~~~~~~~~~~~~~~~~
+
+470 ps outside leaves 280 ps of the period, and 250 ps after the uncertainty. Each stream port goes
+through its input buffer into the slice: ``tvalid`` into the output and skid registers' valid, the
+data into a two-input multiplexer in front of each output register bit and into the skid register's
+load, ``tready`` straight from a register. So each input reaches its first register through the
+port buffer and one multiplexer (about 60 ps at SS), and the capture may be clocked 70 ps ahead of
+the mean and still keep more than 90 ps. The depth stream (420 ps outside) is the same. The base's
+margins stand as targets: flat setup at the stream inputs at least 15 ps, and the top alone keeps at
+least 10 ps of hold at every input port at FF.
+
+Budgets
+~~~~~~~
+
+The grade has one budget set for all four copies, first set from release 1.4's flat timing at
+750 ps (``make b15-ports-before``), then rebudgeted once from the grade's own flat timing. Each
+budget covers the worst copy's top side with a margin at least the spread between the copies, and
+leaves the partition's side what its paths took at 833 ps, in 10 ps steps; times count from each
+copy's mean clock arrival, as before.
+
+===================  ===========  ===========  ================  ==================================
+Ports                1200 MHz     1333 MHz     Top side, worst   Partition side at 750 ps
+                                               copy (spread)
+===================  ===========  ===========  ================  ==================================
+``pix_*``            500 in       460 in       429 ps (21)       260 ps after uncertainty; the pins
+                                                                 go to the input register
+``cell_ready``       300 in       300 in       181 ps (35)       420 ps
+``cell_*`` outputs   560 out      450 out      498 ps (54), the  270 ps, for 217 to 231 ps at
+                                               arrival register  833 ps
+                                               takes the logic
+spine inputs         450 in       400 in       293 ps (80)       320 ps
+spine outputs        500 out      400 out      230 ps (131)      320 ps, for 266 ps (``win_*``)
+===================  ===========  ===========  ================  ==================================
+
+The minimum budgets stay (-10, -60, 0, -30 and -40 ps). On release 1.4's top the record outputs
+take 498 ps, over the 450 ps budget; the arrival register takes the record select and the datapath
+gate's enable out of that path, so the grade's top side is the wire across the pocket and one
+four-way multiplexer. The grade's layouts are checked port by port against the set, in both modes
+and at SS, TT and FF, and the budget check is run in each orientation: the four copies are the
+four orientations (``u_part_ne`` R0, ``u_part_nw`` MY, ``u_part_se`` MX, ``u_part_sw`` R180), so a
+port of each copy is checked where its mirrored pins put it.
+
+The pixel broadcast crosses the pocket in one cycle, from the centre station (edge 3) to each
+copy's input register (edge 4): the far pair's top side (429 ps at ``u_part_se``) is within the
+460 ps budget, so no station is added and the ten-cycle bound holds with 7.
+
+Area and rows
+~~~~~~~~~~~~~
+
+At placement release 1.4's RTL at 750 ps needs 1,304 um2 of partition cells (1,290 at 833 ps) and
+fills the top's rows to 74.8% (72.4% at 833 ps). The grade adds about 25 um2 a copy in the merge
+loop, in the slices' pipeline area, and about 60 um2 at the top: the slices' 114 flops beside the
+north stream ports, where the input registers are, and the arrival register's 41 in the pocket
+beside the compositor, whose cells fill the pocket's rows to about 80%. Expected: about 1,330 um2
+a copy and a top of about 76%.
+
+Vt, clock and power
+~~~~~~~~~~~~~~~~~~~
+
+SLVT: synthesis and placement at 750 ps use 16.0% in the partition; the top's Vt recovery takes the
+top to 21% or less after hold repair, as release 1.3, and repair keeps each level under 25% after
+hold repair at FF, which is checked on the final netlists. The clock trees are release 1.3's: the
+window gates hung on the partition's tree, the top's register tree waiting for the partitions'
+mean arrival within 5 ps. Power at 750 ps scales with the clock from release 1.4's: about 16.5 mW a
+copy (14.8 mW at 833 ps, goal 20 mW) and about 124 mW for the block. Release 1.4's record traced the
+top's IR rise (0.86% to 1.17%) to the one-row strips between the banks and the partitions' edges,
+which the grid feeds only along their rails, where the base's placement put more registers and LVT
+clock buffers. The grade keeps the register tree's buffers out of those strips and limits their
+cell density by partial placement blockages, and the record shows the drop map before and after.
+
+Spares and revision
+~~~~~~~~~~~~~~~~~~~
+
+Spare clusters at both levels by release 1.3's method and rules: LVT cells, inputs tied, outputs
+open, no pin under an M5 strap, spare flops on the clock tree and off the scan chains, 10 clusters
+of 16 in the partition and 29 at the top beside the logic they serve, about 1.5 to 2% of the placed
+cells at each level, with their reach in the spare map. The revision byte comes from the eight tie
+cells and reads 0x02 (``ID`` 0x44465502). Release 1.4's flag is ordinary RTL in the grade and its
+register is on the scan chains.
+
+What stays
+~~~~~~~~~~
+
+The outlines, pins (release 1.1's top pins, checked), notch and pockets, macro places, power grids,
+the flow's stages and settings except the grade's period and budgets, the testbench, the merge
+loop's single cycle and the ten-cycle bound. Scan as before: ``scan_en`` is static in functional mode, and a
+shift leaves every register and the window macros' contents arbitrary, so functional operation
+after a shift starts with a main reset of the minimum length; the slices' and the arrival
+register's valid, skid and ready flops are on that reset, and their data flops need none.
+
+Figures to reach
+~~~~~~~~~~~~~~~~
+
+=========================================  ===================================================
+Target                                     Release 1.5
+=========================================  ===================================================
+Setup at SS, 5% OCV, 30 ps uncertainty     at least 0 at 750 ps, each level and flat, both modes
+Hold at FF, 8 ps uncertainty               at least 0, each level and flat, both modes
+Stream inputs                              flat setup at least 15 ps, top-alone hold at the
+                                           input ports at least 10 ps at FF
+Port budgets                               the grade's set, every port of every copy, SS, TT
+                                           and FF, both modes
+Skew, main domain through the hierarchy    at most 100 ps
+SLVT                                       at most 25% at each level
+Static IR drop                             1.0% partition, 2.0% top
+Routing layers                             M1 to M5 partition, M1 to M7 top
+Throughput, latency                        990 a kcycle on both streams, at most 10 cycles (7),
+                                           merge in one
+Die area                                   13,057 um2 partition, 57,485 um2 top (release 1.1's
+                                           outlines)
+Spares                                     1.5 to 2% of the placed cells a level, tied and open;
+                                           ``ID`` 0x44465502 from ties
+Partition power, workload at 1333 MHz      at most 20 mW, on the macro model
+=========================================  ===================================================
+
+The timing through the window macros and the banks rests on typical-only models with a 10%
+derate, so every margin at a macro pin is an estimate. If 750 ps is missed after three different,
+well-founded attempts, the sign-off runs at 750 ps stand with each failing item listed with its
+figure, and the record gives the period at which the kept layouts close (750 ps less the worst
+flat slack at SS) with the path class that limits it; no limit is changed.

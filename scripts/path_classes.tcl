@@ -5,7 +5,8 @@
 #
 # PATHS_LEVEL   part, top or flat
 # PATHS_LIBS    the corner's Liberty files, views and macros included
-# PATHS_DB      part and top: the routed database, extracted here
+# PATHS_DB      part and top: the routed database, extracted here, or a
+#               placed one (PATHS_PLACED)
 # PATHS_TOP_NETLIST, PATHS_PART_NETLIST, PATHS_TOP_SPEF, PATHS_PART_SPEF
 #               flat: both netlists and their parasitics
 # PATHS_SDC     the constraints of one mode
@@ -17,6 +18,8 @@ foreach lib $::env(PATHS_LIBS) {
   read_liberty $lib
 }
 set level $::env(PATHS_LEVEL)
+# PATHS_PLACED  1 for a placed database: wires estimated from placement
+set placed [expr {[info exists ::env(PATHS_PLACED)] && $::env(PATHS_PLACED) eq "1"}]
 if {$level eq "flat"} {
   read_verilog $::env(PATHS_TOP_NETLIST)
   read_verilog $::env(PATHS_PART_NETLIST)
@@ -30,15 +33,24 @@ if {$level eq "flat"} {
 } else {
   read_db $::env(PATHS_DB)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef [file rootname $::env(PATHS_OUT)].spef
-  write_spef $spef
-  read_spef $spef
+  if {$placed} {
+    estimate_parasitics -placement
+  } else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(PATHS_OUT)].spef
+    write_spef $spef
+    read_spef $spef
+  }
 }
 
-set ::clock_tree_built 1
+# A placed layout has no tree yet: its clocks stay ideal.
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+if {!$placed} {
+  set_propagated_clock [all_clocks]
+}
 # The window macros keep their derate at the top as in the partition.
 if {$level eq "flat"} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]

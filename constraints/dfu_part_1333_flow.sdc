@@ -1,0 +1,15 @@
+# The 1333 MHz grade (750 ps); otherwise as the 1.06 GHz set.
+create_clock -name clk -period 750 [get_ports clk]
+
+# Layout only: scan_en is left free, so that repair sees the shift paths as
+# well as the functional ones and pads both for hold. Sign-off holds it in
+# each mode.
+
+set here [file dirname [info script]]
+source [file join $here common.sdc]
+
+# The window macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source [file join $here dfu_part_1333_budgets.sdc]
