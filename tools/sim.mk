@@ -241,3 +241,44 @@ eco-gate-assertion-fails: eco-gate-assertion
 	@grep -c 'write clock gate rose while the clock was low' $(ECO_GATE_BUILD)/inverted/sim.log \
 	  | xargs echo "gate assertion failures on the inverted write gate clock:"
 	@echo "the bench refused an inverted write gate clock on its assertion, as it must"
+
+# STREAM PORT REGISTERS OF THE 1333 MHZ GRADE
+# The grade's RTL with the locked bench, in the simulator, and two copies with
+# the look-ahead ready broken: one ignores the partitions' credits, one lets
+# the depth queue take a beat more. Each must fail on its own assertion.
+B15_ASSERT_BUILD := $(SIM_BUILD)/b15_streams
+b15_bench_files = python3 -c "import json, sys; design = json.load(open('designs/dfu_top_1333.json')); \
+  print('\n'.join(name.replace('$(B15)/eco/rtl/', sys.argv[1] + '/') for name in design['files'] + design['bench']['files']))"
+
+# $(call b15_bench_run,RTL_ROOT,OUT,TEST) leaves sim.log and the exit status in OUT.
+define b15_bench_run
+	mkdir -p $(2) && { $(b15_bench_files) $(1); echo $(abspath $(B15)/eco/models/asap7_tie_cells.sv); } > $(2)/files.f; \
+	status=0; $(SIM_RUN) -f $(2)/files.f -v $(RESET_CLOCK_GATE) --top dfu_tb +test=$(3) +period_ns=0.75 > $(2)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(2)/status
+endef
+
+# $(call b15_break,NAME,FILE,SED,TEST,MESSAGE)
+define b15_break
+	rm -rf $(B15_ASSERT_BUILD)/$(1) && mkdir -p $(B15_ASSERT_BUILD)/$(1) && cp -r $(B15)/eco/rtl $(B15_ASSERT_BUILD)/$(1)/rtl; \
+	cp $(B15_ASSERT_BUILD)/$(1)/rtl/top/$(2) $(B15_ASSERT_BUILD)/$(1)/before.sv; \
+	sed -i $(3) $(B15_ASSERT_BUILD)/$(1)/rtl/top/$(2); \
+	if cmp -s $(B15_ASSERT_BUILD)/$(1)/before.sv $(B15_ASSERT_BUILD)/$(1)/rtl/top/$(2); then echo "$(1): nothing was changed"; exit 1; fi; \
+	$(call b15_bench_run,$(abspath $(B15_ASSERT_BUILD)/$(1)/rtl),$(B15_ASSERT_BUILD)/$(1),$(4)); \
+	if test "$$(cat $(B15_ASSERT_BUILD)/$(1)/status)" = 0; then tail -5 $(B15_ASSERT_BUILD)/$(1)/sim.log; \
+	  echo "$(1): the bench passed"; exit 1; fi; \
+	grep -c '$(5)' $(B15_ASSERT_BUILD)/$(1)/sim.log | xargs echo "$(1): assertion failures:"; \
+	grep -q '$(5)' $(B15_ASSERT_BUILD)/$(1)/sim.log || { tail -5 $(B15_ASSERT_BUILD)/$(1)/sim.log; echo "$(1): not on its assertion"; exit 1; }
+endef
+
+.PHONY: b15-stream-assertions b15-stream-assertions-fails
+b15-stream-assertions: b15-rtl
+	@for test in pressure stalls; do \
+	  $(call b15_bench_run,$(abspath $(B15)/eco/rtl),$(B15_ASSERT_BUILD)/rtl_$$test,$$test); \
+	  test "$$(cat $(B15_ASSERT_BUILD)/rtl_$$test/status)" = 0 && grep -qx 'BENCH PASS' $(B15_ASSERT_BUILD)/rtl_$$test/sim.log \
+	    || { tail -20 $(B15_ASSERT_BUILD)/rtl_$$test/sim.log; exit 1; }; done
+	@echo "the grade's RTL passes the pressure and stalls runs with its stream assertions"
+
+b15-stream-assertions-fails: b15-stream-assertions
+	@$(call b15_break,no_credit,dfu_splat_in.sv,'s/credit_here_after = 1.b0;/credit_here_after = credit_here_after;/',pressure,started without a credit)
+	@$(call b15_break,queue_over,dfu_depth.sv,'s/occupancy_after <= 3.d3/occupancy_after <= 3'"'"'d4/',stalls,pixel queue full)
+	@echo "the bench refused both broken look-aheads on their assertions, as they must"
