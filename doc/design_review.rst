@@ -658,3 +658,96 @@ The reading found the rest sound: ``m_rgb_tvalid & !moved`` is high exactly afte
 edge, on a frame's last beat and on the first beat after reset alike; the flag flop hangs on an
 ungated leaf and its hold at FF is its own loop; open tie cells and freed tie pins passed LVS in
 the base; the read path leaves every other register's bit 6 as it was.
+
+Release 1.5: 1333 MHz grade
+---------------------------
+
+The specification's section on the grade had an independent reading, by a reviewer who had no part
+in writing it, after the section was committed and while the grade's first partition and a top
+ahead of it were laid out. The reading took the requirements, the section, the three speed patches
+then proposed, the RTL they apply to, the locked testbench, the timing reports that the section
+cites and the first layouts. It ran the locked bench at 0.75 ns with a probe that counts the
+cycles each beat waits between a port and the old input stage, the reset bench, a unit bench of
+the stream slice, an exhaustive check of the split merge arithmetic (235 million cases, sums of
+1023, 1024 and 2046 among them, every one equal to the plain form) and its own timing of the
+layouts, and worked the merge loop with the macros' derated read, a stall of each stream with the
+added stage full and on the last beat of a frame, the pixel-to-cell count at the worst copy, the
+stream inputs at 280 ps, a budget in each orientation, SLVT after hold repair at FF, hold at FF
+beside the window gates, the change from shift to functional mode, the main reset during a stall,
+``STATUS`` bit 6 and IR in the strips beside the banks. It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The proposed stream slice raised ``s_splat_tready`` whenever its skid register was empty,
+       whatever the splat logic's credit, queue and reset waits. In the bench's ``pressure`` run a
+       beat at a grid row start then waited 8,776 cycles in the slice, so 8,782 cycles from its
+       acceptance at the port to its cell, against the bound of 10; the locked bench does not
+       measure that.
+     - high
+     - The slices are gone. Each port goes into a port register that is taken on the next edge,
+       and ready is worked out a beat ahead (``eco/stream_registers.patch``); assertions check the
+       credit, frame queue, depth queue and line window promises, and fail on copies with the
+       look-ahead broken.
+     - ``make b15-stream-assertions-fails``; the locked bench
+   * - R2
+     - Same cause at the ports: ``s_splat_tready`` rose 4 edges after a main reset instead of
+       139 and took two beats while the partitions were still clearing; ``s_depth_tready`` rose
+       at 4 edges instead of about 25,700. The interface specification's reset and flow control
+       rules no longer held.
+     - medium
+     - Fixed with R1: ``s_splat_tready`` rises 139 edges after the release again, and the
+       interface specification's rules hold unchanged.
+     - ``make b15-reset-check``; the locked bench's reset runs
+   * - R3
+     - The stream inputs did not close with the slices: at SS the capture is clocked about 70 ps
+       before the mean arrival and at FF only about 7 ps, so the port-to-register paths need
+       113 to 116 ps of hold buffers at SS; the slices' ``tvalid`` also fanned out to 42 enables.
+     - high
+     - The port registers load their data with no enable, and the grade's top clocks them from
+       the register tree's root through buffers of their own (flow/top/trials, early port
+       registers), so they need no hold buffer at FF; the flat setup target at the stream inputs
+       (15 ps) is checked on the grade's layouts.
+     - the grade's flat timing, input streams class
+   * - R4
+     - The section quoted every port of release 1.4 within the grade's budget set by 10.4 ps;
+       that figure was measured against the 1200 MHz set, before the grade's set was written.
+       Against the grade's set the record outputs miss by 40.5, 48.4 and 1.0 ps.
+     - medium
+     - Measured again and corrected in the section; the arrival register takes that path, and
+       the grade's layouts are checked port by port.
+     - ``make b15-ports-before``; the grade's port budget check
+   * - R5
+     - The section said the partition and top columns of its first table used sign-off's
+       parasitics; they use the router's extraction of each level (the merge loop reads -39.5 ps
+       there and -32.0 ps on sign-off's).
+     - low
+     - Corrected in the section.
+     - ``make b15-paths-before``
+   * - R6
+     - The split merge adds 16 adds a copy, not 8; the partition places at 1,363.8 um2 (not about
+       1,330) and the top's rows at 77.0% (not about 76%).
+     - low
+     - Corrected in the section; no limit is touched.
+     - the runs table
+   * - R7
+     - The section's merge loop figures (about 585 and 560 ps) were 110 to 150 ps short: the
+       grade's routed partition keeps +28.7 ps on the hit side and +32.2 ps on the miss side, and
+       the miss side's margin is about the size of the window macro's derate (21.8 ps).
+     - low
+     - Corrected in the section with the layouts' figures; the sign-off figure is in the record,
+       as an estimate at the macro pin.
+     - the grade's partition sign-off run
+   * - R8
+     - Two failing classes had no means in the section: register to window macro (-50.4 ps) and
+       the scan ports in functional mode (-2.9 ps, from shift mode's hold buffers).
+     - low
+     - Both are left to synthesis and repair, now stated; the grade's partition closes the first.
+     - the grade's sign-off runs

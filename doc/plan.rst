@@ -1212,9 +1212,10 @@ Paths at 750 ps
 ~~~~~~~~~~~~~~~
 
 Release 1.4's signed-off layouts (release 1.3's partition and release 1.4's changed top) were timed
-at 750 ps at SS with 5% OCV and 30 ps of uncertainty, on sign-off's parasitics with propagated
-clocks, the partition against the grade's budget set below, and each endpoint's worst path put into
-its class (``make b15-paths-before``):
+at 750 ps at SS with 5% OCV and 30 ps of uncertainty with propagated clocks, each level alone on
+the router's extraction of its routed database and both levels flat on sign-off's parasitics, the
+partition against the grade's budget set below, and each endpoint's worst path put into its class
+(``make b15-paths-before``):
 
 ==============================  ==========  ==========  ==========  ====================================
 Class                           Partition   Top         Flat        Worst path and what it is short of
@@ -1258,9 +1259,10 @@ Each cell gives the worst slack in ps and the number of failing endpoints: 266 i
 stations and the pixel broadcast, the record hand-off, scan in shift mode, the register port's
 4 ns budgets, the resets). Hold does not depend on the period.
 
-Release 1.4's ports were timed the same way against the grade's budget set (``make
-b15-ports-before``, flat, SS and FF): every port of the four copies is within it by at least
-10.4 ps, and the table under Budgets gives the top's side.
+Release 1.4's ports were timed flat against the grade's budget set (``make b15-ports-before``, SS
+and FF): every port is within it but the record outputs, which miss by 40.5, 48.4 and 1.0 ps at
+``u_part_nw``, ``u_part_ne`` and ``u_part_se`` (the arrival register below takes that path); the
+table under Budgets gives the top's side.
 
 Synthesis at 750 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -1291,12 +1293,17 @@ Bank read to register           +32.6, 7             bank to ``corner_step``
 In release 1.3 the placed figures were no better than the signed-off ones (partition +25.8 ps
 placed and +35.4 ps at sign-off; top +23.1 and +29.0 ps), because the repair on extracted wires
 gave back what the tree took. So synthesis and Vt close the arithmetic classes at 750 ps (blur, normalization
-divider, read-modify-write, slicer, slicer divider, compositor, bank read, window and schedule, the
-register port), and repair may use SLVT up to the 25% cap. Three classes need RTL:
+divider, read-modify-write, compositor, bank read, window and schedule, the
+register port, register to window macro), and repair may use SLVT up to the 25% cap. The scan
+ports in functional mode (-2.9 ps) carry the hold buffers that shift mode needs and are left to
+repair at both corners. The slicer and its divider were first left to synthesis too, and needed RTL
+after the first top layout (below). Three classes need RTL from the start:
 
 * The input streams. With an ideal clock they keep +24.4 ps, but the layouts clock the capture
-  registers 66 to 69 ps ahead of the mean arrival at which the 470 ps count, and nine stages of
-  acceptance logic lie between the port and the counters. Synthesis cannot win 60 ps there.
+  registers 66 to 69 ps ahead of the mean arrival at which the 470 ps count at SS and only about
+  7 ps ahead at FF, and nine stages of acceptance logic lie between the port and the counters, on
+  endpoints that also have short paths from the same ports, whose hold buffers at FF cost setup at
+  SS. Synthesis cannot win 60 ps there.
 * The merge loop, which binds the block (below): +9.2 ps with an ideal clock, where the partition's
   gated merge branch has cost up to 47.5 ps of skew before (Release 1.2).
 * The record hand-off: the partition's record outputs need 217 to 231 ps of their side and the
@@ -1311,46 +1318,69 @@ first layout judges it.
 RTL changes
 ~~~~~~~~~~~
 
-Three patches, applied in this order after release 1.4's (``eco/window_clock_gates.patch``,
+Five patches, applied in this order after release 1.4's (``eco/window_clock_gates.patch``,
 ``eco/revision_field.patch``, ``eco/backpressure_flag.patch``), each with the class it closes in
-its header:
+its header. The first three come from the classes above; the last two from the grade's first top
+layout, whose slicer and slicer divider ended at -34.7 and -34.5 ps after routing (runs record),
+where the placed estimate had kept +23.7 and +28.8 ps with ideal clocks:
 
 ======================  ===========================================  =====================  ==============
 Patch, class            Change                                       Cycles                 Area
 ======================  ===========================================  =====================  ==============
-``stream_slices``,      a register slice at each stream input        splat beat to cell 7   114 flops,
-input streams           (``dfu_stream_slice``: an output register    (6 before, 10          about 45 um2
-                        and a skid register, ready a register),      allowed); depth beat
-                        42 bits of splat, 12 of depth                to pixel one more
+``stream_registers``,   each stream port straight into a port        splat beat to cell 7   56 flops, a
+input streams           register (valid, data, ``tuser``,            (6 before, 10          depth queue
+                        ``tlast``); the splat and depth logic on     allowed); depth beat   entry of 40,
+                        that register a cycle later; ready worked    to pixel one more      the look-ahead
+                        out a beat ahead; one more depth queue                              logic; about
+                        entry                                                               50 um2
 ``record_arrival``,     the compositor takes the fetched copy's      one more a record      41 flops and a
 record hand-off         record and valid into an arrival register    (about 13 a record,    clock gate,
                         before any logic, clocked in the arrival     8 records a column)    about 15 um2
                         phase only
-``merge_split``,        the merge sum formed for a hit (on the       merge in one cycle,    8 more 16-bit
+``merge_split``,        the merge sum formed for a hit (on the       merge in one cycle,    16 more 16-bit
 merge loop              merge register, with and without the         as before              adds a copy,
-                        fraction's carry) and for a miss (on the                            about 25 um2
+                        fraction's carry) and for a miss (on the                            about 60 um2
                         forwarded word or the read data) side by
                         side, the hit selecting last
+``slicer_mix``,         the row and slice blends as two products     as before              about 20 um2
+slicer                  summed in one tree (``dfu_slicer_mix``),
+                        the complement weight from a register, in
+                        place of a difference ahead of one product
+``divider_radix2``,     the slicer's divider one quotient bit a      depth pixel to output  about 600 flops
+slicer divider          stage in ten stages, in place of two bits    beat five more         more, about
+                        in five; the output buffer, reserved by                             200 um2
+                        credits, 32 entries in place of 16
 ======================  ===========================================  =====================  ==============
 
-Back-pressure. The slice holds its beat in the output register while the splat or depth logic
-behind it is not ready, takes one more beat into the skid register, and lowers the port's ready on
-the next edge; when the logic takes the held beat, the skid beat moves up and ready rises again on
-the next edge. It passes one beat a clock and drops none, as the stream rules ask. The port's ready
-is low from the third edge of a main reset and for two edges after it, as before: the slice's ready
-is a register on the main reset, like the one it replaces. The beats in the slice at a main reset
-are dropped with every other beat in flight. The record hand-off keeps its request and answer (one
-record a request): the partition holds the record after its one-cycle valid, so the arrival
-register sees the same record on every edge of the arrival phase. No output stage is added:
-``m_rgb`` and ``STATUS`` bit 6 are release 1.4's, the flag set by a ``clk`` edge at which the port
-holds a beat back.
+Back-pressure. No beat is held in front of the logic that decides flow control. The port register
+takes a beat only when ready is high, and ready is a register that promises the beat its place:
+it is worked out a beat ahead, on the counters, frame start and credits as they will be once the
+port register's beat is taken (splat), and on the queue's occupancy, the frame's end and the line
+window as they will be (depth), while the port's own handshake selects the case of a beat taken
+on this edge or not. So every beat in the port register is taken on the next edge. What the look-
+ahead cannot know yet (a frame queue pop, the depth queue's pop, rows written after this edge, a
+credit given after this edge) can only hold ready low a cycle longer. The depth queue has a fourth
+entry, for the beat in the port register, so the depth stream keeps a beat a clock. The ports keep
+every flow control rule of the interface specification, their ready is low during and two edges
+after a main reset, and ``s_splat_tready`` rises once the partitions have cleared their windows,
+as before. Assertions check each promise: a grid row that a splat beat starts has a credit in every
+partition, a frame that it starts finds room in the frame queue, the depth queue never overflows,
+and a depth line starts only once the rows that it reads are written; a copy of the RTL with the
+credits or the queue's room left out of the look-ahead fails on them (``make
+b15-stream-assertions-fails``). The record hand-off keeps its request and answer (one record a
+request): the partition holds the record after its one-cycle valid, so the arrival register sees the
+same record on every edge of the arrival phase. No output stage is added: ``m_rgb`` and ``STATUS``
+bit 6 are release 1.4's, the flag set by a ``clk`` edge at which the port holds a beat back.
 
-Cycles. A splat beat is taken by the slice at edge 0, reaches the input register and counters at
-edge 1, decode at 2, the centre station at 3, the partition's input register at 4, the contribution
-register at 5, the merge register at 6 and is written at edge 7: 7 cycles at every copy, against
-the 10 allowed. Throughput is unchanged: both slices pass a beat a clock, the compositor needs
-about 13 cycles a record, 104 a column and 6,240 a grid row of 60 columns, against the 245,760
-splat beats of a 4K grid row.
+Cycles. A splat beat is taken into the port register at edge 0, reaches the input register and
+counters at edge 1, decode at 2, the centre station at 3, the partition's input register at 4, the
+contribution register at 5, the merge register at 6 and is written at edge 7: 7 cycles at every
+copy, against the 10 allowed, and no stall lies between the port and the cell. Throughput is
+unchanged: both ports take a beat a clock, the compositor needs about 13 cycles a record, 104 a
+column and 6,240 a grid row of 60 columns, against the 245,760 splat beats of a 4K grid row. The
+output buffer's credits cover the slicer's round trip, 19 cycles with the ten-stage divider: with
+16 entries the output stream fell to 842 beats a kcycle in the bench's workload run, with 32 it
+keeps 997.9.
 
 The merge loop
 ~~~~~~~~~~~~~~
@@ -1361,22 +1391,23 @@ clock to output (73 ps), the 10-bit sum of the fraction and the remainder (an OR
 carries and four other gates, 423 ps to the carry), the 16-bit add of the integer part and the carry (four AND3
 stages, an inverter and an AO32, 184 ps), 31 ps of setup and 30 ps of uncertainty: it closes at
 740.8 ps. In the split form the carry of the fraction only selects between two sums that are formed
-at the same time, so the path is the longer of the carry (about 495 ps with its clock to output)
-and the 16-bit add from the merge register (about 330 ps), then one multiplexer (about 30 ps):
-about 585 ps with setup and uncertainty. The miss side starts at the window macro's read data,
-whose derated access is about 240 ps, then the macro select, the forward select, the 16-bit add and
-the last multiplexer: about 560 ps. The grade's layout gives the period at which the loop closes
-(the runs record), and the block's speed is bounded by it and by the slowest class above.
+at the same time. Placed, the grade's partition keeps +12.4 ps on the hit side (16 stages) and
++11.1 ps on the miss side, which starts at the window macro's derated read data (its 10% derate
+is about 22 ps of that path); the routed partition keeps about +29 and +32 ps on the router's
+extraction. The grade's sign-off run gives the period at which the loop closes (the runs record),
+and the block's speed is bounded by it and by the slowest class above.
 
 The stream inputs
 ~~~~~~~~~~~~~~~~~
 
 470 ps outside leaves 280 ps of the period, and 250 ps after the uncertainty. Each stream port goes
-through its input buffer into the slice: ``tvalid`` into the output and skid registers' valid, the
-data into a two-input multiplexer in front of each output register bit and into the skid register's
-load, ``tready`` straight from a register. So each input reaches its first register through the
-port buffer and one multiplexer (about 60 ps at SS), and the capture may be clocked 70 ps ahead of
-the mean and still keep more than 90 ps. The depth stream (420 ps outside) is the same. The base's
+through its input buffer straight into the port register: the data, ``tuser`` and ``tlast`` with no
+enable, ``tvalid`` through one AND with ready into the register's valid, and ``tready`` from a
+register whose input is a two-way select by the port's handshake. So each input reaches its first
+register through the port buffer and one or two gates (about 60 to 90 ps at SS). With the capture
+clocked 70 ps ahead of the mean at SS that leaves about 60 ps before any hold buffer, and the port
+register's short paths need few hold buffers at FF, where the capture is only about 7 ps early; the
+acceptance logic behind it is register to register. The depth stream (420 ps outside) is the same. The base's
 margins stand as targets: flat setup at the stream inputs at least 15 ps, and the top alone keeps at
 least 10 ps of hold at every input port at FF.
 
@@ -1419,11 +1450,11 @@ Area and rows
 ~~~~~~~~~~~~~
 
 At placement release 1.4's RTL at 750 ps needs 1,304 um2 of partition cells (1,290 at 833 ps) and
-fills the top's rows to 74.8% (72.4% at 833 ps). The grade adds about 25 um2 a copy in the merge
-loop, in the slices' pipeline area, and about 60 um2 at the top: the slices' 114 flops beside the
-north stream ports, where the input registers are, and the arrival register's 41 in the pocket
-beside the compositor, whose cells fill the pocket's rows to about 80%. Expected: about 1,330 um2
-a copy and a top of about 76%.
+fills the top's rows to 74.8% (72.4% at 833 ps). The grade adds about 60 um2 a copy in the merge
+loop (1,364 um2 placed), and about 65 um2 at the top: the port registers' 56 flops beside the
+north stream ports, where the input registers are, the depth queue's fourth entry, and the arrival
+register's 41 in the pocket beside the compositor, whose cells fill the pocket's rows to about 80%.
+With the strips below taking buffers only, the top's rows are about 77% full at placement.
 
 Vt, clock and power
 ~~~~~~~~~~~~~~~~~~~
@@ -1436,8 +1467,11 @@ mean arrival within 5 ps. Power at 750 ps scales with the clock from release 1.4
 copy (14.8 mW at 833 ps, goal 20 mW) and about 124 mW for the block. Release 1.4's record traced the
 top's IR rise (0.86% to 1.17%) to the one-row strips between the banks and the partitions' edges,
 which the grid feeds only along their rails, where the base's placement put more registers and LVT
-clock buffers. The grade keeps the register tree's buffers out of those strips and limits their
-cell density by partial placement blockages, and the record shows the drop map before and after.
+clock buffers. The grade puts a soft placement blockage over each of the four strips (a bank row's
+outer edge to the notch, about 2.5 um by 38 um), so placement keeps registers and logic out of
+them and only buffers may go there, and the record shows the drop map before and after. A partial
+blockage with a density limit was tried first and refused by the legalizer, which counts it as a
+hard blockage over the strips' tap cells.
 
 Spares and revision
 ~~~~~~~~~~~~~~~~~~~
@@ -1456,8 +1490,8 @@ The outlines, pins (release 1.1's top pins, checked), notch and pockets, macro p
 the flow's stages and settings except the grade's period and budgets, the testbench, the merge
 loop's single cycle and the ten-cycle bound. Scan as before: ``scan_en`` is static in functional mode, and a
 shift leaves every register and the window macros' contents arbitrary, so functional operation
-after a shift starts with a main reset of the minimum length; the slices' and the arrival
-register's valid, skid and ready flops are on that reset, and their data flops need none.
+after a shift starts with a main reset of the minimum length; the port registers' and the arrival
+register's valid and the ready flops are on that reset, and their data flops need none.
 
 Figures to reach
 ~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ outputs and their budget). The compositor takes the fetched copy's record into
 an arrival register before any logic, so the top's side of the record ports
 is the wire across the pocket and one multiplexer. One cycle more for each
 record (the compositor's sequence, not a stream). Applies after
-eco/stream_slices.patch.
+eco/stream_registers.patch.
 
 --- a/rtl/top/dfu_comp.sv
 +++ b/rtl/top/dfu_comp.sv

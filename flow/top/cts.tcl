@@ -160,6 +160,13 @@ if {$stages} {
     hang_on_tree $iterm $register_mean
   }
 }
+
+# EARLY PORT REGISTERS
+# A grade may clock the registers right behind some input ports from the
+# register tree's root through buffers of their own (flow/top/trials).
+if {[llength [info procs hang_port_registers]]} {
+  hang_port_registers $root
+}
 detailed_placement
 estimate_parasitics -placement
 report_macro_clocks $macro_clocks [register_clock_mean clk]
