@@ -31,7 +31,6 @@
     "build/b15/eco/rtl/top/dfu_rgb.sv",
     "build/b15/eco/rtl/top/dfu_slicer.sv",
     "build/b15/eco/rtl/top/dfu_slicer_blend.sv",
-    "build/b15/eco/rtl/top/dfu_slicer_mix.sv",
     "build/b15/eco/rtl/top/dfu_splat_in.sv",
     "build/b15/eco/rtl/top/dfu_station.sv",
     "build/b15/eco/rtl/top/dfu_top.sv"

@@ -711,9 +711,11 @@ beside the window gates, the change from shift to functional mode, the main rese
        before the mean arrival and at FF only about 7 ps, so the port-to-register paths need
        113 to 116 ps of hold buffers at SS; the slices' ``tvalid`` also fanned out to 42 enables.
      - high
-     - The port registers load their data with no enable, and the grade's top clocks them from
-       the register tree's root through buffers of their own (flow/top/trials, early port
-       registers), so they need no hold buffer at FF; the flat setup target at the stream inputs
+     - The port registers load their data with no enable, so a port reaches its first register
+       through its input buffer and the hold buffers that repair adds at FF, and every other
+       path behind the ports is register to register. Clocking the port registers from the
+       register tree's root was tried and left out: its top ended at -25.6 ps against +5.4 ps
+       for the same top without it (runs record). The flat setup target at the stream inputs
        (15 ps) is checked on the grade's layouts.
      - the grade's flat timing, input streams class
    * - R4

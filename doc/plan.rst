@@ -1296,8 +1296,7 @@ gave back what the tree took. So synthesis and Vt close the arithmetic classes a
 divider, read-modify-write, compositor, bank read, window and schedule, the
 register port, register to window macro), and repair may use SLVT up to the 25% cap. The scan
 ports in functional mode (-2.9 ps) carry the hold buffers that shift mode needs and are left to
-repair at both corners. The slicer and its divider were first left to synthesis too, and needed RTL
-after the first top layout (below). Three classes need RTL from the start:
+repair at both corners. Three classes need RTL:
 
 * The input streams. With an ideal clock they keep +24.4 ps, but the layouts clock the capture
   registers 66 to 69 ps ahead of the mean arrival at which the 470 ps count at SS and only about
@@ -1318,11 +1317,9 @@ first layout judges it.
 RTL changes
 ~~~~~~~~~~~
 
-Five patches, applied in this order after release 1.4's (``eco/window_clock_gates.patch``,
+Three patches, applied in this order after release 1.4's (``eco/window_clock_gates.patch``,
 ``eco/revision_field.patch``, ``eco/backpressure_flag.patch``), each with the class it closes in
-its header. The first three come from the classes above; the last two from the grade's first top
-layout, whose slicer and slicer divider ended at -34.7 and -34.5 ps after routing (runs record),
-where the placed estimate had kept +23.7 and +28.8 ps with ideal clocks:
+its header:
 
 ======================  ===========================================  =====================  ==============
 Patch, class            Change                                       Cycles                 Area
@@ -1342,14 +1339,6 @@ merge loop              merge register, with and without the         as before  
                         fraction's carry) and for a miss (on the                            about 60 um2
                         forwarded word or the read data) side by
                         side, the hit selecting last
-``slicer_mix``,         the row and slice blends as two products     as before              about 20 um2
-slicer                  summed in one tree (``dfu_slicer_mix``),
-                        the complement weight from a register, in
-                        place of a difference ahead of one product
-``divider_radix2``,     the slicer's divider one quotient bit a      depth pixel to output  about 600 flops
-slicer divider          stage in ten stages, in place of two bits    beat five more         more, about
-                        in five; the output buffer, reserved by                             200 um2
-                        credits, 32 entries in place of 16
 ======================  ===========================================  =====================  ==============
 
 Back-pressure. No beat is held in front of the logic that decides flow control. The port register
@@ -1377,10 +1366,7 @@ counters at edge 1, decode at 2, the centre station at 3, the partition's input 
 contribution register at 5, the merge register at 6 and is written at edge 7: 7 cycles at every
 copy, against the 10 allowed, and no stall lies between the port and the cell. Throughput is
 unchanged: both ports take a beat a clock, the compositor needs about 13 cycles a record, 104 a
-column and 6,240 a grid row of 60 columns, against the 245,760 splat beats of a 4K grid row. The
-output buffer's credits cover the slicer's round trip, 19 cycles with the ten-stage divider: with
-16 entries the output stream fell to 842 beats a kcycle in the bench's workload run, with 32 it
-keeps 997.9.
+column and 6,240 a grid row of 60 columns, against the 245,760 splat beats of a 4K grid row.
 
 The merge loop
 ~~~~~~~~~~~~~~
@@ -1405,9 +1391,9 @@ through its input buffer straight into the port register: the data, ``tuser`` an
 enable, ``tvalid`` through one AND with ready into the register's valid, and ``tready`` from a
 register whose input is a two-way select by the port's handshake. So each input reaches its first
 register through the port buffer and one or two gates (about 60 to 90 ps at SS). With the capture
-clocked 70 ps ahead of the mean at SS that leaves about 60 ps before any hold buffer, and the port
-register's short paths need few hold buffers at FF, where the capture is only about 7 ps early; the
-acceptance logic behind it is register to register. The depth stream (420 ps outside) is the same. The base's
+clocked 70 ps ahead of the mean at SS that leaves about 60 ps for the hold buffers that these short
+paths need at FF, where the capture is only about 7 ps early; the acceptance logic behind the port
+register is register to register. The depth stream (420 ps outside) is the same. The base's
 margins stand as targets: flat setup at the stream inputs at least 15 ps, and the top alone keeps at
 least 10 ps of hold at every input port at FF.
 
@@ -1454,24 +1440,31 @@ fills the top's rows to 74.8% (72.4% at 833 ps). The grade adds about 60 um2 a c
 loop (1,364 um2 placed), and about 65 um2 at the top: the port registers' 56 flops beside the
 north stream ports, where the input registers are, the depth queue's fourth entry, and the arrival
 register's 41 in the pocket beside the compositor, whose cells fill the pocket's rows to about 80%.
-With the strips below taking buffers only, the top's rows are about 77% full at placement.
+The top's rows are about 77% full at placement.
 
 Vt, clock and power
 ~~~~~~~~~~~~~~~~~~~
 
-SLVT: synthesis and placement at 750 ps use 16.0% in the partition; the top's Vt recovery takes the
-top to 21% or less after hold repair, as release 1.3, and repair keeps each level under 25% after
-hold repair at FF, which is checked on the final netlists. The clock trees are release 1.3's: the
+SLVT: synthesis and placement at 750 ps use 16.0% in the partition. The top's placement and repair
+keep SLVT buffers, inverters and scan flops barred (without that bar the placed top reached 25.6%),
+and on the routed top a Vt step of the grade (``flow/top/vt_balance.tcl``) first moves the cells of
+the paths that miss setup to SLVT of the same footprint, with those cells allowed, then moves SLVT
+cells with at least 60 ps to spare back to LVT until the share is 24.0%, a point under the limit.
+On the grade's first top this took the slicer and its divider, the longest arithmetic at the top,
+from -34.7 ps to +0.2 ps with the router's extraction: their inverters and launching flops had been
+LVT. Each level's share is checked on the final netlists after hold repair. The clock trees are release 1.3's: the
 window gates hung on the partition's tree, the top's register tree waiting for the partitions'
 mean arrival within 5 ps. Power at 750 ps scales with the clock from release 1.4's: about 16.5 mW a
 copy (14.8 mW at 833 ps, goal 20 mW) and about 124 mW for the block. Release 1.4's record traced the
 top's IR rise (0.86% to 1.17%) to the one-row strips between the banks and the partitions' edges,
 which the grid feeds only along their rails, where the base's placement put more registers and LVT
-clock buffers. The grade puts a soft placement blockage over each of the four strips (a bank row's
-outer edge to the notch, about 2.5 um by 38 um), so placement keeps registers and logic out of
-them and only buffers may go there, and the record shows the drop map before and after. A partial
-blockage with a density limit was tried first and refused by the legalizer, which counts it as a
-hard blockage over the strips' tap cells.
+clock buffers. The grade keeps the tree's buffers out of the four strips (a bank row's outer edge
+to the notch, about 2.5 um by 38 um): once the tree is built, each buffer there moves along its row
+into the pocket's middle, and legalization places it. The record shows the drop map before and
+after. Blockages over the strips were tried first: a partial one with a density limit was refused
+by the legalizer, which counts it as a hard blockage over the strips' tap cells, and a soft one
+(buffers only) left too little room for the grade's cells, 100.8% of the free area at global
+placement with a ten-stage divider that was tried for the slicer (runs record).
 
 Spares and revision
 ~~~~~~~~~~~~~~~~~~~

@@ -7,9 +7,10 @@
 # patches (specification, Release 1.5: 1333 MHz grade).
 B15 := $(BUILD)/b15
 B15_PERIOD_PS := 750
+# The top's layout threads, pinned: the grade's kept top was built with 7.
+B15_TOP_THREADS := 7
 # Each patch closes one path class of the plan and says which in its header.
-B15_SPEED_PATCHES := eco/stream_registers.patch eco/record_arrival.patch eco/merge_split.patch \
-  eco/slicer_mix.patch eco/divider_radix2.patch
+B15_SPEED_PATCHES := eco/stream_registers.patch eco/record_arrival.patch eco/merge_split.patch
 B15_PATCHES := $(B14_PATCHES) $(B15_SPEED_PATCHES)
 B15_TB_PATCH := $(B14_TB_PATCH)
 # The top's repair at placement took its SLVT share to 25.6% with the 1200 MHz
@@ -20,16 +21,16 @@ b15_vars = BUILD=$(1) PART_SDC_SET=constraints/dfu_part_1333 TOP_SDC_SET=constra
   ECO_PATCHES='$(2)' \
   COMMON_RTL='$(patsubst rtl/%,$(1)/eco/rtl/%,$(COMMON_RTL))' \
   PART_RTL='$(patsubst rtl/%,$(1)/eco/rtl/%,$(PART_RTL))' \
-  TOP_RTL='$(patsubst rtl/%,$(1)/eco/rtl/%,$(TOP_RTL)) $(1)/eco/rtl/top/dfu_revision.sv $(1)/eco/rtl/top/dfu_slicer_mix.sv' \
+  TOP_RTL='$(patsubst rtl/%,$(1)/eco/rtl/%,$(TOP_RTL)) $(1)/eco/rtl/top/dfu_revision.sv' \
   RESET_MODELS='$(1)/eco/models/asap7_tie_cells.sv' RESET_PLUSARGS=+id=44465502 \
   PART_TRIAL=b15 TOP_TRIAL=b15 PART_CTS_TCL=flow/part/cts_gated.tcl \
   PART_ROUTE_TCL="flow/part/route_pockets.tcl flow/part/notch_pockets.tcl" \
   PART_SPARES_TCL=flow/part/spares.tcl TOP_SPARES_TCL=flow/top/spares.tcl \
-  TOP_FLOW_SDC=constraints/dfu_top_1333_flow.sdc TOP_VT_TCL=flow/top/vt_recover.tcl \
+  TOP_FLOW_SDC=constraints/dfu_top_1333_flow.sdc TOP_VT_TCL=flow/top/vt_balance.tcl \
   TOP_PLACE_DONT_USE='$(B15_TOP_DONT_USE)' \
-  TOP_FLOORPLAN_TCL=flow/top/floorplan_strips.tcl \
-  TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl" \
-  MAIN_PERIOD_PS=$(B15_PERIOD_PS) G1200_STAGE=1 $(B15_EXTRA_VARS)
+  TOP_FLOORPLAN_TCL=flow/top/floorplan_fixed_pins.tcl \
+  TOP_FLOORPLAN_FILES="flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl" \
+  MAIN_PERIOD_PS=$(B15_PERIOD_PS) G1200_STAGE=1 TOP_PNR_THREADS=$(B15_TOP_THREADS) $(B15_EXTRA_VARS)
 B15_VARS = $(call b15_vars,$(B15),$(B15_PATCHES))
 b15_make = $(MAKE) --no-print-directory $(B15_VARS) $(1)
 

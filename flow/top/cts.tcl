@@ -161,11 +161,12 @@ if {$stages} {
   }
 }
 
-# EARLY PORT REGISTERS
-# A grade may clock the registers right behind some input ports from the
-# register tree's root through buffers of their own (flow/top/trials).
-if {[llength [info procs hang_port_registers]]} {
-  hang_port_registers $root
+# GRADE'S TREE STEPS
+# A grade's settings (flow/top/trials) may add steps on the built tree, such
+# as clocking the registers right behind some input ports from the register
+# tree's root, before the tree is legalized and repaired.
+if {[llength [info procs grade_tree_steps]]} {
+  grade_tree_steps $root
 }
 detailed_placement
 estimate_parasitics -placement

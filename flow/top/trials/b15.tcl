@@ -1,65 +1,86 @@
 # The 1333 MHz grade: the ECO-ready base's settings and spares.
 source [file join [file dirname [info script]] b13.tcl]
 
+# TREE STEPS
+# Run by the clock tree stage once the tree is built (flow/top/cts.tcl).
+proc grade_tree_steps {root} {
+  clear_strips
+}
+
 # STRIPS BESIDE THE BANKS
-# The rows between a bank row and the notch beyond it take buffers only
-# (flow/top/floorplan_strips.tcl).
+# The rows between a bank row and the notch beyond it, which the grid feeds
+# only along their rails, take no clock tree buffer: each one there moves
+# along its row to the pocket's middle, past the end of the strip, and
+# legalization places it.
 set strip_max_height 4.0                    ;# um, bank edge to the notch
 
-
-# EARLY PORT REGISTERS
-# The stream port registers take the ports' data with no logic in front. On
-# the register tree they are clocked about 50 ps before the mean arrival at
-# SS and about 7 ps before it at FF, so their hold at FF needs buffers that
-# cost several times their delay at SS. Clocked from the tree's root through
-# buffers of their own, about three tree levels earlier, they need none, and
-# the acceptance logic behind them gains what they lose at SS.
-set port_register_patterns {u_splat_in.beat_* u_back.u_depth.port_*}
-set port_register_group 24                  ;# registers a buffer
-set port_register_cell BUFx12f_ASAP7_75t_R
-
-proc hang_port_registers {root} {
-  global port_register_patterns port_register_group port_register_cell
+proc bank_strips {} {
+  global strip_max_height
   set block [ord::get_db_block]
-  set root_net [[$root findITerm Y] getNet]
-  set sinks {}
+  set die [$block getDieArea]
+  set limit [expr {round($strip_max_height * [$block getDbUnitsPerMicron])}]
+  set groups {}
   foreach inst [$block getInsts] {
-    set matched 0
-    foreach pattern $port_register_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "dfu_part"} continue
+    set box [$inst getBBox]
+    set side [expr {[$box xMin] < [$die xMax] / 2 ? "west" : "east"}]
+    set row [expr {[$box yMin] < [$die yMax] / 2 ? "south" : "north"}]
+    dict lappend groups ${side}_$row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set strips {}
+  dict for {key boxes} $groups {
+    set x0 [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]]
+    set x1 [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]]
+    set north [string match *_north $key]
+    set edge [expr {$north ? [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]] : [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]]}]
+    set best {}
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set box [$blockage getBBox]
+      if {min($x1, [$box xMax]) <= max($x0, [$box xMin])} continue
+      set gap [expr {$north ? [$box yMin] - $edge : $edge - [$box yMax]}]
+      if {$gap > 0 && ($best eq "" || $gap < $best)} {
+        set best $gap
       }
     }
-    if {!$matched} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    lassign [$clock getAvgXY] ok x y
-    lappend sinks [list $x $y $clock]
-  }
-  if {![llength $sinks]} {
-    error "no register matches $port_register_patterns"
-  }
-  set sinks [lsort -integer -index 0 $sinks]
-  set master [[ord::get_db] findMaster $port_register_cell]
-  set groups 0
-  for {set first 0} {$first < [llength $sinks]} {incr first $port_register_group} {
-    set group [lrange $sinks $first [expr {$first + $port_register_group - 1}]]
-    set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group])}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
-    set buffer [odb::dbInst_create $block $master clock_port_registers_$groups]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root_net
-    set net [odb::dbNet_create $block clock_port_registers_$groups]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach sink $group {
-      set clock [lindex $sink 2]
-      $clock disconnect
-      $clock connect $net
+    if {$best eq "" || $best > $limit} {
+      error "no strip beyond the $key banks within $strip_max_height um"
     }
-    incr groups
+    lappend strips [list $x0 [expr {$north ? $edge : $edge - $best}] $x1 [expr {$north ? $edge + $best : $edge}] \
+      [string match east_* $key]]
   }
-  global_connect
-  puts "port registers: [llength $sinks] registers on $groups buffers from the register tree's root"
+  return $strips
 }
+
+proc clear_strips {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set strips [bank_strips]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    foreach strip $strips {
+      lassign $strip x0 y0 x1 y1 east
+      if {$x < $x0 || $x > $x1 || $y + $height <= $y0 || $y >= $y1} continue
+      if {$east} {
+        $inst setLocation [expr {$x0 - [[$inst getMaster] getWidth]}] $y
+      } else {
+        $inst setLocation $x1 $y
+      }
+      incr moved
+      break
+    }
+  }
+  puts "strips: [llength $strips], clock tree buffers moved out of them: $moved"
+}
+
+
+
+# VT BALANCE
+# The routed top's long paths take SLVT first, then the cap is sought back
+# (flow/top/vt_balance.tcl). The cap leaves a point under the limit.
+set vt_setup_margin 5.0                     ;# ps at SS
+set vt_slvt_cap 24.0                        ;# percent
+set vt_balance_allow {*/INVx*_ASAP7_75t_SL */SDFH*_ASAP7_75t_SL */BUF*_ASAP7_75t_SL}
