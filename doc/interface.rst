@@ -159,7 +159,10 @@ Macro read and write of one address, one edge   The read returns the old word; t
 Bank write and slicer read                      The write takes an idle cycle, or stalls the slicer one cycle
                                                 when the next composited word is ready.
 Register write during a frame                   Changes only the pending set. The frame keeps its record.
-``COMMIT`` and a splat start of frame together  The frame takes the set committed before that write.
+``COMMIT`` and a splat start of frame together  The frame takes the set committed before that write. From
+                                                release 1.5 "together" means the edge on which the block
+                                                counts the start beat, one ``clk`` edge after the port takes
+                                                it.
 ``STATUS`` clear and a new flag together        The flag is set.
 Two streams in different frames                 Free: each waits only as the depth stream window says.
 ==============================================  ==============================================================

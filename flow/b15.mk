@@ -28,8 +28,8 @@ b15_vars = BUILD=$(1) PART_SDC_SET=constraints/dfu_part_1333 TOP_SDC_SET=constra
   PART_SPARES_TCL=flow/part/spares.tcl TOP_SPARES_TCL=flow/top/spares.tcl \
   TOP_FLOW_SDC=constraints/dfu_top_1333_flow.sdc TOP_VT_TCL=flow/top/vt_balance.tcl \
   TOP_PLACE_DONT_USE='$(B15_TOP_DONT_USE)' \
-  TOP_FLOORPLAN_TCL=flow/top/floorplan_fixed_pins.tcl \
-  TOP_FLOORPLAN_FILES="flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl" \
+  TOP_FLOORPLAN_TCL=flow/top/floorplan_strips.tcl \
+  TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl" \
   MAIN_PERIOD_PS=$(B15_PERIOD_PS) G1200_STAGE=1 TOP_PNR_THREADS=$(B15_TOP_THREADS) $(B15_EXTRA_VARS)
 B15_VARS = $(call b15_vars,$(B15),$(B15_PATCHES))
 b15_make = $(MAKE) --no-print-directory $(B15_VARS) $(1)
@@ -349,3 +349,14 @@ b15-check-pin-places: b15-rtl
 	@python3 scripts/top_pin_places.py $(B15)/top/6_final.def --check flow/top/pin_places.tcl \
 	  > $(B15)/top/pin_places.txt || { cat $(B15)/top/pin_places.txt; exit 1; }
 	@tail -1 $(B15)/top/pin_places.txt
+
+# THE STRIPS BESIDE THE BANKS
+# Release 1.4's and the grade's top sign-off runs compared: the drop and the
+# power in the four strips between the bank rows and the notches, which the
+# grade keeps free of clock tree buffers.
+.PHONY: b15-ir-strips
+b15-ir-strips:
+	python3 scripts/ir_compare.py --before $(BUILD)/signoff/dfu_top_1200_rev2 $(B14)/layout/6_final.def \
+	  --after $(BUILD)/signoff/dfu_top_1333 $(B15)/top/6_final.def \
+	  --strip 71.4 109.9 69.8 72.4 --strip 129.9 168.4 69.8 72.4 \
+	  --strip 71.4 109.9 167.3 169.9 --strip 129.9 168.4 167.3 169.9

@@ -49,14 +49,87 @@ puts [format "vt: SLVT share before %.2f%%" [slvt_share]]
 
 # SETUP BY THRESHOLD
 # Only threshold swaps, within the cells' footprints; the clock tree stays.
-# The grade's bars on SLVT inverters and scan flops, which kept placement's
-# share under the limit, are lifted for these swaps; the bar on SLVT buffers
-# stands.
-foreach pattern $vt_balance_allow {
-  unset_dont_use [get_lib_cells $pattern]
+# The grade's bars on SLVT inverters, buffers and scan flops, which kept
+# placement's share under the limit, do not hold for these swaps.
+# Each round takes the worst path of every endpoint under the margin and moves
+# its cells, other than hold buffers, to SLVT of the same footprint. No cell
+# is added or moved, so the wires stay as routed.
+proc swap_paths {paths {keep {hold*}}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps 0
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![regexp {^(.+)/[^/]+$} $name -> inst_name]} continue
+      set kept 0
+      foreach pattern $keep {
+        if {[string match $pattern $inst_name]} {
+          set kept 1
+        }
+      }
+      if {$kept} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [$inst getMaster]
+      if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} continue
+      set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      if {![dict exists $::vt_swapped $inst_name]} {
+        dict set ::vt_swapped $inst_name [$master getName]
+      }
+      $inst swapMaster $faster
+      incr swaps
+    }
+  }
+  return $swaps
 }
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $vt_setup_margin
+
+# Cells that a swap left on a path that misses the hold margin at the fast
+# corner go back to their own threshold.
+proc revert_hold {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reverted 0
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![regexp {^(.+)/[^/]+$} $name -> inst_name]} continue
+      if {![dict exists $::vt_swapped $inst_name]} continue
+      [$block findInst $inst_name] swapMaster [$db findMaster [dict get $::vt_swapped $inst_name]]
+      dict unset ::vt_swapped $inst_name
+      incr reverted
+    }
+  }
+  puts [format "vt: %d swapped cells back on %d paths under the hold margin" $reverted [llength $paths]]
+}
+set ::vt_swapped [dict create]
+
+for {set round 1} {$round <= $vt_setup_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $vt_setup_margin]
+  if {![llength $paths]} break
+  set swaps [swap_paths $paths]
+  puts [format "vt: round %d, %d cells on %d paths to SLVT" $round $swaps [llength $paths]]
+  if {!$swaps} break
+}
+revert_hold $vt_hold_margin
 puts [format "vt: SLVT share after the setup swaps %.2f%%" [slvt_share]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# STREAM INPUTS
+# Sign-off's extraction reads the paths from the stream input ports slower
+# than the router's. Each such path that keeps less than the port margin has
+# its cells other than hold and input buffers moved to SLVT of the same
+# footprint; a faster input buffer would give back the ports' hold at FF.
+set port_ends [find_timing_paths -from [get_ports $vt_port_inputs] -sort_by_slack \
+  -group_path_count 1000 -endpoint_path_count 1 -slack_max $vt_port_margin]
+set port_swaps [swap_paths $port_ends {hold* input*}]
+puts [format "vt: %d cells on %d stream input paths to SLVT" $port_swaps [llength $port_ends]]
+revert_hold $vt_hold_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -80,7 +80,12 @@ proc clear_strips {} {
 
 # VT BALANCE
 # The routed top's long paths take SLVT first, then the cap is sought back
-# (flow/top/vt_balance.tcl). The cap leaves a point under the limit.
+# (flow/top/vt_balance.tcl).
 set vt_setup_margin 5.0                     ;# ps at SS
-set vt_slvt_cap 24.0                        ;# percent
-set vt_balance_allow {*/INVx*_ASAP7_75t_SL */SDFH*_ASAP7_75t_SL */BUF*_ASAP7_75t_SL}
+set vt_setup_rounds 3
+# Sign-off's extraction read the stream inputs about 12 ps slower than the
+# router's on the grade's first kept top: their paths take SLVT up to this.
+set vt_port_inputs {s_splat_t* s_depth_t* m_rgb_tready}
+set vt_port_margin 20.0                     ;# ps at SS
+set vt_hold_margin 5.0                      ;# ps at FF, kept by the swaps
+set vt_slvt_cap 24.8                        ;# percent, under the limit of 25
