@@ -1447,24 +1447,26 @@ Vt, clock and power
 
 SLVT: synthesis and placement at 750 ps use 16.0% in the partition. The top's placement and repair
 keep SLVT buffers, inverters and scan flops barred (without that bar the placed top reached 25.6%),
-and on the routed top a Vt step of the grade (``flow/top/vt_balance.tcl``) first moves the cells of
-the paths that miss setup to SLVT of the same footprint, with those cells allowed, then moves SLVT
-cells with at least 60 ps to spare back to LVT until the share is 24.0%, a point under the limit.
-On the grade's first top this took the slicer and its divider, the longest arithmetic at the top,
-from -34.7 ps to +0.2 ps with the router's extraction: their inverters and launching flops had been
-LVT. Each level's share is checked on the final netlists after hold repair. The clock trees are release 1.3's: the
+and on the routed top a Vt step of the grade (``flow/top/vt_balance.tcl``) moves the cells of every
+path under 5 ps of setup to SLVT of the same footprint, round by round, with no cell added or moved;
+gives back any swap on a path under 5 ps of hold at FF; moves the stream inputs' paths under 20 ps
+to SLVT but for their input and hold buffers, since sign-off's extraction read them slower than the
+router's; and then moves SLVT cells with at least 60 ps to spare back to LVT until the share is
+24.8%, under the limit. On the grade's first top the slicer and its divider, the longest
+arithmetic at the top, had LVT inverters and launching flops, and the step took them from -34.7 ps
+to about 0. Each level's share is checked on the final netlists after hold repair. The clock trees are release 1.3's: the
 window gates hung on the partition's tree, the top's register tree waiting for the partitions'
 mean arrival within 5 ps. Power at 750 ps scales with the clock from release 1.4's: about 16.5 mW a
 copy (14.8 mW at 833 ps, goal 20 mW) and about 124 mW for the block. Release 1.4's record traced the
 top's IR rise (0.86% to 1.17%) to the one-row strips between the banks and the partitions' edges,
 which the grid feeds only along their rails, where the base's placement put more registers and LVT
-clock buffers. The grade keeps the tree's buffers out of the four strips (a bank row's outer edge
-to the notch, about 2.5 um by 38 um): once the tree is built, each buffer there moves along its row
-into the pocket's middle, and legalization places it. The record shows the drop map before and
-after. Blockages over the strips were tried first: a partial one with a density limit was refused
-by the legalizer, which counts it as a hard blockage over the strips' tap cells, and a soft one
-(buffers only) left too little room for the grade's cells, 100.8% of the free area at global
-placement with a ten-stage divider that was tried for the slicer (runs record).
+clock buffers. The grade puts a soft placement blockage over each of the four strips (a bank row's
+outer edge to the notch, about 2.5 um by 38 um), so placement keeps registers and logic out of
+them and only buffers may go there, and once the tree is built any of its buffers in a strip moves
+along its row into the pocket's middle. The record shows the drop map before and after. A partial
+blockage with a density limit was refused by the legalizer, which counts it as a hard blockage over
+the strips' tap cells; without any blockage a leaf buffer of the tree sat in a strip among 305
+registers and the VDD drop read 2.41%, over the limit (runs record).
 
 Spares and revision
 ~~~~~~~~~~~~~~~~~~~

@@ -360,3 +360,25 @@ b15-ir-strips:
 	  --after $(BUILD)/signoff/dfu_top_1333 $(B15)/top/6_final.def \
 	  --strip 71.4 109.9 69.8 72.4 --strip 129.9 168.4 69.8 72.4 \
 	  --strip 71.4 109.9 167.3 169.9 --strip 129.9 168.4 167.3 169.9
+
+# The grade's signed-off layouts at 750 ps by class, flat, as release 1.4's
+# above: the record's table of classes against the plan.
+B15_AFTER := $(B15)/after
+
+.PHONY: b15-paths-after
+b15-paths-after: $(B15_AFTER)/flat.txt
+	@cat $<
+
+$(B15_AFTER)/flat.rpt: scripts/path_classes.tcl constraints/dfu_top_1333_func.sdc $(BUILD)/signoff/dfu_top_1333/report.json
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) PATHS_THREADS=$(B15_PATHS_THREADS) PATHS_LEVEL=flat \
+	  PATHS_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+	  PATHS_TOP_NETLIST=$(BUILD)/signoff/dfu_top_1333/layout/final.v PATHS_PART_NETLIST=$(BUILD)/signoff/dfu_part_1333/layout/final.v \
+	  PATHS_TOP_SPEF=$(BUILD)/signoff/dfu_top_1333/parasitics/SS.spef PATHS_PART_SPEF=$(BUILD)/signoff/dfu_part_1333/parasitics/SS.spef \
+	  PATHS_SDC=constraints/dfu_top_1333_func.sdc PATHS_SLACK=$(B15_PATHS_BOUND) PATHS_OUT=$@.new \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(@D)/flat.log 2>&1 || { tail -20 $(@D)/flat.log; exit 1; }
+	@mv $@.new $@
+
+$(B15_AFTER)/flat.txt: $(B15_AFTER)/flat.rpt scripts/path_classes.py
+	@python3 scripts/path_classes.py $< --bound $(B15_PATHS_BOUND) --title "the grade at 750 ps, flat, SS, func" > $@.new
+	@mv $@.new $@

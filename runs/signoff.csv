@@ -44,6 +44,21 @@ dfu_part_1200_base,setup_slack_ns,0.035359
 dfu_part_1200_base,synth_cells,7876
 dfu_part_1200_base,timed_endpoints,6914
 dfu_part_1200_base,wire_length_um,82357.8
+dfu_part_1333,bench_cycles,136664
+dfu_part_1333,bench_rgb_pixels_per_kcycle,997.9
+dfu_part_1333,bench_splat_pixels_per_kcycle,1000
+dfu_part_1333,cell_area_um2,1426.19
+dfu_part_1333,core_area_um2,12567.3
+dfu_part_1333,die_area_um2,13056.2
+dfu_part_1333,excepted_endpoints,0
+dfu_part_1333,exceptions,2
+dfu_part_1333,hold_slack_ns,0.011382
+dfu_part_1333,period_ns,0.75
+dfu_part_1333,power_mw,15.1191
+dfu_part_1333,setup_slack_ns,0.033731
+dfu_part_1333,synth_cells,8591
+dfu_part_1333,timed_endpoints,6914
+dfu_part_1333,wire_length_um,82754.8
 dfu_part_eco,bench_cycles,136477
 dfu_part_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_part_eco,bench_splat_pixels_per_kcycle,1000
@@ -123,6 +138,22 @@ dfu_top_1200_rev2,setup_slack_ns,0.029592
 dfu_top_1200_rev2,synth_cells,21592
 dfu_top_1200_rev2,timed_endpoints,20154
 dfu_top_1200_rev2,wire_length_um,226944
+dfu_top_1333,bench_cycles,136664
+dfu_top_1333,bench_rgb_pixels_per_kcycle,997.9
+dfu_top_1333,bench_splat_pixels_per_kcycle,1000
+dfu_top_1333,cell_area_um2,4208.04
+dfu_top_1333,core_area_um2,57484.9
+dfu_top_1333,die_area_um2,57484.9
+dfu_top_1333,excepted_endpoints,489
+dfu_top_1333,exceptions,10
+dfu_top_1333,hold_slack_ns,0.003122
+dfu_top_1333,max_delays_ns,10.75
+dfu_top_1333,period_ns,0.75
+dfu_top_1333,power_mw,117.389
+dfu_top_1333,setup_slack_ns,0.008772
+dfu_top_1333,synth_cells,23554
+dfu_top_1333,timed_endpoints,20710
+dfu_top_1333,wire_length_um,259646
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000
