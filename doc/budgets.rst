@@ -263,3 +263,28 @@ The partition has two modes. In ``func`` the clock is 943 ps and ``scan_en`` is 
 ``shift`` the clock is 10 ns and ``scan_en`` is held at 1. Both carry 30 ps of setup and 8 ps of hold
 uncertainty, 5% early and late derates on cells and nets, and 10% on the window macros, which have
 only a typical view. The partition has no other exception.
+
+1333 MHz grade
+--------------
+
+The 1333 MHz grade (750 ps) has one set for all four copies (specification, Release 1.5: 1333 MHz
+grade, Budgets), in ``constraints/dfu_part_1333_budgets.sdc``. Times count from each copy's mean
+clock arrival, as before.
+
+==================  ==========  ==========  =======================================  =====================
+Ports               1200 MHz    1333 MHz    Release 1.4 at 750 ps, worst setup       The grade, worst
+                    (max)       (max/min)   margin to the 1333 MHz set               setup / hold margin
+==================  ==========  ==========  =======================================  =====================
+``pix_*``           500 in      460 / -10   +31 (``u_part_se``)                      +79 / +46
+``cell_ready``      300 in      300 / -60   +119                                     +118 / +77
+``cell_*`` outputs  560 out     450 / 0     -48.4 (``u_part_ne``), -40.5, +6, -1.0   +138 / +26
+spine inputs        450 in      400 / -30   +107 (``cfg_*``)                         +97 / +33
+spine outputs       500 out     400 / -40   +170 (``win_*``)                         +190 / +7
+==================  ==========  ==========  =======================================  =====================
+
+Release 1.4's top took up to 498 ps for the record outputs' select; the grade's arrival register at
+the compositor takes that logic out of the path, and the grade keeps every port of every copy within
+the set in both modes at SS, TT and FF, by at least 7.0 ps (the scan outputs' hold at ``u_part_ne``).
+The rebudget from the grade's own flat timing therefore changes no budget: the partition keeps
++33.7 ps inside, so moving time to its side would need it laid out again for margin that it does
+not use. The figures are those of the grade's flat timing (record, Release 1.5).

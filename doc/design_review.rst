@@ -753,3 +753,47 @@ beside the window gates, the change from shift to functional mode, the main rese
      - low
      - Both are left to synthesis and repair, now stated; the grade's partition closes the first.
      - the grade's sign-off runs
+
+The stream port registers that replaced the slices (R1 to R3) had a reading of their own, by a
+second reviewer with no part in them, on release 1.4's and the grade's ``dfu_splat_in`` and
+``dfu_depth`` side by side: unit benches fed both the same beats (108 splat runs, 120 depth runs
+and 8 main resets a stream) and compared their pixels and ``STATUS`` bits. Within the specified
+frame sizes both gave the same pixels and flags, every beat taken at a port was counted on the next
+edge, every delayed input of the look-ahead could only hold ready low, and both streams took 999
+beats a kcycle. It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A depth frame two pixels wide opens ready for line k+1 on line k's row need, one line
+       stale, and ``a_line_window`` fires; at one pixel both releases start lines early.
+     - low
+     - None: frames are at least 64 pixels wide (specification, Grid geometry), where every
+       width of 3 or more was correct.
+     - the reviewer's unit benches
+   * - S2
+     - A ``COMMIT`` on the edge at which the port takes a frame's start beat now counts for that
+       frame, since the start is counted an edge later; release 1.4 gave it to the next frame.
+     - low
+     - The interface specification's ordering rule now says which edge counts. Software cannot
+       time a ``COMMIT`` to a ``clk`` edge across the register port's crossing.
+     - interface specification, ordering table
+   * - S3
+     - A ``COMMIT`` that switches to a one-pixel frame in the cycle before its start is counted
+       lets the next frame start without room or credit; ``a_frame_room`` and ``a_row_credit``
+       fire.
+     - low
+     - None: one-pixel frames are outside the specified sizes.
+     - the reviewer's unit benches
+   * - S4
+     - No assertion covers a depth beat counted before the previous frame is released.
+     - low
+     - Not added: the grade's RTL was laid out when it came; listed open in the record.
+     - none (open)

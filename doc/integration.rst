@@ -400,3 +400,31 @@ SoC:
 * Hand-off: ``build/handoff_1.4`` holds the changed top's database, DEF, netlist and GDS, its
   spare map with the used cells marked, the change list and the change note, and the partition's
   DEF, GDS, LEF, spare map and constraint set.
+
+Release 1.5: what changes for integration
+-----------------------------------------
+
+Release 1.5 is the 1333 MHz grade of release 1.4's function, built again from synthesis at both
+levels. For the SoC:
+
+* ``clk`` is 750 ps; ``reg_clk``, shift mode, the stream and register port delays (470, 420 and
+  380 ps, 4 ns) and the uncertainties are the earlier grades'. The die, pins, pin order, outline,
+  power grid and its feed are release 1.1's; the partition's abstract keeps its pins.
+* The register map is release 1.4's (``ID`` 0x44465502, ``STATUS`` bit 6). The stream ports keep
+  every flow control and reset rule; a splat beat reaches its cell in 7 cycles (6 before) and an
+  output beat follows its depth beat a cycle later than before. A ``COMMIT`` that falls on the
+  edge at which the block counts a frame's start beat, one edge after the port takes it, counts
+  for that frame (interface specification, ordering table).
+* The partitions' budget set is the grade's (partition outline and port budgets, 1333 MHz grade):
+  the record outputs take 450 ps at the top, the pixel inputs 460 ps, the spine 400 ps each way.
+* Timing margins are thinner than in the 1200 MHz releases: flat setup +7.3 ps and hold +3.2 ps;
+  at the stream inputs the top alone keeps +7.7 ps of setup at SS and +8.5 ps of hold at FF, so
+  the SoC's input delays must not grow beyond the specification's figures.
+* Scan: release 1.4's flag is an ordinary register on the scan chains; the chains are the grade's
+  own, written with the hand-off. The spares (10 clusters a copy, 29 at the top) are tied, open and
+  on the tree, with maps in the hand-off, and ``ID``'s low byte still comes from its tie cells.
+* SLVT: the top uses 24.8% of its cells in SLVT, close to the 25% limit, so a later metal change
+  should use the LVT spares.
+* Hand-off: ``make handoff-1.5`` writes ``build/handoff_1.5`` with both levels' databases, DEF,
+  GDS, netlists, the partition's LEF and timing views at three corners, each mode's SDC, the grade's
+  constraint set with the budget notes, and the spare maps.

@@ -496,3 +496,31 @@ Weak points: the bench uses the RTL's exact latencies, so it is stricter than th
 most two cycles", and a change of the register port's latency would fail it rather than pass; the
 tolerance windows (a coincident edge, a reset within a ``STATUS`` access) are not exercised by the
 committed runs, and were tried only in a scratch run at 14 reset offsets.
+
+Release 1.5: the 1333 MHz grade
+-------------------------------
+
+The grade's RTL (release 1.4's with ``eco/stream_registers.patch``, ``eco/record_arrival.patch``
+and ``eco/merge_split.patch``) runs release 1.4's locked bench unchanged: all twelve runs in the
+grade's configurations of both levels, with coverage and mutants, in CI (``b15-part-function``,
+``b15-top-function``), and on the final netlists in sign-off's gate simulation. What covers the
+changes:
+
+* The stream port registers: the bench's throughput (1,000 and 997.9 beats a kcycle), its reset
+  monitor, and four assertions in the RTL, each a promise of the look-ahead ready: a grid row that
+  a splat beat starts has a credit, a frame that it starts has room in the frame queue, the depth
+  queue never overflows, and a depth line starts only once its rows are written. ``make
+  b15-stream-assertions-fails`` runs two copies with the look-ahead broken (credits ignored, one
+  more depth beat let in) in the bench's ``pressure`` and ``stalls`` runs, and each must fail on
+  its assertion. The four-state reset check gives ``s_splat_tready`` 139 edges after the release,
+  as release 1.4.
+* The split merge sum: ``a_split_sum`` checks on every contribution that the sum and remainder equal
+  the plain form's; the merge stays one cycle under ``a_merge_one_cycle``. The design review's
+  reading checked the arithmetic over 235 million cases.
+* The record arrival register: the bench's scoreboard of every output beat.
+
+Not covered: the locked bench does not measure the cycles from a port handshake to the cell, so
+the 7 cycles rest on the specification's edge table and the assertions above; frames narrower
+than 64 pixels are outside the specification and show the faults of review S1 and S3; no assertion
+covers a depth beat counted before the previous frame's release (review S4). The mutant survivors
+are release 1.3's at the partition; at the top 27 of 30 are caught (90%).

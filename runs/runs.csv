@@ -86,3 +86,14 @@ flat-rev2-1,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,release_1_4.rst
 top-rev2-2,metal change (cut trial),0.0,0.0,8.2,-,-,4022,26117,-,239.76 x 239.76,release_1_4.rst
 top-rev2-3,metal change sign-off,0.0,0.0,8.2,0,0,4022,26117,-,239.76 x 239.76,release_1_4.rst
 flat-rev2-2,flat timing,0.0,0.0,8.2,-,-,-,-,-,-,release_1_4.rst
+part-1333-1,sign-off,0.0,0.0,11.4,0,0,1426,10602,35.4,114.048 x 114.48,release_1_5.rst
+top-1333-1,final (flow),-32.0,-1261.4,6.1,-,-,-,-,76.1,239.76 x 239.76,release_1_5.rst
+top-1333-2,final (flow),-81.8,-13622.3,4.1,-,-,-,-,-,239.76 x 239.76,release_1_5.rst
+top-1333-3,final (flow),-34.7,-2239.1,-2.5,-,-,-,-,76.1,239.76 x 239.76,release_1_5.rst
+top-1333-4,placement,-97.1,-,-,-,-,4261,25211,80.7,239.76 x 239.76,release_1_5.rst
+top-1333-5,placement,0.0,0.0,-,-,-,4301,26713,81.5,239.76 x 239.76,release_1_5.rst
+top-1333-6,final (flow),-25.6,-428.3,5.0,-,-,-,-,77.2,239.76 x 239.76,release_1_5.rst
+top-1333-7,final (flow),-18.6,-,-,-,-,-,-,-,239.76 x 239.76,release_1_5.rst
+top-1333-8,sign-off timing,-6.5,-27.5,-,-,-,-,-,-,239.76 x 239.76,release_1_5.rst
+top-1333-9,sign-off,0.0,0.0,3.1,0,0,4208,26939,77.0,239.76 x 239.76,release_1_5.rst
+flat-1333-1,flat timing,0.0,0.0,3.2,-,-,-,-,-,-,release_1_5.rst

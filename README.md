@@ -6,8 +6,8 @@ with its own radius, normalizes and composites the slices front to back, and sli
 grid trilinearly against a second depth stream to give an RGB output stream at one pixel a clock.
 It is built in ASAP7 at 1.06 GHz as one top level (`dfu_top`) and four copies of one hardened
 partition (`dfu_part`), as a 1200 MHz speed grade of the same block in the same footprint, as
-an ECO-ready base of that grade, with spare cells at both levels, and as a late change of that
-base made in metal only.
+an ECO-ready base of that grade, with spare cells at both levels, as a late change of that
+base made in metal only, and as a 1333 MHz grade of that change.
 
 ![Top level: the four partitions by their notched outlines (blue), the eight slice banks in the pocket (amber), and the top's cells in the spine and channels](runs/top_layout.png)
 
@@ -15,12 +15,40 @@ The final top level: the four partitions in their four orientations, whose notch
 at the centre, the eight slice banks there, and the top's own cells (red: compositor, slicer and
 depth logic; green: stations and ports; grey: the rest).
 
-## Status: releases 1.1, 1.2, 1.3 and 1.4
+## Status: releases 1.1, 1.2, 1.3, 1.4 and 1.5
 
-Four releases exist. Release 1.1 is the 1.06 GHz product, built by `make signoff` as below.
+Five releases exist. Release 1.1 is the 1.06 GHz product, built by `make signoff` as below.
 Release 1.2 is its 1200 MHz grade, built by `make signoff-1200`. Release 1.3 is the grade rebuilt
 as a base for tape-out, built by `make signoff-1.3`. Release 1.4 is release 1.3 with one more
-`STATUS` flag and the next revision, changed in metal only, built by `make signoff-1.4`.
+`STATUS` flag and the next revision, changed in metal only, built by `make signoff-1.4`. Release
+1.5 is release 1.4's function at 1333 MHz, built from synthesis by `make signoff-1.5`.
+
+### Release 1.5: 1333 MHz grade
+
+Release 1.5 runs release 1.4's function (`STATUS` bit 6, `ID` 0x44465502) at 750 ps in release
+1.1's footprint, with spares and the revision field as in release 1.3 (specification, Release 1.5;
+record runs/release_1_5.rst). Both levels are built from synthesis at 750 ps in `build/b15` from
+release 1.4's RTL with three patches for speed: the stream ports go straight into port registers,
+with ready worked out a beat ahead (splat beat to cell 7 cycles, 10 allowed); the compositor takes
+the partitions' records into an arrival register; and the merge sum is formed for a hit and a miss
+side by side, still in one cycle. The locked bench passes unchanged, 1,000 and 997.9 beats a
+kcycle. On the routed top a Vt step moves the long paths' cells to SLVT of the same footprint and
+recovers the share to 24.8%, and the strips beside the banks take buffers only.
+
+The grade's partition signs off with **SIGNOFF PASS** at 750 ps (+33.7 ps setup, +11.4 ps hold);
+its top ends SIGNOFF OPEN on the two 'tool:' rows only, re-checked on its layout (+8.8 ps, +3.1 ps).
+Flat timing passes with +7.3 ps of setup and +3.2 ps of hold in both modes at SS, TT and FF; every
+port of the four copies is within the grade's budget set by at least 7.0 ps; skew 45.7 ps; SLVT
+11.1% and 24.8%; IR 0.35% and 1.24%; spares 1.5% and 1.7%, tied and open. The figures come from
+part-1333-1, top-1333-9 and flat-1333-1, the layouts that commit c078503's flow builds; a clean-clone
+run of `make signoff-1.5` has not been made yet.
+
+Open or weak for release 1.5: the two 'tool:' rows; the partition's 52% starting utilization
+(35.4%); the base's margins at the stream inputs are not reached (flat setup +7.3 ps against
+15 ps, top-alone hold at FF +8.5 ps against 10 ps), set by where the capture clock falls against
+the mean arrival at SS and at FF; the top's hold (+3.1 ps) and SLVT share (24.8%) leave little for
+a late change. Stream slices with skid buffers, a ten-stage divider and two-product blends were
+tried at the top and left out (runs record).
 
 ### Release 1.4: output back-pressure flag in metal
 
@@ -118,42 +146,42 @@ met.
 
 The table gives release 1.1, the grade and the base side by side.
 
-| Target | Limit | Release 1.1 | Release 1.0, where it moved | Release 1.2, 1200 MHz grade | Release 1.3, ECO-ready base | Release 1.4, metal change | Run |
-|---|---|---|---|---| --- | --- |---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | part-eco-2 |
-| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | pass in CI on both grade configurations | pass in CI on both base configurations | pass in CI on the changed top's configuration; pass in top-rev2-3 | CI |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | top-eco-2 |
-| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | part-eco-2 |
-| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | top-eco-2 |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | not applicable: built from synthesis | not applicable: built from synthesis; the trial revision flip keeps all 110,499 cells in place and changes one net (`make b13-top-trial-revision`) | against release 1.3's final top: pass; 0 moved, 0 resized, base layers 0 changes, V5 to M9 unchanged, 21 nets rerouted; 2 added and 2 removed as counted (the revision ties going open and connected) | part-eco-2 |
-| Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | sign-off's equivalence check passes on the grade's netlists; `make signoff-1200` runs the project's own | sign-off's equivalence check passes on the base's netlists; the project's own run proves the routed partition, spares included, equal to the patched RTL (`make b13-part-equiv`) | sign-off's equivalence check passes against the changed RTL's synthesized netlist (4,586 of 4,586 registers, the flag's spare flop paired) | part-eco-2, `make eco-part-equiv` |
-| Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | same RTL as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | `make eco-gate-assertion-fails` |
-| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | part-eco-2, top-eco-2, flat-12 |
-| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | part-eco-2, top-eco-2, flat-12 |
-| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | all within the grade's set, least margin 16.9 ps | all within the grade's set, least margin 10.4 ps | all within the grade's set, least margin 10.4 ps | flat-12, `make check-port-budgets` |
-| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | 1000 | 1000 | 1000 | bench `+test=workload` |
-| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | 997.9 | 997.9 | 997.9 | bench `+test=workload` |
-| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | 6 cycles | 6 cycles | 6 cycles | bench, all runs |
-| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | 1 cycle | 1 cycle | 1 cycle | bench, all runs |
-| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | flat-12, `make check-skew` |
-| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | 13,056 um2 (grade goal at most 13,057: met; the 8,800 goal stays release 1.1's open item) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | part-eco-2 |
-| Top die area | at most 40,000 um2 | **57,485 um2** (open) | | 57,485 um2 (grade goal at most 57,485: met; the 40,000 goal stays open) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | top-eco-2 |
-| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | **34.3%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | part-eco-2, `make check-utilization` |
-| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | the same floorplan, `make check-top` passes | the same floorplan, `make check-top` passes | the base's floorplan, unchanged | `make check-top` |
-| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | `make check-slvt` on part-eco-2, top-eco-2 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS (the rise from release 1.2 traced to the strips beside the banks) | part-eco-2, top-eco-2 |
-| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | met at both levels | met at both levels | met; the change on M1 to M5 (9 layers changed as counted), M6 and M7 unchanged | part-eco-2, top-eco-2 |
-| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | part-eco-2, top-eco-2 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | 100% lines, 99.2% (partition) and 99.1% (top) branches, on the RTL with the revision field | 100% lines, 99.1% branches (top), on the changed RTL with the changed bench | top-eco-2, part-eco-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | 93.3% and 90% (partition), 96.7% and 85% (top), survivors as release 1.1 | 93.3% and 90% (partition), 96.7% and 85% (top) | 96.7% and 85% (top); the flag's lines drawn at seed 2 and caught | top-eco-2, part-eco-2 |
-| Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | pass at both levels on the grade's netlists, cut chain caught | pass at both levels on the base's netlists, cut chain caught; spare flops off the chains | pass on the changed top's netlist, cut chain caught; the flag flop off the chains | `make signoff` (scan-shift-part, scan-shift-top) |
-| Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | pass on the RTL and the grade's netlists | pass on the RTL and the base's netlists | pass on the changed RTL and final netlist | `make signoff` (reset-check, reset-check-netlist) |
-| Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | **0**: pockets in the notch obstruction at each pin; no shape in the notch | **0**; no shape in the notch | the base partition: **0** | `make check-marker-shapes`, runs/router_markers.rst |
-| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | both levels, both modes (`make handoff-1.3`), with the spare maps | the top's database, GDS, spare map and change note, the partition's constraint set (`make handoff-1.4`) | `make handoff` |
-| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | `make b13-check-spares` |
-| Revision field | `ID`'s low byte from tie cells a metal change can flip | | | | 8 tie cells, each with its opposite within 0.84 um; `ID` reads 0x44465501 | `ID` reads 0x44465502: bit 0 on its TIELO, bit 1 on its TIEHI, the freed ties open | `make b13-check-spares`, bench |
-| Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | flat-base-4 |
-| Top hold at the input ports, FF | at least 10 ps (base) | | | +0.9 ps (stream data) | at least +22.2 ps | not measured again (no input path changed) | `scripts/input_port_margins.tcl` |
+| Target | Limit | Release 1.1 | Release 1.0, where it moved | Release 1.2, 1200 MHz grade | Release 1.3, ECO-ready base | Release 1.4, metal change | Release 1.5, 1333 MHz grade | Run |
+|---|---|---|---|---| --- | --- | --- |---|
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-1) | part-eco-2 |
+| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | pass in CI on both grade configurations | pass in CI on both base configurations | pass in CI on the changed top's configuration; pass in top-rev2-3 | pass in CI on both grade configurations | CI |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the grade's layout (top-1333-9) | top-eco-2 |
+| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | **15.12 mW** at 750 ps | part-eco-2 |
+| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | **117.4 mW** at 750 ps | top-eco-2 |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | not applicable: built from synthesis | not applicable: built from synthesis; the trial revision flip keeps all 110,499 cells in place and changes one net (`make b13-top-trial-revision`) | against release 1.3's final top: pass; 0 moved, 0 resized, base layers 0 changes, V5 to M9 unchanged, 21 nets rerouted; 2 added and 2 removed as counted (the revision ties going open and connected) | not applicable: built from synthesis | part-eco-2 |
+| Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | sign-off's equivalence check passes on the grade's netlists; `make signoff-1200` runs the project's own | sign-off's equivalence check passes on the base's netlists; the project's own run proves the routed partition, spares included, equal to the patched RTL (`make b13-part-equiv`) | sign-off's equivalence check passes against the changed RTL's synthesized netlist (4,586 of 4,586 registers, the flag's spare flop paired) | sign-off's equivalence check passes on both levels; the project's own run proves the routed partition equal to the grade's RTL (`make b15-part-equiv`) | part-eco-2, `make eco-part-equiv` |
+| Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | same RTL as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | `make eco-gate-assertion-fails` |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | at 750 ps: partition +33.7 ps, top +8.8 ps, flat +7.3 ps | part-eco-2, top-eco-2, flat-12 |
+| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps | part-eco-2, top-eco-2, flat-12 |
+| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | all within the grade's set, least margin 16.9 ps | all within the grade's set, least margin 10.4 ps | all within the grade's set, least margin 10.4 ps | all within the grade's 750 ps set, least margin 7.0 ps | flat-12, `make check-port-budgets` |
+| Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
+| RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | 997.9 | 997.9 | 997.9 | 997.9 | bench `+test=workload` |
+| Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | 6 cycles | 6 cycles | 6 cycles | 7 cycles (the stream port register) | bench, all runs |
+| Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | 1 cycle | 1 cycle | 1 cycle | 1 cycle (split sum) | bench, all runs |
+| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | flat-12, `make check-skew` |
+| Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | 13,056 um2 (grade goal at most 13,057: met; the 8,800 goal stays release 1.1's open item) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | part-eco-2 |
+| Top die area | at most 40,000 um2 | **57,485 um2** (open) | | 57,485 um2 (grade goal at most 57,485: met; the 40,000 goal stays open) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | top-eco-2 |
+| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | **34.3%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | part-eco-2, `make check-utilization` |
+| Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | the same floorplan, `make check-top` passes | the same floorplan, `make check-top` passes | the base's floorplan, unchanged | the base's floorplan, `make b15-check-top` passes | `make check-top` |
+| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | 11.1% partition, 24.8% top | `make check-slvt` on part-eco-2, top-eco-2 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS (the rise from release 1.2 traced to the strips beside the banks) | 0.35% partition; top 1.06% VDD, 1.24% VSS (the strips beside the banks hold buffers only) | part-eco-2, top-eco-2 |
+| Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | met at both levels | met at both levels | met; the change on M1 to M5 (9 layers changed as counted), M6 and M7 unchanged | met at both levels | part-eco-2, top-eco-2 |
+| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | 8,591 partition (10,602 placed, 160 spares), 23,554 top (26,939 placed, 464 spares) | part-eco-2, top-eco-2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | 100% lines, 99.2% (partition) and 99.1% (top) branches, on the RTL with the revision field | 100% lines, 99.1% branches (top), on the changed RTL with the changed bench | 100% lines, 99.2% branches (both levels), on the grade's RTL | top-eco-2, part-eco-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | 93.3% and 90% (partition), 96.7% and 85% (top), survivors as release 1.1 | 93.3% and 90% (partition), 96.7% and 85% (top) | 96.7% and 85% (top); the flag's lines drawn at seed 2 and caught | 93.3% and 90% (partition), 90% and 85% (top) | top-eco-2, part-eco-2 |
+| Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | pass at both levels on the grade's netlists, cut chain caught | pass at both levels on the base's netlists, cut chain caught; spare flops off the chains | pass on the changed top's netlist, cut chain caught; the flag flop off the chains | pass at both levels, cut chain caught; the flag flop on the chains | `make signoff` (scan-shift-part, scan-shift-top) |
+| Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | pass on the RTL and the grade's netlists | pass on the RTL and the base's netlists | pass on the changed RTL and final netlist | pass on the grade's RTL and netlists | `make signoff` (reset-check, reset-check-netlist) |
+| Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | **0**: pockets in the notch obstruction at each pin; no shape in the notch | **0**; no shape in the notch | the base partition: **0** | **0**; no shape in the notch | `make check-marker-shapes`, runs/router_markers.rst |
+| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | both levels, both modes (`make handoff-1.3`), with the spare maps | the top's database, GDS, spare map and change note, the partition's constraint set (`make handoff-1.4`) | both levels, both modes, 0 warnings (`make handoff-1.5`) | `make handoff` |
+| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | 10 clusters, 160 cells, 1.5% (partition); 29 clusters, 464 cells, 1.7% (top); every spare tied and open (`make b15-check-spares`) | `make b13-check-spares` |
+| Revision field | `ID`'s low byte from tie cells a metal change can flip | | | | 8 tie cells, each with its opposite within 0.84 um; `ID` reads 0x44465501 | `ID` reads 0x44465502: bit 0 on its TIELO, bit 1 on its TIEHI, the freed ties open | 8 tie cells; `ID` reads 0x44465502 | `make b13-check-spares`, bench |
+| Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | **+7.3 ps** (open: 15 ps asked) | flat-base-4 |
+| Top hold at the input ports, FF | at least 10 ps (base) | | | +0.9 ps (stream data) | at least +22.2 ps | not measured again (no input path changed) | **+8.5 ps** (open: 10 ps asked; setup +7.7 ps top alone) | `scripts/input_port_margins.tcl` |
 
 Figures of release 1.1 are those of the clean-clone run of 7d1ef8b; release 1.0's are those of
 part-signoff-6, top-signoff-9 and flat-10 (commit f28e394). The grade's limits hold `clk` at
@@ -284,6 +312,9 @@ Verilator, OpenROAD and Python 3.
 | `make b13-top-trial-revision`, `make b13-part-trial-spare` | the trial metal changes on copies of the final databases: revision bit 0 flipped at the top, a spare buffer put into the partition's merge loop, each with the base layers compared |
 | `make signoff-1.4` | release 1.4 from a clean checkout: release 1.3's base built in build/b13, the metal change applied in build/b14, the base partition's and the changed top's whole sign-off runs, the project's checks on the changed top (spare check, masks, the router's rule check, DRC of every changed window, flat timing and the rest) and the hand-off, with a pass and fail count |
 | `make handoff-1.4` | the changed top's database, DEF, netlist, GDS, spare map, change list and change note, with the partition's layout, spare map and constraint set, in build/handoff_1.4 |
+| `make signoff-1.5` | release 1.5 from a clean checkout: both levels built from synthesis at 750 ps in build/b15, both whole sign-off runs, the project's checks (equivalence, spares, flat timing, port budgets, skew, SLVT, utilization, marker shapes, floorplan, pins, scan shift, reset checks) and the hand-off, with a pass and fail count |
+| `make handoff-1.5` | both levels' databases, DEF, GDS, netlists, the partition's LEF and timing views, the grade's constraint set with the budget notes, and the spare maps, in build/handoff_1.5 |
+| `make b15-paths-before`, `make b15-paths-after`, `make b15-ir-strips` | the grade's plan and record: release 1.4 and the grade at 750 ps by path class, and the strips' drop and power against release 1.4 |
 | `make b14-nets`, `make b14-estimate` | the change's nets found by function in the base's netlist, and the slack expected before routing |
 | `make b14-layout`, `make b14-gds`, `make b14-top-signoff` | the metal change on the base's routed top, its GDS, and the changed top's sign-off run |
 | `make b14-spare-map`, `make b14-check-spares`, `make b14-check-spares-fails` | the changed top's spare map with the used cells marked, its check and refusal case |
