@@ -1401,7 +1401,8 @@ Budgets
 ~~~~~~~
 
 The grade has one budget set for all four copies, first set from release 1.4's flat timing at
-750 ps (``make b15-ports-before``), then rebudgeted once from the grade's own flat timing. Each
+750 ps (``make b15-ports-before``), then checked once more for a rebudget on the grade's own flat
+timing, which found every port within it by at least 7.0 ps and changed no budget (budget notes). Each
 budget covers the worst copy's top side with a margin at least the spread between the copies, and
 leaves the partition's side what its paths took at 833 ps, in 10 ps steps; times count from each
 copy's mean clock arrival, as before.

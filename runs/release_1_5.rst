@@ -152,7 +152,10 @@ Port budgets                PASS: every port of the four copies, both modes, thr
 Skew, main domain           45.7 ps at SS (44.3 at FF), at most 100
 SLVT                        top 24.8%, partition 11.1%, at most 25
 Utilization                 FAIL, 35.4% against 52% (the open item of release 1.1's outline)
-Spares                      PASS at both levels; the driven, missing and untied cases refused
+Spares                      partition PASS (reach 24.0 um, limit 30); top FAIL on reach alone:
+                            45.961 um from a divider register to cluster c01, limit 40 (every
+                            spare tied, open, LVT, off the straps, flops on the tree, revision
+                            0x02); the driven, missing and untied cases refused at both levels
 Scan shift                  PASS through every chain of both levels; a cut chain caught
 Reset check                 PASS on RTL and the routed netlists
 Pins of release 1.1         PASS, 182 pins
@@ -201,8 +204,21 @@ Worst drop, VSS                      7.92 mV (1.13%), north-east strip     8.65 
                                                                            the north-east strip's edge
 ===================================  ====================================  ====================================
 
+Clean checkout
+--------------
+
+A clean clone of commit bfb4fe6 ran ``make signoff-1.5``: ``checks: 25 passed, 2 failed``. The
+partition SIGNOFF PASS (28 passed) and the top SIGNOFF OPEN on the two 'tool:' rows (27 passed),
+with the figures above; the final DEFs equal the working build's (partition b2865e15, top
+1286e45a). The two failures are the top's spare reach and the partition's utilization (below). The
+working build's release 1.3 top, rebuilt from its clock tree on with the tree script that the grade
+extended, gave its recorded DEF again (0744bc56); release 1.4 is made on that DEF. CI from a clean
+clone of 91909ec passed (20 passed, 0 failed, about 32 minutes).
+
 Open or weak
 ------------
+
+* The top's spare reach: one divider register lies 45.961 um from the nearest cluster (40 asked).
 
 * The two 'tool:' rows at the top; the partition's 52% starting utilization (35.4%).
 * The base's margins at the stream inputs: 7.7 ps of setup (15 asked) and 8.5 ps of hold at FF

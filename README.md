@@ -40,11 +40,13 @@ its top ends SIGNOFF OPEN on the two 'tool:' rows only, re-checked on its layout
 Flat timing passes with +7.3 ps of setup and +3.2 ps of hold in both modes at SS, TT and FF; every
 port of the four copies is within the grade's budget set by at least 7.0 ps; skew 45.7 ps; SLVT
 11.1% and 24.8%; IR 0.35% and 1.24%; spares 1.5% and 1.7%, tied and open. The figures come from
-part-1333-1, top-1333-9 and flat-1333-1, the layouts that commit c078503's flow builds; a clean-clone
-run of `make signoff-1.5` has not been made yet.
+part-1333-1, top-1333-9 and flat-1333-1, the layouts that commit c078503's flow builds. A clean
+clone of commit bfb4fe6 ran `make signoff-1.5`: 25 passed, 2 failed (the top's spare reach, 46.0 um
+against 40, and the partition's utilization), with the same DEFs (partition b2865e15, top 1286e45a)
+and figures. CI passed from a clean clone of 91909ec (20 passed, 0 failed).
 
 Open or weak for release 1.5: the two 'tool:' rows; the partition's 52% starting utilization
-(35.4%); the base's margins at the stream inputs are not reached (flat setup +7.3 ps against
+(35.4%); the top's spare reach (one register 46.0 um from a cluster, 40 asked); the base's margins at the stream inputs are not reached (flat setup +7.3 ps against
 15 ps, top-alone hold at FF +8.5 ps against 10 ps), set by where the capture clock falls against
 the mean arrival at SS and at FF; the top's hold (+3.1 ps) and SLVT share (24.8%) leave little for
 a late change. Stream slices with skid buffers, a ten-stage divider and two-product blends were
@@ -178,7 +180,7 @@ The table gives release 1.1, the grade and the base side by side.
 | Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | pass on the RTL and the grade's netlists | pass on the RTL and the base's netlists | pass on the changed RTL and final netlist | pass on the grade's RTL and netlists | `make signoff` (reset-check, reset-check-netlist) |
 | Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | **0**: pockets in the notch obstruction at each pin; no shape in the notch | **0**; no shape in the notch | the base partition: **0** | **0**; no shape in the notch | `make check-marker-shapes`, runs/router_markers.rst |
 | Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | both levels, both modes (`make handoff-1.3`), with the spare maps | the top's database, GDS, spare map and change note, the partition's constraint set (`make handoff-1.4`) | both levels, both modes, 0 warnings (`make handoff-1.5`) | `make handoff` |
-| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | 10 clusters, 160 cells, 1.5% (partition); 29 clusters, 464 cells, 1.7% (top); every spare tied and open (`make b15-check-spares`) | `make b13-check-spares` |
+| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | 10 clusters, 160 cells, 1.5% (partition, reach 24.0 um); 29 clusters, 464 cells, 1.7% (top); every spare tied and open; **top reach 46.0 um** (open, 40 asked) (`make b15-check-spares`) | `make b13-check-spares` |
 | Revision field | `ID`'s low byte from tie cells a metal change can flip | | | | 8 tie cells, each with its opposite within 0.84 um; `ID` reads 0x44465501 | `ID` reads 0x44465502: bit 0 on its TIELO, bit 1 on its TIEHI, the freed ties open | 8 tie cells; `ID` reads 0x44465502 | `make b13-check-spares`, bench |
 | Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | **+7.3 ps** (open: 15 ps asked) | flat-base-4 |
 | Top hold at the input ports, FF | at least 10 ps (base) | | | +0.9 ps (stream data) | at least +22.2 ps | not measured again (no input path changed) | **+8.5 ps** (open: 10 ps asked; setup +7.7 ps top alone) | `scripts/input_port_margins.tcl` |
