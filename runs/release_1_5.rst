@@ -210,9 +210,10 @@ Clean checkout
 A clean clone of commit bfb4fe6 ran ``make signoff-1.5``: ``checks: 25 passed, 2 failed``. The
 partition SIGNOFF PASS (28 passed) and the top SIGNOFF OPEN on the two 'tool:' rows (27 passed),
 with the figures above; the final DEFs equal the working build's (partition b2865e15, top
-1286e45a). The two failures are the top's spare reach and the partition's utilization (below). The
-working build's release 1.3 top, rebuilt from its clock tree on with the tree script that the grade
-extended, gave its recorded DEF again (0744bc56); release 1.4 is made on that DEF. CI from a clean
+1286e45a). The two failures are the top's spare reach and the partition's utilization (below). A clean
+clone of commit 0e61794 then built release 1.3's partition and top and release 1.4's changed top
+(``make b13-part-views b13-top-gds b14-layout``) with the tree script that the grade extended: their
+DEFs are the recorded ones (439ada59, 0744bc56 and 605e2a4e). CI from a clean
 clone of 91909ec passed (20 passed, 0 failed, about 32 minutes).
 
 Open or weak

@@ -43,7 +43,9 @@ port of the four copies is within the grade's budget set by at least 7.0 ps; ske
 part-1333-1, top-1333-9 and flat-1333-1, the layouts that commit c078503's flow builds. A clean
 clone of commit bfb4fe6 ran `make signoff-1.5`: 25 passed, 2 failed (the top's spare reach, 46.0 um
 against 40, and the partition's utilization), with the same DEFs (partition b2865e15, top 1286e45a)
-and figures. CI passed from a clean clone of 91909ec (20 passed, 0 failed).
+and figures; a clean clone of 0e61794 rebuilt release 1.3's and release 1.4's DEFs with their
+recorded checksums (439ada59, 0744bc56, 605e2a4e). CI passed from a clean clone of 91909ec (20
+passed, 0 failed).
 
 Open or weak for release 1.5: the two 'tool:' rows; the partition's 52% starting utilization
 (35.4%); the top's spare reach (one register 46.0 um from a cluster, 40 asked); the base's margins at the stream inputs are not reached (flat setup +7.3 ps against
