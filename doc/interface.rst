@@ -90,7 +90,8 @@ Register map
 =======  ============  ======  =========================================================  ==========================
 Address  Name          Access  Fields                                                     Reset
 =======  ============  ======  =========================================================  ==========================
-0x00     ``ID``        RO      ``0x44465502`` (``0x44465501`` up to release 1.3)          ``0x44465502``
+0x00     ``ID``        RO      ``0x44465503`` (``0x44465502`` in releases 1.4 and 1.5,    ``0x44465503``
+                               ``0x44465501`` up to release 1.3)
 0x04     ``FRAME``     RW      [11:0] width ``W``, [27:16] height ``H``; pending           W 3840, H 2160
 0x08     ``COMMIT``    WO      any write copies the pending set to the committed set       reads 0
 0x0C     ``STATUS``    RW1C    sticky flags, write 1 to clear (see below)                  0
@@ -135,7 +136,8 @@ Port               Dir   Width  Use
 ``win_credits``    out   4      cleared slots, counted modulo 16
 ``win_frame``      out   2      queue index of the frame being blurred
 ``cell_valid``     out   1      one record, for one cycle, per request
-``cell_data``      out   40     ``{a, p_B, p_G, p_R}``, 10 bits each
+``cell_data``      out   40     ``{a, p_B, p_G, p_R}``, 10 bits each; all four zero when
+                                ``a`` is below 8 (from release 1.6)
 ``cell_ready``     in    1      one-cycle request for the next record
 ``scan_en``        in    1      shift enable
 ``scan_in``        in    4      chain inputs

@@ -169,7 +169,8 @@ sends
 * opacity ``a = floor(B_weight / D)`` (0 to 1023),
 * premultiplied color ``p_k = floor(B_k / D)`` for ``k`` in R, G, B (0 to ``a``),
 
-with all four zero when ``D = 0``. The color itself is recovered only after slicing, by a division
+with all four zero when ``D = 0``, and from release 1.6 also when ``a`` is below 8 (the opacity
+floor, Release 1.6: opacity floor in metal). The color itself is recovered only after slicing, by a division
 by the interpolated opacity. A flat color ``C`` at a depth between two slices therefore comes out as
 ``C``, not darkened, and so do the partly filled last rows and columns of a frame.
 
@@ -1519,3 +1520,233 @@ derate, so every margin at a macro pin is an estimate. If 750 ps is missed after
 well-founded attempts, the sign-off runs at 750 ps stand with each failing item listed with its
 figure, and the record gives the period at which the kept layouts close (750 ps less the worst
 flat slack at SS) with the path class that limits it; no limit is changed.
+
+Release 1.6: opacity floor in metal
+-----------------------------------
+
+Release 1.6 is a late functional change inside the hardened partition, made in metal only on
+release 1.5's routed partition: image tuning asks that faint cells stop blurring out into
+low-opacity halos. One changed master serves the four copies in their four orientations. At the
+top only the revision field's tie moves. Release 1.5's masks are taken as made: every cell keeps
+its master, place and orientation at both levels, and the pins, outlines, clock trees and scan
+chains stay as they are. The release is built in ``build/b16`` from the base that ``build/b15``
+holds, and signed off under its own configurations, which include the grade's locked limits
+unchanged.
+
+The change
+~~~~~~~~~~
+
+* Opacity floor. A record whose opacity ``a = floor(B_weight / D)`` is below 8 (bits 9 to 3 of
+  ``a`` all zero) leaves the partition as an empty record: ``a``, ``p_R``, ``p_G`` and ``p_B`` all
+  zero. Since ``p_k <= a``, such a record's colors are below 8 as well. Records with ``D = 0`` stay
+  zero as before, and every record with ``a`` of 8 or more is unchanged.
+* ``ID`` reads 0x44465503. The revision byte goes from 0x02 to 0x03: bit 0 leaves its TIELO for
+  the TIEHI beside it.
+* Nothing else changes: record count and order, the ``cell_ready`` and ``cell_valid`` hand-off,
+  every port, latency, throughput, clock and mode stay as release 1.5's. The interface
+  specification's record format and register map say so.
+
+An empty record adds nothing to the compositor's front-to-back sum (``mul(1023 - A, 0) = 0``), so
+the slices behind a floored slice see the same transmittance as if it were absent, and a floored
+slice between two kept ones leaves the kept ones' terms as they were. In the slicer an empty corner
+adds zero to every ``L_k`` and to ``L_A``, so the eight corners' weights are shared among the
+others and ``out_k = floor(L_k * 1023 / L_A)`` gives the color of the kept corners alone. Where
+all eight corners are empty, ``L_A = 0`` and the pixel is 0. So a pixel changes only where a corner
+of its lookup was floored, and towards the color of its kept neighbors. The floor bites where few
+splats fall into a cell: at frame edges, where a partly filled last column or row gives a small
+``B_weight`` against the full-cell ``D``, in slices that few depths reach, and in cells at the far
+ends of a blur.
+
+Where the floor is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalization divider (``u_normalize``) is a restoring divider with ten steps, one a cycle,
+on the divider's gated clock (the ``u_divider_gate`` ICG, enabled by ``divide_start | dividing``).
+Each field ``k`` has a 10-bit quotient shift register, ``quotient[k]`` (flat names
+``quotient[10k + i]``, ``k = 3`` is ``a``), which clears at ``divide_start`` and at step ``s``
+(``s = 0`` to 9) takes bit ``9 - s`` in at bit 0. Bits 9 to 3 of ``a`` are therefore in after step
+6, and the bits that come in at steps 7, 8 and 9 are bits 2, 1 and 0. Since ``p_k <= a``, a record
+with ``a < 8`` has bits 9 to 3 of every field zero, so zeroing the bits that come in at steps 7 to
+9 in all four fields, when bits 9 to 3 of ``a`` were zero, empties the record, and nothing else
+does. The remainders go on as before: they are cleared at the next start and never leave the
+divider.
+
+The release 1.5 netlist, read with ``scripts/eco_nets.py`` and the spare map (places are cell
+origins in um, the partition's own frame):
+
+======================  ===============================================  ===============
+Signal                  Net, driver                                      Place
+======================  ===============================================  ===============
+``quotient[30]`` (a_0)  ``_03354_``, INVx1 ``_11206_`` (QN inverted)     49.8, 44.6
+``!divide_start``       ``_01922_``, INVx3 ``_09793_`` (``record_done``)  52.2, 45.6
+``!step[3]``            ``_01323_``, QN of ``step[3]``                   32.1, 54.0
+``!(step == 7 & div)``  ``_09642_``, OR4x1 ``_16834_`` (the step count's  32.5, 52.7
+                        own carry term, ``!(step[2:0] == 7 & dividing)``)
+old D of a_0            ``_03614_``, OA21x2 ``_11444_`` (22 loads)       53.5, 38.6
+old D of p_B,0          ``_03588_``, OA21x2 ``_11420_`` (3 loads)        52.2, 44.8
+old D of p_R,0          ``_03477_``, OA21x2 ``_11319_`` (3 loads)        52.5, 49.1
+old D of p_G,0          ``_03535_``, OA21x2 ``_11373_`` (25 loads)       54.4, 47.0
+======================  ===============================================  ===============
+
+The four OA21 outputs are ``!borrow & !divide_start``. They also feed the remainders' enable
+muxes, so the floor cannot go into them: it goes into gates in front of the four quotient
+registers' D pins. The registers stand at 49.7, 44.8 (``quotient[30]``), 49.6, 45.1
+(``quotient[20]``), 23.8, 48.6 (``quotient[0]``) and 23.7, 47.8 (``quotient[10]``); release 1.5
+reached the last two over M4 from the dividers at x 52 to 54.
+
+The floor's gates. The step count alone cannot tell a floored record, because bit 3 of ``a``
+comes in only at step 6, and a 9-input zero test of ``quotient[3][8:0]`` would take ten spare
+gates in three clusters. A flip-flop on ``clk`` holds instead whether every bit of ``a`` so far
+was zero:
+
+* ``zero <= divide_start | (zero & !a_0)``, with ``a_0 = quotient[3][0]``;
+* ``steps = step[3] | (step[2:0] == 7 & dividing)``, high at steps 7, 8 and 9;
+* ``floor = steps & zero & !a_0``, ``keep = !floor``;
+* each field's new bit ``D_k' = D_k & keep``.
+
+After the start ``zero`` is 1, and after step ``s`` it holds that bits 9 to ``10 - s`` were zero;
+with ``!a_0`` (bit ``9 - s``, in since the step before) it covers bits 9 to 3 at step 7. From step
+7 on a floored record's ``a_0`` is forced zero, so ``floor`` stays high at steps 8 and 9; a kept
+record has ``zero & !a_0`` low from step 7 on. ``zero`` runs on ``clk``, not on the divider's
+gated clock, because the spare flop is on ``clknet_leaf_29_clk``; it only loads garbage between
+divisions, and every start sets it. ``divide_start`` is ``u_blur.record_done``, and ``dividing``
+is low outside a division, so ``steps`` is low after the main reset and ``zero`` (which has no
+reset, as the quotients) can only reach the quotients through ``floor`` in a division. The RTL
+patch (``eco/opacity_floor.patch``) writes exactly this (``floor_zero``, ``floor_steps``,
+``floor``), so that equivalence compares like with like.
+
+Gates, all spares (LVT), with the Manhattan distance from each to the cells that drive its inputs:
+
+==========================  ==========================================  ========================
+Spare (cluster)             Function                                    Joins (distance)
+==========================  ==========================================  ========================
+``spare_c07_flop_0`` (c07)  ``zero``; QN = ``!zero``; SE, SI stay tied  on ``clknet_leaf_29_clk``
+``spare_c07_oai21_0``       D = ``!((!zero | a_0) & !divide_start)``    ``_11206_`` 1.2,
+                                                                        ``_09793_`` 4.6
+``spare_c07_nor2_0``        ``low = !(!zero | a_0)``                    ``_11206_`` 1.0
+``spare_c07_nand2_0``       ``steps = !(!step[3] & !(step == 7))``      ``step[3]`` 27.4,
+                                                                        ``_16834_`` 25.6
+``spare_c07_nand2_1``       ``keep = !(steps & low)``                   within c07
+``spare_c07_ao22_0``        ``a_0' = D & keep`` (B1, B2 tied low)       ``_11444_`` 9.7,
+                                                                        ``quotient[30]`` 2.4
+``spare_c07_aoi21_0``,      ``p_B,0' = !!(D & keep)`` (B tied low)      ``_11420_`` 4.1,
+``spare_c07_inv1_0``                                                    ``quotient[20]`` 2.5
+``spare_c05_ao22_0`` (c05)  ``p_R,0' = D & keep``                       ``_11319_`` 39.6 (M4
+                                                                        trunk end 9.5),
+                                                                        ``quotient[0]`` 11.5
+``spare_c05_nand2_0``,      ``p_G,0' = !!(D & keep)``                   ``_11373_`` 44.1 (trunk
+``spare_c05_inv1_0``                                                    end 10.6),
+                                                                        ``quotient[10]`` 12.2
+==========================  ==========================================  ========================
+
+Seven gates and the flop of cluster c07 (beside the divider at 48.2, 43.7) and three gates of c05
+(21.2, 58.1, the cluster nearest ``quotient[0]`` and ``quotient[10]``) are used; c07 has no third
+AND-capable gate left, and c05's AND stands where the release 1.5 wires to those two registers
+already end. Ten gates and one flop of the 130 gates and 10 flops are used; c07 keeps five gates
+(``nor2_1``, ``inv1_1``, ``inv4_0``, ``buf2_0``, ``buf4_0``, ``xor2_0``), c05 ten and the flop,
+the eight other clusters all 13 and their flops.
+
+Expected slack before routing (``make b16-part-estimate``: the change applied in memory to release
+1.5's final database and every net estimated from placement, the flow's functional constraints
+with 30 ps setup and 8 ps hold uncertainty; the same estimate of the unchanged base beside it):
+
+===============================  ======  =================  ===============  ============
+Path                             Length  Setup at SS        Hold at FF       Base, setup
+===============================  ======  =================  ===============  ============
+divider to ``quotient[30]`` D      2.3   +94.8              +47.7            +116.2
+divider to ``quotient[20]`` D      3.2   +87.0              +46.5            +121.5
+divider to ``quotient[0]`` D      11.5   +43.0              +63.2            +91.7
+divider to ``quotient[10]`` D     13.1   +80.8              +62.9            +117.2
+``keep`` (c07 to c05)             41.9   +298.5             +46.5            new
+``steps`` (step count to c07)     27.3   +298.5             +83.1            new
+``zero`` loop                      1.1   +336.7             +25.4            new
+===============================  ======  =================  ===============  ============
+
+The placement estimate is pessimistic over the whole block (its worst setup path is -76.5 ps
+against +60.2 ps on the routed wires), so the figures that count are the differences: the gate in
+front of each quotient register costs 21 to 49 ps of a margin that is 168 to 203 ps on release
+1.5's routed wires. The new paths do not touch the divider's step path, the class's worst (+39.5
+ps at 750 ps in release 1.5, ``divisor`` to ``remainder``): the OA21 outputs gain one gate input
+and lose one register pin each. The hold paths from ``zero`` and from the step count start on the
+ungated clock and end on the gated one, whose ICG delays it; the gates in front of the quotient
+registers add delay, so hold only grows on the divider's own paths, and the ``zero`` loop stays on
+one flop. Timing through the window macros is not on these paths.
+
+Masks
+~~~~~
+
+A new connection reaches a cell pin on M1 through V1 and is routed on M2 and M3, so M1 (the via
+landings), V1, M2, V2 and M3 change at both levels. The partition's change needs V3 and M4 as
+well: release 1.5 reaches ``quotient[0]`` and ``quotient[20]`` with a VIA34 from M4 next to the
+pin, and ``quotient[30]`` through a short M4 jog, so freeing those three pins changes a via or a
+jog there. Three ways to keep those shapes were tried on the routed database (the freed wire held
+as a stub, the old nets' wire given to the router as fixed wire, and the old nets routed first);
+the router still moved the two vias by one track to reach the pins, or rerouted the old nets whole
+because it does not join fixed wire. So the changed masks are seven at the partition, M1, V1, M2,
+V2, M3, V3 and M4, and five at the top, all within the partition's seven: the release's changed
+masks are those seven. V0, V4 to V9, M5 to M9 and Pad stay as made, which sign-off's ``frozen``
+checks at both levels.
+
+The flow keeps the change to them: each changed net is cut at its freed pins on M1 to M3 only (a
+piece above stays as a stub of its net), the changed nets are routed in a scratch session in which
+every other net is fixed special wire and the changed nets are held to M2 and M3, the router's
+wiring is spliced back net by net into release 1.5's DEF, and the splice lists every shape it
+took above M3. ``make b16-part-masks`` counts the shapes added and removed on each layer.
+
+The four copies
+~~~~~~~~~~~~~~~
+
+One changed master serves all four instances. Its abstract must equal release 1.5's in pins,
+outline and obstructions (``scripts/compare_abstracts.py``), so the top's placement, channels and
+pin checks stand. The timing views are written again from the changed database, each corner in a
+session of its own, and every port's timing is compared before and after: the change touches no
+port's path, so the views must be equal within the extraction's noise, and each difference is
+listed with its cause.
+
+The top
+~~~~~~~
+
+The revision field's bit 0 net (``_06325_``) leaves ``u_reg_file.u_revision.g_bit[0].g_lo.u_tie``
+(TIELO) for ``rev_alt_0`` (TIEHI), which release 1.5 placed beside it; the TIELO stays, open. The
+top's GDS takes the changed partition's, and its sign-off the changed partition's views.
+
+RTL, model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``eco/opacity_floor.patch``, after release 1.5's patches: the floor as above and ``ID``
+  0x44465503. Its synthesized netlist is the reference for equivalence at both levels and is not
+  laid out.
+* The locked model and testbench stay as they are, the regression of release 1.5. The changed
+  model (``eco/opacity_floor_model.patch``) and testbench (``eco/opacity_floor_tb.patch``) are
+  patches on copies. The changed model's expected outputs for every locked case and the floor's
+  own cases are committed with their generator (``tests/gen_cases_rev3.py``,
+  ``tests/cases_rev3``). The changed testbench expects ``ID`` 0x44465503, predicts every pixel
+  and ``STATUS`` from the changed model and adds the floor's cases: records at ``a`` of 7 and 8,
+  a record with ``p_k = a`` below 8, a slice whose every cell is floored, a frame 65 pixels wide,
+  and a ``D = 0`` record. It removes and weakens no check. Records are internal to the top, so the
+  bench checks them through the pixels they make.
+* Seen and confined: the locked testbench on the changed RTL must fail on exactly the cases in
+  which the changed model empties a record and pass every other, and the changed testbench on
+  release 1.5's RTL must fail on the same cases (``make b16-floor-confined``). Every mutant of the
+  floor's logic must be killed by the changed testbench (``make b16-floor-mutants``).
+* From release 1.5's review (S4): ``a_frame_release``, beside the stream assertions, checks that
+  no depth beat is counted before the previous frame is released
+  (``eco/depth_release_assertion.patch``), and ``make b16-depth-assertion-fails`` shows it firing
+  on a broken copy.
+
+What stays
+~~~~~~~~~~
+
+Every cell, place and orientation of release 1.5's partition and top, their pins, outlines, clock
+trees and scan chains (the ``zero`` flop is a spare and stays off the chains, with its SE and SI
+tied), the budget set, and the remaining spares, with both spare maps marking those used.
+
+Figures to reach
+~~~~~~~~~~~~~~~~
+
+Every target of release 1.5 at 750 ps (its table above). Besides: ``frozen`` passes at both levels
+with 0 cells added, removed, moved and resized and no layer outside the seven changed; every new
+path has setup and hold of at least 0 at its corners; the floor behaves as specified in RTL and in
+gate simulation of the final netlists; ``ID`` reads 0x44465503; equivalence passes at both
+levels. Release 1.5's open items (the top's spare reach, the base's margins at the stream inputs,
+the partition's utilization) stay listed with their figures.
