@@ -408,8 +408,12 @@ ifndef G1200_STAGE
 -include flow/b13.mk
 -include flow/b14.mk
 -include flow/b15.mk
+-include flow/b16.mk
+-include tools/sim_b16.mk
+-include tools/sim_b16_assert.mk
 endif
 -include flow/b14_stages.mk
+-include flow/b16_stages.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.

@@ -177,10 +177,13 @@ def on_pin(item, shapes):
     return False
 
 
-def cut_wire(wire, lost_shapes, cut_layers, kept_shapes=()):
+def cut_wire(wire, lost_shapes, cut_layers, kept_shapes=(), hold_above=False):
     """The wire without what lands on the freed pins and the pieces that
     then hang from one point; a wire end on the M2 shape of a pin that the
-    net keeps holds there. Returns the new wire text and what was removed."""
+    net keeps holds there. With hold_above, a hanging piece that reaches a
+    layer outside cut_layers stays as a stub of the net instead of stopping
+    the script, with the wire segment below it. Returns the new wire text, what was removed and what was
+    held."""
     anchors = [(layer, box) for layer, *box in kept_shapes if layer == "M2"]
 
     def anchored(layer, point):
@@ -208,10 +211,13 @@ def cut_wire(wire, lost_shapes, cut_layers, kept_shapes=()):
                 return True
         return len(data) == 1 and data[0] == point
 
+    held = []
     changed = True
     while changed:
         changed = False
         for item in list(keep):
+            if any(item is other for other in held):
+                continue
             kind, name, data, _ = item
             if kind == "via":
                 bottom, top = via_metals(name)
@@ -233,14 +239,22 @@ def cut_wire(wire, lost_shapes, cut_layers, kept_shapes=()):
                 hanging = len(points) <= 1
                 layers = {name}
             if hanging:
-                if not layers <= set(cut_layers):
+                # A stub keeps the wire below its lowest via, so that no lone
+                # via pad is left to break the minimum area.
+                below_stub = hold_above and kind == "seg" and any(
+                    other[0] == "via" and not set(via_metals(other[1])) <= set(cut_layers)
+                    and touches(other, name, point) for other in keep for point in data)
+                if not layers <= set(cut_layers) or below_stub:
+                    if hold_above:
+                        held.append(item)
+                        continue
                     raise SystemExit(f"eco_def: cutting would reach {' '.join(sorted(layers))}: {item[3]}")
                 keep.remove(item)
                 removed.append(item)
                 changed = True
     if not keep:
-        return "", removed
-    return "+ ROUTED " + "\n      NEW ".join(item[3] for item in keep), removed
+        return "", removed, held
+    return "+ ROUTED " + "\n      NEW ".join(item[3] for item in keep), removed, held
 
 
 def read_changes(path):
@@ -338,6 +352,25 @@ def special_wire(wire, widths, units):
     return "+ ROUTED " + "\n        NEW ".join(out)
 
 
+def item_layers(item):
+    kind, name, _, _ = item
+    return set(via_metals(name)) if kind == "via" else {name}
+
+
+def split_fixed(wire, route_layers, fix_all=False):
+    """A changed net's wire as (items the router may rework, items it must
+    keep): a piece that reaches a layer outside route_layers is kept, and
+    with fix_all every piece."""
+    movable, fixed = [], []
+    for item in wire_items(wire) if wire else []:
+        (movable if item_layers(item) <= set(route_layers) and not fix_all else fixed).append(item)
+    return movable, fixed
+
+
+def items_wire(items):
+    return "+ ROUTED " + "\n      NEW ".join(item[3] for item in items) if items else ""
+
+
 def prepare(args):
     text = open(args.base).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -408,7 +441,10 @@ def prepare(args):
                 if inst in places and places[inst][0] in macros:
                     master, x, y, orient = places[inst]
                     kept += [r[1:] for r in placed_rects(macros[master], x, y, orient, units) if r[0] == pin]
-            nets[name]["wire"], removed = cut_wire(nets[name]["wire"], shapes, args.cut_layers.split(","), kept)
+            nets[name]["wire"], removed, held = cut_wire(nets[name]["wire"], shapes, args.cut_layers.split(","), kept,
+                                                         args.hold_above)
+            for item in held:
+                print(f"eco_def: {name}: stub held above the cut layers: {item[3]}")
             left = [item for item in wire_items(nets[name]["wire"]) if on_pin(item, shapes)] if nets[name]["wire"] else []
             if left:
                 raise SystemExit(f"eco_def: {name}: wire still lands on a freed pin: {left[0][3]}")
@@ -444,9 +480,26 @@ def prepare(args):
             statement += "\n      " + wire
         special.append(statement + " ;")
     routed_only = [name for name in order if name in changed]
-    scratch = (text[:s0] + f"SPECIALNETS {special_count + len(held)} ;\n" + text[s1:s2].lstrip("\n")
+    scratch_nets = nets_text(routed_only)
+    # With --fixed-above, a changed net's wire above the route layers goes into
+    # the scratch as special wire of the same net, which the router keeps and
+    # connects to; the session takes the nets' special mark off again.
+    fixed_count = 0
+    if args.route_layers:
+        route_layers = args.route_layers.split(",")
+        out = []
+        for name in routed_only:
+            net = nets[name]
+            movable, fixed = split_fixed(net["wire"], route_layers, args.fix_wire)
+            out.append(format_net(name, net["pins"], net["properties"], items_wire(movable)))
+            if fixed:
+                fixed_count += 1
+                special.append(f"    - {name}\n      {special_wire(items_wire(fixed), widths, units)} ;")
+                print(f"eco_def: {name}: {len(fixed)} pieces kept as fixed wire")
+        scratch_nets = "\n".join(out) + "\n"
+    scratch = (text[:s0] + f"SPECIALNETS {special_count + len(held) + fixed_count} ;\n" + text[s1:s2].lstrip("\n")
                + "\n".join(special) + "\n" + text[s2:n0]
-               + f"NETS {len(routed_only)} ;\n" + nets_text(routed_only) + text[n2:])
+               + f"NETS {len(routed_only)} ;\n" + scratch_nets + text[n2:])
     open(args.scratch, "w").write(scratch)
     with open(args.nets, "w") as out:
         for name in sorted(changed):
@@ -477,6 +530,24 @@ def splice(args):
             new_pins = sorted(net_parts(new)[0])
             if old_pins != new_pins:
                 raise SystemExit(f"eco_def: net {name} has other pins in the routed DEF")
+            if args.route_layers:
+                # the kept wire above the route layers, as it was
+                _, fixed = split_fixed(net_parts(statement)[2], args.route_layers.split(","), args.fix_wire)
+                if args.fix_wire:
+                    kept = {item[3] for item in fixed}
+                    new_items = [item for item in wire_items(net_parts(new)[2]) if item[3] not in kept]
+                    new = format_net(name, net_parts(new)[0], net_parts(new)[1], items_wire(new_items))
+                if args.fix_wire and fixed:
+                    movable = wire_items(net_parts(new)[2])
+                    new = format_net(name, net_parts(new)[0], net_parts(new)[1], items_wire(movable + fixed))
+                # the router's changes outside the route layers, for the record
+                layers = set(args.route_layers.split(","))
+                before = {item[3] for item in wire_items(net_parts(statement)[2]) if not item_layers(item) <= layers}
+                after = {item[3] for item in wire_items(net_parts(new)[2]) if not item_layers(item) <= layers}
+                for text in sorted(before - after):
+                    print(f"eco_def: {name}: outside {args.route_layers} the router removed {text}")
+                for text in sorted(after - before):
+                    print(f"eco_def: {name}: outside {args.route_layers} the router added {text}")
             out.append(new)
         else:
             out.append(statement)
@@ -494,6 +565,11 @@ def main():
     p.add_argument("--lef", required=True)
     p.add_argument("--cell-lef", action="append", default=[], help="cell LEFs, for the pins that a net loses")
     p.add_argument("--cut-layers", default="M1,M2,M3", help="layers on which wire may be cut away")
+    p.add_argument("--route-layers", help="with it, a changed net's wire outside these layers is fixed for the router")
+    p.add_argument("--fix-wire", action="store_true",
+                   help="with --route-layers: every piece of a changed net's kept wire is fixed, not only those above")
+    p.add_argument("--hold-above", action="store_true",
+                   help="leave a hanging piece above the cut layers as a stub of its net")
     p.add_argument("-o", "--output", required=True)
     p.add_argument("--scratch", required=True)
     p.add_argument("--nets", required=True)
@@ -501,6 +577,8 @@ def main():
     s.add_argument("patched")
     s.add_argument("routed")
     s.add_argument("--nets", required=True)
+    s.add_argument("--route-layers", help="as for prepare: the kept wire outside these layers is put back as it was")
+    s.add_argument("--fix-wire", action="store_true", help="as for prepare")
     s.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     prepare(args) if args.command == "prepare" else splice(args)

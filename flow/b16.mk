@@ -1,0 +1,215 @@
+# RELEASE 1.6: THE OPACITY FLOOR IN METAL
+# A metal-only change of release 1.5's routed partition (the opacity floor in
+# normalization, from spare cells) and of release 1.5's routed top (ID's
+# revision byte 0x03 by the revision field's tie cells), each in a build
+# folder of its own; release 1.5's folders stay as they are. The changed RTL
+# (eco/opacity_floor.patch after release 1.5's patches) is synthesized only as
+# the reference for equivalence. The changed testbench and model are patches
+# on copies of tb/ and model/ (specification, Release 1.6: opacity floor in
+# metal).
+B16 := $(BUILD)/b16
+B16_PATCHES := $(B15_PATCHES) eco/opacity_floor.patch eco/depth_release_assertion.patch
+B16_TB_PATCHES := $(B15_TB_PATCH) eco/opacity_floor_tb.patch
+B16_MODEL_PATCH := eco/opacity_floor_model.patch
+# The reference netlists only: the top's is synthesized against release 1.5's
+# partition views, whose ports the change keeps.
+B16_VARS = $(call b15_vars,$(B16),$(B16_PATCHES)) RESET_PLUSARGS=+id=44465503 TOP_PART_VIEWS=$(B15)/part
+b16_make = $(MAKE) --no-print-directory $(B16_VARS) $(1)
+
+# CHANGED RTL, TESTBENCH AND MODEL
+# The RTL copy first: its rule clears the folder's old testbench copy.
+.PHONY: b16-rtl
+b16-rtl:
+	+@$(call b16_make,eco-rtl)
+	+@$(MAKE) --no-print-directory $(B16)/eco/tb/patched $(B16)/eco/model/patched
+
+$(B16)/eco/tb.sha: FORCE
+	$(call write_stamp,$(sort $(shell find tb -type f)) $(B16_TB_PATCHES))
+
+$(B16)/eco/tb/patched: $(B16)/eco/tb.sha $(B16)/eco/rtl/patched
+	@rm -rf $(B16)/eco/tb && mkdir -p $(B16)/eco
+	@cp -r tb $(B16)/eco/tb
+	@for patch in $(B16_TB_PATCHES); do \
+	  patch -s -p1 -d $(B16)/eco < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@printf '%s\n' $(B16_TB_PATCHES) > $@
+	@echo "testbench patched in $(B16)/eco/tb: $(B16_TB_PATCHES)"
+
+$(B16)/eco/model.sha: FORCE
+	$(call write_stamp,$(sort $(shell find model -type f -name '*.py')) $(B16_MODEL_PATCH))
+
+$(B16)/eco/model/patched: $(B16)/eco/model.sha
+	@rm -rf $(B16)/eco/model && mkdir -p $(B16)/eco
+	@cp -r model $(B16)/eco/model
+	@patch -s -p1 -d $(B16)/eco < $(B16_MODEL_PATCH) || { echo "$(B16_MODEL_PATCH) does not apply"; exit 1; }
+	@echo $(B16_MODEL_PATCH) > $@
+	@echo "model patched in $(B16)/eco/model: $(B16_MODEL_PATCH)"
+
+# REFERENCE NETLISTS
+# The changed RTL synthesized as release 1.5's was, for equivalence.
+.PHONY: b16-part-synth b16-top-synth
+b16-part-synth: b16-rtl
+	+@$(call b16_make,part-synth)
+
+b16-top-synth: b16-rtl
+	+@$(call b16_make,top-synth)
+
+# THE PARTITION'S METAL CHANGE
+# On release 1.5's routed partition: the change list applied to its DEF, the
+# changed nets routed in a scratch session where every other net is special
+# wire, their wiring spliced into the patched DEF, and the result read into
+# the release's own database, extracted and timed. Nothing is written into
+# release 1.5's folders.
+B16_PART_BASE := $(B15)/part/route
+B16_PART := $(B16)/part_eco
+B16_PART_CHANGES := eco/opacity_floor.eco
+B16_PART_SDC := constraints/dfu_part_1333_flow.sdc
+B16_ECO_LAYERS ?= M2-M3
+B16_CUT_LAYERS ?= M1,M2,M3
+B16_PART_DESIGN_LAYERS ?= M1-M5
+# Pinned: the router's result depends on its thread count.
+B16_ECO_THREADS := 4
+# The partition's notch corner, in um (flow/part/settings.tcl)
+B16_NOTCH := 45.63 45.63
+B16_PART_ENDPOINTS := u_normalize.quotient\[0\]$$_DFF_P_/D u_normalize.quotient\[10\]$$_DFF_P_/D \
+  u_normalize.quotient\[20\]$$_DFF_P_/D u_normalize.quotient\[30\]$$_DFF_P_/D spare_c07_flop_0/D
+B16_PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(B16_ECO_THREADS) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+  PART_SDC=$(B16_PART_SDC) ECO_ENDPOINTS='$(B16_PART_ENDPOINTS)'
+
+.PHONY: b16-part-estimate b16-part-layout b16-part-gds b16-part-views
+b16-part-base:
+	+@$(call b15_make,$(B16_PART_BASE)/route.def)
+
+# EXPECTED SLACK
+# The change applied in memory to the base, on placement estimates, and the
+# base alone on the same estimates: the figures that the plan gives before
+# routing.
+b16-part-estimate: b16-part-base $(B16_PART)/estimate/floor/estimate.log $(B16_PART)/estimate/base/estimate.log
+	@grep -a '^eco' $(B16_PART)/estimate/floor/estimate.log
+	@grep -a '^eco endpoint' $(B16_PART)/estimate/base/estimate.log | sed 's/^eco endpoint/base endpoint/'
+
+$(B16_PART)/estimate/%/estimate.log: $(B16_PART_CHANGES) flow/part/eco_estimate.tcl flow/eco_changes.tcl $(B16_PART_BASE)/route.odb
+	@mkdir -p $(@D)
+	@if test $* = base; then echo '# no change' > $(@D)/changes.eco; else cp $(B16_PART_CHANGES) $(@D)/changes.eco; fi
+	$(B16_PART_ENV) ECO_BASE_DB=$(B16_PART_BASE)/route.odb ECO_CHANGES=$(@D)/changes.eco ECO_OUT=$(@D) \
+	  $(PNR_RUN) flow/part/eco_estimate.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@mv $@.new $@
+
+# THE METAL CHANGE
+b16-part-layout: b16-part-base
+	+@$(MAKE) --no-print-directory $(B16_PART)/final.log
+
+$(B16_PART)/prepare.sha: FORCE
+	$(call write_stamp,$(B16_PART_BASE)/route.def $(B16_PART_CHANGES) scripts/eco_def.py $(TECH_LEF) $(SC_LEFS),$(B16_CUT_LAYERS))
+
+$(B16_PART)/nets.txt: $(B16_PART)/prepare.sha
+	python3 scripts/eco_def.py prepare $(B16_PART_BASE)/route.def --changes $(B16_PART_CHANGES) --lef $(TECH_LEF) \
+	  $(addprefix --cell-lef ,$(SC_LEFS)) --cut-layers $(B16_CUT_LAYERS) --hold-above \
+	  -o $(B16_PART)/patched.def \
+	  --scratch $(B16_PART)/scratch.def --nets $@.new
+	@mv $@.new $@
+
+$(B16_PART)/route.sha: $(B16_PART)/nets.txt FORCE
+	$(call write_stamp,$(B16_PART)/nets.txt $(B16_PART)/scratch.def flow/part/eco_route.tcl $(ECO_ROUTE_HOOK),$(B16_ECO_LAYERS) $(B16_PART_DESIGN_LAYERS) $(B16_ECO_THREADS))
+
+$(B16_PART)/routed.def: $(B16_PART)/route.sha scripts/eco_markers.py
+	cd $(B16_PART) && PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(B16_ECO_THREADS) \
+	  ECO_SCRATCH=scratch.def ECO_NETS=nets.txt ECO_OUT=. ECO_LAYERS=$(B16_ECO_LAYERS) ECO_DESIGN_LAYERS=$(B16_PART_DESIGN_LAYERS) \
+	  ECO_ROUTE_HOOK=$(if $(ECO_ROUTE_HOOK),$(abspath $(ECO_ROUTE_HOOK))) \
+	  $(PNR_RUN) $(abspath flow/part/eco_route.tcl) > route.log 2>&1 || { tail -30 route.log; exit 1; }
+	@grep -a '^eco:' $(B16_PART)/route.log
+	@python3 scripts/eco_markers.py $(B16_PART)/route_drc.rpt --nets $(B16_PART)/nets.txt --notch $(B16_NOTCH) \
+	  > $(B16_PART)/route_markers.txt || { cat $(B16_PART)/route_markers.txt; exit 1; }
+	@tail -1 $(B16_PART)/route_markers.txt
+
+$(B16_PART)/6_final.def: $(B16_PART)/routed.def scripts/eco_def.py
+	python3 scripts/eco_def.py splice $(B16_PART)/patched.def $(B16_PART)/routed.def --nets $(B16_PART)/nets.txt \
+	  --route-layers $(B16_CUT_LAYERS) -o $@.new
+	@mv $@.new $@
+
+$(B16_PART)/6_final.odb: $(B16_PART)/6_final.def flow/part/eco_db.tcl $(ECO_CHECK_HOOK)
+	$(B16_PART_ENV) ECO_OUT=$(B16_PART) ECO_DEF=$(B16_PART)/6_final.def ECO_CHECK_HOOK=$(ECO_CHECK_HOOK) \
+	  $(PNR_RUN) flow/part/eco_db.tcl > $(B16_PART)/db.log 2>&1 || { tail -30 $(B16_PART)/db.log; exit 1; }
+	@grep -a '^eco:' $(B16_PART)/db.log
+
+$(B16_PART)/6_final.v: $(B16_PART)/6_final.odb
+
+$(B16_PART)/final.log: $(B16_PART)/6_final.odb flow/part/eco_final.tcl $(B16_PART_SDC)
+	$(B16_PART_ENV) ECO_OUT=$(B16_PART) ECO_NETS=$(B16_PART)/nets.txt $(PNR_RUN) flow/part/eco_final.tcl > $@.new 2>&1 \
+	  || { tail -30 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -aE '^(worst slack|tns|corner|cells|eco path|eco endpoint)' $@
+
+# GDS, ABSTRACT AND VIEWS
+# As release 1.5's, from the changed database: the abstract must equal
+# release 1.5's, and each timing view is written in a session of its own.
+b16-part-gds: b16-part-layout
+	+@$(MAKE) --no-print-directory $(B16_PART)/dfu_part.gds
+
+$(B16_PART)/gds.sha: $(B16_PART)/6_final.def FORCE
+	$(call write_stamp,$(B16_PART)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS))
+
+# The reader takes every LEF beside the DEF, so the DEF goes into a folder of
+# its own, away from the abstract.
+$(B16_PART)/dfu_part.gds: $(B16_PART)/gds.sha
+	@rm -rf $(B16_PART)/gds && mkdir -p $(B16_PART)/gds && cp $(B16_PART)/6_final.def $(B16_PART)/gds/
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(B16_PART)/gds/klayout.lyt --reference-dir $(B16_PART)/gds \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(WINDOW_MACRO).lef
+	@GDS_ALLOW_EMPTY='$(WINDOW_MACRO)' klayout -zz -rd design_name=dfu_part \
+	  -rd in_def=$(B16_PART)/gds/6_final.def -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(B16_PART)/gds/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B16_PART)/gds.log 2>&1 || { tail -30 $(B16_PART)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(B16_PART)/gds.log || true
+
+b16-part-views: b16-part-layout
+	+@$(MAKE) --no-print-directory $(B16_PART)/dfu_part.lef $(foreach corner,slow typical fast,$(B16_PART)/dfu_part_$(corner).lib)
+
+$(B16_PART)/abstract.sha: $(B16_PART)/6_final.def FORCE
+	$(call write_stamp,$(B16_PART)/6_final.def flow/part/abstract.tcl scripts/trim_abstract.py scripts/defparse.py scripts/compare_abstracts.py)
+
+$(B16_PART)/dfu_part.lef: $(B16_PART)/abstract.sha
+	@PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(B16_PART)/6_final.odb PART_ABSTRACT=$(B16_PART)/abstract.lef \
+	  $(PNR_RUN) flow/part/abstract.tcl > $(B16_PART)/abstract.log 2>&1 || { tail -30 $(B16_PART)/abstract.log; exit 1; }
+	@python3 scripts/trim_abstract.py $(B16_PART)/abstract.lef --def $(B16_PART)/6_final.def \
+	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@.new
+	@python3 scripts/compare_abstracts.py $(B15)/part/dfu_part.lef $@.new > $(B16_PART)/abstract_compare.txt \
+	  || { cat $(B16_PART)/abstract_compare.txt; echo "the abstract differs from release 1.5's"; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(B16_PART)/abstract_compare.txt
+
+$(B16_PART)/views_%.sha: $(B16_PART)/6_final.def FORCE
+	$(call write_stamp,$(B16_PART)/6_final.def constraints/common.sdc $(wildcard constraints/dfu_part_1333_*.sdc) flow/part/views.tcl $(VIEW_LIBS_$*))
+
+$(B16_PART)/dfu_part_%.lib: $(B16_PART)/views_%.sha
+	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(B16_ECO_THREADS) PART_DB=$(B16_PART)/6_final.odb \
+	  PART_SDC=$(B16_PART_SDC) CORNER_LIBS='$(VIEW_LIBS_$*)' PART_VIEW=$@ \
+	  $(PNR_RUN) flow/part/views.tcl > $(B16_PART)/views_$*.log 2>&1 || { tail -30 $(B16_PART)/views_$*.log; exit 1; }
+
+# THE TOP'S METAL CHANGE
+# See flow/b16_stages.mk: the revision field's bit 0 on release 1.5's routed
+# top, with the changed partition's abstract, views and GDS.
+.PHONY: b16-top-layout b16-top-gds
+B16_TOP := $(B16)/top_eco
+b16_stage_make = $(MAKE) --no-print-directory $(B15_VARS) B16_STAGES=1 B16_DIR=$(B16) B16_PART_VIEWS=$(B16_PART) $(1)
+
+b16-top-layout: b16-part-views b16-part-gds
+	+@$(call b15_make,$(B15)/top/6_final.def)
+	+@$(call b16_stage_make,b16-inner-top-layout)
+
+b16-top-gds: b16-top-layout
+	+@$(call b16_stage_make,b16-inner-top-gds)
+
+# SIGN-OFF RUNS
+# The release's own configurations; the top's run reads the changed
+# partition's report for its levels and power.
+.PHONY: b16-part-signoff b16-top-signoff
+B16_SIGNOFF_JOBS ?= 6
+# --record writes the runs' figures into runs/signoff.csv
+B16_SIGNOFF_ARGS ?=
+
+b16-part-signoff: b16-rtl b16-part-synth b16-part-gds b16-part-views
+	signoff run signoff/dfu_part_1333_rev3.toml -j $(B16_SIGNOFF_JOBS) $(B16_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_part_1333_rev3
+
+b16-top-signoff: b16-rtl b16-top-synth b16-top-gds
+	@test -f $(BUILD)/signoff/dfu_part_1333_rev3/report.json || { echo "the changed partition's sign-off run is missing"; exit 1; }
+	signoff run signoff/dfu_top_1333_rev3.toml -j $(B16_SIGNOFF_JOBS) $(B16_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_top_1333_rev3
