@@ -357,20 +357,6 @@ def item_layers(item):
     return set(via_metals(name)) if kind == "via" else {name}
 
 
-def split_fixed(wire, route_layers, fix_all=False):
-    """A changed net's wire as (items the router may rework, items it must
-    keep): a piece that reaches a layer outside route_layers is kept, and
-    with fix_all every piece."""
-    movable, fixed = [], []
-    for item in wire_items(wire) if wire else []:
-        (movable if item_layers(item) <= set(route_layers) and not fix_all else fixed).append(item)
-    return movable, fixed
-
-
-def items_wire(items):
-    return "+ ROUTED " + "\n      NEW ".join(item[3] for item in items) if items else ""
-
-
 def prepare(args):
     text = open(args.base).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -480,26 +466,9 @@ def prepare(args):
             statement += "\n      " + wire
         special.append(statement + " ;")
     routed_only = [name for name in order if name in changed]
-    scratch_nets = nets_text(routed_only)
-    # With --fixed-above, a changed net's wire above the route layers goes into
-    # the scratch as special wire of the same net, which the router keeps and
-    # connects to; the session takes the nets' special mark off again.
-    fixed_count = 0
-    if args.route_layers:
-        route_layers = args.route_layers.split(",")
-        out = []
-        for name in routed_only:
-            net = nets[name]
-            movable, fixed = split_fixed(net["wire"], route_layers, args.fix_wire)
-            out.append(format_net(name, net["pins"], net["properties"], items_wire(movable)))
-            if fixed:
-                fixed_count += 1
-                special.append(f"    - {name}\n      {special_wire(items_wire(fixed), widths, units)} ;")
-                print(f"eco_def: {name}: {len(fixed)} pieces kept as fixed wire")
-        scratch_nets = "\n".join(out) + "\n"
-    scratch = (text[:s0] + f"SPECIALNETS {special_count + len(held) + fixed_count} ;\n" + text[s1:s2].lstrip("\n")
+    scratch = (text[:s0] + f"SPECIALNETS {special_count + len(held)} ;\n" + text[s1:s2].lstrip("\n")
                + "\n".join(special) + "\n" + text[s2:n0]
-               + f"NETS {len(routed_only)} ;\n" + scratch_nets + text[n2:])
+               + f"NETS {len(routed_only)} ;\n" + nets_text(routed_only) + text[n2:])
     open(args.scratch, "w").write(scratch)
     with open(args.nets, "w") as out:
         for name in sorted(changed):
@@ -531,15 +500,6 @@ def splice(args):
             if old_pins != new_pins:
                 raise SystemExit(f"eco_def: net {name} has other pins in the routed DEF")
             if args.route_layers:
-                # the kept wire above the route layers, as it was
-                _, fixed = split_fixed(net_parts(statement)[2], args.route_layers.split(","), args.fix_wire)
-                if args.fix_wire:
-                    kept = {item[3] for item in fixed}
-                    new_items = [item for item in wire_items(net_parts(new)[2]) if item[3] not in kept]
-                    new = format_net(name, net_parts(new)[0], net_parts(new)[1], items_wire(new_items))
-                if args.fix_wire and fixed:
-                    movable = wire_items(net_parts(new)[2])
-                    new = format_net(name, net_parts(new)[0], net_parts(new)[1], items_wire(movable + fixed))
                 # the router's changes outside the route layers, for the record
                 layers = set(args.route_layers.split(","))
                 before = {item[3] for item in wire_items(net_parts(statement)[2]) if not item_layers(item) <= layers}
@@ -565,9 +525,6 @@ def main():
     p.add_argument("--lef", required=True)
     p.add_argument("--cell-lef", action="append", default=[], help="cell LEFs, for the pins that a net loses")
     p.add_argument("--cut-layers", default="M1,M2,M3", help="layers on which wire may be cut away")
-    p.add_argument("--route-layers", help="with it, a changed net's wire outside these layers is fixed for the router")
-    p.add_argument("--fix-wire", action="store_true",
-                   help="with --route-layers: every piece of a changed net's kept wire is fixed, not only those above")
     p.add_argument("--hold-above", action="store_true",
                    help="leave a hanging piece above the cut layers as a stub of its net")
     p.add_argument("-o", "--output", required=True)
@@ -577,8 +534,7 @@ def main():
     s.add_argument("patched")
     s.add_argument("routed")
     s.add_argument("--nets", required=True)
-    s.add_argument("--route-layers", help="as for prepare: the kept wire outside these layers is put back as it was")
-    s.add_argument("--fix-wire", action="store_true", help="as for prepare")
+    s.add_argument("--route-layers", help="lists every shape that the router added or removed outside these layers")
     s.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     prepare(args) if args.command == "prepare" else splice(args)

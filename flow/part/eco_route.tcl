@@ -18,14 +18,6 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# A changed net's wire above the change's layers comes as special wire of
-# the same net, which the router keeps as it is and connects to.
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net isSpecial]} {
-    $net clearSpecial
-  }
-}
 set regular 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
