@@ -210,6 +210,131 @@ B16_SIGNOFF_ARGS ?=
 b16-part-signoff: b16-rtl b16-part-synth b16-part-gds b16-part-views
 	signoff run signoff/dfu_part_1333_rev3.toml -j $(B16_SIGNOFF_JOBS) $(B16_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_part_1333_rev3
 
-b16-top-signoff: b16-rtl b16-top-synth b16-top-gds
+b16-top-signoff: b16-rtl b16-top-synth b16-top-gds b16-overlap
 	@test -f $(BUILD)/signoff/dfu_part_1333_rev3/report.json || { echo "the changed partition's sign-off run is missing"; exit 1; }
 	signoff run signoff/dfu_top_1333_rev3.toml -j $(B16_SIGNOFF_JOBS) $(B16_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_top_1333_rev3
+
+# SPARE MAPS AND CHECK
+# Each level's map from its changed database, the change list's cells marked
+# used, and the spare check with the change list: used pins as listed, every
+# other spare pin still tied and every other output open; at the top the
+# revision byte 0x03.
+.PHONY: b16-spare-maps b16-check-spares b16-check-spares-fails
+B16_CHECK_PART_SPARES = python3 scripts/check_spares.py $(1) $(B16_PART)/spare_map.tsv $(B13_SPARE_LEFS) \
+  --clusters 10 --reach $(B13_PART_REACH) --changes $(B16_PART_CHANGES)
+B16_CHECK_TOP_SPARES = python3 scripts/check_spares.py $(1) $(B16_TOP)/spare_map.tsv $(B13_SPARE_LEFS) \
+  --clusters 29 --reach $(B13_TOP_REACH) --revision --revision-value 0x03 --changes eco/revision_3.eco
+
+$(B16_PART)/spare_map.tsv: $(B16_PART)/6_final.odb flow/spare_map.tcl flow/spare_map_used.tcl flow/spares.tcl $(B16_PART_CHANGES)
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DB=$(B16_PART)/6_final.odb SPARE_MAP=$@ SPARE_CHANGES=$(B16_PART_CHANGES) \
+	  $(PNR_RUN) flow/spare_map.tcl > $(B16_PART)/spare_map.log 2>&1 || { tail -20 $(B16_PART)/spare_map.log; exit 1; }
+	@grep -a '^spare map' $(B16_PART)/spare_map.log
+
+$(B16_TOP)/spare_map.tsv: $(B16_TOP)/6_final.odb flow/spare_map.tcl flow/spare_map_used.tcl flow/spares.tcl eco/revision_3.eco
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DB=$(B16_TOP)/6_final.odb SPARE_MAP=$@ SPARE_PART_LEF=$(B16_PART)/dfu_part.lef \
+	  SPARE_CHANGES=eco/revision_3.eco $(PNR_RUN) flow/spare_map.tcl > $(B16_TOP)/spare_map.log 2>&1 \
+	  || { tail -20 $(B16_TOP)/spare_map.log; exit 1; }
+	@grep -a '^spare map' $(B16_TOP)/spare_map.log
+
+b16-spare-maps: b16-top-layout
+	+@$(MAKE) --no-print-directory $(B16_PART)/spare_map.tsv $(B16_TOP)/spare_map.tsv
+	@cp $(B16_PART)/spare_map.tsv runs/spare_map_part_rev3.tsv
+	@cp $(B16_TOP)/spare_map.tsv runs/spare_map_top_rev3.tsv
+
+# The top's reach stays release 1.5's open item, so its check's verdict is
+# shown, and the partition's must pass.
+b16-check-spares: b16-spare-maps
+	@$(call B16_CHECK_PART_SPARES,$(B16_PART)/6_final.def) > $(B16_PART)/spares_check.txt \
+	  || { cat $(B16_PART)/spares_check.txt; exit 1; }
+	@tail -1 $(B16_PART)/spares_check.txt
+	@$(call B16_CHECK_TOP_SPARES,$(B16_TOP)/6_final.def) > $(B16_TOP)/spares_check.txt \
+	  || { grep FAIL $(B16_TOP)/spares_check.txt; tail -1 $(B16_TOP)/spares_check.txt; exit 1; }
+	@tail -1 $(B16_TOP)/spares_check.txt
+
+# The check must refuse the changed partition with a used spare input left
+# on its tie net.
+b16-check-spares-fails: b16-spare-maps
+	@mkdir -p $(B16_PART)/broken
+	@python3 scripts/break_spares.py $(B16_PART)/6_final.def --break used-tied --changes $(B16_PART_CHANGES) \
+	  -o $(B16_PART)/broken/used_tied.def
+	@if $(call B16_CHECK_PART_SPARES,$(B16_PART)/broken/used_tied.def) > $(B16_PART)/broken/used_tied.txt; then \
+	  cat $(B16_PART)/broken/used_tied.txt; echo "the spare check passed a used spare left tied"; exit 1; fi
+	@grep FAIL $(B16_PART)/broken/used_tied.txt | head -3
+	@echo "the spare check refused the used spare left tied, as it must"
+
+# PROJECT CHECKS
+# Flat timing, port budgets, skew, SLVT, utilization, scan shift and the
+# reset checks on the release's sign-off runs and final netlists, in folders
+# of the release's own: make b16-project-<check>.
+B16_CHECK_VARS = FLAT=$(B16)/flat FLAT_TOP_RUN=$(BUILD)/signoff/dfu_top_1333_rev3 \
+  FLAT_PART_RUN=$(BUILD)/signoff/dfu_part_1333_rev3 SIM_BUILD=$(B16)/sim \
+  SCAN_PART_LAYOUT=$(B16_PART)/6_final.def SCAN_PART_NETLIST=$(B16_PART)/6_final.v \
+  SCAN_TOP_LAYOUT=$(B16_TOP)/6_final.def SCAN_TOP_NETLIST=$(B16_TOP)/6_final.v \
+  SCAN_TOP_CHAIN_FILE=$(B16_TOP)/scan_chains.txt \
+  MARKER_REPORT=$(B16_PART)/final_drc.rpt MARKER_GDS=$(B16_PART)/dfu_part.gds
+
+b16-project-%: b16-rtl
+	+@$(call b16_make,$* $(B16_CHECK_VARS))
+
+# MASKS
+# Shapes added and removed on each layer against release 1.5's DEFs, and the
+# 10 um squares that hold a changed shape.
+.PHONY: b16-masks
+b16-masks: $(B16_PART)/layers.txt $(B16_TOP)/layers.txt
+
+$(B16_PART)/layers.txt: $(B16_PART)/6_final.def scripts/eco_layers.py
+	python3 scripts/eco_layers.py $(B16_PART_BASE)/route.def $(B16_PART)/6_final.def --lef $(TECH_LEF) \
+	  --windows $(B16_PART)/windows.txt > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(B16_TOP)/layers.txt: $(B16_TOP)/6_final.def scripts/eco_layers.py
+	python3 scripts/eco_layers.py $(B15)/top/6_final.def $(B16_TOP)/6_final.def --lef $(TECH_LEF) \
+	  --windows $(B16_TOP)/windows.txt > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# OVERLAPS
+# The changed top against the partitions' polygons, which sign-off's
+# placement and macro checks compare as boxes.
+.PHONY: b16-overlap
+b16-overlap: b16-top-layout
+	python3 scripts/check_overlap.py $(B16_TOP)/6_final.def --lef $(B16_PART)/dfu_part.lef --lef $(LEF_DIR)/$(BANK_MACRO).lef \
+	  $(addprefix --lef ,$(SC_LEFS)) > $(B16_TOP)/final_overlap.txt || { cat $(B16_TOP)/final_overlap.txt; exit 1; }
+	@tail -1 $(B16_TOP)/final_overlap.txt
+
+# ROUTER'S RULE CHECK
+# The router's own rules over each whole changed level; sign-off's deck runs
+# on sampled windows. The top must show no violation. A partition read from
+# its DEF shows the notch's end-of-line markers at the ports on the notch's
+# edges (release 1.5's DEF read alike shows the same 184), so there every
+# marker must lie there and none on a changed net.
+.PHONY: b16-router-drc
+B16_DRC_THREADS ?= 4
+b16-router-drc: b16-top-layout
+	@for level in $(B16_PART) $(B16_TOP); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(B16_DRC_THREADS) ECO_OUT=$$level \
+	    $(PNR_RUN) $(ECO_DRC_TCL) > $$level/check_drc.log 2>&1 || { tail -20 $$level/check_drc.log; exit 1; }; \
+	  grep -a '^eco: router rule check' $$level/check_drc.log; done
+	@grep -aq '^eco: router rule check 0 violations' $(B16_TOP)/check_drc.log || { echo "the router's rule check found violations at the top"; exit 1; }
+	@python3 scripts/eco_markers.py $(B16_PART)/check_drc.rpt --nets $(B16_PART)/nets.txt --notch $(B16_NOTCH)
+
+# PICTURES
+# The changed partition's cells with the spares (used ones in green) and the
+# change's new wire in white; both levels' routed layouts, cells, macros and
+# wires, as the router drew them.
+.PHONY: b16-pictures
+b16-pictures: runs/b16_part_change.png runs/b16_part_route.png runs/b16_top_route.png
+
+runs/b16_part_change.png: $(B16_PART)/spare_map.tsv $(B16_PART)/6_final.def scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def $(B16_PART)/6_final.def --map $(B16_PART)/spare_map.tsv \
+	  --wires $(B16_PART)/nets.txt --start $(B16_PART_BASE)/route.def --lef $(SC_LEFS) $(MACRO_LEFS) -o $@ --resolution 0.1
+
+runs/b16_part_route.png: $(B16_PART)/6_final.def flow/part/picture.tcl
+	@mkdir -p $(B16_PART)/picture
+	$(call part_picture,$(B16_PART)/6_final.def,$(B16_PART)/picture,0.2)
+
+runs/b16_top_route.png: $(B16_TOP)/6_final.def flow/top/route_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(B16_PART)/dfu_part.lef \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  openroad -exit -no_init flow/top/route_image.tcl > $(B16_TOP)/route_image.log 2>&1 || { tail -30 $(B16_TOP)/route_image.log; exit 1; }
