@@ -448,6 +448,8 @@ ci:
 	  'b14-top-function=$(MAKE) --no-print-directory b14-rtl && signoff run signoff/dfu_top_1200_rev2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rev2' \
 	  'b15-part-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_part_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333' \
 	  'b15-top-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_top_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333' \
+	  'b16-part-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_part_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev3' \
+	  'b16-top-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_top_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev3' \
 	  'part-place=$(MAKE) --no-print-directory part-place' \
 	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
 	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \

@@ -338,3 +338,143 @@ runs/b16_top_route.png: $(B16_TOP)/6_final.def flow/top/route_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(B16_PART)/dfu_part.lef \
 	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	  openroad -exit -no_init flow/top/route_image.tcl > $(B16_TOP)/route_image.log 2>&1 || { tail -30 $(B16_TOP)/route_image.log; exit 1; }
+
+# DRC OF THE CHANGED WINDOWS
+# Sign-off's deck runs on sampled windows. More draws of the changed
+# partition, each a run of its own, and the windows of all runs against the
+# squares that hold a changed shape; the check must refuse a square that no
+# run drew. The four copies are the partition turned by N, S, FN and FS,
+# which keep every rule's direction, and the changed squares lie inside the
+# partition, away from the top's own wire.
+.PHONY: b16-drc-windows b16-drc-windows-fails
+B16_DRC_SEEDS := 1 2 3 4
+B16_PART_RUN := $(BUILD)/signoff/dfu_part_1333_rev3
+
+b16-drc-windows: b16-masks
+	@test -f $(B16_PART_RUN)/report.json || { echo "the changed partition's sign-off run is missing"; exit 1; }
+	@for seed in $(B16_DRC_SEEDS); do \
+	  signoff run signoff/dfu_part_1333_rev3.toml --only drc --seed $$seed -j 2 \
+	    --out $(BUILD)/signoff/dfu_part_1333_rev3_drc$$seed > $(B16_PART)/drc_seed$$seed.log 2>&1 & done; wait
+	@for seed in $(B16_DRC_SEEDS); do grep -a '^SIGNOFF\|drc ' $(B16_PART)/drc_seed$$seed.log | tail -2; \
+	  grep -aq '^PASS  drc' $(B16_PART)/drc_seed$$seed.log || { echo "DRC with seed $$seed did not pass"; exit 1; }; done
+	$(PYTHON_EXE) scripts/drc_windows.py --touched $(B16_PART)/windows.txt $(B16_PART_RUN) \
+	  $(foreach seed,$(B16_DRC_SEEDS),$(BUILD)/signoff/dfu_part_1333_rev3_drc$(seed))
+
+b16-drc-windows-fails:
+	@{ cat $(B16_PART)/windows.txt; echo "0 0"; } > $(B16_PART)/windows_broken.txt
+	@if $(PYTHON_EXE) scripts/drc_windows.py --touched $(B16_PART)/windows_broken.txt $(B16_PART_RUN) \
+	    $(foreach seed,$(B16_DRC_SEEDS),$(BUILD)/signoff/dfu_part_1333_rev3_drc$(seed)) > $(B16_PART)/windows_broken.out; then \
+	  cat $(B16_PART)/windows_broken.out; echo "the window check passed a window that no run drew"; exit 1; fi
+	@tail -1 $(B16_PART)/windows_broken.out
+	@echo "the window check refused a window that no run drew, as it must"
+
+# THE VIEWS BEFORE AND AFTER
+# Every port's arcs in release 1.5's views against the changed partition's,
+# corner by corner; a difference above 2 ps would be a path that the change
+# reached, which it must not.
+.PHONY: b16-views-compare b16-views-compare-fails
+b16-views-compare: b16-part-views
+	@for corner in slow typical fast; do \
+	  python3 scripts/compare_views.py $(B15)/part/dfu_part_$$corner.lib $(B16_PART)/dfu_part_$$corner.lib --limit 2 \
+	    > $(B16_PART)/views_$$corner.txt || { grep FAIL $(B16_PART)/views_$$corner.txt; exit 1; }; \
+	  echo "$$corner: $$(tail -1 $(B16_PART)/views_$$corner.txt)"; done
+
+b16-views-compare-fails: b16-part-views
+	@python3 -c "import re, sys; t = open(sys.argv[1]).read(); \
+	  print(re.sub(r'values\(\"(-?[0-9.]+)', lambda m: 'values(\"%.2f' % (float(m.group(1)) + 5), t, count=1), end='')" \
+	  $(B16_PART)/dfu_part_slow.lib > $(B16_PART)/broken_slow.lib
+	@if python3 scripts/compare_views.py $(B15)/part/dfu_part_slow.lib $(B16_PART)/broken_slow.lib --limit 2 \
+	    > $(B16_PART)/broken_views.txt; then echo "the view comparison passed a changed arc"; exit 1; fi
+	@grep FAIL $(B16_PART)/broken_views.txt | head -1
+	@echo "the view comparison refused a changed arc, as it must"
+
+# The router's markers check must refuse a marker on a changed net.
+.PHONY: b16-markers-fails
+b16-markers-fails:
+	@{ cat $(B16_PART)/check_drc.rpt; printf 'violation type: Short\n\tsrcs: net:eco_floor_keep net:_03614_\n\tbbox = (48.0000, 44.0000) - (48.0720, 44.0180) on Layer M2\n'; } \
+	  > $(B16_PART)/broken_drc.rpt
+	@if python3 scripts/eco_markers.py $(B16_PART)/broken_drc.rpt --nets $(B16_PART)/nets.txt --notch $(B16_NOTCH) \
+	    > $(B16_PART)/broken_markers.txt; then echo "the marker check passed a short on a changed net"; exit 1; fi
+	@grep FAIL $(B16_PART)/broken_markers.txt | head -1
+	@echo "the marker check refused a short on a changed net, as it must"
+
+# The abstract comparison must refuse a moved pin shape.
+.PHONY: b16-abstract-fails
+b16-abstract-fails: b16-part-views
+	@python3 -c "import re, sys; t = open(sys.argv[1]).read(); \
+	  print(re.sub(r'RECT\s+([0-9.]+)', lambda m: 'RECT %.3f' % (float(m.group(1)) + 0.1), t, count=1), end='')" \
+	  $(B16_PART)/dfu_part.lef > $(B16_PART)/broken.lef
+	@if python3 scripts/compare_abstracts.py $(B15)/part/dfu_part.lef $(B16_PART)/broken.lef > $(B16_PART)/broken_abstract.txt; then \
+	  echo "the abstract comparison passed a moved shape"; exit 1; fi
+	@grep FAIL $(B16_PART)/broken_abstract.txt | head -1
+	@echo "the abstract comparison refused a moved shape, as it must"
+
+# HAND-OFF
+# The changed partition's database, DEF, GDS, abstract and timing views with
+# its constraint set, the changed top's database, DEF and GDS, both spare
+# maps and a change note a level.
+.PHONY: handoff-1.6 signoff-1.6
+B16_HANDOFF := $(BUILD)/handoff_1.6
+
+handoff-1.6: b16-spare-maps b16-masks b16-top-gds
+	@rm -rf $(B16_HANDOFF) && mkdir -p $(B16_HANDOFF)/dfu_part/constraints $(B16_HANDOFF)/dfu_top
+	@python3 scripts/eco_note.py --title "dfu_part release 1.6: opacity floor in metal (records with a below 8 leave empty)" \
+	  --changes $(B16_PART_CHANGES) --nets $(B16_PART)/nets.txt --layers $(B16_PART)/layers.txt \
+	  --map $(B16_PART)/spare_map.tsv --timing $(B16_PART)/final.log -o $(B16_HANDOFF)/dfu_part/change_note.txt
+	@python3 scripts/eco_note.py --title "dfu_top release 1.6: ID 0x44465503 (revision bit 0 to its TIEHI) and the changed partition" \
+	  --changes eco/revision_3.eco --nets $(B16_TOP)/nets.txt --layers $(B16_TOP)/layers.txt \
+	  --map $(B16_TOP)/spare_map.tsv --timing $(B16_TOP)/final.log -o $(B16_HANDOFF)/dfu_top/change_note.txt
+	@cp $(B16_PART)/6_final.odb $(B16_HANDOFF)/dfu_part/dfu_part.odb
+	@cp $(B16_PART)/6_final.def $(B16_HANDOFF)/dfu_part/dfu_part.def
+	@cp $(B16_PART)/6_final.v $(B16_HANDOFF)/dfu_part/dfu_part.v
+	@cp $(B16_PART)/dfu_part.gds $(B16_PART)/dfu_part.lef $(B16_HANDOFF)/dfu_part/
+	@cp $(foreach corner,slow typical fast,$(B16_PART)/dfu_part_$(corner).lib) $(B16_HANDOFF)/dfu_part/
+	@cp $(B16_PART)/spare_map.tsv $(B16_PART_CHANGES) $(B16_HANDOFF)/dfu_part/
+	@cp $(B15_PART_CONSTRAINTS) doc/budgets.rst $(B16_HANDOFF)/dfu_part/constraints/
+	@cp $(B16_TOP)/6_final.odb $(B16_HANDOFF)/dfu_top/dfu_top.odb
+	@cp $(B16_TOP)/6_final.def $(B16_HANDOFF)/dfu_top/dfu_top.def
+	@cp $(B16_TOP)/6_final.v $(B16_HANDOFF)/dfu_top/dfu_top.v
+	@cp $(B16_TOP)/6_final.gds $(B16_HANDOFF)/dfu_top/dfu_top.gds
+	@cp $(B16_TOP)/spare_map.tsv eco/revision_3.eco $(B16_HANDOFF)/dfu_top/
+	@for level in dfu_part dfu_top; do \
+	  (cd $(B16_HANDOFF)/$$level && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS.new \
+	  && mv SHA256SUMS.new SHA256SUMS); done
+	@ls -R $(B16_HANDOFF) | tr '\n' ' ' | fold -s -w 100; echo
+	@head -4 $(B16_HANDOFF)/dfu_part/change_note.txt
+
+# The release from a clean checkout: release 1.5's base built, both levels'
+# changes applied, both sign-off runs, the function checks of the changed RTL,
+# the project's checks on the changed layouts and the hand-off, each run even
+# when an earlier one failed.
+signoff-1.6:
+	+@scripts/run_checks.sh \
+	  $(call signoff_step,b16-part-signoff,b16-part-signoff) \
+	  $(call signoff_step,b16-top-signoff,b16-top-signoff) \
+	  $(call signoff_step,floor-confined,b16-floor-confined) \
+	  $(call signoff_step,floor-mutants,b16-floor-mutants) \
+	  $(call signoff_step,depth-assertion-fails,b16-depth-assertion-fails) \
+	  $(call signoff_step,check-spares,b16-check-spares) \
+	  $(call signoff_step,check-spares-fails,b16-check-spares-fails) \
+	  $(call signoff_step,masks,b16-masks) \
+	  $(call signoff_step,views-compare,b16-views-compare) \
+	  $(call signoff_step,views-compare-fails,b16-views-compare-fails) \
+	  $(call signoff_step,abstract-fails,b16-abstract-fails) \
+	  $(call signoff_step,router-drc,b16-router-drc) \
+	  $(call signoff_step,markers-fails,b16-markers-fails) \
+	  $(call signoff_step,drc-windows,b16-drc-windows) \
+	  $(call signoff_step,drc-windows-fails,b16-drc-windows-fails) \
+	  $(call signoff_step,flat-timing,b16-project-flat-timing) \
+	  $(call signoff_step,check-port-budgets,b16-project-check-port-budgets) \
+	  $(call signoff_step,check-port-budgets-fails,b16-project-check-port-budgets-fails) \
+	  $(call signoff_step,check-skew,b16-project-check-skew) \
+	  $(call signoff_step,check-skew-fails,b16-project-check-skew-fails) \
+	  $(call signoff_step,check-slvt,b16-project-check-slvt) \
+	  $(call signoff_step,check-slvt-fails,b16-project-check-slvt-fails) \
+	  $(call signoff_step,check-utilization,b16-project-check-utilization) \
+	  $(call signoff_step,reset-check,b16-project-reset-check) \
+	  $(call signoff_step,reset-check-netlist,b16-project-reset-check-netlist) \
+	  $(call signoff_step,scan-shift-part,b16-project-scan-shift-part) \
+	  $(call signoff_step,scan-shift-part-fails,b16-project-scan-shift-part-fails) \
+	  $(call signoff_step,scan-shift-top,b16-project-scan-shift-top) \
+	  $(call signoff_step,scan-shift-top-fails,b16-project-scan-shift-top-fails) \
+	  $(call signoff_step,handoff-1.6,handoff-1.6)
