@@ -59,6 +59,21 @@ dfu_part_1333,setup_slack_ns,0.033731
 dfu_part_1333,synth_cells,8591
 dfu_part_1333,timed_endpoints,6914
 dfu_part_1333,wire_length_um,82754.8
+dfu_part_1333_rev3,bench_cycles,136664
+dfu_part_1333_rev3,bench_rgb_pixels_per_kcycle,997.9
+dfu_part_1333_rev3,bench_splat_pixels_per_kcycle,1000
+dfu_part_1333_rev3,cell_area_um2,1426.19
+dfu_part_1333_rev3,core_area_um2,12567.3
+dfu_part_1333_rev3,die_area_um2,13056.2
+dfu_part_1333_rev3,excepted_endpoints,0
+dfu_part_1333_rev3,exceptions,2
+dfu_part_1333_rev3,hold_slack_ns,0.011375
+dfu_part_1333_rev3,period_ns,0.75
+dfu_part_1333_rev3,power_mw,15.1192
+dfu_part_1333_rev3,setup_slack_ns,0.033428
+dfu_part_1333_rev3,synth_cells,8443
+dfu_part_1333_rev3,timed_endpoints,6916
+dfu_part_1333_rev3,wire_length_um,82910.7
 dfu_part_eco,bench_cycles,136477
 dfu_part_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_part_eco,bench_splat_pixels_per_kcycle,1000
