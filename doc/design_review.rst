@@ -795,5 +795,76 @@ beats a kcycle. It found:
    * - S4
      - No assertion covers a depth beat counted before the previous frame is released.
      - low
-     - Not added: the grade's RTL was laid out when it came; listed open in the record.
-     - none (open)
+     - Added in release 1.6 as ``a_frame_release`` (specification, Release 1.6).
+     - ``make b16-depth-assertion-fails``
+
+Release 1.6: opacity floor in metal
+-----------------------------------
+
+A reviewer with no part in the plan took the requirements and the specification's section
+"Release 1.6: opacity floor in metal", with release 1.5's and the changed partition's netlists,
+DEFs and timing. It simulated the changed partition's normalization cone, cut from the final
+netlist, against the patched RTL register by register: directed records (``a`` of 7 and 8,
+``p_k = a`` at 7 and 8, ``D = 0``, a zero ``a`` with ``D`` above zero, the smallest and largest
+weight sums) and 6,000 random records biased low, then 32,935 divisions over 200,000 cycles with
+back-to-back starts, starts in the middle of a division and at step 10, and main resets in the
+middle of a division. It found no mismatch and every record followed the rule, and a broken copy
+(c05's AND taken off ``keep``) gave 22,401 mismatches. It also timed the new paths on extracted
+wires, compared the masks with the DEFs and the GDS layer by layer, and the views arc by arc. It
+found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The flow's timing of the change ran without the extracted wires (the timer takes them only
+       from a SPEF), so the plan's routed margins (+60.2 ps worst, 168 to 203 ps at the quotient
+       registers) carried no wire. With them the base gives +27.6 ps and 109 to 132 ps, and the
+       change 65.8 to 106.3 ps at the quotient registers.
+     - medium
+     - The change's timing stage writes and reads the SPEF; the plan and the record give the
+       figures on extracted wires.
+     - ``make b16-part-layout`` (``final.log``), sign-off's slack check
+   * - F2
+     - A frame 65 pixels wide and a last row of 48 lines do not reach the floor in a full white
+       frame (``a`` of 15 and 767); the plan said the floor bites at frame edges.
+     - low
+     - The plan says where it bites: sparse cells and the far slice of a depth split.
+     - ``floor_edges`` bench case (sparse splats at the edges)
+   * - F3
+     - A kept slice behind a floored one changes by a few counts, and a lookup whose eight corners
+       are all floored gives a black pixel where before it gave the faint color at full strength.
+     - low
+     - The plan and the interface specification say so.
+     - ``floor_levels`` and ``floor_edges`` bench cases
+   * - F4
+     - ``steps`` (and ``floor``) can be high between divisions, since ``step`` holds 10; an
+       assertion written from the plan would fire.
+     - low
+     - Harmless, since the divider's clock is gated then and the start cycle's D is 0; the plan
+       says so.
+     - the reviewer's cone simulation
+   * - F5
+     - The plan counted five gates left in c07; the spare map has six.
+     - low
+     - Corrected.
+     - ``runs/spare_map_part_rev3.tsv``
+   * - F6
+     - Every port's arcs differ a little (largest 1.34 ps, ``pix_valid`` setup at SS), which the
+       plan had called noise.
+     - low
+     - The new wires couple to clock nets; each difference is listed and the comparison fails
+       above 2 ps; the port budget check measures every port's margin on the changed layout.
+     - ``make b16-views-compare``, ``make b16-project-check-port-budgets``
+   * - F7
+     - The ``zero`` flop is off the chains, so scan capture into the four quotient registers can
+       be unknown.
+     - low
+     - The plan says how the pattern set must mask or constrain it.
+     - none (a note for the pattern set)

@@ -1546,16 +1546,18 @@ The change
   every port, latency, throughput, clock and mode stay as release 1.5's. The interface
   specification's record format and register map say so.
 
-An empty record adds nothing to the compositor's front-to-back sum (``mul(1023 - A, 0) = 0``), so
-the slices behind a floored slice see the same transmittance as if it were absent, and a floored
-slice between two kept ones leaves the kept ones' terms as they were. In the slicer an empty corner
-adds zero to every ``L_k`` and to ``L_A``, so the eight corners' weights are shared among the
-others and ``out_k = floor(L_k * 1023 / L_A)`` gives the color of the kept corners alone. Where
-all eight corners are empty, ``L_A = 0`` and the pixel is 0. So a pixel changes only where a corner
-of its lookup was floored, and towards the color of its kept neighbors. The floor bites where few
-splats fall into a cell: at frame edges, where a partly filled last column or row gives a small
-``B_weight`` against the full-cell ``D``, in slices that few depths reach, and in cells at the far
-ends of a blur.
+An empty record adds nothing to the compositor's front-to-back sum (``mul(1023 - A, 0) = 0``), and
+the slices behind it see ``1023 - A`` without its share: a kept slice behind a floored one gains
+the few counts that the floored one would have taken (a front ``a`` of 500, a floored ``a`` of 7
+and a slice behind at 600 give a term of 307 for it, against 304 before). In the slicer an empty
+corner adds zero to every ``L_k`` and to ``L_A``, so ``out_k = floor(L_k * 1023 / L_A)`` is taken
+over the kept corners alone. Where all eight corners of a lookup are empty, ``L_A = 0`` and the
+pixel is 0, black, where before the faint corners gave their color at full strength (a cell with
+28 white pixels in one slice, ``a`` of 6, read white before and reads black now). The floor bites
+on sparse content: cells that few splats reach, and the far slice of a depth split whose share is
+8/16 or less of a faint cell. A full frame edge does not reach it: a one-pixel last column of a
+white frame gives ``a`` of 15 and a 48-line last row 767, and only a corner cell of 34 lines or
+fewer, or sparse splats there, is floored.
 
 Where the floor is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1607,7 +1609,10 @@ was zero:
 After the start ``zero`` is 1, and after step ``s`` it holds that bits 9 to ``10 - s`` were zero;
 with ``!a_0`` (bit ``9 - s``, in since the step before) it covers bits 9 to 3 at step 7. From step
 7 on a floored record's ``a_0`` is forced zero, so ``floor`` stays high at steps 8 and 9; a kept
-record has ``zero & !a_0`` low from step 7 on. ``zero`` runs on ``clk``, not on the divider's
+record has ``zero & !a_0`` low from step 7 on. ``steps`` is also high between divisions, since
+``step`` holds 10 there, and ``floor`` may then be high; the divider's clock is gated off and the
+start cycle's D is 0 (``!divide_start``), so nothing takes it in. An assertion on ``floor`` must
+hold only while ``dividing``. ``zero`` runs on ``clk``, not on the divider's
 gated clock, because the spare flop is on ``clknet_leaf_29_clk``; it only loads garbage between
 divisions, and every start sets it. ``divide_start`` is ``u_blur.record_done``, and ``dividing``
 is low outside a division, so ``steps`` is low after the main reset and ``zero`` (which has no
@@ -1642,9 +1647,14 @@ Spare (cluster)             Function                                    Joins (d
 Seven gates and the flop of cluster c07 (beside the divider at 48.2, 43.7) and three gates of c05
 (21.2, 58.1, the cluster nearest ``quotient[0]`` and ``quotient[10]``) are used; c07 has no third
 AND-capable gate left, and c05's AND stands where the release 1.5 wires to those two registers
-already end. Ten gates and one flop of the 130 gates and 10 flops are used; c07 keeps five gates
+already end. Ten gates and one flop of the 130 gates and 10 flops are used; c07 keeps six gates
 (``nor2_1``, ``inv1_1``, ``inv4_0``, ``buf2_0``, ``buf4_0``, ``xor2_0``), c05 ten and the flop,
 the eight other clusters all 13 and their flops.
+
+The ``zero`` flop stays off the scan chains, with SE and SI tied, so a scan test cannot load it:
+it is an unknown to the pattern generator, and a capture with ``step[3]`` high, ``a_0`` low and
+an old D of 1 gives an unknown in ``quotient[0]``, ``[10]``, ``[20]`` and ``[30]``. The pattern
+set must mask those four cells in such captures, or hold ``step[3]`` low.
 
 Expected slack before routing (``make b16-part-estimate``: the change applied in memory to release
 1.5's final database and every net estimated from placement, the flow's functional constraints
@@ -1663,9 +1673,9 @@ divider to ``quotient[10]`` D     13.1   +80.8              +62.9            +11
 ===============================  ======  =================  ===============  ============
 
 The placement estimate is pessimistic over the whole block (its worst setup path is -76.5 ps
-against +60.2 ps on the routed wires), so the figures that count are the differences: the gate in
-front of each quotient register costs 21 to 49 ps of a margin that is 168 to 203 ps on release
-1.5's routed wires. The new paths do not touch the divider's step path, the class's worst (+39.5
+against +27.6 ps on release 1.5's extracted wires), so the figures that count are the
+differences: the gate in front of each quotient register costs 21 to 49 ps of a margin that is
+109 to 132 ps on release 1.5's extracted wires. The new paths do not touch the divider's step path, the class's worst (+39.5
 ps at 750 ps in release 1.5, ``divisor`` to ``remainder``): the OA21 outputs gain one gate input
 and lose one register pin each. The hold paths from ``zero`` and from the step count start on the
 ungated clock and end on the gated one, whose ICG delays it; the gates in front of the quotient
@@ -1679,7 +1689,8 @@ A new connection reaches a cell pin on M1 through V1 and is routed on M2 and M3,
 landings), V1, M2, V2 and M3 change at both levels. The partition's change needs V3 and M4 as
 well: release 1.5 reaches ``quotient[0]`` and ``quotient[20]`` with a VIA34 from M4 next to the
 pin, and ``quotient[30]`` through a short M4 jog, so freeing those three pins changes a via or a
-jog there. Three ways to keep those shapes were tried on the routed database (the freed wire held
+jog there (the cut holds each above M3 as a stub of its net, and the router then moved the two
+vias by one track and took the jog away). Three ways to keep those shapes were tried on the routed database (the freed wire held
 as a stub, the old nets' wire given to the router as fixed wire, and the old nets routed first);
 the router still moved the two vias by one track to reach the pins, or rerouted the old nets whole
 because it does not join fixed wire. So the changed masks are seven at the partition, M1, V1, M2,
@@ -1699,9 +1710,11 @@ The four copies
 One changed master serves all four instances. Its abstract must equal release 1.5's in pins,
 outline and obstructions (``scripts/compare_abstracts.py``), so the top's placement, channels and
 pin checks stand. The timing views are written again from the changed database, each corner in a
-session of its own, and every port's timing is compared before and after: the change touches no
-port's path, so the views must be equal within the extraction's noise, and each difference is
-listed with its cause.
+session of its own, and every port's timing is compared before and after
+(``scripts/compare_views.py``). No port's path goes through a changed pin, but the new wires
+couple to clock nets (0.82 fF to ``clknet_0_clk`` and 1.16 fF to the divider's gated leaf, on the
+changed extraction), which moves every arc a little: each difference is listed, and one above 2
+ps fails the comparison.
 
 The top
 ~~~~~~~

@@ -12,7 +12,10 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The timer takes the extracted wires only from a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_OUT)/6_final.spef
+read_spef $::env(ECO_OUT)/6_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
