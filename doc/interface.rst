@@ -72,6 +72,11 @@ Flow control
   in which the slice banks are taken by a write.
 * ``m_rgb_tvalid`` stays high, with its data held, until ``m_rgb_tready`` is high.
 
+From release 1.6 a grid cell whose opacity is below 8 of 1023 in a slice is dropped from that slice
+(the opacity floor). A pixel whose eight lookup corners are all dropped reads 0 (black) where
+before the faint corners gave their color at full strength; other pixels take their color from the
+kept corners.
+
 From release 1.5 (the 1333 MHz grade) each stream port goes straight into a port register, and the
 block counts a beat a cycle after taking it. The rules above hold at the ports unchanged: ready is
 worked out a beat ahead, so no beat that the port takes waits in front of them.
