@@ -450,6 +450,7 @@ ci:
 	  'b15-top-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_top_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333' \
 	  'b16-part-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_part_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev3' \
 	  'b16-top-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_top_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev3' \
+	  'b16-floor=$(MAKE) --no-print-directory b16-cases-check b16-floor-confined b16-floor-confined-fails b16-floor-mutants b16-depth-assertion-fails' \
 	  'part-place=$(MAKE) --no-print-directory part-place' \
 	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
 	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \

@@ -450,7 +450,10 @@ signoff-1.6:
 	+@scripts/run_checks.sh \
 	  $(call signoff_step,b16-part-signoff,b16-part-signoff) \
 	  $(call signoff_step,b16-top-signoff,b16-top-signoff) \
+	  $(call signoff_step,cases-check,b16-cases-check) \
+	  $(call signoff_step,floor-bench,b16-floor-bench) \
 	  $(call signoff_step,floor-confined,b16-floor-confined) \
+	  $(call signoff_step,floor-confined-fails,b16-floor-confined-fails) \
 	  $(call signoff_step,floor-mutants,b16-floor-mutants) \
 	  $(call signoff_step,depth-assertion-fails,b16-depth-assertion-fails) \
 	  $(call signoff_step,check-spares,b16-check-spares) \
@@ -478,3 +481,18 @@ signoff-1.6:
 	  $(call signoff_step,scan-shift-top,b16-project-scan-shift-top) \
 	  $(call signoff_step,scan-shift-top-fails,b16-project-scan-shift-top-fails) \
 	  $(call signoff_step,handoff-1.6,handoff-1.6)
+
+# CASES OF THE FLOOR
+# The cases are written again from the changed model in the build folder,
+# and the committed ones must be the same, file for file.
+B16_CASES ?= tests/cases_rev3
+B16_CASES_BUILD := $(B16)/sim_floor/cases
+
+.PHONY: b16-cases-check
+b16-cases-check: b16-rtl
+	@rm -rf $(B16_CASES_BUILD) && mkdir -p $(B16_CASES_BUILD)
+	@python3 tests/gen_cases_rev3.py --model $(B16)/eco/model --out $(B16_CASES_BUILD) > $(B16_CASES_BUILD).log \
+	  || { cat $(B16_CASES_BUILD).log; exit 1; }
+	@diff -r $(B16_CASES) $(B16_CASES_BUILD) > $(B16_CASES_BUILD).diff \
+	  || { head -10 $(B16_CASES_BUILD).diff; echo "$(B16_CASES) is not what tests/gen_cases_rev3.py writes"; exit 1; }
+	@echo "$(B16_CASES) is what tests/gen_cases_rev3.py writes: $$(ls $(B16_CASES_BUILD) | wc -l) files and folders"
