@@ -169,6 +169,22 @@ dfu_top_1333,setup_slack_ns,0.008772
 dfu_top_1333,synth_cells,23554
 dfu_top_1333,timed_endpoints,20710
 dfu_top_1333,wire_length_um,259646
+dfu_top_1333_rev3,bench_cycles,136664
+dfu_top_1333_rev3,bench_rgb_pixels_per_kcycle,997.9
+dfu_top_1333_rev3,bench_splat_pixels_per_kcycle,1000
+dfu_top_1333_rev3,cell_area_um2,4208.04
+dfu_top_1333_rev3,core_area_um2,57484.9
+dfu_top_1333_rev3,die_area_um2,57484.9
+dfu_top_1333_rev3,excepted_endpoints,489
+dfu_top_1333_rev3,exceptions,10
+dfu_top_1333_rev3,hold_slack_ns,0.003122
+dfu_top_1333_rev3,max_delays_ns,10.75
+dfu_top_1333_rev3,period_ns,0.75
+dfu_top_1333_rev3,power_mw,117.383
+dfu_top_1333_rev3,setup_slack_ns,0.008772
+dfu_top_1333_rev3,synth_cells,23425
+dfu_top_1333_rev3,timed_endpoints,20710
+dfu_top_1333_rev3,wire_length_um,259647
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000
