@@ -271,7 +271,7 @@ B16_CHECK_VARS = FLAT=$(B16)/flat FLAT_TOP_RUN=$(BUILD)/signoff/dfu_top_1333_rev
   SCAN_PART_LAYOUT=$(B16_PART)/6_final.def SCAN_PART_NETLIST=$(B16_PART)/6_final.v \
   SCAN_TOP_LAYOUT=$(B16_TOP)/6_final.def SCAN_TOP_NETLIST=$(B16_TOP)/6_final.v \
   SCAN_TOP_CHAIN_FILE=$(B16_TOP)/scan_chains.txt \
-  MARKER_REPORT=$(B16_PART)/final_drc.rpt MARKER_GDS=$(B16_PART)/dfu_part.gds
+  MARKER_REPORT=$(B16_PART)/check_drc.rpt MARKER_GDS=$(B16_PART)/dfu_part.gds
 
 b16-project-%: b16-rtl
 	+@$(call b16_make,$* $(B16_CHECK_VARS))
@@ -347,7 +347,7 @@ runs/b16_top_route.png: $(B16_TOP)/6_final.def flow/top/route_image.tcl
 # which keep every rule's direction, and the changed squares lie inside the
 # partition, away from the top's own wire.
 .PHONY: b16-drc-windows b16-drc-windows-fails
-B16_DRC_SEEDS := 1 2 3 4
+B16_DRC_SEEDS := 1 2 3 4 5 6 7 8
 B16_PART_RUN := $(BUILD)/signoff/dfu_part_1333_rev3
 
 b16-drc-windows: b16-masks
@@ -474,6 +474,8 @@ signoff-1.6:
 	  $(call signoff_step,check-slvt,b16-project-check-slvt) \
 	  $(call signoff_step,check-slvt-fails,b16-project-check-slvt-fails) \
 	  $(call signoff_step,check-utilization,b16-project-check-utilization) \
+	  $(call signoff_step,check-marker-shapes,b16-project-check-marker-shapes) \
+	  $(call signoff_step,check-marker-shapes-fails,b16-project-check-marker-shapes-fails) \
 	  $(call signoff_step,reset-check,b16-project-reset-check) \
 	  $(call signoff_step,reset-check-netlist,b16-project-reset-check-netlist) \
 	  $(call signoff_step,scan-shift-part,b16-project-scan-shift-part) \

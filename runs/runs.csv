@@ -97,3 +97,8 @@ top-1333-7,final (flow),-18.6,-,-,-,-,-,-,-,239.76 x 239.76,release_1_5.rst
 top-1333-8,sign-off timing,-6.5,-27.5,-,-,-,-,-,-,239.76 x 239.76,release_1_5.rst
 top-1333-9,sign-off,0.0,0.0,3.1,0,0,4208,26939,77.0,239.76 x 239.76,release_1_5.rst
 flat-1333-1,flat timing,0.0,0.0,3.2,-,-,-,-,-,-,release_1_5.rst
+part-rev3-2,metal change (flow),0.0,-,-,-,0,1426,10602,35.4,114.048 x 114.48,release_1_6.rst
+part-rev3-6,metal change (flow),0.0,0.0,10.3,-,0,1426,10602,35.4,114.048 x 114.48,release_1_6.rst
+part-1333-rev3-1,sign-off,0.0,0.0,11.4,0,0,1426,10602,35.4,114.048 x 114.48,release_1_6.rst
+top-1333-rev3-1,sign-off,0.0,0.0,3.1,0,0,4208,26939,77.0,239.76 x 239.76,release_1_6.rst
+flat-1333-rev3-1,flat timing,0.0,0.0,3.2,-,-,-,-,-,-,release_1_6.rst
