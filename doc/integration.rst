@@ -428,3 +428,27 @@ levels. For the SoC:
 * Hand-off: ``make handoff-1.5`` writes ``build/handoff_1.5`` with both levels' databases, DEF,
   GDS, netlists, the partition's LEF and timing views at three corners, each mode's SDC, the grade's
   constraint set with the budget notes, and the spare maps.
+
+Release 1.6: what changes for integration
+-----------------------------------------
+
+Release 1.6 is release 1.5 changed in metal only at both levels. For the SoC:
+
+* Function: a grid cell whose opacity in a slice is below 8 of 1023 is dropped from that slice; a
+  pixel whose eight lookup corners are all dropped reads 0, where release 1.5 gave the faint
+  corners' color (interface specification). ``ID`` reads 0x44465503. Ports, clocks, modes,
+  latency and throughput are release 1.5's.
+* Masks: M1 to M4 and V1 to V3 change (seven masks, at both levels together); the base layers,
+  V0, V4 to V9, M5 to M9 and Pad are release 1.5's. The partition's abstract is release 1.5's in
+  pins, outline and obstructions, and its timing views move by at most 1.34 ps at any arc.
+* Timing: flat setup +5.2 ps and hold +3.2 ps; the partition's ports keep the grade's budgets by
+  at least 7.0 ps, as in release 1.5.
+* Scan: the floor's flop (``spare_c07_flop_0`` in each copy) is off the chains, so a pattern set
+  must mask the four quotient registers' capture when it cannot load that flop (design review,
+  F7).
+* Spares left: 6 gates in c07 and 10 gates and the flop in c05 of the partition, every other
+  cluster whole, and all 464 at the top.
+* Hand-off: ``make handoff-1.6`` writes ``build/handoff_1.6`` with the changed partition's
+  database, DEF, netlist, GDS, abstract, three timing views, spare map and change note with the
+  grade's constraint set, and the changed top's database, DEF, netlist, GDS, spare map and change
+  note.

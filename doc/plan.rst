@@ -1702,7 +1702,7 @@ The flow keeps the change to them: each changed net is cut at its freed pins on 
 piece above stays as a stub of its net), the changed nets are routed in a scratch session in which
 every other net is fixed special wire and the changed nets are held to M2 and M3, the router's
 wiring is spliced back net by net into release 1.5's DEF, and the splice lists every shape it
-took above M3. ``make b16-part-masks`` counts the shapes added and removed on each layer.
+took above M3. ``make b16-masks`` counts the shapes added and removed on each layer.
 
 The four copies
 ~~~~~~~~~~~~~~~

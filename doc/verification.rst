@@ -522,5 +522,35 @@ changes:
 Not covered: the locked bench does not measure the cycles from a port handshake to the cell, so
 the 7 cycles rest on the specification's edge table and the assertions above; frames narrower
 than 64 pixels are outside the specification and show the faults of review S1 and S3; no assertion
-covers a depth beat counted before the previous frame's release (review S4). The mutant survivors
+covered a depth beat counted before the previous frame's release (review S4) until release 1.6. The mutant survivors
 are release 1.3's at the partition; at the top 27 of 30 are caught (90%).
+
+Release 1.6: the opacity floor
+------------------------------
+
+The locked bench stays release 1.5's regression. The changed bench (``eco/opacity_floor_tb.patch``
+on a copy of release 1.5's) reads the changed model's expected outputs from ``tests/cases_rev3``,
+expects ``ID`` 0x44465503 and adds two runs for the floor: ``floor_levels`` (records at ``a`` of 7
+and 8, white records with ``p = a``, a slice emptied in every cell, floored slices between kept
+ones, ``D = 0`` records) and ``floor_edges`` (a frame 65 pixels wide with a 48-line last row, sparse
+splats at its edges, ``D = 0`` from edge taps, 30% gaps on all three streams). All twelve runs pass
+on the changed RTL at both levels, with coverage and mutants, in CI (``b16-part-function``,
+``b16-top-function``), and on the final netlists in sign-off's gate simulation.
+
+* Seen and confined: release 1.5's bench on the changed RTL fails exactly the tests whose cases
+  have an emptied record or read ``ID``, each failure an output beat that the floor changes or the
+  other release's ``ID``; the changed bench on release 1.5's RTL fails the same tests and both floor
+  runs (``make b16-floor-confined``), and the judgement refuses release 1.5's bench on its own RTL
+  (``make b16-floor-confined-fails``).
+* Floor mutants: every term of ``floor_zero``, ``floor_steps`` and ``floor`` dropped, inverted or
+  moved, and the floor kept off one field at a time: 18 of 19 are caught by the two floor runs;
+  ``steps_dividing`` survives and is equivalent, since the step count reads 7 only while dividing.
+* ``a_frame_release`` (review S4) holds in the ``stalls`` and ``pressure`` runs and fires on a copy
+  whose look-ahead misses a frame end (``make b16-depth-assertion-fails``).
+* The committed cases are what the generator writes from the changed model (``make
+  b16-cases-check``).
+
+Not covered: the bench checks records through the pixels they make, since sign-off refuses a bench
+that reaches inside the design; 21 emptied records of the locked cases change no pixel alone (all
+in slice 7). The locked scoreboard prints only its first eight mismatches, so the confinement check
+compares those of each failing run. The floor's flop is off the scan chains (design review, F7).
