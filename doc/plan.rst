@@ -1559,6 +1559,36 @@ on sparse content: cells that few splats reach, and the far slice of a depth spl
 white frame gives ``a`` of 15 and a 48-line last row 767, and only a corner cell of 34 lines or
 fewer, or sparse splats there, is floored.
 
+The model and the cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed model (``eco/opacity_floor_model.patch``) empties a record with ``a`` below 8 after
+normalization. On the committed cases (``tests/gen_cases_rev3.py --changes``), a record is
+"shown" when restoring it alone changes an output pixel, and a pixel's change is the largest of
+its three color differences:
+
+============  =======  =====  ==============  =======  ==================================
+Case          Emptied  Shown  Pixels changed  Largest  Where
+============  =======  =====  ==============  =======  ==================================
+basic         7        7      12,248          26       edge cells, slices 0 and 7
+markers       8        5      28,404          730      edge cells, slices 0, 1 and 7
+pressure      23       19     12,088          15       14 in the one-pixel last column, 5 in
+                                                       the 44-line last row
+settings      26       21     53,054          157      edge cells, slices 0, 1 and 7
+stale         5        5      20,246          730      edge cells, slices 2 and 6
+stalls        0        0      0               0
+tail          6        3      12,967          15       edge cells, slices 0 and 7
+workload      24       18     51,820          120      edge cells, slices 0 and 7
+floor_levels  41       41     76,081          1023     26 between kept slices, 3 interior
+floor_edges   12       12     10,596          1023     5 in the one-pixel last column, 4 in
+                                                       the 48-line last row, 2 between kept
+============  =======  =====  ==============  =======  ==================================
+
+The committed grids are small, so nearly every cell is an edge cell. The largest changes are
+pixels where the emptied record held most of the opacity in front of the sampled depth; where
+nothing is left behind it the pixel falls to 0. The records that change no pixel alone are all in
+slice 7, which a pixel sees only behind the other seven.
+
 Where the floor is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
