@@ -50,7 +50,7 @@ $(B16)/eco/model/patched: $(B16)/eco/model.sha
 b16-part-synth: b16-rtl
 	+@$(call b16_make,part-synth)
 
-b16-top-synth: b16-rtl
+b16-top-synth: b16-rtl b16-part-base
 	+@$(call b16_make,top-synth)
 
 # THE PARTITION'S METAL CHANGE
@@ -76,8 +76,10 @@ B16_PART_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(B16_ECO_THREADS) SLOW_
   PART_SDC=$(B16_PART_SDC) ECO_ENDPOINTS='$(B16_PART_ENDPOINTS)'
 
 .PHONY: b16-part-estimate b16-part-layout b16-part-gds b16-part-views
-b16-part-base:
-	+@$(call b15_make,$(B16_PART_BASE)/route.def)
+# Release 1.5's routed partition and its views, against which the change's
+# abstract and views are compared and the top's reference is synthesized.
+b16-part-base: b15-rtl
+	+@$(call b15_make,$(B16_PART_BASE)/route.def part-views)
 
 # EXPECTED SLACK
 # The change applied in memory to the base, on placement estimates, and the
