@@ -128,7 +128,22 @@ amount over the whole table), 0.86 ps at TT and 0.58 ps at FF, then ``scan_in[1]
 every other arc by 0.05 ps or less. The new wires couple to clock nets of the partition (0.82 fF
 to ``clknet_0_clk`` and 1.16 fF to the divider's gated leaf on the changed extraction), and the
 ``clk`` pin's capacitance rose from 1.4098 to 1.4124 fF. Flat, every port of every copy keeps
-its budget with the same least margin as release 1.5, 7.0 ps.
+its budget with the same least margin as release 1.5, 7.0 ps, and the ports' own slacks move by
+0.2 ps at most (functional mode, worst of the four copies over the three corners, in ps, from
+flat-1333-1 and flat-1333-rev3-1):
+
+========  ===  ===================  ===================
+Ports     Dir  Setup, 1.5 and 1.6   Hold, 1.5 and 1.6
+========  ===  ===================  ===================
+pix_      in   123.2, 123.2         80.7, 80.8
+cell_     in   203.9, 204.0         101.5, 101.5
+cell_     out  226.0, 225.9         61.5, 61.5
+cfg_      in   142.4, 142.4         63.4, 63.4
+win_      out  259.6, 259.5         49.8, 49.8
+rst_n     in   214.1, 214.2         105.6, 105.6
+scan_in   in   290.9, 290.7         52.4, 52.3
+scan_out  out  407.1, 407.0         40.6, 40.6
+========  ===  ===================  ===================
 
 Records and pixels that the floor changes
 -----------------------------------------
@@ -218,12 +233,16 @@ The router's own rule check over each whole level (``make b16-router-drc``): the
 the partition, read from its DEF, shows the 184 end-of-line markers of the ports on the notch's
 edges and no other, as release 1.5's DEF read the same way does.
 
-DRC beyond the sampled windows: eight more draws of the partition's deck (``make b16-drc-windows``,
-``--seed 1`` to ``8``); the changed squares and what the draws checked are below. The four copies
-are the partition turned by N, S, FN and FS, which keep every rule's direction, and the changed
+DRC beyond the sampled windows: eight more draws of the partition's deck, each a run of its own
+(``make b16-drc-windows``, ``--seed 1`` to ``8``), all passing. With the sign-off run's own draw
+(36 of 144 windows a run) they checked all 7 squares of 10 um that hold a changed shape; four draws
+had left the square at the notch's corner (40 to 50 um) undrawn, so the set was doubled. The window
+check refuses a square that no draw holds (``make b16-drc-windows-fails``). The four copies are
+the partition turned by N, S, FN and FS, which keep every rule's direction, and the changed
 squares lie inside the partition, 1.07 um or more from the notch's edge and away from the top's
-own wire, so the partition's draws stand for the four copies; the top's own run drew none of
-them.
+own wire, so the partition's draws stand for the four copies; the top's own DRC run (116 of 576
+windows) was not aimed at them. The 13 rule classes that stock blocks break stay unjudged at the
+partition (9,625 markers), and 17 at the top (283,256), as in every release.
 
 Flat timing and the project's checks
 ------------------------------------
