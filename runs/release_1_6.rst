@@ -276,6 +276,20 @@ flat setup at the stream inputs reads +5.2 ps against 15 (release 1.5: +7.3 ps),
 with its reference clock pin 2.1 ps later, as above; the top-alone hold at the input ports (+8.5
 ps against 10) was not measured again, since no input path of the top changed.
 
+Clean checkout
+--------------
+
+A clean clone of commit 759ac80 ran ``make signoff-1.6``: ``checks: 33 passed, 2 failed``. It built
+release 1.5's base from synthesis (final DEFs b2865e15 and 1286e45a, release 1.5's recorded
+checksums), applied both changes (DEFs 5c129504 and 0519516a, the working build's) and gave the
+figures above: partition SIGNOFF PASS (29 passed), changed top SIGNOFF OPEN (29 passed, the lock
+check included; open: placement, macros), flat +5.2 / +3.2 ps, port budgets least margin 7.0 ps,
+all 7 changed squares drawn by the nine DRC runs. The two failures are release 1.5's open items:
+the top's spare reach (45.961 um against 40) and the partition's utilization (35.4% against 52%).
+An earlier clean clone of c953364 stopped at once, since release 1.5's RTL copy was not made
+before its base was read; 759ac80 makes it. CI passed from a clean clone of c953364: 23 passed, 0
+failed, in 62 minutes beside the release run.
+
 Runs
 ----
 

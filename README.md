@@ -46,7 +46,12 @@ OPEN on the two 'tool:' rows only (+8.8 ps, +3.1 ps; frozen: 0 moved or resized,
 The new paths keep +65.8 ps setup and +25.5 ps hold at least. Flat timing passes with +5.2 ps of
 setup and +3.2 ps of hold; every port of the four copies is within the grade's budget set by at
 least 7.0 ps; skew 45.7 ps; SLVT 11.1% and 24.8%; IR 0.35% and 1.24%. The figures come from
-part-1333-rev3-1, top-1333-rev3-1 and flat-1333-rev3-1, the layouts of commit ed9240b's flow.
+part-1333-rev3-1, top-1333-rev3-1 and flat-1333-rev3-1, the layouts of commit ed9240b's flow. A
+clean clone of commit 759ac80 ran `make signoff-1.6`: 33 passed, 2 failed (the top's spare reach
+and the partition's utilization, both release 1.5's open items), with the same figures; it rebuilt
+release 1.5's DEFs with their recorded checksums (partition b2865e15, top 1286e45a) and gave the
+working build's changed DEFs (partition 5c129504, top 0519516a). CI passed from a clean clone of
+c953364 (23 passed, 0 failed, 62 minutes beside the release run).
 
 Open or weak for release 1.6: release 1.5's open items stand (the two 'tool:' rows; the
 partition's utilization, 35.4%; the top's spare reach, 46.0 um against 40; the stream inputs'
