@@ -3,7 +3,7 @@ is released when its last pixel leaves the pixel queue, and until then no beat
 may leave the port register, counted or dropped, because a beat counted then
 would take the old frame's base and size. The assertion sees the last pixel
 in the beat register or the queue. It sits beside a_queue_room and
-a_line_window under the same reset guard, with one helper signal that only it
+a_line_window under the same reset guard, with one extra signal that only it
 reads, and changes no logic. Applies after eco/opacity_floor.patch.
 
 --- a/rtl/top/dfu_depth.sv
