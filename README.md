@@ -51,7 +51,8 @@ clean clone of commit 759ac80 ran `make signoff-1.6`: 33 passed, 2 failed (the t
 and the partition's utilization, both release 1.5's open items), with the same figures; it rebuilt
 release 1.5's DEFs with their recorded checksums (partition b2865e15, top 1286e45a) and gave the
 working build's changed DEFs (partition 5c129504, top 0519516a). CI passed from a clean clone of
-c953364 (23 passed, 0 failed, 62 minutes beside the release run).
+c953364 (23 passed, 0 failed, 62 minutes beside the release run) and of 38a7c0d (23 passed, 0
+failed, 55 minutes); later commits change only a patch's header text.
 
 Open or weak for release 1.6: release 1.5's open items stand (the two 'tool:' rows; the
 partition's utilization, 35.4%; the top's spare reach, 46.0 um against 40; the stream inputs'
