@@ -1793,3 +1793,230 @@ path has setup and hold of at least 0 at its corners; the floor behaves as speci
 gate simulation of the final netlists; ``ID`` reads 0x44465503; equivalence passes at both
 levels. Release 1.5's open items (the top's spare reach, the base's margins at the stream inputs,
 the partition's utilization) stay listed with their figures.
+
+Release 1.7: full-mask revision
+-------------------------------
+
+Release 1.7 is the grade's next full-mask revision: release 1.6's function (records, the opacity
+floor, pixels, ``STATUS`` bit 6, every port, latency and throughput) with ``ID`` 0x44465504, built
+from synthesis at 750 ps at both levels in a build folder of its own (``build/b17``), so that the
+floor is synthesized logic, every flop is on a scan chain, the spares are whole again for the next
+late change, and release 1.5's open margins are fixed where they come from. Releases 1.5 and 1.6
+stay buildable from their own folders, unchanged. The release is signed off under
+``signoff/dfu_part_1333_rev4.toml`` and ``signoff/dfu_top_1333_rev4.toml``, which include the
+grade's locked limits unchanged and read this release's RTL and testbench.
+
+What changes
+~~~~~~~~~~~~
+
+======================  ==================================  ==================================
+Item                    Against release 1.6                 Against release 1.5
+======================  ==================================  ==================================
+RTL                     the same floor, now synthesized;    the floor added; ``ID``
+                        ``ID`` 0x44465504                   0x44465504
+Partition               every cell anew; no spare in use;   every cell anew; the floor's
+                        the floor's flop on a chain         logic and flop
+Top                     every cell anew; the revision       every cell anew; the stream
+                        byte 0x04 from ties                 port registers on a branch of
+                                                            their own; spare clusters placed
+                                                            for reach
+Masks                   all                                 all
+Testbench               ``ID`` 0x44465504 only              release 1.6's changes and ``ID``
+Pins, outlines,         release 1.5's, unchanged            unchanged
+abstract, budgets
+======================  ==================================  ==================================
+
+The RTL is a copy of the locked RTL with, in this order, release 1.5's patches
+(``window_clock_gates``, ``revision_field``, ``backpressure_flag``, ``stream_registers``,
+``record_arrival``, ``merge_split``), release 1.6's two patches as they are (``opacity_floor``, and
+``depth_release_assertion``, which adds an assertion and no logic), and ``revision_4``, which sets
+``ID_VALUE`` to 0x44465504; ``dfu_revision`` still makes the low byte from eight kit tie cells, each
+with its opposite placed beside it. The testbench is release 1.6's patched copy with one more patch,
+``revision_4_tb``, which changes only the ``ID`` that it expects; every test, case and check of
+release 1.6's bench stays, and the cases are release 1.6's. The locked testbench keeps passing on
+the locked RTL.
+
+Expected cells, against release 1.5's routed layouts (10,602 partition cells, 26,939 top cells):
+the partition adds the floor (one flop and about a dozen gates, where release 1.6 used 11 spare
+cells) and nothing else, about 10,620; the top adds the port branch (about ten buffers), loses
+most of the stream inputs' hold buffers and gains hold buffers elsewhere (below), about 27,000.
+Synthesis and layout can move either by a few hundred cells; the spares stay 160 and 464.
+
+Scan
+~~~~
+
+Every flop of both levels is on a chain except the two kinds that the specification's rules leave
+off:
+
+* spare flops (Release 1.3, how spares are built: spare flops stay off the chains, SE and SI tied),
+  10 in the partition and 29 at the top;
+* none else. The integrated clock gates (25 in the partition, 33 at the top) are not scan cells:
+  their test enable is tied low and nothing behind them needs them open in shift (Release 1.1,
+  test enable).
+
+The floor's flop (``floor_zero`` in normalization) and ``STATUS`` bit 6's flop
+(``backpressure`` in the register file) are ordinary RTL registers, swapped to scan flops and
+stitched like every other. The partition has 1,372 flops in four chains of 343 (release 1.5: 1,371
+in 342 to 343). The top's chains keep release 1.5's structure: chains 0 to 3 on ``clk`` run through
+the top's 4,650 flops and one chain of each partition copy, 10,138 flops in all (10,134 in release
+1.5), and chain 4 on ``reg_clk`` has 75.
+
+The project's scan check traces every chain of a final netlist from ``scan_in`` to ``scan_out``
+and lists every flop of the level that no chain reaches, by instance name and master; a flop off
+the chains fails the check unless its name is a spare flop's (``spare_c*_flop_*``). A copy of
+each final netlist in which one flop is taken off its chain (its successor's SI joined to the
+flop's own SI net) must fail the check with that flop named. The shift simulation of every chain
+runs on the final netlists as before.
+
+In shift mode the floor's flop shifts like any register. After a shift every register holds
+pattern data, so functional operation starts with a main reset of the minimum length, as for
+release 1.5. A main reset during a division clears the divider's start and valid flops; the floor's
+flop is set again by the next division's start, so no division after the reset reads the
+interrupted one's state. A change from shift to functional mode in the middle of a division is
+not a use case: the specification's rule of a reset after every shift covers it.
+
+Spares
+~~~~~~
+
+The clusters are release 1.3's: 10 of 16 LVT cells in the partition and 29 at the top, beside the
+logic that they serve, inputs tied, outputs open, no pin under an M5 strap, spare flops on the
+clock tree and off the chains. None is used: the floor is synthesized. The partition's reach
+(24.0 um in release 1.5) keeps its method. At the top, release 1.5's k-means centres left the
+slicer divider's tail registers (``u_back.u_slicer.u_divider.tail``, at the divider's far end
+from the rest of the slicer) 45.961 um from the nearest cluster. The top's spare stage therefore
+refines the centres after k-means: while a register of a group lies more than 30 um (Manhattan)
+from its nearest centre, the centre serving it moves to the middle of its registers' extent (the
+point that minimizes the farthest Manhattan distance), and the registers are assigned again.
+On release 1.5's placed top this moves the slicer's cluster next to the divider's tail, and every
+one of the 4,725 registers lies within 29.2 um of a centre (47.3 um with k-means alone); with the
+cells within 8 um of their centre, the reach from the cells as placed stays under 40 um, with the
+pocket's middle and the divider's tail served by the nearest clusters. The partition's limit is
+30 um and the top's 40 um, measured from the clusters' cells as placed.
+
+The stream inputs
+~~~~~~~~~~~~~~~~~
+
+Release 1.5's signed-off top was read at the splat data input ``s_splat_tdata[27]`` into its port
+register ``u_splat_in.beat_data[27]``, flat on sign-off's parasitics:
+
+=========================================  ==================  ==================
+Item                                       SS, setup           FF, hold
+=========================================  ==================  ==================
+Reference pin's clock (late at SS, early   404.7 ps            198.5 ps
+at FF)
+Port register's clock (early at SS, late   343.7 ps            226.0 ps
+at FF)
+Lost to the clocks                         61.0 ps             27.5 ps
+Data path after the input delay            166.4 ps (port      56.6 ps (port
+                                           20.5, four hold     7.5, hold buffers
+                                           buffers 145.9)      49.1)
+Slack                                      +7.3 ps             +15.3 ps
+=========================================  ==================  ==================
+
+Two causes share the loss. First, the input delay counts from a reference register's clock pin,
+and that clock and the port register's clock get no common-path credit in the timer (the report
+shows 0.0 ps of clock reconvergence pessimism), so the 5% OCV applies to the whole latency on both
+sides: about 37 ps of the 61 at SS and 21 of the 27.5 at FF. Second, the port register's clock
+does not scale like the mean across the corners. Its branch runs from the clock pin on the north
+edge down the trunk to the root at the pocket centre and then about 65 um back north to the port
+registers near the stream pins, so its delay has more wire and fewer cells than the balanced
+branches: nominally 15 ps before the mean at SS and level with it at FF (latency ratio FF to SS
+0.595 against the mean's 0.569). The hold buffers that the FF side then needs cost 2.56 ps at SS
+for every ps bought at FF (146 for 57), more than a clock stage's 1.76, so the window closes at SS.
+The reference itself can be any register within a few ps of the mean at every corner (release
+1.6's flat run landed 2.1 ps later than release 1.5's).
+
+The fix is at the clock. The stream port registers, every register that a splat or depth input
+reaches within the cycle (58 in release 1.5: data, valid, user, last and ready of both streams),
+are taken off the register tree and clocked by a branch of their own, built by the tree stage
+after the register tree is balanced. The branch taps the trunk at its first buffer below the clock
+pin and is made of the tree's own delay cells placed beside the port registers, ending in one leaf
+driver at their centre, so that it is cells with short wires like the balanced branches and its
+arrival follows the mean across the corners. Delay stages are added until the branch's arrival at
+SS is 40 ps before the mean of the top's registers (about 22 ps at FF). The hold repair then pads
+the inputs to what FF needs.
+
+Expected, before the tree is built, with the mean M at 377 ps (SS) and 214.5 ps (FF) as in release
+1.5 and the reference up to 8 ps off the mean:
+
+* FF hold before repair: the port register's late clock about 3 ps after the reference's early
+  clock, the port's 8 ps of wire and buffer, 8 ps of uncertainty and 6 ps of hold time give about
+  -9 ps; the flow asks 18 ps there (10 ps of margin and 8 ps more in the flow's own constraints,
+  as for the stream controls in release 1.5), about 27 ps of buffers at FF.
+* SS setup: 750 - 470 - 30 ps of uncertainty - 15 ps of setup time leave 235 ps; the clocks take
+  about 84 ps (reference late about 404 ps, port register early about 320 ps), the port 21 ps and
+  the buffers about 69 ps: about +60 ps flat, against +7.3 ps.
+* Skew: the branch becomes the earliest of the main domain, about 40 ps ahead of the mean against
+  release 1.5's 45.7 ps spread, so the main domain's skew grows to about 70 to 85 ps, within 100.
+* The port registers launch 40 ps earlier into the acceptance logic behind them (the splat and
+  depth control, ready's look-ahead, the counters), which gains that much setup there and about
+  22 ps less hold at FF, padded by the hold repair; the ready outputs likewise launch earlier.
+
+Targets: flat setup at SS at least 15 ps at every stream input port, and the top alone at least
+10 ps of hold at FF at every stream input port, both on sign-off's parasitics, with the port
+registers' and the reference's clock arrivals in the record at both corners. A margin that moves
+with the reference by a few ps stays far from both.
+
+The top's hold and SLVT
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's top hold at sign-off (+3.1 ps) is on scan stitch connections read in functional
+mode, a flop's QN straight into the next flop's SI, where the next flop is behind a clock gate or
+on another leaf (``u_frame_queue.cfg_height[39]`` into ``u_frame_queue.g_entry[0].value[94]``).
+The flow repairs hold to 10 ps on global routes, the Vt step gives back only swaps that leave less
+than 5 ps, and detailed routing takes a few ps more: the flow's own final estimate read -1.0 ps
+and sign-off +3.1 ps. This base repairs hold to 15 ps in the tree and global route stages, and the
+Vt step keeps 12 ps. These paths have hundreds of ps of setup, and the repair guards setup on the
+rest, so no setup is spent. Expected: the top's hold at sign-off and flat hold at least 8 ps.
+
+SLVT: placement ends at about 19% (SLVT buffers, inverters and scan flops barred), repair on the
+tree and global routes brings 23.6%, the Vt step's setup swaps 28.3%, and the recovery moved 967
+cells with at least 60 ps to spare back to LVT until the cap of 24.8% (1,949 candidates, 100
+refused). This base sets the recovery's cap at 22%, which needs about 700 more of the remaining
+candidates, every one with 60 ps or more to spare, so no setup is spent either. With the stream
+inputs' margin at the clock, the Vt step's SLVT for the stream inputs' paths should find nothing
+to do. Expected: SLVT at most 22% at the top, about 11% in the partition, leaving about 750 cells
+of SLVT for a late change.
+
+The flow
+~~~~~~~~
+
+Release 1.5's flow in ``build/b17``, with these changes:
+
+* the RTL and testbench above, ``RESET_PLUSARGS`` with the new ``ID``;
+* the top's settings ``flow/top/trials/b17.tcl`` on release 1.5's: the port branch in the tree
+  stage's grade steps (after the strips are cleared), hold margin 15 ps, the Vt step's hold margin
+  12 ps and SLVT cap 22%;
+* the top's spare stage ``flow/top/spares_reach.tcl``: release 1.5's clusters with the reach
+  refinement above;
+* the top's layout constraints ``constraints/dfu_top_1333_rev4_flow.sdc``: release 1.5's, with
+  8 ps of extra hold asked at the stream data as at the stream controls (15 before), since the
+  branch's short wires leave less between the flow's estimate and sign-off's;
+* the partition's flow unchanged; its views, abstract and LEF are checked against release 1.5's
+  port by port.
+
+Figures to reach
+~~~~~~~~~~~~~~~~
+
+=========================================  ===================================================
+Target                                     Release 1.7
+=========================================  ===================================================
+Every target of release 1.6                at 750 ps, each level and flat, both modes
+Scan                                       every flop on a chain but the spare flops; the
+                                           check fails on a flop taken off
+Spares                                     10 and 29 clusters, none used; reach at most 30 um
+                                           (partition) and 40 um (top)
+Stream inputs                              flat setup at SS at least 15 ps (about 60
+                                           expected), top-alone hold at FF at least 10 ps
+Top hold                                   at least 8 ps at sign-off and flat
+Top SLVT                                   at most 22%
+Footprint                                  release 1.1's outlines, release 1.5's pins and
+                                           abstract
+``ID``                                     0x44465504 from ties
+=========================================  ===================================================
+
+The partition's 52% starting utilization and both die-area goals stay open as release 1.1's
+outline sets them. The timing through the window macros and the banks rests on typical-only
+models with a 10% derate, so every margin at a macro pin is an estimate. A target missed after
+three different, well-founded attempts stays open with its best figure and what limits it; no
+limit is changed.
