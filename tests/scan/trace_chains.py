@@ -1,10 +1,16 @@
 import argparse
+import fnmatch
 import json
+import re
 import sys
 from dataclasses import dataclass, field
 
 from netlist import (BUFFER, CLOCK_GATE, INVERTER, LATCH, SCAN_FLOP, Connectivity, NetlistError,
                      bit_text, read_modules)
+
+
+# ASAP7 storage cells; ICG cells are clock gates and are kept apart
+STORAGE = re.compile(r"^(SDF|DFF|DHL|DLL)")
 
 
 class ChainError(Exception):
@@ -19,13 +25,15 @@ class Segment:
     exit: tuple = None
     clocks: set = field(default_factory=set)
     flops: list = field(default_factory=list)
+    own: list = field(default_factory=list)      # this module's flops and lockup latches on the chain
 
 
 class Tracer:
-    def __init__(self, modules, scan_in, scan_out):
+    def __init__(self, modules, scan_in, scan_out, skip_stubs=False):
         self.modules = modules
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.skip_stubs = skip_stubs
         self.summaries = {}
         self.connections = {}
         self.clock_cache = {}
@@ -54,6 +62,10 @@ class Tracer:
         where = f"{module.name}, chain from {bit_text(start)}"
         while True:
             ends = self.endpoints(connectivity, net)
+            # A branch into flops that feed no further scan input leaves the chain intact, so with the
+            # off-chain check on it is passed over here and its flops are reported by that check.
+            if len(ends) > 1 and self.skip_stubs:
+                ends = [end for end in ends if not self.dead_branch(connectivity, end)]
             if not ends:
                 after = segment.flops[-1] if segment.flops else bit_text(start)
                 hint = ": the chains are not stitched" if not segment.flops else ""
@@ -61,8 +73,9 @@ class Tracer:
             if len(ends) > 1:
                 names = ", ".join(describe(end) for end in ends[:4])
                 raise ChainError(f"{where}: the chain forks after {segment.length} flops into {names}")
-            kind, target, position, inverted = ends[0]
+            kind, target, position, inverted, latches = ends[0]
             segment.inverted ^= inverted
+            segment.own.extend(latches)
             if kind == "out":
                 segment.exit = target
                 return segment
@@ -72,6 +85,7 @@ class Tracer:
                 visited.add(target.name)
                 segment.length += 1
                 segment.flops.append(target.name)
+                segment.own.append(target.name)
                 segment.clocks.add(self.clock_root(connectivity, connectivity.net(target, "CLK")))
                 output = "QN" if "QN" in target.pins else "Q"
                 segment.inverted ^= output == "QN"
@@ -98,30 +112,42 @@ class Tracer:
     def endpoints(self, connectivity, start):
         module = connectivity.module
         found = []
-        stack = [(start, 0)]
+        stack = [(start, 0, ())]
         seen = set()
         while stack:
-            net, inverted = stack.pop()
+            net, inverted, latches = stack.pop()
             if net is None or net in seen:
                 continue
             seen.add(net)
             for port, bit in connectivity.ports_on.get(net, []):
                 if port == self.scan_out and module.directions.get(port) == "output":
-                    found.append(("out", bit, None, inverted))
+                    found.append(("out", bit, None, inverted, latches))
             for instance, pin, position in connectivity.pins_on.get(net, []):
                 cell = instance.cell
                 if cell in self.modules:
                     if pin == self.scan_in:
-                        found.append(("child", instance, position, inverted))
+                        found.append(("child", instance, position, inverted, latches))
                 elif SCAN_FLOP.match(cell) and pin == "SI":
-                    found.append(("flop", instance, position, inverted))
+                    found.append(("flop", instance, position, inverted, latches))
                 elif BUFFER.match(cell) and pin == "A":
-                    stack.append((connectivity.net(instance, "Y"), inverted))
+                    stack.append((connectivity.net(instance, "Y"), inverted, latches))
                 elif INVERTER.match(cell) and pin == "A":
-                    stack.append((connectivity.net(instance, "Y"), inverted ^ 1))
+                    stack.append((connectivity.net(instance, "Y"), inverted ^ 1, latches))
                 elif LATCH.match(cell) and pin == "D":
-                    stack.append((connectivity.net(instance, "Q"), inverted))
+                    stack.append((connectivity.net(instance, "Q"), inverted, latches + (instance.name,)))
         return found
+
+    def dead_branch(self, connectivity, end):
+        stack = [end]
+        visited = set()
+        while stack:
+            kind, target = stack.pop()[:2]
+            if kind != "flop" or target.name in visited:
+                return False
+            visited.add(target.name)
+            output = "QN" if "QN" in target.pins else "Q"
+            stack.extend(self.endpoints(connectivity, connectivity.net(target, output)))
+        return True
 
     # CLOCK OF A FLOP
     def clock_root(self, connectivity, net):
@@ -205,10 +231,41 @@ def compare(chain_file, chains):
 
 
 def describe(end):
-    kind, target, position, _ = end
+    kind, target = end[:2]
     if kind == "out":
         return bit_text(target)
     return f"{target.name}"
+
+
+# FLOPS ON NO CHAIN
+def check_off_chain(modules, top, chains, allowed):
+    on_chain = {name for segment in chains.values() for name in segment.own}
+    flops = on = excused = failures = 0
+    gates = []
+    for instance in modules[top].instances:
+        if instance.cell in modules:
+            continue
+        if CLOCK_GATE.match(instance.cell):
+            gates.append(instance)
+            continue
+        if not STORAGE.match(instance.cell):
+            continue
+        flops += 1
+        if instance.name in on_chain:
+            on += 1
+            continue
+        pattern = next((pattern for pattern in allowed if fnmatch.fnmatchcase(instance.name, pattern)), None)
+        if pattern is None:
+            print(f"FAIL off chain: {instance.name} {instance.cell}")
+            failures += 1
+        else:
+            print(f"OFF {instance.name} {instance.cell} (allowed by {pattern})")
+            excused += 1
+    for gate in gates:
+        print(f"GATE {gate.name} {gate.cell}")
+    print(f"off-chain check of {top}: {flops} flops, {on} on chains, {excused} off chains and allowed, "
+          f"{failures} off chains and not allowed, {len(gates)} clock gates")
+    return failures == 0
 
 
 def main():
@@ -221,13 +278,18 @@ def main():
     parser.add_argument("--chain-file", help="the chain order that the layout wrote, to compare with")
     parser.add_argument("--json", help="chains with their flops, for other scripts")
     parser.add_argument("--plusargs", help="lengths and inversions for the shift testbench")
+    parser.add_argument("--off-chain", action="store_true",
+                        help="list the top module's own flops that are on no chain, and fail on any not allowed")
+    parser.add_argument("--off-chain-allowed", nargs="+", default=[], metavar="PATTERN",
+                        help="instance names (fnmatch patterns) that may stay off the chains; implies --off-chain")
     args = parser.parse_args()
+    check_off = args.off_chain or bool(args.off_chain_allowed)
 
     try:
         modules = read_modules(args.netlists)
         if args.top not in modules:
             raise ChainError(f"no module {args.top} in {' '.join(args.netlists)}")
-        tracer = Tracer(modules, args.scan_in, args.scan_out)
+        tracer = Tracer(modules, args.scan_in, args.scan_out, skip_stubs=check_off)
         chains = tracer.chains(args.top)
     except (ChainError, NetlistError) as error:
         print(f"FAIL {error}")
@@ -274,6 +336,9 @@ def main():
             print(f"chain order equal to {args.chain_file}")
     else:
         print("no chain file: lengths from the netlist alone")
+
+    if check_off and not check_off_chain(modules, args.top, chains, args.off_chain_allowed):
+        failed = True
 
     if args.json:
         with open(args.json, "w") as handle:

@@ -1,0 +1,192 @@
+# Release 1.7, the grade's full-mask revision: release 1.5's settings with
+# the stream port registers on a clock branch of their own and room kept in
+# the top's hold and SLVT (specification, Release 1.7: full-mask revision).
+source [file join [file dirname [info script]] b15.tcl]
+
+# HOLD
+# The scan stitch connections, read in functional mode, set the top's hold;
+# detailed routing and the Vt step took 10 ps down to 3 at sign-off.
+set hold_margin 15.0                        ;# ps, tree and global route stages
+set vt_hold_margin 12.0                     ;# ps at FF, kept by the Vt swaps
+
+# VT RECOVERY
+set vt_slvt_cap 22.0                        ;# percent, room for a late change
+
+# STREAM PORT BRANCHES
+# The registers that the stream inputs reach within the cycle get branches
+# of cells with short wires, tapped off the trunk below the clock pin, so
+# that their clock follows the mean arrival across the corners. The port
+# registers, which a stream input reaches through its port buffer and at
+# most one gate, arrive port_branch_lead before the mean of the other
+# registers at the slow corner, which their hold at the fast corner buys
+# back more cheaply than buffers can. The ready registers, whose inputs pass
+# the look-ahead's gates first, arrive with the mean.
+set port_branch_inputs {s_splat_tvalid s_splat_tdata[*] s_splat_tuser s_splat_tlast
+  s_depth_tvalid s_depth_tdata[*] s_depth_tuser s_depth_tlast}
+set port_branch_max_cells 3                 ;# cells from the port to a port register
+set port_branch_lead 40.0                   ;# ps at SS, port registers before the mean
+set ready_branch_lead 0.0                   ;# ps at SS, the ready registers
+set port_branch_window 4.0                  ;# ps
+set port_branch_leaf_cell BUFx24_ASAP7_75t_R
+set port_branch_max_stages 16
+
+proc grade_tree_steps {root} {
+  global port_branch_lead ready_branch_lead
+  clear_strips
+  lassign [stream_registers] ports readies
+  port_branch clock_port $ports $port_branch_lead
+  if {[llength $readies]} {
+    port_branch clock_ready $readies $ready_branch_lead
+  }
+}
+
+# The registers behind the stream inputs, split by the cells on their worst
+# path from a port: {port registers} {the rest}.
+proc stream_registers {} {
+  global port_branch_inputs port_branch_max_cells
+  set cells {}
+  set paths [find_timing_paths -from [get_ports $port_branch_inputs] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set through {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port]} continue
+      set owner [get_full_name [$point_pin instance]]
+      if {$owner ni $through} {
+        lappend through $owner
+      }
+    }
+    set count [expr {[llength $through] - 1}]
+    if {![dict exists $cells [$inst getName]] || $count > [lindex [dict get $cells [$inst getName]] 1]} {
+      dict set cells [$inst getName] [list $inst $count]
+    }
+  }
+  set ports {}
+  set readies {}
+  dict for {name entry} $cells {
+    lassign $entry inst count
+    if {$count <= $port_branch_max_cells} {
+      lappend ports $inst
+    } else {
+      lappend readies $inst
+      puts "stream register $name: $count cells from its port, on the ready branch"
+    }
+  }
+  list $ports $readies
+}
+
+# Mean clock arrival of the given registers and of the top's other
+# registers of clk: max_rise is the slow corner's late arrival, min_rise
+# the fast corner's early one.
+proc port_branch_means {registers side} {
+  set own 0.0
+  set other 0.0
+  set others 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set arrival [get_property $pin arrival_${side}_rise]
+    if {[sta::sta_to_db_inst [$pin instance]] in $registers} {
+      set own [expr {$own + $arrival}]
+    } else {
+      set other [expr {$other + $arrival}]
+      incr others
+    }
+  }
+  list [expr {$own / [llength $registers]}] [expr {$other / $others}]
+}
+
+proc port_branch {name registers lead} {
+  global port_branch_window port_branch_leaf_cell port_branch_max_stages clock_delay_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![llength $registers]} {
+    error "$name: no register behind the stream inputs"
+  }
+
+  # TAP
+  # The first trunk buffer below the clock pin.
+  set tap ""
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {[string match clock_trunk* [[$iterm getInst] getName]]} {
+      set tap [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$tap eq ""} {
+    error "$name: no trunk buffer on the clock port's net"
+  }
+
+  # LEAF
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf_x [expr {$sum_x / [llength $registers] / $dbu}]
+  set leaf_y [expr {$sum_y / [llength $registers] / $dbu}]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_branch_leaf_cell] ${name}_leaf]
+  $leaf setLocation [expr {int($leaf_x * $dbu)}] [expr {int($leaf_y * $dbu)}]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  [$leaf findITerm A] connect $tap
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $leaf_net
+  }
+  estimate_parasitics -placement
+  lassign [port_branch_means $registers max] own other
+  set lag [expr {$other - $lead - $own}]
+  puts [format "%s: %d registers, leaf at %.1f %.1f, %.1f ps against the mean of %.1f, %+.1f ps to go" \
+    $name [llength $registers] $leaf_x $leaf_y $own $other $lag]
+
+  # DELAY STAGES
+  # Each from the strongest delay cell that does not overshoot the window,
+  # or, where every cell would, that comes nearer the aim.
+  set stages 0
+  while {$lag > $port_branch_window && $stages < $port_branch_max_stages} {
+    set placed 0
+    foreach cell [lreverse $clock_delay_cells] {
+      set before [[$leaf findITerm A] getNet]
+      insert_buffer -load_pins [list [[$leaf findITerm A] getName /]] -buffer_cell $cell \
+        -location [list $leaf_x $leaf_y] -buffer_name ${name}_delay -net_name ${name}_delay
+      estimate_parasitics -placement
+      lassign [port_branch_means $registers max] own other
+      set left [expr {$other - $lead - $own}]
+      if {$left >= -$port_branch_window || abs($left) < $lag} {
+        set lag $left
+        incr stages
+        set placed 1
+        puts [format "%s stage %d: %s, %+.1f ps to go" $name $stages $cell $lag]
+        break
+      }
+      set net [[$leaf findITerm A] getNet]
+      set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $before
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+    }
+    if {!$placed} break
+  }
+
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_* [$inst getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+  lassign [port_branch_means $registers max] slow_own slow_other
+  lassign [port_branch_means $registers min] fast_own fast_other
+  puts [format "%s: %d stages; slow corner %.1f ps against %.1f (%+.1f), fast corner %.1f against %.1f (%+.1f)" \
+    $name $stages $slow_own $slow_other [expr {$slow_own - $slow_other}] $fast_own $fast_other [expr {$fast_own - $fast_other}]]
+}
