@@ -395,6 +395,7 @@ endef
 
 # SIGN-OFF
 # The whole run on the routed design.
+SIGNOFF_JOBS ?= 4
 part-signoff: $(PART_GDS) $(PART_ROUTE)/route.def
 	signoff run signoff/dfu_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dfu_part_full
 
@@ -409,15 +410,17 @@ ifndef G1200_STAGE
 -include flow/b14.mk
 -include flow/b15.mk
 -include flow/b16.mk
+-include flow/b17.mk
 -include tools/sim_b16.mk
 -include tools/sim_b16_assert.mk
 endif
 -include flow/b14_stages.mk
 -include flow/b16_stages.mk
+-include flow/ci.mk
 
 # CASES
 # The testbench's cases are generated from the reference model and committed.
-.PHONY: cases check-cases model-test ci
+.PHONY: cases check-cases model-test
 cases:
 	python3 tests/gen_cases.py
 
@@ -429,32 +432,3 @@ check-cases:
 
 model-test:
 	python3 tests/test_model.py
-
-# CONTINUOUS INTEGRATION
-# Each check runs even when an earlier one failed; the last line counts them.
-SIGNOFF_JOBS ?= 4
-ci:
-	@scripts/run_checks.sh \
-	  'model=$(MAKE) --no-print-directory model-test' \
-	  'cases=$(MAKE) --no-print-directory check-cases' \
-	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
-	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
-	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
-	  'eco-gate-assertion=$(MAKE) --no-print-directory eco-gate-assertion-fails' \
-	  'eco-top-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_eco' \
-	  'g1200-lock=signoff run signoff/dfu_part_1200.toml --only lock --out $(BUILD)/signoff/ci_part_1200 && signoff run signoff/dfu_top_1200.toml --only lock --out $(BUILD)/signoff/ci_top_1200' \
-	  'b13-part-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_part_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_base' \
-	  'b13-top-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_top_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_base' \
-	  'b14-top-function=$(MAKE) --no-print-directory b14-rtl && signoff run signoff/dfu_top_1200_rev2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rev2' \
-	  'b15-part-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_part_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333' \
-	  'b15-top-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_top_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333' \
-	  'b16-part-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_part_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev3' \
-	  'b16-top-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_top_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev3' \
-	  'b16-floor=$(MAKE) --no-print-directory b16-cases-check b16-floor-confined b16-floor-confined-fails b16-floor-mutants b16-depth-assertion-fails' \
-	  'part-place=$(MAKE) --no-print-directory part-place' \
-	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
-	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
-	  'part-early=$(MAKE) --no-print-directory part-early' \
-	  'top-early=$(MAKE) --no-print-directory top-early' \
-	  'check-top=$(MAKE) --no-print-directory check-top' \
-	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails'

@@ -1,0 +1,43 @@
+# CONTINUOUS INTEGRATION
+# Each check runs even when an earlier one failed; the last line counts them.
+# The lanes run side by side and the steps of a lane one after another.
+# Steps that call the same RTL target (eco-rtl, b13-rtl to b16-rtl) or use
+# build/part and build/top must share a lane: each call rewrites the RTL
+# copy's stamp, and two makes at once can fail on it or clear the copy that
+# the other is reading. b16-floor reads release 1.5's copy as well as its
+# own, so it runs in the b15 and b16 lane.
+.PHONY: ci
+# With SIGNOFF_JOBS at 4, four lanes keep the CI machine's 15 cores busy.
+CI_LANES ?= 4
+ci:
+	@scripts/run_checks.sh -j $(CI_LANES) \
+	  --lane b15-b16 \
+	  'b15-part-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_part_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333' \
+	  'b15-top-function=$(MAKE) --no-print-directory b15-rtl && signoff run signoff/dfu_top_1333.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333' \
+	  'b16-part-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_part_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev3' \
+	  'b16-top-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_top_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev3' \
+	  'b16-floor=$(MAKE) --no-print-directory b16-cases-check b16-floor-confined b16-floor-confined-fails b16-floor-mutants b16-depth-assertion-fails' \
+	  --lane b13-layout \
+	  'b13-part-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_part_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_base' \
+	  'b13-top-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_top_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_base' \
+	  'part-place=$(MAKE) --no-print-directory part-place' \
+	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
+	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
+	  'part-early=$(MAKE) --no-print-directory part-early' \
+	  'top-early=$(MAKE) --no-print-directory top-early' \
+	  'check-top=$(MAKE) --no-print-directory check-top' \
+	  --lane eco \
+	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
+	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
+	  'eco-gate-assertion=$(MAKE) --no-print-directory eco-gate-assertion-fails' \
+	  'eco-top-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_eco' \
+	  --lane b14-light \
+	  'model=$(MAKE) --no-print-directory model-test' \
+	  'cases=$(MAKE) --no-print-directory check-cases' \
+	  'top-function=signoff run signoff/dfu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top' \
+	  'g1200-lock=signoff run signoff/dfu_part_1200.toml --only lock --out $(BUILD)/signoff/ci_part_1200 && signoff run signoff/dfu_top_1200.toml --only lock --out $(BUILD)/signoff/ci_top_1200' \
+	  'b14-top-function=$(MAKE) --no-print-directory b14-rtl && signoff run signoff/dfu_top_1200_rev2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rev2' \
+	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails' \
+	  --lane b17 \
+	  'b17-part-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_part_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev4' \
+	  'b17-top-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_top_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev4'
