@@ -868,3 +868,111 @@ found:
      - low
      - The plan says how the pattern set must mask or constrain it.
      - none (a note for the pattern set)
+
+Release 1.7: full-mask revision
+-------------------------------
+
+A reviewer with no part in the plan took the requirements and the specification's section
+"Release 1.7: full-mask revision", with release 1.5's layouts, netlists and sign-off runs. It
+worked the records at ``a`` of 7 and 8 through the floor's RTL (7 is emptied at steps 7, 8 and 9,
+8 is kept), scan shift and capture through ``floor_zero`` and ``backpressure`` (ordinary flops,
+swapped and stitched; 1,372 = 4 x 343 and 10,138 hold), the main reset and the change from shift
+to functional mode during a division (the plan's claim holds), the stream inputs at SS and FF on
+release 1.5's signed-off top with its own timing runs, the spare refinement on a copy of release
+1.5's placed top, and the partition ports in both modes (only the scan hops into ``u_part_nw``
+move, from +33 to about +11 ps of hold against a -30 ps budget). It found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Sign-off keeps every register on a port path within 5% of the period of the mean at every
+       corner (37.5 ps at 750 ps). A branch 40 ps ahead at SS on late arrivals puts the port
+       registers at or past it.
+     - high
+     - The branch aims 28 ps ahead; no offset exception is listed.
+     - sign-off's clock check (port skew), ``make b17-top-signoff``
+   * - G2
+     - The two ready registers are reached by ``tvalid`` and would join the branch, but their D is
+       the look-ahead cone: ``u_reg_file.committed[157]`` to ``s_splat_tready`` (+18.5 ps at SS in
+       release 1.5) loses the tree's common path below the tap (39.3 to 9.9 ps of credit) and
+       ends near -44 ps.
+     - high
+     - Only registers that a stream input reaches through at most one gate join the branch; the
+       ready registers stay on the register tree.
+     - ``flow/top/trials/b17.tcl`` (the tree stage's log lists them), sign-off's slack check
+   * - G3
+     - Paths between a branch register and a tree register lose the credit below the tap (20 to
+       29 ps at SS, 11 to 17 ps at FF): the plan's +40 ps setup and -22 ps hold for the paths the
+       port registers launch were wrong.
+     - medium
+     - Figures corrected in the specification; the hold repair pads those paths.
+     - sign-off's slack check; the record's cell counts
+   * - G4
+     - The plan's table mixed two ports (``s_splat_tdata[27]`` at SS, ``[29]`` at FF), its "second
+       cause" (the port register 15 ps early at SS) is not there at the middle of the early and
+       late arrivals, and the flow asks 23 ps of hold, not 18. Flat setup comes to about +28 ps
+       at a 40 ps lead, not +60.
+     - medium
+     - Table redone on one port; the cause stated as the early and late spread with no common
+       credit; expected figures recomputed for the 28 ps lead.
+     - ``make b17-stream-margins``
+   * - G5
+     - One leaf at the centroid of the port registers drives a net of about 67 um to control
+       registers near their logic, which is wire, not cells, and spreads the arrivals.
+     - medium
+     - Two leaves on one stem: the data registers near the pins and the control registers near
+       their logic.
+     - the tree stage's log; sign-off's port skew
+   * - G6
+     - A cluster's cells are not within 8 um of its centre: the channel clusters spread up to 109,
+       103 and 59 um, as in release 1.5.
+     - medium
+     - The premise is dropped; the reach is measured from the cells as placed, which already
+       counts the spread. No bound on the spread is added (listed as a weakness).
+     - ``make b17-check-spares``
+   * - G7
+     - The plan described a refinement (the middle of a cluster's extent) that sticks on release
+       1.5's layout, not the one the script runs, and the script kept its last centres, not its
+       best.
+     - low
+     - The specification describes the script's rule; the script keeps the set with the least
+       worst distance.
+     - ``flow/top/spares_reach.tcl``, the spare stage's log
+   * - G8
+     - The partition has 24 clock gates, not 25, and only the 16 window macro gates have their
+       test enable tied low; the rest take ``scan_en``.
+     - low
+     - Corrected.
+     - ``make b17-scan-check`` (its gate count)
+   * - G9
+     - "Every target of release 1.6" includes ``frozen`` and ``ID`` 0x44465503, which a full-mask
+       revision with ``ID`` 0x44465504 cannot meet.
+     - low
+     - The target reads release 1.5's table and the floor's behaviour.
+     - the specification's figures table
+   * - G10
+     - The scan check exempts spare flops by name, so a spare flop in use would pass it.
+     - low
+     - The spare check fails on a spare whose inputs leave the tie net or whose output is driven,
+       so a used spare cannot pass both.
+     - ``make b17-check-spares``, ``make b17-check-spares-fails``
+   * - G11
+     - Equivalence cannot show the floor: the reference RTL holds the same floor.
+     - low
+     - Stated: equivalence proves the synthesized floor equal to release 1.6's patch; the floor's
+       behaviour rests on the testbench's floor cases and the mutants.
+     - sign-off's equivalence, bench, gate simulation and mutants
+   * - G12
+     - The abstract comparison ran only at hand-off, after the top was built on the new LEF, and
+       the views comparison cannot fail.
+     - low
+     - The top's stages and sign-off run the abstract comparison first; the views comparison is a
+       record, and the budget check judges the ports.
+     - ``make b17-abstract-compare``, ``make b17-check-port-budgets``

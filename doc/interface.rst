@@ -95,8 +95,9 @@ Register map
 =======  ============  ======  =========================================================  ==========================
 Address  Name          Access  Fields                                                     Reset
 =======  ============  ======  =========================================================  ==========================
-0x00     ``ID``        RO      ``0x44465503`` (``0x44465502`` in releases 1.4 and 1.5,    ``0x44465503``
-                               ``0x44465501`` up to release 1.3)
+0x00     ``ID``        RO      ``0x44465504`` (``0x44465503`` in release 1.6,             ``0x44465504``
+                               ``0x44465502`` in releases 1.4 and 1.5, ``0x44465501`` up
+                               to release 1.3)
 0x04     ``FRAME``     RW      [11:0] width ``W``, [27:16] height ``H``; pending           W 3840, H 2160
 0x08     ``COMMIT``    WO      any write copies the pending set to the committed set       reads 0
 0x0C     ``STATUS``    RW1C    sticky flags, write 1 to clear (see below)                  0

@@ -1850,9 +1850,10 @@ off:
 
 * spare flops (Release 1.3, how spares are built: spare flops stay off the chains, SE and SI tied),
   10 in the partition and 29 at the top;
-* none else. The integrated clock gates (25 in the partition, 33 at the top) are not scan cells:
-  their test enable is tied low and nothing behind them needs them open in shift (Release 1.1,
-  test enable).
+* none else. The integrated clock gates (24 in the partition, 33 at the top) are clock gates, not
+  scan cells. The 16 window macro gates have their test enable tied low (Release 1.1, test
+  enable); the other 8 in the partition and the 33 at the top take ``scan_en`` as test enable, so
+  they open for a shift and the flops behind them shift with their chains.
 
 The floor's flop (``floor_zero`` in normalization) and ``STATUS`` bit 6's flop
 (``backpressure`` in the register file) are ordinary RTL registers, swapped to scan flops and
@@ -1865,8 +1866,10 @@ The project's scan check traces every chain of a final netlist from ``scan_in`` 
 and lists every flop of the level that no chain reaches, by instance name and master; a flop off
 the chains fails the check unless its name is a spare flop's (``spare_c*_flop_*``). A copy of
 each final netlist in which one flop is taken off its chain (its successor's SI joined to the
-flop's own SI net) must fail the check with that flop named. The shift simulation of every chain
-runs on the final netlists as before.
+flop's own SI net) must fail the check with that flop named. The exception is by name, so a spare
+flop taken into use would pass it; the spare check, which fails on any spare whose inputs leave
+the cluster's tie net or whose output is driven, covers that case. The shift simulation of every
+chain runs on the final netlists as before.
 
 In shift mode the floor's flop shifts like any register. After a shift every register holds
 pattern data, so functional operation starts with a main reset of the minimum length, as for
@@ -1884,78 +1887,88 @@ clock tree and off the chains. None is used: the floor is synthesized. The parti
 (24.0 um in release 1.5) keeps its method. At the top, release 1.5's k-means centres left the
 slicer divider's tail registers (``u_back.u_slicer.u_divider.tail``, at the divider's far end
 from the rest of the slicer) 45.961 um from the nearest cluster. The top's spare stage therefore
-refines the centres after k-means: while a register of a group lies more than 30 um (Manhattan)
-from its nearest centre, the centre serving it moves to the middle of its registers' extent (the
-point that minimizes the farthest Manhattan distance), and the registers are assigned again.
-On release 1.5's placed top this moves the slicer's cluster next to the divider's tail, and every
-one of the 4,725 registers lies within 29.2 um of a centre (47.3 um with k-means alone); with the
-cells within 8 um of their centre, the reach from the cells as placed stays under 40 um, with the
-pocket's middle and the divider's tail served by the nearest clusters. The partition's limit is
-30 um and the top's 40 um, measured from the clusters' cells as placed.
+refines the centres of all groups together after k-means: while a register lies more than 30 um
+(Manhattan) from every centre, the centre of its own group nearest to it moves onto a register of
+that group within 26 um of it, the one that keeps the registers which that centre served nearest
+to some centre, and the set with the least worst distance is kept. Centres stay on registers, so on
+rows. On release 1.5's placed top this moves one slicer cluster next to the divider's tail, and
+every one of the 4,725 registers lies within 29.2 um of a centre (47.3 um with k-means alone) and
+26.7 um of a cluster's cells as the project's check measures. A cluster's cells spread along the
+rows where the logic is full: the compositor's and slicer's clusters in the east-west channel
+spread up to 109 um from their centres, as in release 1.5, which the reach measured from the cells
+already counts. The partition's limit is 30 um and the top's 40 um, measured from the clusters'
+cells as placed.
 
 The stream inputs
 ~~~~~~~~~~~~~~~~~
 
 Release 1.5's signed-off top was read at the splat data input ``s_splat_tdata[27]`` into its port
-register ``u_splat_in.beat_data[27]``, flat on sign-off's parasitics:
+register ``u_splat_in.beat_data[27]`` on sign-off's parasitics, setup flat at SS and hold of the
+top alone at FF:
 
 =========================================  ==================  ==================
-Item                                       SS, setup           FF, hold
+Item                                       SS, setup (flat)    FF, hold (top)
 =========================================  ==================  ==================
-Reference pin's clock (late at SS, early   404.7 ps            198.5 ps
+Reference pin's clock (late at SS, early   404.7 ps            192.1 ps
 at FF)
-Port register's clock (early at SS, late   343.7 ps            226.0 ps
+Port register's clock (early at SS, late   343.7 ps            225.1 ps
 at FF)
-Lost to the clocks                         61.0 ps             27.5 ps
-Data path after the input delay            166.4 ps (port      56.6 ps (port
-                                           20.5, four hold     7.5, hold buffers
-                                           buffers 145.9)      49.1)
-Slack                                      +7.3 ps             +15.3 ps
+Lost to the clocks                         61.0 ps             33.0 ps
+Data path after the input delay            166.4 ps (port      69.8 ps (port
+                                           20.5, four hold     7.8, the same
+                                           buffers 145.9)      buffers 62.0)
+Slack                                      +7.3 ps             +22.1 ps
 =========================================  ==================  ==================
 
-Two causes share the loss. First, the input delay counts from a reference register's clock pin,
-and that clock and the port register's clock get no common-path credit in the timer (the report
-shows 0.0 ps of clock reconvergence pessimism), so the 5% OCV applies to the whole latency on both
-sides: about 37 ps of the 61 at SS and 21 of the 27.5 at FF. Second, the port register's clock
-does not scale like the mean across the corners. Its branch runs from the clock pin on the north
-edge down the trunk to the root at the pocket centre and then about 65 um back north to the port
-registers near the stream pins, so its delay has more wire and fewer cells than the balanced
-branches: nominally 15 ps before the mean at SS and level with it at FF (latency ratio FF to SS
-0.595 against the mean's 0.569). The hold buffers that the FF side then needs cost 2.56 ps at SS
-for every ps bought at FF (146 for 57), more than a clock stage's 1.76, so the window closes at SS.
-The reference itself can be any register within a few ps of the mean at every corner (release
-1.6's flat run landed 2.1 ps later than release 1.5's).
+At the middle of its early and late arrivals the port register sits on the mean at both corners
+(373.1 against 373.7 ps at SS, 209.3 against 207.7 ps at FF), so where it is clocked is not the
+cause. The loss is the spread between the early and the late arrival of two clocks that share no
+credited path: the input delay counts from a reference register's clock pin, and the timer gives
+no common-path credit between that pin's clock and the capturing register's (the path report
+shows 0.0 ps of clock reconvergence pessimism), so the 5% OCV and the slower late slews apply to
+the whole latency on both sides, about 8% of it each way at SS. The FF side then needs hold
+buffers, and those cost 2.35 ps at SS for every ps bought at FF (145.9 for 62.0), more than a
+clock stage's ratio of the two corners (about 1.8), so the window closes at SS. The reference
+itself can be any register within a few ps of the mean at every corner (release 1.6's flat run
+landed 2.1 ps later than release 1.5's).
 
-The fix is at the clock. The stream port registers, every register that a splat or depth input
-reaches within the cycle (58 in release 1.5: data, valid, user, last and ready of both streams),
-are taken off the register tree and clocked by a branch of their own, built by the tree stage
-after the register tree is balanced. The branch taps the trunk at its first buffer below the clock
-pin and is made of the tree's own delay cells placed beside the port registers, ending in one leaf
-driver at their centre, so that it is cells with short wires like the balanced branches and its
-arrival follows the mean across the corners. Delay stages are added until the branch's arrival at
-SS is 40 ps before the mean of the top's registers (about 22 ps at FF). The hold repair then pads
-the inputs to what FF needs.
+The fix is at the clock, where the FF side is bought more cheaply. The port registers, every
+register that a splat or depth input reaches through its port buffer and at most one gate (56 in
+release 1.5: data, valid, user and last of both streams), are taken off the register tree and
+clocked by a branch of their own, built by the tree stage after the register tree is balanced. The
+branch taps the trunk at its first buffer below the clock pin, runs through delay stages of the
+tree's own cells and a stem driver, and ends in two leaves, one beside the data registers near the
+pins and one beside the control registers near their logic, so that its delay is cells with short
+wires. Delay stages are added until the branch's mean arrival at SS is 28 ps before the mean of the
+other registers (about 15 ps at FF). Sign-off keeps every register on a port path within 5% of the
+period of the mean at every corner (37.5 ps), so the lead stays under it with room for the leaves'
+spread. The two ready registers (``s_splat_tready``, ``s_depth_tready``) stay on the register tree:
+their inputs pass the look-ahead's gates (five and six cells), and their look-ahead paths from the
+committed settings, counters and queue need the tree's common path, which a branch from the top of
+the trunk would take away (about 30 ps of credit at SS, design review).
 
-Expected, before the tree is built, with the mean M at 377 ps (SS) and 214.5 ps (FF) as in release
-1.5 and the reference up to 8 ps off the mean:
+Expected, before the tree is built, on release 1.5's arrivals:
 
-* FF hold before repair: the port register's late clock about 3 ps after the reference's early
-  clock, the port's 8 ps of wire and buffer, 8 ps of uncertainty and 6 ps of hold time give about
-  -9 ps; the flow asks 18 ps there (10 ps of margin and 8 ps more in the flow's own constraints,
-  as for the stream controls in release 1.5), about 27 ps of buffers at FF.
-* SS setup: 750 - 470 - 30 ps of uncertainty - 15 ps of setup time leave 235 ps; the clocks take
-  about 84 ps (reference late about 404 ps, port register early about 320 ps), the port 21 ps and
-  the buffers about 69 ps: about +60 ps flat, against +7.3 ps.
-* Skew: the branch becomes the earliest of the main domain, about 40 ps ahead of the mean against
-  release 1.5's 45.7 ps spread, so the main domain's skew grows to about 70 to 85 ps, within 100.
-* The port registers launch 40 ps earlier into the acceptance logic behind them (the splat and
-  depth control, ready's look-ahead, the counters), which gains that much setup there and about
-  22 ps less hold at FF, padded by the hold repair; the ready outputs likewise launch earlier.
+* FF hold of the data inputs before repair: the 15 ps lead at FF comes off the 33 ps lost to the
+  clocks, which leaves about -12 ps with the port's 8 ps; the flow asks 18 ps there (10 ps of
+  margin and 8 ps more in its own constraints), about 30 ps of buffers at FF where release 1.5
+  had 62.
+* SS setup flat: 750 - 470 - 30 ps of uncertainty - 15 ps of setup time leave 235 ps; the clocks
+  take about 87 ps (61 and the 28 ps lead, less its early derate), the port 21 ps and the buffers
+  about 70 ps: about +55 ps, against +7.3 ps. The 8 ps more that the flow asks is kept, since
+  the flow's estimate ran 7.7 ps above sign-off's at these inputs in release 1.5.
+* Paths between a port register and a register of the tree lose the common-path credit below
+  the tap (20 to 29 ps at SS, 11 to 17 ps at FF). Launched 28 ps earlier, their setup changes by
+  -1 to +8 ps; their hold at FF drops by about 26 to 32 ps and is padded by the hold repair (the
+  scan hops out of the port registers among them).
+* Skew: the branch becomes the earliest of the main domain, about 28 ps ahead of the mean, so the
+  main domain's skew grows from release 1.5's 45.7 ps to about 65 ps, within 100.
 
 Targets: flat setup at SS at least 15 ps at every stream input port, and the top alone at least
-10 ps of hold at FF at every stream input port, both on sign-off's parasitics, with the port
-registers' and the reference's clock arrivals in the record at both corners. A margin that moves
-with the reference by a few ps stays far from both.
+10 ps of hold at FF at every stream input port, both on sign-off's parasitics, with the reference
+pin's and the capturing register's clock arrivals in the record at both corners; every port
+register within sign-off's 37.5 ps of the mean. The project's stream margin check reports both and
+fails on release 1.5's layouts.
 
 The top's hold and SLVT
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1965,9 +1978,12 @@ mode, a flop's QN straight into the next flop's SI, where the next flop is behin
 on another leaf (``u_frame_queue.cfg_height[39]`` into ``u_frame_queue.g_entry[0].value[94]``).
 The flow repairs hold to 10 ps on global routes, the Vt step gives back only swaps that leave less
 than 5 ps, and detailed routing takes a few ps more: the flow's own final estimate read -1.0 ps
-and sign-off +3.1 ps. This base repairs hold to 15 ps in the tree and global route stages, and the
-Vt step keeps 12 ps. These paths have hundreds of ps of setup, and the repair guards setup on the
-rest, so no setup is spent. Expected: the top's hold at sign-off and flat hold at least 8 ps.
+and sign-off +3.1 ps. This base has the Vt step keep the flow's 10 ps, so that only detailed
+routing stands between the flow's margin and sign-off. Expected: the top's hold at sign-off and
+flat hold about 6 to 8 ps. A margin of 15 ps in the tree and global route stages, the plan's first
+choice, was tried in the release's first top layout: it took 1,019 hold buffers at the tree stage
+(release 1.5: about 370), filled the rows that the setup repair needed and left -42 ps of setup on
+the slicer divider, so it was dropped (runs record).
 
 SLVT: placement ends at about 19% (SLVT buffers, inverters and scan flops barred), repair on the
 tree and global routes brings 23.6%, the Vt step's setup swaps 28.3%, and the recovery moved 967
@@ -1985,15 +2001,21 @@ Release 1.5's flow in ``build/b17``, with these changes:
 
 * the RTL and testbench above, ``RESET_PLUSARGS`` with the new ``ID``;
 * the top's settings ``flow/top/trials/b17.tcl`` on release 1.5's: the port branch in the tree
-  stage's grade steps (after the strips are cleared), hold margin 15 ps, the Vt step's hold margin
-  12 ps and SLVT cap 22%;
+  stage's grade steps (after the strips are cleared), the Vt step's hold margin 10 ps and SLVT cap
+  22%;
 * the top's spare stage ``flow/top/spares_reach.tcl``: release 1.5's clusters with the reach
   refinement above;
 * the top's layout constraints ``constraints/dfu_top_1333_rev4_flow.sdc``: release 1.5's, with
-  8 ps of extra hold asked at the stream data as at the stream controls (15 before), since the
-  branch's short wires leave less between the flow's estimate and sign-off's;
-* the partition's flow unchanged; its views, abstract and LEF are checked against release 1.5's
-  port by port.
+  8 ps of extra hold asked at the stream data and at ``m_rgb_tready`` as at the stream controls
+  (15 before): with the hold margin at 15 ps the flow still asks 23 ps there, and
+  ``m_rgb_tready`` kept 28.6 ps of hold at sign-off in release 1.5;
+* the partition's flow unchanged; its abstract is compared with release 1.5's (pins,
+  obstructions, outline) before the top's layout reads it, and its timing views are compared arc
+  by arc for the record, while the budget check on flat timing judges the ports;
+* equivalence of each final netlist with this release's RTL. The RTL holds release 1.6's floor
+  patch, so equivalence proves the synthesized floor equal to that patch, and through release
+  1.6's own proof equal to release 1.6's metal; the floor's behaviour rests on the testbench's
+  floor cases in RTL and gate simulation and on the mutants.
 
 Figures to reach
 ~~~~~~~~~~~~~~~~
@@ -2001,14 +2023,18 @@ Figures to reach
 =========================================  ===================================================
 Target                                     Release 1.7
 =========================================  ===================================================
-Every target of release 1.6                at 750 ps, each level and flat, both modes
+Every target of release 1.5                at 750 ps, each level and flat, both modes (its
+                                           table above); the floor as specified in RTL and in
+                                           gate simulation of the final netlists
 Scan                                       every flop on a chain but the spare flops; the
                                            check fails on a flop taken off
 Spares                                     10 and 29 clusters, none used; reach at most 30 um
                                            (partition) and 40 um (top)
-Stream inputs                              flat setup at SS at least 15 ps (about 60
-                                           expected), top-alone hold at FF at least 10 ps
-Top hold                                   at least 8 ps at sign-off and flat
+Stream inputs                              flat setup at SS at least 15 ps (about 55
+                                           expected), top-alone hold at FF at least 10 ps;
+                                           port registers within 37.5 ps of the mean
+Top hold                                   about 6 to 8 ps at sign-off and flat (3.1 in
+                                           release 1.5)
 Top SLVT                                   at most 22%
 Footprint                                  release 1.1's outlines, release 1.5's pins and
                                            abstract

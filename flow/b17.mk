@@ -53,14 +53,19 @@ b17-part-signoff: b17-rtl
 	+@$(call b17_make,part-gds part-views)
 	signoff run signoff/dfu_part_1333_rev4.toml -j $(B17_SIGNOFF_JOBS) $(B17_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_part_1333_rev4
 
-b17-top-signoff: b17-rtl
+b17-top-signoff: b17-rtl b17-abstract-compare
 	+@$(call b17_make,part-views top-gds $(B17)/top/final_overlap.txt)
 	@test -f $(BUILD)/signoff/dfu_part_1333_rev4/report.json || { echo "the release's partition sign-off run is missing"; exit 1; }
 	signoff run signoff/dfu_top_1333_rev4.toml -j $(B17_SIGNOFF_JOBS) $(B17_SIGNOFF_ARGS) --out $(BUILD)/signoff/dfu_top_1333_rev4
 
 # Any target of the flow, for the release: make b17-part-synth, and so on.
+# The top's stages read the partition's abstract, so it is compared with
+# release 1.5's first.
 b17-%: b17-rtl
 	+@$(call b17_make,$*)
+
+b17-top-%: b17-abstract-compare
+	+@$(call b17_make,top-$*)
 
 # THE TOP AHEAD OF ITS PARTITION
 # The release's top synthesized, placed and clocked against release 1.5's

@@ -74,6 +74,21 @@ dfu_part_1333_rev3,setup_slack_ns,0.033428
 dfu_part_1333_rev3,synth_cells,8443
 dfu_part_1333_rev3,timed_endpoints,6916
 dfu_part_1333_rev3,wire_length_um,82910.7
+dfu_part_1333_rev4,bench_cycles,136664
+dfu_part_1333_rev4,bench_rgb_pixels_per_kcycle,997.9
+dfu_part_1333_rev4,bench_splat_pixels_per_kcycle,1000
+dfu_part_1333_rev4,cell_area_um2,1395.76
+dfu_part_1333_rev4,core_area_um2,12567.3
+dfu_part_1333_rev4,die_area_um2,13056.2
+dfu_part_1333_rev4,excepted_endpoints,0
+dfu_part_1333_rev4,exceptions,2
+dfu_part_1333_rev4,hold_slack_ns,0.009288
+dfu_part_1333_rev4,period_ns,0.75
+dfu_part_1333_rev4,power_mw,15.0496
+dfu_part_1333_rev4,setup_slack_ns,0.019394
+dfu_part_1333_rev4,synth_cells,8443
+dfu_part_1333_rev4,timed_endpoints,6918
+dfu_part_1333_rev4,wire_length_um,82888.1
 dfu_part_eco,bench_cycles,136477
 dfu_part_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_part_eco,bench_splat_pixels_per_kcycle,1000

@@ -12,7 +12,7 @@ set part_master [[ord::get_db] findMaster dfu_part]
 # from every centre, the centre of its own group nearest to it moves onto
 # the register of that group, within the goal of it, that keeps the
 # registers which the centre served nearest to some centre. Centres stay on
-# registers, so on rows.
+# registers, so on rows, and the set with the least worst distance is kept.
 set spare_reach_goal 30.0                   ;# um, register to a cluster centre
 set spare_reach_rounds 30
 
@@ -53,7 +53,9 @@ proc spare_refine {groups_points groups_centres} {
     }
     incr group
   }
-  for {set round 0} {$round < $spare_reach_rounds} {incr round} {
+  set best_worst 1e18
+  set best_centres $centres
+  for {set round 0} {$round <= $spare_reach_rounds} {incr round} {
     set worst -1.0
     set far {}
     foreach point $points {
@@ -63,7 +65,11 @@ proc spare_refine {groups_points groups_centres} {
         set far $point
       }
     }
-    if {$worst <= $spare_reach_goal} break
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_centres $centres
+    }
+    if {$worst <= $spare_reach_goal || $round == $spare_reach_rounds} break
 
     # The far register's own group's nearest centre, and what it serves.
     set group [lindex $far 2]
@@ -105,7 +111,8 @@ proc spare_refine {groups_points groups_centres} {
     puts [format "spare reach: %.1f um at %.1f %.1f, centre %d moved to %.1f %.1f" $worst \
       [lindex $far 0] [lindex $far 1] $best {*}$chosen]
   }
-  puts [format "spare reach: every register within %.1f um of a centre" $worst]
+  set centres $best_centres
+  puts [format "spare reach: every register within %.1f um of a centre" $best_worst]
 
   set refined {}
   set index 0

@@ -5,39 +5,43 @@ source [file join [file dirname [info script]] b15.tcl]
 
 # HOLD
 # The scan stitch connections, read in functional mode, set the top's hold;
-# detailed routing and the Vt step took 10 ps down to 3 at sign-off.
-set hold_margin 15.0                        ;# ps, tree and global route stages
-set vt_hold_margin 12.0                     ;# ps at FF, kept by the Vt swaps
+# the Vt step gave back only swaps that left under 5 ps, and detailed
+# routing took release 1.5's 10 ps down to 3 at sign-off. The Vt step now
+# keeps the flow's margin. A margin of 15 ps in the tree and global route
+# stages took 1,019 hold buffers at the tree stage (release 1.5: about 370),
+# filled the rows that the setup repair needed, and left -42 ps of setup.
+set vt_hold_margin 10.0                     ;# ps at FF, kept by the Vt swaps
 
 # VT RECOVERY
 set vt_slvt_cap 22.0                        ;# percent, room for a late change
 
-# STREAM PORT BRANCHES
-# The registers that the stream inputs reach within the cycle get branches
-# of cells with short wires, tapped off the trunk below the clock pin, so
-# that their clock follows the mean arrival across the corners. The port
-# registers, which a stream input reaches through its port buffer and at
-# most one gate, arrive port_branch_lead before the mean of the other
-# registers at the slow corner, which their hold at the fast corner buys
-# back more cheaply than buffers can. The ready registers, whose inputs pass
-# the look-ahead's gates first, arrive with the mean.
+# STREAM PORT BRANCH
+# The port registers, which a stream input reaches through its port buffer
+# and at most one gate, get a branch of cells with short wires, tapped off
+# the trunk below the clock pin, that arrives port_branch_lead before the
+# mean of the other registers at the slow corner: the lead buys their hold
+# at the fast corner more cheaply than buffers can. Sign-off keeps a port
+# register within 37.5 ps of the mean, so the lead stays under it with room
+# for the leaves' spread. The ready registers, whose inputs pass the
+# look-ahead's gates and whose look-ahead paths need the tree's common path,
+# stay on the register tree. The branch ends in one leaf for the data
+# registers beside the pins and one for the control registers beside their
+# logic.
 set port_branch_inputs {s_splat_tvalid s_splat_tdata[*] s_splat_tuser s_splat_tlast
   s_depth_tvalid s_depth_tdata[*] s_depth_tuser s_depth_tlast}
 set port_branch_max_cells 3                 ;# cells from the port to a port register
-set port_branch_lead 40.0                   ;# ps at SS, port registers before the mean
-set ready_branch_lead 0.0                   ;# ps at SS, the ready registers
+set port_branch_lead 28.0                   ;# ps at SS, port registers before the mean
 set port_branch_window 4.0                  ;# ps
 set port_branch_leaf_cell BUFx24_ASAP7_75t_R
 set port_branch_max_stages 16
+set port_branch_trim_cells {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 proc grade_tree_steps {root} {
-  global port_branch_lead ready_branch_lead
+  global port_branch_lead
   clear_strips
   lassign [stream_registers] ports readies
   port_branch clock_port $ports $port_branch_lead
-  if {[llength $readies]} {
-    port_branch clock_ready $readies $ready_branch_lead
-  }
 }
 
 # The registers behind the stream inputs, split by the cells on their worst
@@ -74,7 +78,7 @@ proc stream_registers {} {
       lappend ports $inst
     } else {
       lappend readies $inst
-      puts "stream register $name: $count cells from its port, on the ready branch"
+      puts "stream register $name: $count cells from its port, left on the register tree"
     }
   }
   list $ports $readies
@@ -102,7 +106,7 @@ proc port_branch_means {registers side} {
 }
 
 proc port_branch {name registers lead} {
-  global port_branch_window port_branch_leaf_cell port_branch_max_stages clock_delay_cells
+  global port_branch_window port_branch_leaf_cell port_branch_max_stages port_branch_trim_cells clock_delay_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {![llength $registers]} {
@@ -121,28 +125,65 @@ proc port_branch {name registers lead} {
     error "$name: no trunk buffer on the clock port's net"
   }
 
-  # LEAF
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  # LEAVES
+  # The registers split in two by height (two-means), a leaf at the middle
+  # of each, both on the end of the delay stages.
+  set heights [lsort -real [lmap inst $registers {lindex [$inst getLocation] 1}]]
+  set low [lindex $heights 0]
+  set high [lindex $heights end]
+  for {set round 0} {$round < 20} {incr round} {
+    set split [expr {($low + $high) / 2.0}]
+    set below [lmap y $heights {expr {$y < $split ? $y : [continue]}}]
+    set above [lmap y $heights {expr {$y >= $split ? $y : [continue]}}]
+    if {![llength $below] || ![llength $above]} break
+    set low [expr {[tcl::mathop::+ {*}$below] / double([llength $below])}]
+    set high [expr {[tcl::mathop::+ {*}$above] / double([llength $above])}]
   }
-  set leaf_x [expr {$sum_x / [llength $registers] / $dbu}]
-  set leaf_y [expr {$sum_y / [llength $registers] / $dbu}]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_branch_leaf_cell] ${name}_leaf]
-  $leaf setLocation [expr {int($leaf_x * $dbu)}] [expr {int($leaf_y * $dbu)}]
+  set split [expr {($low + $high) / 2.0}]
+  set groups [dict create]
+  foreach inst $registers {
+    dict lappend groups [expr {[lindex [$inst getLocation] 1] < $split ? "control" : "data"}] $inst
+  }
+  set stem [odb::dbNet_create $block ${name}_stem]
+  $stem setSigType CLOCK
+  set leaves {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf_x [expr {$sum_x / [llength $members] / $dbu}]
+    set leaf_y [expr {$sum_y / [llength $members] / $dbu}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_branch_leaf_cell] ${name}_leaf_$group]
+    $leaf setLocation [expr {int($leaf_x * $dbu)}] [expr {int($leaf_y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block ${name}_$group]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    [$leaf findITerm A] connect $stem
+    foreach inst $members {
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $leaf_net
+    }
+    lappend leaves $leaf
+    puts [format "%s leaf %s: %d registers at %.1f %.1f" $name $group [llength $members] $leaf_x $leaf_y]
+  }
+
+  # The stem's driver stands between the leaves, nearer the pins, and the
+  # delay stages are inserted in front of it.
+  set stem_x [expr {$leaf_x}]
+  set stem_y [expr {($low + $high) / 2.0 / $dbu}]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_branch_leaf_cell] ${name}_stem_driver]
+  $leaf setLocation [expr {int($stem_x * $dbu)}] [expr {int($stem_y * $dbu)}]
   $leaf setPlacementStatus PLACED
-  set leaf_net [odb::dbNet_create $block $name]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm Y] connect $leaf_net
+  [$leaf findITerm Y] connect $stem
   [$leaf findITerm A] connect $tap
-  foreach inst $registers {
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect $leaf_net
-  }
+  set leaf_x $stem_x
+  set leaf_y $stem_y
   estimate_parasitics -placement
   lassign [port_branch_means $registers max] own other
   set lag [expr {$other - $lead - $own}]
@@ -179,6 +220,26 @@ proc port_branch {name registers lead} {
     }
     if {!$placed} break
   }
+
+  # TRIM
+  # A delay stage moves the branch by about 22 ps at SS, so the stem
+  # driver's size takes the last few ps: the size that comes nearest the aim.
+  set stem_driver [$block findInst ${name}_stem_driver]
+  set best_cell [[$stem_driver getMaster] getName]
+  set best_lag $lag
+  foreach cell $port_branch_trim_cells {
+    $stem_driver swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    lassign [port_branch_means $registers max] own other
+    set left [expr {$other - $lead - $own}]
+    if {abs($left) < abs($best_lag)} {
+      set best_cell $cell
+      set best_lag $left
+    }
+  }
+  $stem_driver swapMaster [[ord::get_db] findMaster $best_cell]
+  estimate_parasitics -placement
+  puts [format "%s stem driver %s, %+.1f ps to go" $name $best_cell $best_lag]
 
   foreach inst [$block getInsts] {
     if {[string match ${name}_* [$inst getName]]} {
