@@ -99,11 +99,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   detailed_route -output_drc $::env(TOP_BUILD)/5_2_eco_drc.rpt -verbose 1
 }
-
-# TIMING ON THE ROUTED WIRES
-if {[info exists ::env(TOP_ECO_TIMING_TCL)] && $::env(TOP_ECO_TIMING_TCL) ne ""} {
-  source $::env(TOP_ECO_TIMING_TCL)
-}
 write_db $::env(TOP_BUILD)/5_2_eco.odb
 write_def $::env(TOP_BUILD)/5_2_eco.def
 

@@ -172,14 +172,11 @@ $(TOP)/unconstrained.txt: $(TOP)/check_func.rpt $(TOP)/check_shift.rpt scripts/t
 # the routed database, and only what changed is routed again.
 top-eco: $(TOP)/5_2_eco.def
 
-# A release may add a timing repair on the routed wires (TOP_ECO_TIMING_TCL).
-TOP_ECO_TIMING_TCL ?=
-
 $(TOP)/eco.sha: $(TOP)/route.sha FORCE
-	$(call write_stamp,$(TOP)/route.sha flow/top/eco.tcl $(TOP_ECO_TIMING_TCL),'$(TOP_EXTRACT_ARGS)')
+	$(call write_stamp,$(TOP)/route.sha flow/top/eco.tcl,'$(TOP_EXTRACT_ARGS)')
 
 $(TOP)/5_2_eco.def: $(TOP)/5_route.def $(TOP)/eco.sha
-	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) TOP_ECO_TIMING_TCL='$(TOP_ECO_TIMING_TCL)' \
+	$(TOP_PNR_ENV) TOP_SDC=$(TOP_FUNC_SDC) \
 	  $(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -30 $(TOP)/eco.log; exit 1; }
 	@grep -E '^(eco:|worst slack)|violations are left' $(TOP)/eco.log
 
