@@ -21,10 +21,6 @@ TOP_REPAIR_DESIGN_ARGS := -case_ports
 # tree, which the top's clock tree script sources when named here.
 TOP_CTS_ARGS := -max_skew 40
 TOP_CTS_HOOK := tools/top_cts.tcl
-# Release 1.7 bounds the skew that the tree builder spends on timing by
-# placement estimates: on its second top the divider's paths that it favoured
-# lost 26 to 33 ps to it after routing.
-B17_TOP_CTS_ARGS := -max_skew 20
 
 # EXTRACTION
 # Timing sees extracted wires at once, without a SPEF round trip.
