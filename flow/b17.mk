@@ -11,7 +11,6 @@ B17_TB_PATCHES := $(B16_TB_PATCHES) eco/revision_4_tb.patch
 B17_MODEL_PATCH := $(B16_MODEL_PATCH)
 B17_VARS = $(call b15_vars,$(B17),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 \
   TOP_TRIAL=b17 TOP_SPARES_TCL=flow/top/spares_reach.tcl TOP_FLOW_SDC=constraints/dfu_top_1333_rev4_flow.sdc \
-  TOP_CTS_ARGS='$(B17_TOP_CTS_ARGS)' \
   TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl flow/top/trials/b15.tcl"
 b17_make = $(MAKE) --no-print-directory $(B17_VARS) $(1)
 
@@ -309,3 +308,24 @@ runs/b17_part.png: $(B17)/part/spare_map.tsv scripts/spare_picture.py
 runs/b17_top.png: $(B17)/top/spare_map.tsv scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(B17)/top/6_final.def --map $(B17)/top/spare_map.tsv \
 	  --lef $(SC_LEFS) $(LEF_DIR)/$(BANK_MACRO).lef $(B17)/part/dfu_part.lef -o $@ --resolution 0.3
+
+# PORT SLACKS AGAINST RELEASE 1.6
+# Each port group's least setup and hold margin to the budget set, worst copy
+# and corner, against release 1.6's flat run (runs/port_budgets_rev3.txt).
+.PHONY: b17-ports-compare
+b17-ports-compare:
+	@test -f $(B17)/flat/port_budgets.txt || { echo "no port budget report of release 1.7: make b17-check-port-budgets first"; exit 1; }
+	@python3 scripts/compare_port_budgets.py runs/port_budgets_rev3.txt $(B17)/flat/port_budgets.txt --names 1.6 1.7 \
+	  > $(B17)/flat/ports_compare.txt || { cat $(B17)/flat/ports_compare.txt; exit 1; }
+	@cat $(B17)/flat/ports_compare.txt
+
+# RELEASE 1.5'S TOP FLOW ON THIS RELEASE'S NETLIST
+# The release's RTL and partition views with release 1.5's top settings,
+# spare stage and layout constraints, in a folder of its own: what the
+# release's own top changes cost or gain against the same netlist.
+B17_FLOW15 := $(BUILD)/b17_flow15
+B17_FLOW15_VARS = $(call b15_vars,$(B17_FLOW15),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 TOP_PART_VIEWS=$(B17)/part
+
+b17-flow15-%:
+	+@$(MAKE) --no-print-directory $(B17_FLOW15_VARS) eco-rtl
+	+@$(MAKE) --no-print-directory $(B17_FLOW15_VARS) $*

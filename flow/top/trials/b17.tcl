@@ -12,12 +12,6 @@ source [file join [file dirname [info script]] b15.tcl]
 # filled the rows that the setup repair needed, and left -42 ps of setup.
 set vt_hold_margin 10.0                     ;# ps at FF, kept by the Vt swaps
 
-# CLOCK TREE
-# A tree skewed on purpose by placement estimates lost its favoured paths
-# after routing (the slicer divider, by 26 to 33 ps of launch against
-# capture), so the tree is held nearer balance.
-set clock_skew_aim 20.0                     ;# ps, the top's own registers
-
 # VT RECOVERY
 set vt_slvt_cap 22.0                        ;# percent, room for a late change
 
