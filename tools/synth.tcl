@@ -45,6 +45,11 @@ set ::skip_port_drivers 0
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
+# A level whose routed wires take more than the estimate foresees gets
+# figures of its own (SYNTH_FIGURES), such as a derate on its paths.
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # RESULTS

@@ -5,12 +5,18 @@ define synthesize_top
 	@mkdir -p $(1)
 	SYNTH_TOP=dfu_top SYNTH_OUT=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) \
 	SYNTH_MACRO_LIBS='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_THREADS=$(6) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FIGURES='$(TOP_SYNTH_FIGURES)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
+
+# Release 1.7's top lost 35 to 80 ps of the synthesis estimate's margin on
+# its slicer paths once routed, so its synthesis lengthens the paths between
+# registers by 5%.
+B17_TOP_SYNTH_FIGURES := derate 0.05
 
 # scan_en is held by case analysis in the functional SDC, and the router's
 # repair leaves such ports unbuffered unless told.
