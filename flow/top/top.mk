@@ -44,9 +44,12 @@ $(TOP_SYNTH)/files.f: FORCE
 	@printf '%s\n' $(abspath $(COMMON_RTL) $(TOP_RTL) $(TOP_PART_RTL)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A release may give the top's synthesis estimate figures of its own.
+TOP_SYNTH_FIGURES ?=
+
 $(TOP_SYNTH)/inputs.sha: $(TOP_SYNTH)/files.f $(TOP_PART_LIB) FORCE
 	$(call write_stamp,$(COMMON_RTL) $(TOP_RTL) $(TOP_PART_RTL) $(TOP_SDC_FILES) $(TOP_PART_LIB) \
-	  tools/synth.tcl tools/top_tools.mk $(SLOW_LIBS) $(MACRO_LIBS),'$(DONT_USE)' $(SYNTH_EFFORT) '$(TOP_PART_BOX)')
+	  tools/synth.tcl tools/top_tools.mk $(SLOW_LIBS) $(MACRO_LIBS),'$(DONT_USE)' $(SYNTH_EFFORT) '$(TOP_PART_BOX)' '$(TOP_SYNTH_FIGURES)')
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha
 	@test -n "$(TOP_RTL)" || { echo "rtl/top holds no RTL"; exit 1; }
