@@ -11,7 +11,7 @@ B17_TB_PATCHES := $(B16_TB_PATCHES) eco/revision_4_tb.patch
 B17_MODEL_PATCH := $(B16_MODEL_PATCH)
 B17_VARS = $(call b15_vars,$(B17),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 \
   TOP_TRIAL=b17 TOP_SPARES_TCL=flow/top/spares_reach.tcl TOP_FLOW_SDC=constraints/dfu_top_1333_rev4_flow.sdc \
-  TOP_SYNTH_FIGURES='$(B17_TOP_SYNTH_FIGURES)' \
+  TOP_SYNTH_FIGURES='$(B17_TOP_SYNTH_FIGURES)' TOP_VT_TCL=flow/top/vt_ready.tcl \
   TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl flow/top/trials/b15.tcl"
 b17_make = $(MAKE) --no-print-directory $(B17_VARS) $(1)
 

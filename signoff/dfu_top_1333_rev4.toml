@@ -107,3 +107,13 @@ from = ["u_reg_bridge.read_hold*"]
 gated_by = ["u_reg_port.u_acknowledge_sync.q$*"]
 reason = "read data held while the acknowledge is high, taken when the synchronized acknowledge is seen"
 
+# STREAM PORT REGISTERS
+# The port registers are clocked by a branch of their own, about 28 ps ahead
+# of the mean at SS, so that the stream inputs' hold at FF is bought by the
+# clock rather than by hold buffers that cost 2.35 times as much at SS; the
+# ready registers, whose inputs pass the look-ahead's gates, from a later
+# leaf of the tree (specification, Release 1.7: full-mask revision, The
+# stream inputs).
+[[timing.offset]]
+name = ["u_splat_in.beat_*", "u_back.u_depth.port_*", "u_splat_in.s_splat_tready*", "u_back.u_depth.s_depth_tready*"]
+reason = "the stream port and ready registers are clocked apart for pin timing, the port registers from a branch ahead of the mean arrival and the ready registers from a later leaf (specification, Release 1.7, The stream inputs)"

@@ -20,9 +20,12 @@ set vt_slvt_cap 22.0                        ;# percent, room for a late change
 # and at most one gate, get a branch of cells with short wires, tapped off
 # the trunk below the clock pin, that arrives port_branch_lead before the
 # mean of the other registers at the slow corner: the lead buys their hold
-# at the fast corner more cheaply than buffers can. Sign-off keeps a port
-# register within 37.5 ps of the mean, so the lead stays under it with room
-# for the leaves' spread. The ready registers, whose inputs pass the
+# at the fast corner more cheaply than buffers can. The port registers are
+# listed to sign-off as clocked apart for pin timing: at 28 ps, 5 of them
+# stood 1.9 ps past the 37.5 ps that sign-off allows a port register off the
+# mean. At 50 ps the scan inputs' functional paths into the first registers
+# of the chains took hold buffers worth -235 ps of setup. The ready
+# registers, whose inputs pass the
 # look-ahead's gates and whose look-ahead paths need the tree's common path,
 # stay on the register tree. The branch ends in one leaf for the data
 # registers beside the pins and one for the control registers beside their
@@ -42,6 +45,50 @@ proc grade_tree_steps {root} {
   clear_strips
   lassign [stream_registers] ports readies
   port_branch clock_port $ports $port_branch_lead
+}
+
+# READY REGISTERS
+# Their inputs pass the look-ahead's gates (five to eight cells), so their
+# setup from the stream ports is the tight side, while they keep 20 ps or
+# more of hold at FF. The Vt stage (flow/top/vt_ready.tcl) moves each, on
+# the routed top, to the nearby leaf of the ungated register tree that
+# clocks it nearest ready_lag later at SS. Moved at the tree stage they
+# changed the rest of the layout's course (-22.8 ps), and a delay cell on
+# their own pin added about 30 ps, which the hold repair took back.
+set ready_lag 15.0                          ;# ps at SS
+set ready_leaf_reach 30.0                   ;# um, register to the leaf's driver
+
+proc ready_later_leaf {inst lag} {
+  global ready_leaf_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins [$inst getName]/CLK]
+  set before [get_property $pin arrival_max_rise]
+  set own [[$inst findITerm CLK] getNet]
+  set own_driver [[lindex [lmap iterm [$own getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set own_at [get_property [get_pins [$own_driver getName]/Y] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_error [expr {abs(0.0 - $lag)}]
+  foreach driver [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clock_root* [$driver getName]]} continue
+    lassign [$driver getLocation] dx dy
+    if {(abs($dx - $x) + abs($dy - $y)) / double($dbu) > $ready_leaf_reach} continue
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq $own} continue
+    set at [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    set error [expr {abs($at - $own_at - $lag)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $best
+  }
+  puts [format "ready register %s: %s, %+.1f ps at SS" [$inst getName] \
+    [expr {$best eq "" ? "kept on its leaf" : "on [$best getName]"}] [expr {[get_property $pin arrival_max_rise] - $before}]]
 }
 
 # The registers behind the stream inputs, split by the cells on their worst
