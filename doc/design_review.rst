@@ -896,7 +896,10 @@ move, from +33 to about +11 ps of hold against a -30 ps budget). It found:
        corner (37.5 ps at 750 ps). A branch 40 ps ahead at SS on late arrivals puts the port
        registers at or past it.
      - high
-     - The branch aims 28 ps ahead; no offset exception is listed.
+     - The branch aims 28 ps ahead. On the fifth top layout five of its control registers still
+       stood 39.4 ps off the mean, so the port registers are listed to sign-off as clocked apart
+       for pin timing, which is what they are; a larger lead (50 ps) was tried and padded the scan
+       inputs' functional paths to -235 ps.
      - sign-off's clock check (port skew), ``make b17-top-signoff``
    * - G2
      - The two ready registers are reached by ``tvalid`` and would join the branch, but their D is
@@ -905,7 +908,9 @@ move, from +33 to about +11 ps of hold against a -30 ps budget). It found:
        ends near -44 ps.
      - high
      - Only registers that a stream input reaches through at most one gate join the branch; the
-       ready registers stay on the register tree.
+       ready registers stay on the register tree, and on the routed top move to a later leaf of it,
+       since their flat setup from the ports was -7.8 and -2.3 ps on the fifth top layout while they
+       kept 20.6 and 32.8 ps of hold at FF.
      - ``flow/top/trials/b17.tcl`` (the tree stage's log lists them), sign-off's slack check
    * - G3
      - Paths between a branch register and a tree register lose the credit below the tap (20 to

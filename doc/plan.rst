@@ -1941,11 +1941,17 @@ tree's own cells and a stem driver, and ends in two leaves, one beside the data 
 pins and one beside the control registers near their logic, so that its delay is cells with short
 wires. Delay stages are added until the branch's mean arrival at SS is 28 ps before the mean of the
 other registers (about 15 ps at FF). Sign-off keeps every register on a port path within 5% of the
-period of the mean at every corner (37.5 ps), so the lead stays under it with room for the leaves'
-spread. The two ready registers (``s_splat_tready``, ``s_depth_tready``) stay on the register tree:
-their inputs pass the look-ahead's gates (five and six cells), and their look-ahead paths from the
-committed settings, counters and queue need the tree's common path, which a branch from the top of
-the trunk would take away (about 30 ps of credit at SS, design review).
+period of the mean at every corner (37.5 ps) unless it is listed as clocked apart for pin timing;
+the lead was chosen to stay under that, but on the release's fifth top five of the branch's control
+registers stood 39.4 ps off the mean, so the port registers are listed, with the reason, in the
+top's sign-off configuration. The two ready registers (``s_splat_tready``, ``s_depth_tready``) stay
+on the register tree: their inputs pass the look-ahead's gates (five to eight cells), and their
+look-ahead paths from the committed settings, counters and queue need the tree's common path, which
+a branch from the top of the trunk would take away (about 30 ps of credit at SS, design review).
+Their inputs' setup is the tight side and their hold is not (20.6 and 32.8 ps at FF on the fifth
+top), so on the routed top, after the Vt step, each moves to a later leaf of the ungated register
+tree: the splat ready register by about 18 ps at SS, the depth ready register by about 4 ps, which
+a short path from ``u_depth.settle`` into it bounds at FF. Only their clock nets are routed again.
 
 Expected, before the tree is built, on release 1.5's arrivals:
 
