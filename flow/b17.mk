@@ -84,7 +84,9 @@ b17-preview-%:
 # Flat setup at SS and the top's own hold at FF from each stream input group,
 # on sign-off's netlists and parasitics, with the reference pin's and the
 # capturing register's clock arrivals. Release 1.5's layouts miss both
-# margins, so the check must fail on them.
+# margins, so the check must fail on them; that case reads release 1.5's
+# sign-off runs, which the release's own run from a clean checkout does not
+# build, so it runs beside them (make b15-part-signoff b15-top-signoff).
 B17_TOP_RUN := $(BUILD)/signoff/dfu_top_1333_rev4
 B17_PART_RUN := $(BUILD)/signoff/dfu_part_1333_rev4
 B17_STREAM_SETUP := 15
@@ -204,6 +206,7 @@ b17-check-spares-fails: b17-spare-maps
 .PHONY: b17-abstract-compare b17-views-compare b17-check-pin-places
 b17-abstract-compare: b17-rtl
 	+@$(call b17_make,part-views)
+	+@$(MAKE) --no-print-directory b15-part-views
 	@python3 scripts/compare_abstracts.py $(B15)/part/dfu_part.lef $(B17)/part/dfu_part.lef > $(B17)/part/abstract_compare.txt \
 	  || { cat $(B17)/part/abstract_compare.txt; echo "the abstract differs from release 1.5's"; exit 1; }
 	@tail -1 $(B17)/part/abstract_compare.txt
@@ -271,12 +274,12 @@ signoff-1.7:
 	  $(call signoff_step,scan-check,b17-scan-check) \
 	  $(call signoff_step,scan-check-fails,b17-scan-check-fails) \
 	  $(call signoff_step,stream-margins,b17-stream-margins) \
-	  $(call signoff_step,stream-margins-fails,b17-stream-margins-fails) \
 	  $(call signoff_step,abstract-compare,b17-abstract-compare) \
 	  $(call signoff_step,views-compare,b17-views-compare) \
 	  $(call signoff_step,flat-timing,b17-flat-timing $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-port-budgets,b17-check-port-budgets $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-port-budgets-fails,b17-check-port-budgets-fails $(B17_CHECK_VARS)) \
+	  $(call signoff_step,ports-compare,b17-ports-compare) \
 	  $(call signoff_step,check-skew,b17-check-skew $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-skew-fails,b17-check-skew-fails $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-slvt,b17-check-slvt $(B17_CHECK_VARS)) \
