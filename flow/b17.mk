@@ -303,7 +303,17 @@ signoff-1.7:
 # PICTURES
 # Each level's placed cells, with the spare cells drawn over them.
 .PHONY: b17-pictures
-b17-pictures: runs/b17_part.png runs/b17_top.png
+b17-pictures: runs/b17_part.png runs/b17_top.png runs/b17_part_route.png runs/b17_top_route.png
+
+# Each level's routed layout: cells, macros and wires.
+runs/b17_part_route.png: $(B17)/part/route/route.def flow/part/picture.tcl
+	@mkdir -p $(B17)/part/picture
+	$(call part_picture,$(B17)/part/route/route.def,$(B17)/part/picture,0.2)
+
+runs/b17_top_route.png: $(B17)/top/6_final.def flow/top/route_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TOP_VTS='L R SL' PART_LEF=$(B17)/part/dfu_part.lef \
+	  IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  openroad -exit -no_init flow/top/route_image.tcl > $(B17)/top/route_image.log 2>&1 || { tail -30 $(B17)/top/route_image.log; exit 1; }
 
 runs/b17_part.png: $(B17)/part/spare_map.tsv scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(B17)/part/route/route.def --map $(B17)/part/spare_map.tsv \

@@ -102,3 +102,13 @@ part-rev3-6,metal change (flow),0.0,0.0,10.3,-,0,1426,10602,35.4,114.048 x 114.4
 part-1333-rev3-1,sign-off,0.0,0.0,11.4,0,0,1426,10602,35.4,114.048 x 114.48,release_1_6.rst
 top-1333-rev3-1,sign-off,0.0,0.0,3.1,0,0,4208,26939,77.0,239.76 x 239.76,release_1_6.rst
 flat-1333-rev3-1,flat timing,0.0,0.0,3.2,-,-,-,-,-,-,release_1_6.rst
+part-1333-rev4-1,sign-off,0.0,0.0,9.3,0,0,1396,10212,35.1,114.048 x 114.48,release_1_7.rst
+top-rev4-1,final (flow),-42.4,-,-6.2,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-rev4-2,final (flow),-35.1,-,3.7,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-rev4-4,final (flow),-44.6,-,5.3,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-rev4-5,final (flow),-4.8,-,3.8,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-1333-rev4-1,sign-off,0.0,0.0,2.8,0,0,4164,26616,-,239.76 x 239.76,release_1_7.rst
+top-rev4-6,final (flow),-234.8,-,8.6,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-rev4-12,final (flow),0.0,-,3.8,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+top-1333-rev4-2,sign-off,0.0,0.0,2.8,0,0,4164,26616,-,239.76 x 239.76,release_1_7.rst
+flat-1333-rev4-1,flat timing,0.0,0.0,2.8,-,-,-,-,-,-,release_1_7.rst

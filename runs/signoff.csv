@@ -211,11 +211,11 @@ dfu_top_1333_rev4,exceptions,10
 dfu_top_1333_rev4,hold_slack_ns,0.002825
 dfu_top_1333_rev4,max_delays_ns,10.75
 dfu_top_1333_rev4,period_ns,0.75
-dfu_top_1333_rev4,power_mw,116.949
-dfu_top_1333_rev4,setup_slack_ns,0.004077
+dfu_top_1333_rev4,power_mw,116.957
+dfu_top_1333_rev4,setup_slack_ns,0.007958
 dfu_top_1333_rev4,synth_cells,23149
 dfu_top_1333_rev4,timed_endpoints,20710
-dfu_top_1333_rev4,wire_length_um,260707
+dfu_top_1333_rev4,wire_length_um,260754
 dfu_top_eco,bench_cycles,136477
 dfu_top_eco,bench_rgb_pixels_per_kcycle,997.9
 dfu_top_eco,bench_splat_pixels_per_kcycle,1000

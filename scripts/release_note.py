@@ -52,7 +52,7 @@ def main():
         raise SystemExit(f"release_note: the abstract differs: {abstract}")
     lines = [f"Release {args.release}: change note for the SoC", ""]
     lines += ["Ports and footprint",
-              f"  Unchanged. The partition's abstract against the previous grade's: {abstract}.",
+              f"  Unchanged. The partition's abstract against release 1.5's: {abstract}.",
               "  Top pins, outlines, budgets and timing constraints are unchanged.", ""]
     lines += ["Register map", f"  ID reads {args.id}; no other register changes.", ""]
     lines += ["Scan chains"]

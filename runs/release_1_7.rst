@@ -1,0 +1,251 @@
+Release 1.7: full-mask revision
+===============================
+
+Release 1.7 builds release 1.6's function (the opacity floor, ``STATUS`` bit 6, ``ID`` 0x44465504)
+from synthesis at 750 ps at both levels in ``build/b17``, with every flop on a scan chain but the
+spare flops, both levels' spares whole, and the top's spare reach and stream input margins worked
+at their cause. The plan is the specification's section "Release 1.7: full-mask revision"; its
+review is in the design review, "Release 1.7". The figures come from the working build of the flow
+of commit dc831b4 and its sign-off runs part-1333-rev4-1 and top-1333-rev4-2 (on layout top-rev4-12), and the flat
+run flat-1333-rev4-1, unless a line says otherwise.
+
+What changed and why
+--------------------
+
+* RTL: release 1.5's patches, release 1.6's floor and depth release assertion patches, and
+  ``eco/revision_4.patch`` (``ID`` 0x44465504). The floor is synthesized logic of the partition;
+  no spare serves the function.
+* Testbench: release 1.6's patched bench with ``eco/revision_4_tb.patch`` (the ``ID`` it
+  expects). Every test and case of release 1.6 stays.
+* Partition: release 1.5's flow, unchanged. Its abstract is byte for byte release 1.5's.
+* Top: the stream port registers on a clock branch of their own, the ready registers moved to a
+  later leaf of the tree, the spare centres refined for reach, the Vt step keeping 10 ps of hold
+  and recovering SLVT to a 22% cap, and the top synthesized with a 5% derate in its layout
+  estimate (below).
+
+The attempts at the top
+-----------------------
+
+==================  ============================================  ====================================
+Run                 What was tried                                Result
+==================  ============================================  ====================================
+part-1333-rev4-1    the partition from synthesis with the floor,  SIGNOFF PASS, 28 checks: +19.4 ps
+                    release 1.5's flow                            setup, +9.3 ps hold, 15.05 mW
+top-rev4-1          hold margin 15 ps, the port registers 40 ps   tree stage +12.1 ps with 1,019 hold
+                    ahead on one leaf, the ready registers on a   buffers (release 1.5: about 370);
+                    branch of their own at the mean               final -42.4 ps on the slicer
+                                                                  divider, SLVT 26.5%
+top-rev4-2          review fixes: hold margin 10 ps, lead 28 ps   final -35.1 ps (the divider, launch
+                    by a stem trim, two leaves, the ready         late and capture early by 26 to
+                    registers on the tree                         33 ps after routing), SLVT 25.7%
+top-rev4-3          setup repair on the extracted wires of the    the repair found no change worth
+                    routed top, SLVT barred                       its cost: -34.9 ps; taken out
+top-rev4-4          the tree builder's skew bound 20 ps           tree skew 9.7 ps, but -94 ps at the
+                                                                  tree stage and -44.6 ps at the end;
+                                                                  taken out
+flow15-1            release 1.5's own top flow on this            -182 ps after the global-route
+                    release's netlist                             repair: the netlist, not the
+                                                                  release's changes, lost the margin
+top-rev4-5          the top synthesized with a 5% derate in its   tree stage +2.2 ps; a 111 um wire on
+                    layout estimate                               rebuffered inverters at -187 ps,
+                                                                  mended by the ECO step (-31.7), Vt
+                                                                  +0.6 ps at 22.1% SLVT; sign-off
+                                                                  setup +4.1, hold +2.8 ps
+                                                                  (top-1333-rev4-1), but flat
+                                                                  setup -7.8 ps at the ready
+                                                                  registers and five port registers
+                                                                  39.4 ps off the mean (37.5 allowed)
+top-rev4-6          lead 50 ps listed to sign-off, a delay cell   the scan inputs' functional paths
+                    (+30 ps) on each ready register's clock,      into the first registers of the
+                    13 ps of extra hold asked at the data         chains padded to -235 ps; taken out
+top-rev4-7          lead 28 ps listed, the ready registers on a   -22.8 ps after the Vt step: moving
+                    later leaf at the tree stage, 11 ps of        them at the tree stage changed the
+                    extra hold asked at the data                  layout's course; taken out
+top-rev4-8          run 5's layout again, and the ready           the same layout as run 5 up to the
+to -11              registers moved on the routed top, after      Vt step; lags of +18 ps took the
+                    the Vt step, to a later leaf of the           look-ahead paths' hold to -2.6 and
+                    ungated tree, only their clock nets routed    -6.6 ps, a hold repair there cost
+                    again                                         43 ps of setup
+top-rev4-12         each leaf within reach tried on placement     kept: sign-off setup +8.0 ps, hold
+(kept)              estimates: the splat ready register about     +2.8 ps; flat +0.6 / +2.8 ps
+                    11 ps later, the depth one about 3 ps
+==================  ============================================  ====================================
+
+The partition closed at its first layout. At the top, the netlist that synthesis gives this
+release's RTL with this release's partition views lost 35 to 80 ps against synthesis's estimate on
+the slicer once routed, with release 1.5's flow as well as the release's own (flow15-1), so the
+top is synthesized with a 5% derate in its estimate, and the ECO step's upsizing and splitting of
+weak drivers on long routed wires and the Vt step close it. Runs 1 to 11 are in the history of
+commits 0820f64 to dc831b4; their settings were taken out as the table says.
+
+The stream inputs
+-----------------
+
+The port registers (56: data, valid, user and last of both streams) are clocked from a branch of
+nine delay stages, a stem driver and two leaves, tapped off the trunk below the clock pin: 28.0 ps
+before the mean of the other registers at SS and 13.4 ps at FF on the tree stage's estimate. The
+ready registers stay on the tree, moved on the routed top to a later leaf (the splat one to about
+416 ps at SS, the depth one to about 415 ps). Flat setup at SS and the top's own hold at FF, from
+``make b17-stream-margins`` on sign-off's netlists and parasitics:
+
+=====================  =============  =============  ==================  ==================
+Inputs                 Flat setup,    Release 1.5    Top-alone hold,     Release 1.5
+                       SS                            FF
+=====================  =============  =============  ==================  ==================
+splat data             +22.7 ps       +7.3           +5.2 ps             +8.8
+splat control          +0.6 ps        +20.9          +12.2 ps            +9.8
+depth data             +43.9 ps       +25.0          +13.3 ps            +17.7
+depth control          +4.5 ps        +18.4          +22.7 ps            +8.5
+=====================  =============  =============  ==================  ==================
+
+Clock arrivals, flat at SS: the mean 379.9 ps, the reference pin
+(``u_frame_queue.g_entry[3].value[13]``) late at 411.4 ps, the data port registers early at 315.6
+and 316.9 ps, the ready registers early at 351.1 and 350.5 ps. Top alone at FF: the mean 206.7 ps,
+the reference (``u_back.u_rgb.g_entry[15].value[23]``) early at 190.8 ps, the data port registers
+late at 196.6 and 200.8 ps, the splat ready register late at 230.7 ps.
+
+Both margins of the data inputs cannot be met together by the branch. Their window, the setup at
+SS plus 2.35 times the hold at FF (what a hold buffer costs at SS for what it buys at FF), is
+about 34 ps at the 28 ps lead, where 15 ps and 10 ps need 38.5. Each ps of lead adds only 0.3 ps to
+the window (0.55 ps at FF against the 2.35 that the buffers would cost), and a 50 ps lead padded
+the scan inputs' functional paths into the first registers of the chains to -235 ps (top-rev4-6).
+The ready registers' inputs pass five to eight cells of look-ahead logic; the lag that their
+setup needs takes the hold of their look-ahead paths from the frame queue and from
+``u_depth.settle`` below 0 (top-rev4-8 to 11). The kept layout takes the data inputs' flat setup
+from +7.3 to +22.7 ps and the depth data to +43.9, and leaves the splat data's hold at +5.2 ps and
+the ready registers' flat setup at +0.6 and +4.5 ps: open, with every locked limit met (pending,
+top_1333_rev4_stream_margins). The check refused release 1.5's layouts (flat setup +7.3 ps, hold
++8.5 ps) in the working build (``make b17-stream-margins-fails``).
+
+Scan chains
+-----------
+
+``make b17-scan-check`` on the final netlists:
+
+=========  ==============================  ===========================================
+Level      Chains                          Off the chains
+=========  ==============================  ===========================================
+Partition  4 of 343 flops (1,372)           the 10 spare flops; 24 clock gates
+Top        2,521, 2,540, 2,526 and 2,551    the 29 spare flops; 33 clock gates
+           on ``clk`` (10,138 with the
+           partitions' chains), 75 on
+           ``reg_clk``
+=========  ==============================  ===========================================
+
+``u_normalize.floor_zero`` and ``u_reg_file.backpressure`` are on chains. The netlists with one flop
+taken off (``u_ingress.in_rgb[18]`` in the partition, ``u_decode.decode_slice[0]`` at the top) fail
+the check with that flop named. The shift simulation passes through every chain of both levels,
+and a cut chain is caught.
+
+Spares
+------
+
+``make b17-check-spares``: the partition PASS (10 clusters, reach 23.8 um from
+``u_ingress.in_width[5]`` to c08, limit 30); the top's clusters PASS (29 clusters of 16, all LVT,
+tied and open, off the straps, flops on the tree) with a reach of 25.0 um from
+``u_back.u_slicer.u_divider.zero[4]`` to c07 (release 1.5: 45.961 um), after the refinement moved
+three centres (to the divider's tail at 70.2, 71.1 and 167.7, 71.1, and beside the east-west
+channel at 144.2, 122.2). The top's check fails on the revision field: three opposite ties stand
+3.1, 3.4 and 9.1 um from their ties, against 3 um (pending, top_1333_rev4_revision_alternates). The
+ties were made firm before their opposites were placed, since in this placement an opposite
+otherwise landed on its tie in the full north spine and legalization could not part them. The
+driven, missing and untied cases are refused at both levels.
+
+Sign-off
+--------
+
+==================  ===========================================================================
+Run                 Result
+==================  ===========================================================================
+part-1333-rev4-1    SIGNOFF PASS, 28 passed: setup +19.4 ps at SS (a merge write into the window
+                    macro's data pins, an estimate on the macro's typical model), hold +9.3 ps
+                    at FF (a scan hop in the read-modify-write); 15.05 mW; IR 0.44% / 0.66%;
+                    coverage 100% lines, 99.2% branches; mutants 93.3% and 90%
+top-1333-rev4-1     on layout top-rev4-5: SIGNOFF FAIL, 26 passed, failed on clocks (five port
+                    registers 39.4 ps off the mean, 37.5 allowed), open on the two 'tool:' rows
+top-1333-rev4-2     on the kept layout top-rev4-12: SIGNOFF OPEN, 27 passed, open on the two
+                    'tool:' rows only (146 and 16,456 box overlaps; the polygon check passes
+                    101,283 instances): setup +8.0 ps at SS (``blend_x[60]`` to ``blend_y[87]``
+                    in the slicer), hold +2.8 ps at FF (a scan hop from the slicer into the
+                    compositor); 116.96 mW; IR 0.98% / 1.08%; coverage 100% lines, 99.2%
+                    branches; mutants 90% (27 of 30, one set aside) and 85% (17 of 20)
+==================  ===========================================================================
+
+The timing through the window macros and the banks rests on typical-only models with a 10%
+derate, so the partition's worst setup, at a macro pin, is an estimate.
+
+Flat timing and budgets
+-----------------------
+
+flat-1333-rev4-1 (``make b17-flat-timing`` with the release's sign-off runs): setup +0.6 ps at SS
+(the splat ready register from ``s_splat_tvalid``), hold +2.8 ps at FF, in both modes at SS, TT and
+FF. Every port of the four copies is within the grade's budget set by at least 16.5 ps (release
+1.6: 7.0), so no rebudget is made. Port slacks against release 1.6's (``make b17-ports-compare``,
+worst copy and corner, functional mode):
+
+======================  ===================  ===================  =================
+Ports                   Release 1.6          Release 1.7          Change
+                        setup, hold          setup, hold
+======================  ===================  ===================  =================
+``pix_*``               +79, +46             +54, +45             -25, -1
+``cell_ready``          +118, +77            +91, +77             -27, 0
+``cell_*`` outputs      +138, +26            +92, +27             -46, +1
+``cfg_*``               +97, +46             +112, +41            +15, -5
+``rst_n``               +176, +71            +77, +97             -99, +26
+``scan_in*``            +247, +33            +267, +17            +20, -16
+``scan_out*``           +338, +7             +289, +16            -49, +9
+``win_*``               +190, +27            +174, +32            -16, +5
+======================  ===================  ===================  =================
+
+The setup margins at the partitions' inputs are lower, since this top's register tree waits 4
+delay stages for the partitions' mean (release 1.5: 3), and every one stays far above the least
+hold margin, which rose from 7 to 16 ps. Skew across the main domain: 72.2 ps at SS, 62.3 ps at
+TT, 57.9 ps at FF (release 1.5: 45.7), the port branch at its early end (``u_depth.port_last``,
+330.9 ps at SS).
+
+Vt, power and IR
+----------------
+
+The Vt step moved 405 cells of paths under 5 ps to SLVT (24.5% to 26.0%), gave back 9 under the
+10 ps hold margin, and recovered 1,031 cells with 60 ps or more to LVT: 22.1% at the end, where the
+plan asked 22% (666 candidates refused; pending, top_1333_rev4_slvt_room). The partition's share is
+14.6% (release 1.5: 11.1%). Power is 116.96 mW at the top and 15.05 mW a copy; IR 0.98% and 1.08%
+at the top, 0.44% and 0.66% in the partition. The top's hold stays at +2.8 ps (pending,
+top_1333_rev4_hold_room).
+
+Checks from the working build
+-----------------------------
+
+==========================  ====================================================================
+Check                       Result
+==========================  ====================================================================
+Equivalence, partition      EQUIVALENT (routed netlist against the release's RTL)
+Scan check                  PASS at both levels, only spare flops off; refused both cut copies
+Scan shift                  PASS through every chain of both levels; a cut chain caught
+Reset check                 PASS on RTL and on the routed netlists
+Spares                      partition PASS; top FAIL on the revision field alone (above)
+Pins of release 1.1         PASS, 182 pins
+Abstract                    0 differences from release 1.5's (172 pins, 344 obstruction lines)
+Stream margins              FAIL, open (above); refused release 1.5's layouts
+Utilization                 FAIL, 35.1% against 52% (release 1.1's outline)
+Hand-off                    ``make handoff-1.7``: both levels, spare maps, constraint set and
+                            the change note
+==========================  ====================================================================
+
+Pictures: ``runs/b17_part_route.png`` and ``runs/b17_top_route.png`` (cells, macros and wires of
+the routed levels), ``runs/b17_part.png`` and ``runs/b17_top.png`` (the spare clusters and the
+revision field over the placed cells).
+
+Open or weak
+------------
+
+* The stream inputs' margins: the data inputs' flat setup is met (+22.7 and +43.9 ps) but the
+  splat data's hold at FF is +5.2 ps against 10, and the ready registers' flat setup +0.6 and
+  +4.5 ps against 15; three layouts tried to widen them (top-rev4-6, 7, 8 to 11).
+* The top's hold room (+2.8 ps) and SLVT room (22.1%) are not at the plan's figures.
+* Three opposite ties of the revision field stand 3.1 to 9.1 um from their ties.
+* The two 'tool:' rows; the partition's utilization and both die-area goals, set by release 1.1's
+  outline.
+* Three top mutants survive (sign-off's list in its mutants report); the partition keeps two.
+* The top's closure rests on the ECO step's upsizing of weak drivers on long wires in the
+  east-west channel, where the slicer's registers and its logic lie up to 111 um apart.
