@@ -246,6 +246,9 @@ Open or weak
 * Three opposite ties of the revision field stand 3.1 to 9.1 um from their ties.
 * The two 'tool:' rows; the partition's utilization and both die-area goals, set by release 1.1's
   outline.
-* Three top mutants survive (sign-off's list in its mutants report); the partition keeps two.
+* Mutants: three of the top's 30 survive (two in the control draw) and two of the partition's,
+  the same counts as release 1.5's; this release's survivors (among them ``u_splat_in.taking``
+  stuck at 0 in ``waiting_after`` and the credit compare in ``credit_next_after``) were not
+  analysed again or given new tests.
 * The top's closure rests on the ECO step's upsizing of weak drivers on long wires in the
   east-west channel, where the slicer's registers and its logic lie up to 111 um apart.

@@ -57,7 +57,7 @@ utilization (35.1% against 52%) and both die-area goals, set by release 1.1's ou
 setup (+0.6 and +4.5 ps against 15), which the data inputs' window and the ready registers'
 look-ahead paths bound (record); the top's hold (+2.8 ps) and SLVT (22.1%) short of the plan's
 room; three of the revision field's opposite ties 3.1 to 9.1 um from their ties, against 3 um;
-three surviving top mutants. The clean-clone run of `make signoff-1.7` and CI are reported below.
+three surviving top mutants, not analysed again. The clean-clone run of `make signoff-1.7` and CI are reported below.
 
 ### Release 1.6: opacity floor in metal
 
