@@ -252,3 +252,26 @@ Open or weak
   analysed again or given new tests.
 * The top's closure rests on the ECO step's upsizing of weak drivers on long wires in the
   east-west channel, where the slicer's registers and its logic lie up to 111 um apart.
+
+CI
+--
+
+CI runs in lanes (``flow/ci.mk``, ``scripts/run_checks.sh``): steps that share a build folder run
+one after another in a lane, and up to four lanes run side by side with ``SIGNOFF_JOBS`` at 4. A
+clean clone of commit bab2350 passed 25 of 25 steps, beside the release's clean-clone run on the
+same machine:
+
+==========  =======  ================================================================
+Lane        Time     Steps
+==========  =======  ================================================================
+b15-b16     1,671 s  b15 and b16 function checks (265 to 428 s each), b16-floor (274 s)
+b13-layout    980 s  b13 function checks, the 1.06 GHz partition's placement, early
+                     checks and equivalence (top-early 326 s)
+eco           861 s  the 1.06 GHz partition's and the ECO's function checks
+b14-light     743 s  model, cases, the 1.06 GHz top, b14 top, lock and reset checks
+b17           702 s  b17-part-function and b17-top-function
+==========  =======  ================================================================
+
+The whole run took 28 minutes, against 55 to 62 one after another in release 1.6. The b15-b16 lane
+sets it: its five steps share release 1.5's RTL copy (``b16-floor`` reads it too), so they cannot
+be split without a folder of their own each; alone on the machine the lane took 22 minutes.
