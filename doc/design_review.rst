@@ -978,6 +978,7 @@ move, from +33 to about +11 ps of hold against a -30 ps budget). It found:
      - The abstract comparison ran only at hand-off, after the top was built on the new LEF, and
        the views comparison cannot fail.
      - low
-     - The top's stages and sign-off run the abstract comparison first; the views comparison is a
-       record, and the budget check judges the ports.
+     - The top's stages and sign-off run the abstract comparison first. The views comparison was
+       dropped: the release's view tables have other sizes than release 1.5's, so the project's
+       comparison refuses them; the budget check judges the ports.
      - ``make b17-abstract-compare``, ``make b17-check-port-budgets``

@@ -2016,8 +2016,9 @@ Release 1.5's flow in ``build/b17``, with these changes:
   (15 before): with the hold margin at 15 ps the flow still asks 23 ps there, and
   ``m_rgb_tready`` kept 28.6 ps of hold at sign-off in release 1.5;
 * the partition's flow unchanged; its abstract is compared with release 1.5's (pins,
-  obstructions, outline) before the top's layout reads it, and its timing views are compared arc
-  by arc for the record, while the budget check on flat timing judges the ports;
+  obstructions, outline) before the top's layout reads it, and the budget check on flat timing
+  judges its ports (its timing views' tables have other sizes than release 1.5's, so they are not
+  compared arc by arc);
 * equivalence of each final netlist with this release's RTL. The RTL holds release 1.6's floor
   patch, so equivalence proves the synthesized floor equal to that patch, and through release
   1.6's own proof equal to release 1.6's metal; the floor's behaviour rests on the testbench's

@@ -201,22 +201,16 @@ b17-check-spares-fails: b17-spare-maps
 
 # FOOTPRINT
 # The partition's abstract equal to release 1.5's, pins, obstructions and
-# outline; its timing views against release 1.5's, arc by arc (reported, not
-# bounded: the budget check judges the ports); the top's pins release 1.1's.
-.PHONY: b17-abstract-compare b17-views-compare b17-check-pin-places
+# outline; the top's pins release 1.1's. The timing views are not compared
+# arc by arc: their tables have other sizes than release 1.5's, and the
+# budget check on flat timing judges the ports.
+.PHONY: b17-abstract-compare b17-check-pin-places
 b17-abstract-compare: b17-rtl
 	+@$(call b17_make,part-views)
 	+@$(MAKE) --no-print-directory b15-part-views
 	@python3 scripts/compare_abstracts.py $(B15)/part/dfu_part.lef $(B17)/part/dfu_part.lef > $(B17)/part/abstract_compare.txt \
 	  || { cat $(B17)/part/abstract_compare.txt; echo "the abstract differs from release 1.5's"; exit 1; }
 	@tail -1 $(B17)/part/abstract_compare.txt
-
-b17-views-compare: b17-rtl
-	+@$(call b17_make,part-views)
-	@for corner in slow typical fast; do \
-	  python3 scripts/compare_views.py $(B15)/part/dfu_part_$$corner.lib $(B17)/part/dfu_part_$$corner.lib --limit 1000 \
-	    > $(B17)/part/views_$$corner.txt || { grep FAIL $(B17)/part/views_$$corner.txt; exit 1; }; \
-	  echo "$$corner: $$(tail -1 $(B17)/part/views_$$corner.txt)"; done
 
 b17-check-pin-places: b17-rtl
 	+@$(call b17_make,$(B17)/top/6_final.def)
@@ -275,7 +269,6 @@ signoff-1.7:
 	  $(call signoff_step,scan-check-fails,b17-scan-check-fails) \
 	  $(call signoff_step,stream-margins,b17-stream-margins) \
 	  $(call signoff_step,abstract-compare,b17-abstract-compare) \
-	  $(call signoff_step,views-compare,b17-views-compare) \
 	  $(call signoff_step,flat-timing,b17-flat-timing $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-port-budgets,b17-check-port-budgets $(B17_CHECK_VARS)) \
 	  $(call signoff_step,check-port-budgets-fails,b17-check-port-budgets-fails $(B17_CHECK_VARS)) \

@@ -57,7 +57,13 @@ utilization (35.1% against 52%) and both die-area goals, set by release 1.1's ou
 setup (+0.6 and +4.5 ps against 15), which the data inputs' window and the ready registers'
 look-ahead paths bound (record); the top's hold (+2.8 ps) and SLVT (22.1%) short of the plan's
 room; three of the revision field's opposite ties 3.1 to 9.1 um from their ties, against 3 um;
-three surviving top mutants, not analysed again. The clean-clone run of `make signoff-1.7` and CI are reported below.
+three surviving top mutants, not analysed again. A clean clone of commit dc831b4 ran `make
+signoff-1.7`: 29 passed, 4 failed (the spare check's revision field, the stream margins, the
+utilization, and a views comparison that refused tables of other sizes and was taken out since),
+with the partition SIGNOFF PASS, the top SIGNOFF OPEN on the 'tool:' rows only, the same DEFs
+(partition c09b1326, top b6a725c9) and figures, and release 1.5's partition DEF with its recorded
+checksum. CI passed from a clean clone of bab2350 (25 passed, 0 failed, 28 minutes in lanes beside
+the release run; 55 to 62 minutes one after another in release 1.6).
 
 ### Release 1.6: opacity floor in metal
 
