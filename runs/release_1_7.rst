@@ -287,4 +287,6 @@ b6a725c9) and the same figures: flat +0.6 ps and +2.8 ps, port budgets least mar
 stream-margins, check-utilization) and views-compare, which refused the partition's views against
 release 1.5's because their tables have other sizes; that comparison is taken out of the flow
 since (the budget check judges the ports). The clone rebuilt release 1.5's partition DEF with its
-recorded checksum (b2865e15).
+recorded checksum (b2865e15). A second clean clone of commit 3f3ca77 ran ``make b16-part-layout
+b16-top-layout`` and rebuilt release 1.5's and release 1.6's final DEFs with their recorded
+checksums (partition b2865e15 and top 1286e45a; changed partition 5c129504 and top 0519516a).

@@ -62,7 +62,8 @@ signoff-1.7`: 29 passed, 4 failed (the spare check's revision field, the stream 
 utilization, and a views comparison that refused tables of other sizes and was taken out since),
 with the partition SIGNOFF PASS, the top SIGNOFF OPEN on the 'tool:' rows only, the same DEFs
 (partition c09b1326, top b6a725c9) and figures, and release 1.5's partition DEF with its recorded
-checksum. CI passed from a clean clone of bab2350 (25 passed, 0 failed, 28 minutes in lanes beside
+checksum; a clean clone of 3f3ca77 rebuilt release 1.5's and release 1.6's final DEFs with their
+recorded checksums (b2865e15, 1286e45a, 5c129504, 0519516a). CI passed from a clean clone of bab2350 (25 passed, 0 failed, 28 minutes in lanes beside
 the release run; 55 to 62 minutes one after another in release 1.6).
 
 ### Release 1.6: opacity floor in metal
