@@ -2010,7 +2010,12 @@ Release 1.5's flow in ``build/b17``, with these changes:
   stage's grade steps (after the strips are cleared), the Vt step's hold margin 10 ps and SLVT cap
   22%;
 * the top's spare stage ``flow/top/spares_reach.tcl``: release 1.5's clusters with the reach
-  refinement above;
+  refinement above, and the revision field's ties made firm before their opposites are placed;
+* the top's Vt stage ``flow/top/vt_ready.tcl``: release 1.5's Vt step, then the ready registers
+  moved to a later leaf on the routed top;
+* the top's synthesis with a 5% derate in its layout estimate: the release's first four top
+  layouts, and release 1.5's own top flow on the same netlist, lost 35 to 80 ps of the estimate's
+  margin on the slicer once routed (runs record);
 * the top's layout constraints ``constraints/dfu_top_1333_rev4_flow.sdc``: release 1.5's, with
   8 ps of extra hold asked at the stream data and at ``m_rgb_tready`` as at the stream controls
   (15 before): with the hold margin at 15 ps the flow still asks 23 ps there, and
