@@ -274,7 +274,8 @@ b17           702 s  b17-part-function and b17-top-function
 
 The whole run took 28 minutes, against 55 to 62 one after another in release 1.6. The b15-b16 lane
 sets it: its five steps share release 1.5's RTL copy (``b16-floor`` reads it too), so they cannot
-be split without a folder of their own each; alone on the machine the lane took 22 minutes.
+be split without a folder of their own each. A clean clone of 26b06c1 passed 25 of 25 again in 28
+minutes (the b15-b16 lane 1,694 s), with the machine otherwise idle.
 
 From a clean checkout
 ---------------------

@@ -63,8 +63,8 @@ utilization, and a views comparison that refused tables of other sizes and was t
 with the partition SIGNOFF PASS, the top SIGNOFF OPEN on the 'tool:' rows only, the same DEFs
 (partition c09b1326, top b6a725c9) and figures, and release 1.5's partition DEF with its recorded
 checksum; a clean clone of 3f3ca77 rebuilt release 1.5's and release 1.6's final DEFs with their
-recorded checksums (b2865e15, 1286e45a, 5c129504, 0519516a). CI passed from a clean clone of bab2350 (25 passed, 0 failed, 28 minutes in lanes beside
-the release run; 55 to 62 minutes one after another in release 1.6).
+recorded checksums (b2865e15, 1286e45a, 5c129504, 0519516a). CI passed from clean clones of bab2350 and 26b06c1 (25 passed, 0 failed, 28 minutes in lanes;
+55 to 62 minutes one after another in release 1.6); later commits change only documents.
 
 ### Release 1.6: opacity floor in metal
 
