@@ -72,6 +72,9 @@ Flow control
   in which the slice banks are taken by a write.
 * ``m_rgb_tvalid`` stays high, with its data held, until ``m_rgb_tready`` is high.
 
+At a frame start these conditions hold every beat, with or without ``tuser``. Beats before the start
+of frame are taken and dropped once the port is ready.
+
 From release 1.6 a grid cell whose opacity is below 8 of 1023 in a slice is dropped from that slice
 (the opacity floor). A pixel whose eight lookup corners are all dropped reads 0 (black) where
 before the faint corners gave their color at full strength; other pixels take their color from the
@@ -88,6 +91,8 @@ Four-phase handshake on ``reg_clk``: the master raises ``reg_req`` with ``reg_we
 ``reg_wdata`` held stable, the block raises ``reg_ack`` once the access is done (read data valid with
 it), the master drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once
 ``reg_ack`` is low. The access itself takes place in the main domain, where the registers live.
+``reg_clk`` may stop between accesses, with ``reg_req`` and ``reg_ack`` low. It runs during either
+reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -202,9 +207,11 @@ Main reset alone (``rst_n``)
 Register reset alone (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Clears the register-side handshake: ``reg_ack`` falls and stays low during the reset.
+* Clears the register-side handshake. ``reg_ack`` can still rise in the first two ``reg_clk`` cycles
+  after ``reg_rst_n`` falls, for an access that the main domain has finished, and is low from the
+  third ``reg_clk`` edge until the reset ends.
 * An access whose request had reached the main domain may have taken effect there, but is not
-  acknowledged. After the reset a ``reg_req`` that is still high is taken as a new access.
+  acknowledged, except in those two cycles. After the reset a ``reg_req`` that is still high is taken as a new access.
 * The main domain, its settings and the streams are unaffected.
 
 First access after a reset

@@ -79,9 +79,10 @@ two slices gives each slice 50 exact units per 64-pixel run and stores 49 or 50,
 2% per slice, which mostly cancels because color and weight lose alike.
 
 The loss is larger where runs are short or contributions small, because each run loses up to one
-unit whatever its length. The reference model shows flat grey 100 coming out between 93 and 99 in
-frames whose last cells are partly filled (100x90, 65x70, 127x127), grey 37 as low as 29 in a frame
-65 pixels wide, whose last column is one pixel wide, and grey 5 as 3 at some depths. These are
+unit whatever its length. With radius 1 and taps 4, 2 on every slice, the reference model shows flat
+grey 100 coming out between 93 and 99 in frames whose last cells are partly filled (100x90, 65x70,
+127x127), grey 37 as low as 29 in the 65x70 frame, whose last column is one pixel wide, and grey 5
+as 3 at some depths. These are
 limits of 16-bit cell sums with the remainder dropped at each cell change, not faults.
 
 Splat read-modify-write
