@@ -6,7 +6,7 @@
 # of release 1.1 with the revision field.
 B13 := $(BUILD)/b13
 B13_RTL := $(B13)/eco/rtl
-B13_PATCHES := eco/window_clock_gates.patch eco/revision_field.patch
+B13_PATCHES := eco/shift_checks.patch eco/window_clock_gates.patch eco/revision_field.patch
 B13_VARS = BUILD=$(B13) PART_SDC_SET=constraints/dfu_part_1200 TOP_SDC_SET=constraints/dfu_top_1200 \
   ECO_PATCHES='$(B13_PATCHES)' \
   COMMON_RTL='$(patsubst rtl/%,$(B13_RTL)/%,$(COMMON_RTL))' \

@@ -10,7 +10,7 @@ B15_PERIOD_PS := 750
 # The top's layout threads, pinned: the grade's kept top was built with 7.
 B15_TOP_THREADS := 7
 # Each patch closes one path class of the plan and says which in its header.
-B15_SPEED_PATCHES := eco/stream_registers.patch eco/record_arrival.patch eco/merge_split.patch
+B15_SPEED_PATCHES := eco/stream_registers.patch eco/shift_checks_streams.patch eco/record_arrival.patch eco/merge_split.patch
 B15_PATCHES := $(B14_PATCHES) $(B15_SPEED_PATCHES)
 B15_TB_PATCH := $(B14_TB_PATCH)
 # The top's repair at placement took its SLVT share to 25.6% with the 1200 MHz

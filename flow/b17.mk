@@ -6,7 +6,7 @@
 # own, the top's spare clusters placed for reach, and room in the top's hold
 # and SLVT. Releases 1.5 and 1.6 keep their folders.
 B17 := $(BUILD)/b17
-B17_PATCHES := $(B16_PATCHES) eco/revision_4.patch
+B17_PATCHES := $(B16_PATCHES) eco/revision_4.patch eco/zero_size.patch
 B17_TB_PATCHES := $(B16_TB_PATCHES) eco/revision_4_tb.patch
 B17_MODEL_PATCH := $(B16_MODEL_PATCH)
 B17_VARS = $(call b15_vars,$(B17),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 \

@@ -1,5 +1,5 @@
 ECO := $(BUILD)/eco
-ECO_PATCHES ?= eco/window_clock_gates.patch
+ECO_PATCHES ?= eco/shift_checks.patch eco/window_clock_gates.patch
 ECO_RTL := $(ECO)/rtl
 ECO_PART := $(ECO)/part
 ECO_LAYOUT := $(ECO_PART)/layout
