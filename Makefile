@@ -289,8 +289,11 @@ check-floorplan-fails: $(PART_DEF)
 	@echo "the floorplan check refused the broken layout, as it must"
 
 # EARLY SIGN-OFF
+# A release names its own sign-off configuration.
+PART_EARLY_CONFIG ?= signoff/dfu_part.toml
+
 part-early: $(PART_DEF)
-	signoff run signoff/dfu_part.toml --early $(PART_DEF) --out $(PART)/early
+	signoff run $(PART_EARLY_CONFIG) --early $(PART_DEF) --out $(PART)/early
 
 # TRIAL METAL CHANGE
 # A spare buffer put in front of the merge loop's worst endpoint on a copy of

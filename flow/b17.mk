@@ -12,6 +12,7 @@ B17_MODEL_PATCH := $(B16_MODEL_PATCH)
 B17_VARS = $(call b15_vars,$(B17),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 \
   TOP_TRIAL=b17 TOP_SPARES_TCL=flow/top/spares_reach.tcl TOP_FLOW_SDC=constraints/dfu_top_1333_rev4_flow.sdc \
   TOP_SYNTH_FIGURES='$(B17_TOP_SYNTH_FIGURES)' TOP_VT_TCL=flow/top/vt_ready.tcl \
+  PART_EARLY_CONFIG=signoff/dfu_part_1333_rev4.toml TOP_EARLY_CONFIG=signoff/dfu_top_1333_rev4.toml \
   TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl flow/top/trials/b15.tcl"
 b17_make = $(MAKE) --no-print-directory $(B17_VARS) $(1)
 
@@ -225,6 +226,11 @@ b17-check-pin-places: b17-rtl
 b17-part-equiv: b17-rtl
 	+@$(call b17_make,$(B17)/part/route/route.def part-synth)
 	$(call equivalence,dfu_part,$(B17)/part/equivalence,$(B17)/part/synth/files.f,$(B17)/part/route/route.v,$(B17)/part/synth/stages,$(EQUIVALENCE_THREADS))
+
+# The placed netlist, the last that CI's flow writes, against the release's RTL.
+.PHONY: b17-placed-equiv
+b17-placed-equiv: b17-rtl
+	+@$(call b17_make,part-equiv)
 
 # PROJECT CHECKS
 # Flat timing, port budgets, skew, SLVT, utilization and the rest on the

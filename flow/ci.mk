@@ -17,15 +17,9 @@ ci:
 	  'b16-part-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_part_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev3' \
 	  'b16-top-function=$(MAKE) --no-print-directory b16-rtl && signoff run signoff/dfu_top_1333_rev3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev3' \
 	  'b16-floor=$(MAKE) --no-print-directory b16-cases-check b16-floor-confined b16-floor-confined-fails b16-floor-mutants b16-depth-assertion-fails' \
-	  --lane b13-layout \
+	  --lane b13 \
 	  'b13-part-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_part_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_base' \
 	  'b13-top-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_top_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_base' \
-	  'part-place=$(MAKE) --no-print-directory part-place' \
-	  'part-equiv=$(MAKE) --no-print-directory part-equiv' \
-	  'check-floorplan=$(MAKE) --no-print-directory check-floorplan' \
-	  'part-early=$(MAKE) --no-print-directory part-early' \
-	  'top-early=$(MAKE) --no-print-directory top-early' \
-	  'check-top=$(MAKE) --no-print-directory check-top' \
 	  --lane eco \
 	  'part-function=signoff run signoff/dfu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part' \
 	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
@@ -40,4 +34,10 @@ ci:
 	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails' \
 	  --lane b17 \
 	  'b17-part-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_part_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev4' \
-	  'b17-top-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_top_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev4'
+	  'b17-top-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_top_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev4' \
+	  'b17-part-place=$(MAKE) --no-print-directory b17-part-place' \
+	  'b17-placed-equiv=$(MAKE) --no-print-directory b17-placed-equiv' \
+	  'b17-check-floorplan=$(MAKE) --no-print-directory b17-check-floorplan' \
+	  'b17-part-early=$(MAKE) --no-print-directory b17-part-early' \
+	  'b17-top-early=$(MAKE) --no-print-directory b17-top-early' \
+	  'b17-check-top=$(MAKE) --no-print-directory b17-check-top'

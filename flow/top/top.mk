@@ -297,8 +297,10 @@ check-top-fails: $(TOP)/3_place.def scripts/check_overlap.py scripts/check_chann
 	@grep FAIL $(TOP)/broken/pins.txt | head -3
 
 # EARLY SIGN-OFF
+TOP_EARLY_CONFIG ?= signoff/dfu_top.toml
+
 top-early: $(TOP)/3_place.def part-views
-	signoff run signoff/dfu_top.toml --early $(TOP)/3_place.def --out $(TOP)/early
+	signoff run $(TOP_EARLY_CONFIG) --early $(TOP)/3_place.def --out $(TOP)/early
 
 # PICTURES
 top-picture: $(TOP)/3_place.png
