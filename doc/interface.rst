@@ -48,7 +48,7 @@ Streams
 -------
 
 A frame on each stream is exactly ``W * H`` beats, line by line, where ``W`` and ``H`` come from the
-frame's settings record. The block counts the beats itself.
+frame's settings record and a zero counts as 4096. The block counts the beats itself.
 
 * At a frame start the block waits for a beat with ``tuser`` high. Beats before it are taken and
   dropped, and ``STATUS`` records the missing start of frame.
@@ -58,7 +58,9 @@ frame's settings record. The block counts the beats itself.
   ``STATUS`` and changes nothing else.
 
 The output stream carries one beat for every depth beat, in order, with ``tuser`` on the first beat
-of each frame and ``tlast`` on the last beat of each line, both from the block's counters. Frames on
+of each frame and ``tlast`` on the last beat of each line, both from the block's counters. While
+``m_rgb_tready`` is high, an output beat is offered 16 or 17 ``clk`` cycles after its depth beat is
+taken. Frames on
 the depth stream pair with splat frames in order.
 
 Flow control
@@ -91,6 +93,8 @@ Four-phase handshake on ``reg_clk``: the master raises ``reg_req`` with ``reg_we
 ``reg_wdata`` held stable, the block raises ``reg_ack`` once the access is done (read data valid with
 it), the master drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once
 ``reg_ack`` is low. The access itself takes place in the main domain, where the registers live.
+``reg_ack`` rises at most four ``reg_clk`` cycles after ``reg_clk`` first samples ``reg_req`` high, and
+for an access raised during a main reset at most five ``reg_clk`` cycles after ``rst_n`` rises.
 ``reg_clk`` may stop between accesses, with ``reg_req`` and ``reg_ack`` low. It runs during either
 reset.
 
@@ -119,7 +123,8 @@ as the pending set.
 end mismatch, [3] depth start of frame missing, [4] depth start of frame early, [5] depth line end
 mismatch, [6] output back-pressure (from release 1.4): set by a rising edge of ``clk`` at which
 ``m_rgb_tvalid`` is high and ``m_rgb_tready`` low, and reads 1 from at most two cycles after that
-edge. Releases up to 1.3 read bit 6 as 0.
+edge. Releases up to 1.3 read bit 6 as 0. Bits 0 to 5 read 1 from at most three ``clk`` cycles after
+the edge at which the port takes the beat that sets them.
 
 Partition ports
 ---------------
@@ -194,7 +199,8 @@ Main reset alone (``rst_n``)
 * Clears every main-domain register: counters, pipelines, the frame queue, the settings (to their
   reset values), ``STATUS``, the compositor and the slicer. Data in flight is lost.
 * Each partition then clears all its window slots, so the first frame after a reset depends only on
-  its own pixels. ``s_splat_tready`` rises once all four partitions have finished (about 135 cycles).
+  its own pixels. ``s_splat_tready`` rises once all four partitions have finished, 137 ``clk``
+  cycles after the first ``clk`` edge with ``rst_n`` high.
 * Both streams start again at a frame start and drop beats until ``tuser``. The sources must restart
   at the first beat of the same frame on both streams, because frames are paired only by order.
 * Register port: an access that has not yet been acknowledged waits and is carried out after the

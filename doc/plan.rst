@@ -32,7 +32,8 @@ Grid geometry
 -------------
 
 A frame is ``W`` pixels wide and ``H`` lines high, with 64 <= W <= 4095 and 64 <= H <= 4095.
-Other register values are reserved and give unspecified pixels, though the block keeps running.
+Other register values are reserved and give unspecified pixels, though the block keeps running. A
+zero width or height counts as 4096.
 
 * Grid columns: ``C = ceil(W / 64)``, at most 64. Pixel ``(x, y)`` lies in column ``x >> 6``.
 * Grid rows: ``R = ceil(H / 64)``. Line ``y`` lies in grid row ``y >> 6``.
