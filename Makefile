@@ -416,6 +416,7 @@ ifndef G1200_STAGE
 -include flow/b17.mk
 -include tools/sim_b16.mk
 -include tools/sim_b16_assert.mk
+-include tools/sim_modes.mk
 endif
 -include flow/b14_stages.mk
 -include flow/b16_stages.mk
