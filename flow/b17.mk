@@ -13,8 +13,22 @@ B17_VARS = $(call b15_vars,$(B17),$(B17_PATCHES)) RESET_PLUSARGS=+id=44465504 \
   TOP_TRIAL=b17 TOP_SPARES_TCL=flow/top/spares_reach.tcl TOP_FLOW_SDC=constraints/dfu_top_1333_rev4_flow.sdc \
   TOP_SYNTH_FIGURES='$(B17_TOP_SYNTH_FIGURES)' TOP_VT_TCL=flow/top/vt_ready.tcl \
   PART_EARLY_CONFIG=signoff/dfu_part_1333_rev4.toml TOP_EARLY_CONFIG=signoff/dfu_top_1333_rev4.toml \
+  TOP_PART_VIEWS=$(B17_BASE)/part \
   TOP_FLOORPLAN_FILES="flow/top/floorplan_strips.tcl flow/top/floorplan_fixed_pins.tcl flow/top/pin_places.tcl flow/top/trials/g1200.tcl flow/top/trials/b13.tcl flow/top/trials/b15.tcl"
 b17_make = $(MAKE) --no-print-directory $(B17_VARS) $(1)
+
+# THE PARTITION UNDER THE TOP'S LAYOUT
+# The zero size mend changes logic inside the partition alone, so the top
+# keeps the layout made against the partition without it, built here in a
+# folder of its own. Its abstract must equal the release's byte for byte; the
+# top's GDS, sign-off run, flat timing and port budgets take the mended
+# partition.
+B17_BASE := $(B17)/base
+B17_BASE_VARS = $(call b15_vars,$(B17_BASE),$(filter-out eco/zero_size.patch,$(B17_PATCHES))) RESET_PLUSARGS=+id=44465504
+
+.PHONY: b17-base-views
+b17-base-views:
+	+@$(MAKE) --no-print-directory $(B17_BASE_VARS) eco-rtl part-views
 
 # RTL, TESTBENCH AND MODEL
 # The RTL copy first: its rule clears the folder's old testbench copy.
@@ -212,6 +226,10 @@ b17-abstract-compare: b17-rtl
 	@python3 scripts/compare_abstracts.py $(B15)/part/dfu_part.lef $(B17)/part/dfu_part.lef > $(B17)/part/abstract_compare.txt \
 	  || { cat $(B17)/part/abstract_compare.txt; echo "the abstract differs from release 1.5's"; exit 1; }
 	@tail -1 $(B17)/part/abstract_compare.txt
+	+@$(MAKE) --no-print-directory b17-base-views
+	@cmp -s $(B17_BASE)/part/dfu_part.lef $(B17)/part/dfu_part.lef \
+	  || { echo "the abstract differs from that of the partition under the top's layout"; exit 1; }
+	@echo "the abstract is that of the partition under the top's layout, byte for byte"
 
 b17-check-pin-places: b17-rtl
 	+@$(call b17_make,$(B17)/top/6_final.def)
@@ -269,6 +287,8 @@ signoff-1.7:
 	  $(call signoff_step,b17-part-signoff,b17-part-signoff) \
 	  $(call signoff_step,b17-top-signoff,b17-top-signoff) \
 	  $(call signoff_step,b17-part-equiv,b17-part-equiv) \
+	  $(call signoff_step,modes,b17-modes) \
+	  $(call signoff_step,modes-fails,b17-modes-fails) \
 	  $(call signoff_step,check-spares,b17-check-spares) \
 	  $(call signoff_step,check-spares-fails,b17-check-spares-fails) \
 	  $(call signoff_step,scan-check,b17-scan-check) \
