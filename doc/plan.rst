@@ -1829,11 +1829,15 @@ abstract, budgets
 ======================  ==================================  ==================================
 
 The RTL is a copy of the locked RTL with, in this order, release 1.5's patches
-(``window_clock_gates``, ``revision_field``, ``backpressure_flag``, ``stream_registers``,
-``record_arrival``, ``merge_split``), release 1.6's two patches as they are (``opacity_floor``, and
-``depth_release_assertion``, which adds an assertion and no logic), and ``revision_4``, which sets
-``ID_VALUE`` to 0x44465504; ``dfu_revision`` still makes the low byte from eight kit tie cells, each
-with its opposite placed beside it. The testbench is release 1.6's patched copy with one more patch,
+(``shift_checks``, ``window_clock_gates``, ``revision_field``, ``backpressure_flag``,
+``stream_registers``, ``shift_checks_streams``, ``record_arrival``, ``merge_split``), release 1.6's
+two patches as they are (``opacity_floor``, and ``depth_release_assertion``, which adds an
+assertion and no logic), ``revision_4``, which sets ``ID_VALUE`` to 0x44465504, and
+``zero_size``, with which the partition's record order counts a zero frame width or height as 64
+cells, as the top's counters do. ``dfu_revision`` still makes the low byte from eight kit tie
+cells, each with its opposite placed beside it. The two shift patches keep the design's assertions
+off in shift mode and add no gate. They stand in every release's stack from 1.1, whose synthesized
+netlists they leave the same byte for byte. The testbench is release 1.6's patched copy with one more patch,
 ``revision_4_tb``, which changes only the ``ID`` that it expects; every test, case and check of
 release 1.6's bench stays, and the cases are release 1.6's. The locked testbench keeps passing on
 the locked RTL.
@@ -2026,6 +2030,10 @@ Release 1.5's flow in ``build/b17``, with these changes:
   obstructions, outline) before the top's layout reads it, and the budget check on flat timing
   judges its ports (its timing views' tables have other sizes than release 1.5's, so they are not
   compared arc by arc);
+* the top's layout made against the partition built without ``zero_size`` in ``build/b17/base``,
+  whose abstract must equal the release's partition byte for byte, since the patch changes logic
+  inside the partition alone; the top's GDS, sign-off run, flat timing and port budgets take the
+  release's partition;
 * equivalence of each final netlist with this release's RTL. The RTL holds release 1.6's floor
   patch, so equivalence proves the synthesized floor equal to that patch, and through release
   1.6's own proof equal to release 1.6's metal; the floor's behaviour rests on the testbench's

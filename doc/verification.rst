@@ -215,8 +215,10 @@ not notice any of these resets.
 Not covered
 -----------
 
-* Scan. ``scan_en`` and ``scan_in`` are tied to 0, and ``scan_out`` is not checked.
-* Reserved frame sizes, and frames below 64 pixels in either direction.
+* Scan. ``scan_en`` and ``scan_in`` are tied to 0, and ``scan_out`` is not checked. The modes bench
+  raises ``scan_en`` (Shift mode and zero frame sizes below).
+* Reserved frame sizes other than a zero width or height, and frames below 64 pixels in either
+  direction.
 * A ``COMMIT`` in the same cycle as a splat start of frame, and a ``STATUS`` clear in the same cycle
   as a new flag. The bench cannot place a register write on a given ``clk`` cycle.
 * A start of frame held by a full frame queue. Cases basic and pressure, started with the depth
@@ -554,3 +556,36 @@ Not covered: the bench checks records through the pixels they make, since sign-o
 that reaches inside the design; 21 emptied records of the locked cases change no pixel alone (all
 in slice 7). The locked scoreboard prints only its first eight mismatches, so the confinement check
 compares those of each failing run. The floor's flop is off the scan chains (design review, F7).
+
+Shift mode and zero frame sizes
+-------------------------------
+
+A second bench, ``dfu_modes_tb`` in tests/modes, drives ``dfu_top`` at its ports with stimulus of
+its own and judges the streams and the output, not the pixels. Every wait has a bound, and a port
+that holds off a beat for more than 40,000 ``clk`` cycles fails the run.
+
+============  ==============================================================================
+Run           What it checks
+============  ==============================================================================
+zero_width    ``FRAME`` 0 x 2 with both streams at full rate for eight splat frames of 8,192
+              beats: at least four whole depth frames are taken and four output frames leave
+zero_height   ``FRAME`` 64 x 0, four frames of 262,144 beats: at least three of each
+shift         a 65 x 239 frame with radius 1 and taps 4, 2 on every slice and its depth frame,
+              recorded; the same frame again with ``scan_en`` raised at line 9 for 300 cycles
+              at 10 ns with random ``scan_in``; both resets; the frames again, which must
+              match the recorded output beat for beat
+============  ==============================================================================
+
+A run passes only when the bench prints its pass line and the simulator exits 0, so an assertion
+of the design that fires fails the run. All three runs pass on release 1.7's RTL (``make
+b17-modes``), and the shift run passes on the RTL of every release from 1.1 (``make
+eco-shift-mode``, ``b13-shift-mode`` to ``b16-shift-mode``). Release 1.7's RTL without the zero
+size patch fails both size runs, ``zero_width`` on ``s_depth_tready`` held low and
+``zero_height`` on ``a_frame_count``, and without the shift patches fails the shift run on
+``a_hit_live`` (``make b17-modes-fails``).
+
+Not covered: the RTL has no scan chains, so raising ``scan_en`` opens the clock gates but leaves
+every register holding functional values, and the block keeps taking beats. The shift run shows that
+the assertions stay quiet and the block runs correctly after the resets, not that it recovers from
+arbitrary register contents, which the four-state reset check covers from power-up. A zero width
+run of eight frames does not fill the frame queue.
