@@ -245,6 +245,14 @@ b17-part-equiv: b17-rtl
 	+@$(call b17_make,$(B17)/part/route/route.def part-synth)
 	$(call equivalence,dfu_part,$(B17)/part/equivalence,$(B17)/part/synth/files.f,$(B17)/part/route/route.v,$(B17)/part/synth/stages,$(EQUIVALENCE_THREADS))
 
+# CI's early run of the top: its placement reads the partition under its
+# layout, without the comparison with release 1.5's abstract, whose RTL copy
+# another lane of CI uses.
+.PHONY: b17-ci-top-early
+b17-ci-top-early: b17-rtl
+	+@$(MAKE) --no-print-directory b17-base-views
+	+@$(call b17_make,top-early)
+
 # The placed netlist, the last that CI's flow writes, against the release's RTL.
 .PHONY: b17-placed-equiv
 b17-placed-equiv: b17-rtl

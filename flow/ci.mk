@@ -19,6 +19,16 @@ ci:
 	  'b16-floor=$(MAKE) --no-print-directory b16-cases-check b16-floor-confined b16-floor-confined-fails b16-floor-mutants b16-depth-assertion-fails' \
 	  'b15-shift-mode=$(MAKE) --no-print-directory b15-shift-mode' \
 	  'b16-shift-mode=$(MAKE) --no-print-directory b16-shift-mode' \
+	  --lane b17 \
+	  'b17-part-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_part_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev4' \
+	  'b17-top-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_top_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev4' \
+	  'b17-part-place=$(MAKE) --no-print-directory b17-part-place' \
+	  'b17-placed-equiv=$(MAKE) --no-print-directory b17-placed-equiv' \
+	  'b17-check-floorplan=$(MAKE) --no-print-directory b17-check-floorplan' \
+	  'b17-part-early=$(MAKE) --no-print-directory b17-part-early' \
+	  'b17-top-early=$(MAKE) --no-print-directory b17-ci-top-early' \
+	  'b17-check-top=$(MAKE) --no-print-directory b17-check-top' \
+	  'b17-modes=$(MAKE) --no-print-directory b17-modes' \
 	  --lane b13 \
 	  'b13-part-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_part_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_base' \
 	  'b13-top-function=$(MAKE) --no-print-directory b13-rtl && signoff run signoff/dfu_top_1200_base.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_base' \
@@ -37,14 +47,4 @@ ci:
 	  'g1200-lock=signoff run signoff/dfu_part_1200.toml --only lock --out $(BUILD)/signoff/ci_part_1200 && signoff run signoff/dfu_top_1200.toml --only lock --out $(BUILD)/signoff/ci_top_1200' \
 	  'b14-top-function=$(MAKE) --no-print-directory b14-rtl && signoff run signoff/dfu_top_1200_rev2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_rev2' \
 	  'b14-shift-mode=$(MAKE) --no-print-directory b14-shift-mode' \
-	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails' \
-	  --lane b17 \
-	  'b17-part-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_part_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_1333_rev4' \
-	  'b17-top-function=$(MAKE) --no-print-directory b17-rtl && signoff run signoff/dfu_top_1333_rev4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1333_rev4' \
-	  'b17-part-place=$(MAKE) --no-print-directory b17-part-place' \
-	  'b17-placed-equiv=$(MAKE) --no-print-directory b17-placed-equiv' \
-	  'b17-check-floorplan=$(MAKE) --no-print-directory b17-check-floorplan' \
-	  'b17-part-early=$(MAKE) --no-print-directory b17-part-early' \
-	  'b17-top-early=$(MAKE) --no-print-directory b17-top-early' \
-	  'b17-check-top=$(MAKE) --no-print-directory b17-check-top' \
-	  'b17-modes=$(MAKE) --no-print-directory b17-modes'
+	  'reset-check=$(MAKE) --no-print-directory reset-check reset-check-fails'
