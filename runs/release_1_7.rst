@@ -7,7 +7,80 @@ spare flops, both levels' spares whole, and the top's spare reach and stream inp
 at their cause. The plan is the specification's section "Release 1.7: full-mask revision"; its
 review is in the design review, "Release 1.7". The figures come from the working build of the flow
 of commit dc831b4 and its sign-off runs part-1333-rev4-1 and top-1333-rev4-2 (on layout top-rev4-12), and the flat
-run flat-1333-rev4-1, unless a line says otherwise.
+run flat-1333-rev4-1, unless a line says otherwise. The release as built now, with the zero size
+mend in its partition, is the next section's (part-1333-rev4-2, top-1333-rev4-3,
+flat-1333-rev4-2); the sections after it record the first build.
+
+Zero frame sizes and shift mode
+-------------------------------
+
+Two faults of the RTL, both in every release from 1.0. A frame width or height of 0 stopped both
+streams until a main reset: the partition's record order took ``ceil(0 / 64) = 0`` and raised it
+to one cell, while the top's splat counters, compositor and depth unit count 0 as 4096 pixels
+(64 cells), so the compositor waited for columns that never came. And ``scan_en``, the test enable
+of the read-modify-write pipeline's clock gates, let ``contribution_cell`` and ``merge_cell`` load
+on edges on which their valid bits say they hold, so ``a_hit_live`` fired in shift mode.
+
+* ``eco/zero_size.patch`` (release 1.7 only): the partition counts a zero width or height as 64
+  cells, as the top does.
+* ``eco/shift_checks.patch`` and ``eco/shift_checks_streams.patch`` (every release from 1.1): the
+  design's assertions stay off while ``scan_en`` is high and until the next main reset of the
+  minimum length. Synthesis of releases 1.1, 1.3 and 1.5 (both levels, the top with the partition
+  boxed), of release 1.6's partition and of release 1.7's top gave the same netlists byte for byte
+  with and without them, so no earlier layout changes.
+* ``tests/modes/dfu_modes_tb.sv``: ``zero_width``, ``zero_height`` and ``shift`` (verification
+  plan). Release 1.7's RTL without the zero size patch fails ``zero_width`` on ``s_depth_tready``
+  held low for 40,001 cycles after 0 beats and ``zero_height`` on ``a_frame_count`` ("7 completed
+  frames waiting for the blur"); without the shift patches, ``shift`` fails on ``a_hit_live``
+  ("slice 3: contribution to cell 000 matched cell 000 (live 1)").
+
+The first layout with the mend was a new run of both levels (top-rev4-13). The partition came out
+with +21.0 ps setup and +9.2 ps hold in the flow, but the top, whose flow reads the partition's
+timing views, ended at -37.9 ps setup and -4.7 ps hold with 130.9 ps of skew at SS (72.2 ps in
+top-rev4-12); the top's flow moves far on small changes of its inputs. Since the patch changes
+logic inside the partition alone and leaves its abstract as it was, the top keeps release 1.7's
+layout instead: it is built against the partition without the patch in ``build/b17/base``, which
+gives release 1.7's partition DEF again (c09b1326) and so the top's (b6a725c9), and the top's GDS,
+sign-off run, flat timing and port budgets take the mended partition, whose abstract must equal
+the base's byte for byte.
+
+==================  ===========================================================================
+Run                 Result
+==================  ===========================================================================
+part-1333-rev4-2    the mended partition from synthesis: SIGNOFF PASS, 29 passed; setup +32.7 ps,
+                    hold +9.1 ps; 15.05 mW; IR 0.35%; SLVT 14.3%; DEF 09f900dc
+top-1333-rev4-3     release 1.7's top layout (b6a725c9) with the mended partition: SIGNOFF OPEN,
+                    28 passed, open on the two 'tool:' rows only (146 and 16,456 box overlaps);
+                    setup +8.0 ps, hold +2.8 ps; 116.94 mW; IR 1.08%; SLVT 22.1%
+flat-1333-rev4-2    setup +1.6 ps, hold +2.8 ps in both modes at SS, TT and FF; port budgets least
+                    margin 14.3 ps (release 1.6: 7); skew 94.0 ps at SS
+==================  ===========================================================================
+
+From the reports of that run::
+
+    SIGNOFF PASS dfu_part_1333_rev4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dfu_top_1333_rev4 (not signed off): 28 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults
+    PASS flat timing: worst setup 1.6 ps, worst hold 2.8 ps over 6 modes and corners (both levels signed off, extracted parasitics, propagated clocks)
+    PASS port budgets: every port of 4 copies within its budget in 2 modes at 3 corners, least margin 14.3 ps
+    b17_without_zero_size zero_width: caught
+    b17_without_zero_size zero_height: caught
+    b17_without_shift_checks shift: caught
+
+All from a clean clone of commit b2704aa, ``make signoff-1.7``: 31 passed, 3 failed, the three
+open items below (the revision field's opposite ties 3.1 to 9.1 um from their ties, the stream
+margins, the utilization at 35.2%). The stream inputs at flat setup: splat data +23.7 ps, depth
+data +44.9 ps (closed), splat ready +1.6 ps and depth ready +5.5 ps (15 asked); top-alone hold at
+FF: splat data +5.2 ps (10 asked). The hand-off's change note in that run predates the lines on
+the zero size count and the shift-mode assertions that ``scripts/release_note.py`` writes now.
+
+A clean clone of commit 93df370, before the mend, rebuilt release 1.7's DEFs with their recorded
+checksums (partition c09b1326, top b6a725c9), flat +0.6 ps and +2.8 ps; its sign-off runs failed
+only on the lock, whose reference model README had changed since, and on the 'tool:' rows.
+
+The bounds at the ports in the interface specification (``STATUS`` bits 0 to 5, ``reg_ack``, the
+output latency, ``s_splat_tready`` after a main reset) were measured on release 1.7's RTL with a
+bench that is not kept, over 2,400 status trials, about 17,000 register accesses, 1.3 million
+output beats and 1,259 main resets, and read off the RTL as pipeline and synchronizer depths.
 
 What changed and why
 --------------------

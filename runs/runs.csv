@@ -112,3 +112,7 @@ top-rev4-6,final (flow),-234.8,-,8.6,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
 top-rev4-12,final (flow),0.0,-,3.8,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
 top-1333-rev4-2,sign-off,0.0,0.0,2.8,0,0,4164,26616,-,239.76 x 239.76,release_1_7.rst
 flat-1333-rev4-1,flat timing,0.0,0.0,2.8,-,-,-,-,-,-,release_1_7.rst
+top-rev4-13,final (flow),-37.9,-184.2,-4.7,-,-,-,-,-,239.76 x 239.76,release_1_7.rst
+part-1333-rev4-2,sign-off,0.0,0.0,9.1,0,0,1410,10387,35.2,114.048 x 114.48,release_1_7.rst
+top-1333-rev4-3,sign-off,0.0,0.0,2.8,0,0,4164,26616,-,239.76 x 239.76,release_1_7.rst
+flat-1333-rev4-2,flat timing,0.0,0.0,2.8,-,-,-,-,-,-,release_1_7.rst

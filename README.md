@@ -28,43 +28,56 @@ is release 1.5 with the opacity floor and the next revision, changed in metal on
 levels, built by `make signoff-1.6`. Release 1.7 is release 1.6's function built from synthesis
 at both levels as the grade's next full-mask revision, built by `make signoff-1.7`.
 
+Release 1.7 is the release for tape-out. Releases 1.1 to 1.6 stop both streams on a `FRAME` width
+or height of 0 until a main reset (their partitions count one cell where the top counts 64); only
+release 1.7 carries the mend, with which a zero counts as 4096. In every release from 1.1 the
+design's assertions stay off in shift mode until the next main reset; that change adds no gate,
+and those releases' netlists and layouts are as released. Release 1.0 is not offered: its RTL is
+the locked source that the releases patch.
+
 ### Release 1.7: full-mask revision
 
 Release 1.7 runs release 1.6's function with `ID` 0x44465504, both levels built from synthesis at
 750 ps in `build/b17` (specification, Release 1.7; record runs/release_1_7.rst): release 1.5's
-patches, release 1.6's floor patch as it is and an `ID` patch on a copy of the locked RTL, and
-release 1.6's testbench with the `ID` it expects. The floor is synthesized logic, every flop is on
-a scan chain but the spare flops (1,372 in the partition's four chains, 10,138 on the top's `clk`
-chains and 75 on `reg_clk`), the spares of both levels are whole and unused, and the partition's
-abstract is release 1.5's byte for byte. At the top the stream port registers are clocked from a
-branch of their own 28 ps ahead of the mean, listed to sign-off as clocked apart for pin timing,
-the ready registers from a later leaf of the tree, the spare centres are refined for reach, and
-the top is synthesized with a 5% derate in its layout estimate.
+patches, release 1.6's floor patch as it is, an `ID` patch and the zero size patch on a copy of
+the locked RTL, and release 1.6's testbench with the `ID` it expects. A zero frame width or height
+counts as 4096, as the specification now says, and the design's assertions stay off in shift mode
+(tests in `tests/modes`, `make b17-modes`, each seen to fail without its patch by `make
+b17-modes-fails`). The floor is synthesized logic, every flop is on a scan chain but the spare
+flops (1,372 in the partition's four chains, 10,138 on the top's `clk` chains and 75 on
+`reg_clk`), the spares of both levels are whole and unused, and the partition's abstract is release
+1.5's byte for byte. The zero size patch changes logic inside the partition alone, so the top keeps
+the layout made against the partition without it (built in `build/b17/base`, whose abstract is
+the same byte for byte), and the top's GDS, sign-off, flat timing and port budgets take the mended
+partition. At the top the stream port registers are clocked from a branch of their own 28 ps
+ahead of the mean, listed to sign-off as clocked apart for pin timing, the ready registers from a
+later leaf of the tree, the spare centres are refined for reach, and the top is synthesized with a
+5% derate in its layout estimate.
 
-The partition signs off with **SIGNOFF PASS** (28 checks, +19.4 ps setup, +9.3 ps hold); the top
-ends SIGNOFF OPEN on the two 'tool:' rows only (27 passed, +8.0 ps, +2.8 ps). Flat timing passes
-with +0.6 ps of setup and +2.8 ps of hold in both modes at SS, TT and FF; every port of the four
-copies is within the grade's budget set by at least 16.5 ps (release 1.6: 7.0); skew 72.2 ps; SLVT
-14.6% and 22.1%; IR 0.66% and 1.08%; power 15.05 and 116.96 mW. Closed by the release: the scan
-chains, the spares whole, the top's spare reach (25.0 um, release 1.5: 45.961), and the stream
-data inputs' flat setup (+22.7 ps splat, +43.9 ps depth, release 1.5: +7.3 and +25.0). The
-figures come from part-1333-rev4-1, top-1333-rev4-2 and flat-1333-rev4-1, the layouts of commit
-dc831b4's flow in the working build.
+The partition signs off with **SIGNOFF PASS** (29 checks, +32.7 ps setup, +9.1 ps hold); the top
+ends SIGNOFF OPEN on the two 'tool:' rows only (28 passed, +8.0 ps, +2.8 ps). Flat timing passes
+with +1.6 ps of setup and +2.8 ps of hold in both modes at SS, TT and FF; every port of the four
+copies is within the grade's budget set by at least 14.3 ps (release 1.6: 7.0); skew 94.0 ps at
+SS; SLVT 14.3% and 22.1%; IR 0.35% and 1.08%; power 15.05 and 116.94 mW. Closed by the release:
+the scan chains, the spares whole, the top's spare reach (25.0 um, release 1.5: 45.961), and the
+stream data inputs' flat setup (+23.7 ps splat, +44.9 ps depth, release 1.5: +7.3 and +25.0). The
+figures come from part-1333-rev4-2, top-1333-rev4-3 and flat-1333-rev4-2: a clean clone of commit
+b2704aa ran `make signoff-1.7`, 31 passed and 3 failed on the open items below, with partition DEF
+09f900dc, the base partition's c09b1326 and the top's b6a725c9 (the top's layout of release 1.7's
+first build, rebuilt with its recorded checksum). Later commits change only the CI lanes, records,
+documents and the change note's text. CI passed from a clean clone of b2704aa (32
+passed, 0 failed, 48 minutes beside the release run).
 
 Open or weak for release 1.7 (signoff/pending): the two 'tool:' rows; the partition's
-utilization (35.1% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and
+utilization (35.2% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and
 57,485 um2); the splat data inputs' hold at FF (+5.2 ps against 10) and the ready registers' flat
-setup (+0.6 and +4.5 ps against 15), which the data inputs' window and the ready registers'
+setup (+1.6 and +5.5 ps against 15), which the data inputs' window and the ready registers'
 look-ahead paths bound (record); the top's hold (+2.8 ps) and SLVT (22.1%) short of the plan's
 room; three of the revision field's opposite ties 3.1 to 9.1 um from their ties, against 3 um;
-three surviving top mutants, not analysed again. A clean clone of commit dc831b4 ran `make
-signoff-1.7`: 29 passed, 4 failed (the spare check's revision field, the stream margins, the
-utilization, and a views comparison that refused tables of other sizes and was taken out since),
-with the partition SIGNOFF PASS, the top SIGNOFF OPEN on the 'tool:' rows only, the same DEFs
-(partition c09b1326, top b6a725c9) and figures, and release 1.5's partition DEF with its recorded
-checksum; a clean clone of 3f3ca77 rebuilt release 1.5's and release 1.6's final DEFs with their
-recorded checksums (b2865e15, 1286e45a, 5c129504, 0519516a). CI passed from clean clones of bab2350 and 26b06c1 (25 passed, 0 failed, 28 minutes in lanes;
-55 to 62 minutes one after another in release 1.6); later commits change only documents.
+three surviving top mutants, not analysed again; RTL coverage down to 96.2% and 97.8% of lines,
+since the locked bench never raises `scan_en`; the shift test runs on RTL without scan chains, so
+it scrambles no register. The port bounds in the interface specification were measured with a
+bench that is not kept (record).
 
 ### Release 1.6: opacity floor in metal
 
@@ -230,39 +243,40 @@ The table gives release 1.1, the grade and the base side by side.
 
 | Target | Limit | Release 1.1 | Release 1.0, where it moved | Release 1.2, 1200 MHz grade | Release 1.3, ECO-ready base | Release 1.4, metal change | Release 1.5, 1333 MHz grade | Release 1.6, metal change in the partition | Release 1.7, full-mask revision | Run |
 |---|---|---|---|---| --- | --- | --- | --- | --- |---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-1) | **SIGNOFF PASS** at 750 ps, 29 checks, the changed partition (part-1333-rev3-1) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-rev4-1) | part-eco-2 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass, the die-area goal open | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-1) | **SIGNOFF PASS** at 750 ps, 29 checks, the changed partition (part-1333-rev3-1) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-rev4-1) | **SIGNOFF PASS** at 750 ps, 29 checks (part-1333-rev4-2, the zero size mend) |
 | Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations; not applicable in the clean clone, which has no lock beside it | | pass in CI on both grade configurations | pass in CI on both base configurations | pass in CI on the changed top's configuration; pass in top-rev2-3 | pass in CI on both grade configurations | pass in CI on both changed configurations | pass in CI on both release 1.7 configurations | CI |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the grade's layout (top-1333-9) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the changed layout (top-1333-rev3-1) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-2) | top-eco-2 |
-| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | **15.12 mW** at 750 ps | **15.12 mW** at 750 ps | **15.05 mW** at 750 ps | part-eco-2 |
-| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | **117.4 mW** at 750 ps | **117.4 mW** at 750 ps | **116.96 mW** at 750 ps | top-eco-2 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the grade's layout (top-1333-9) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the changed layout (top-1333-rev3-1) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-2) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-3) |
+| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | **15.12 mW** at 750 ps | **15.12 mW** at 750 ps | **15.05 mW** at 750 ps | **15.05 mW** at 750 ps |
+| Block power, workload at TT | reported | **105.9 mW** | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | **117.4 mW** at 750 ps | **117.4 mW** at 750 ps | **116.96 mW** at 750 ps | **116.94 mW** at 750 ps |
 | ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 285 cells added (16 gates, 8 ties, 261 hold repair), 8 clock buffers removed, 0 moved, 1,178 nets rerouted | | not applicable: built from synthesis | not applicable: built from synthesis; the trial revision flip keeps all 110,499 cells in place and changes one net (`make b13-top-trial-revision`) | against release 1.3's final top: pass; 0 moved, 0 resized, base layers 0 changes, V5 to M9 unchanged, 21 nets rerouted; 2 added and 2 removed as counted (the revision ties going open and connected) | not applicable: built from synthesis | against release 1.5's final DEFs: pass at both levels; partition 0 added, removed, moved or resized, 21 nets rerouted; top 0 moved or resized, 1 net rerouted (the revision ties count 1 added and 1 removed); V0, V4 to V9, M5 to M9 and Pad unchanged | not applicable: built from synthesis | part-eco-2 |
 | Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables | | sign-off's equivalence check passes on the grade's netlists; `make signoff-1200` runs the project's own | sign-off's equivalence check passes on the base's netlists; the project's own run proves the routed partition, spares included, equal to the patched RTL (`make b13-part-equiv`) | sign-off's equivalence check passes against the changed RTL's synthesized netlist (4,586 of 4,586 registers, the flag's spare flop paired) | sign-off's equivalence check passes on both levels; the project's own run proves the routed partition equal to the grade's RTL (`make b15-part-equiv`) | sign-off's equivalence check passes at both levels against the changed RTL's synthesized netlists, the spare flop paired with `floor_zero` | sign-off's equivalence check passes on both levels against the release's RTL; `make b17-part-equiv` proves the routed partition equal to it | part-eco-2, `make eco-part-equiv` |
 | Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | same RTL as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | same gates as release 1.1; `a_frame_release` added and seen to fire on a broken copy | same gates as release 1.1 | `make eco-gate-assertion-fails` |
-| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | at 750 ps: partition +33.7 ps, top +8.8 ps, flat +7.3 ps | at 750 ps: partition +33.4 ps, top +8.8 ps, flat +5.2 ps; new paths at least +65.8 ps | at 750 ps: partition +19.4 ps, top +8.0 ps, flat +0.6 ps | part-eco-2, top-eco-2, flat-12 |
-| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps; new paths at least +25.5 ps | partition +9.3 ps, top +2.8 ps, flat +2.8 ps | part-eco-2, top-eco-2, flat-12 |
-| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | all within the grade's set, least margin 16.9 ps | all within the grade's set, least margin 10.4 ps | all within the grade's set, least margin 10.4 ps | all within the grade's 750 ps set, least margin 7.0 ps | all within the grade's 750 ps set, least margin 7.0 ps; views compared arc by arc, largest change 1.34 ps | the grade's set, every port of the four copies, both modes, three corners, least margin 16.5 ps | flat-12, `make check-port-budgets` |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | at 750 ps: partition +33.7 ps, top +8.8 ps, flat +7.3 ps | at 750 ps: partition +33.4 ps, top +8.8 ps, flat +5.2 ps; new paths at least +65.8 ps | at 750 ps: partition +19.4 ps, top +8.0 ps, flat +0.6 ps | at 750 ps: partition +32.7 ps, top +8.0 ps, flat +1.6 ps |
+| Hold at FF | >= 0 | partition +9.2 ps, top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps; new paths at least +25.5 ps | partition +9.3 ps, top +2.8 ps, flat +2.8 ps | partition +9.1 ps, top +2.8 ps, flat +2.8 ps |
+| Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.6 ps | 2.3 ps | all within the grade's set, least margin 16.9 ps | all within the grade's set, least margin 10.4 ps | all within the grade's set, least margin 10.4 ps | all within the grade's 750 ps set, least margin 7.0 ps | all within the grade's 750 ps set, least margin 7.0 ps; views compared arc by arc, largest change 1.34 ps | the grade's set, every port of the four copies, both modes, three corners, least margin 16.5 ps | the grade's set, every port of the four copies, both modes, three corners, least margin 14.3 ps |
 | Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | 997.9 | 997.9 | 997.9 | 997.9 | 997.9 | 997.9 | bench `+test=workload` |
 | Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | 6 cycles | 6 cycles | 6 cycles | 7 cycles (the stream port register) | 7 cycles | 7 cycles, as release 1.5 | bench, all runs |
 | Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | 1 cycle | 1 cycle | 1 cycle | 1 cycle (split sum) | 1 cycle | 1 cycle, as release 1.5 | bench, all runs |
-| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 72.2 ps at SS, 62.3 at TT, 57.9 at FF | flat-12, `make check-skew` |
+| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 72.2 ps at SS, 62.3 at TT, 57.9 at FF | 94.0 ps at SS, 75.5 at TT, 66.1 at FF (spread of every register) |
 | Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | 13,056 um2 (grade goal at most 13,057: met; the 8,800 goal stays release 1.1's open item) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (release 1.1's outline) | part-eco-2 |
 | Top die area | at most 40,000 um2 | **57,485 um2** (open) | | 57,485 um2 (grade goal at most 57,485: met; the 40,000 goal stays open) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (release 1.1's outline) | top-eco-2 |
-| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | **34.3%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.1%** (open) | part-eco-2, `make check-utilization` |
+| Partition starting utilization | 52% | **34.1%** of the notched core (open) | 33.9% | **34.3%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.1%** (open) | **35.2%** (open) |
 | Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | the same floorplan, `make check-top` passes | the same floorplan, `make check-top` passes | the base's floorplan, unchanged | the base's floorplan, `make b15-check-top` passes | release 1.5's floorplan, unchanged | release 1.1's outline | `make check-top` |
-| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | 11.1% partition, 24.8% top | 11.1% partition, 24.8% top | 14.6% partition, 22.1% top | `make check-slvt` on part-eco-2, top-eco-2 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS (the rise from release 1.2 traced to the strips beside the banks) | 0.35% partition; top 1.06% VDD, 1.24% VSS (the strips beside the banks hold buffers only) | 0.35% partition; top 1.06% VDD, 1.24% VSS | 0.66% partition, 1.08% top | part-eco-2, top-eco-2 |
+| SLVT share | <= 25% per level | 10.2% partition, 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | 11.1% partition, 24.8% top | 11.1% partition, 24.8% top | 14.6% partition, 22.1% top | 14.3% partition, 22.1% top |
+| Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 0.93% VDD, 1.04% VSS, fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS (the rise from release 1.2 traced to the strips beside the banks) | 0.35% partition; top 1.06% VDD, 1.24% VSS (the strips beside the banks hold buffers only) | 0.35% partition; top 1.06% VDD, 1.24% VSS | 0.66% partition, 1.08% top | 0.35% partition, 1.08% top |
 | Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | met at both levels | met at both levels | met; the change on M1 to M5 (9 layers changed as counted), M6 and M7 unchanged | met at both levels | met; the change on M1 to M4 (7 masks as counted), M5 to M7 unchanged | met | part-eco-2, top-eco-2 |
-| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | 8,591 partition (10,602 placed, 160 spares), 23,554 top (26,939 placed, 464 spares) | release 1.5's cells and places; 10 spare gates and a spare flop used in the partition; the reference syntheses 8,443 and 23,425 | 10,212 placed in the partition, 26,616 at the top | part-eco-2, top-eco-2 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | 100% lines, 99.2% (partition) and 99.1% (top) branches, on the RTL with the revision field | 100% lines, 99.1% branches (top), on the changed RTL with the changed bench | 100% lines, 99.2% branches (both levels), on the grade's RTL | 100% lines, 99.2% branches (both levels), on the changed RTL with the changed bench | 100% lines, 99.2% branches at both levels | top-eco-2, part-eco-2 |
+| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,636 partition (synthesis of the patched RTL; 9,229 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | 8,591 partition (10,602 placed, 160 spares), 23,554 top (26,939 placed, 464 spares) | release 1.5's cells and places; 10 spare gates and a spare flop used in the partition; the reference syntheses 8,443 and 23,425 | 10,212 placed in the partition, 26,616 at the top | 10,387 placed in the partition, 26,616 at the top |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (top); 100% and 99.2% (partition), on the patched RTL with its gate assertions; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | 100% lines, 99.2% (partition) and 99.1% (top) branches, on the RTL with the revision field | 100% lines, 99.1% branches (top), on the changed RTL with the changed bench | 100% lines, 99.2% branches (both levels), on the grade's RTL | 100% lines, 99.2% branches (both levels), on the changed RTL with the changed bench | 100% lines, 99.2% branches at both levels | partition 96.2% lines and 96.3% branches, top 97.8% and 97.6% (the shift-mode lines of the assertions' support are not reached by the locked bench) |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | 93.3% and 90% (partition), 96.7% and 85% (top), survivors as release 1.1 | 93.3% and 90% (partition), 96.7% and 85% (top) | 96.7% and 85% (top); the flag's lines drawn at seed 2 and caught | 93.3% and 90% (partition), 90% and 85% (top) | 93.3% and 90% (partition), 90% and 85% (top); 18 of 19 floor mutants caught, the survivor equivalent | partition 93.3% and 90%, top 90% and 85% | top-eco-2, part-eco-2 |
 | Scan shift, every chain | pattern in and out | pass at both levels on the ECO netlists, cut chain caught | | pass at both levels on the grade's netlists, cut chain caught | pass at both levels on the base's netlists, cut chain caught; spare flops off the chains | pass on the changed top's netlist, cut chain caught; the flag flop off the chains | pass at both levels, cut chain caught; the flag flop on the chains | pass at both levels on the changed netlists, cut chain caught; the floor's flop off the chains | pass at both levels; every flop on a chain but the spare flops (`make b17-scan-check`, refuses a flop taken off) | `make signoff` (scan-shift-part, scan-shift-top) |
 | Four-state reset check | no control output unknown | pass on the patched RTL and on the ECO netlists | | pass on the RTL and the grade's netlists | pass on the RTL and the base's netlists | pass on the changed RTL and final netlist | pass on the grade's RTL and netlists | pass on the changed RTL and netlists | pass on RTL and the routed netlists | `make signoff` (reset-check, reset-check-netlist) |
 | Router markers at the notch pins | none drawn where measured | 184 markers, all against the undrawn notch; no metal within their rule's spacing in the GDS | 187 | **0**: pockets in the notch obstruction at each pin; no shape in the notch | **0**; no shape in the notch | the base partition: **0** | **0**; no shape in the notch | the router's own check on the DEF read shows the 184 notch markers of release 1.5's DEF read alike and no other; no metal within their rule's spacing in the GDS (`make b16-project-check-marker-shapes`) | as release 1.5's flow | `make check-marker-shapes`, runs/router_markers.rst |
-| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | both levels, both modes (`make handoff-1.3`), with the spare maps | the top's database, GDS, spare map and change note, the partition's constraint set (`make handoff-1.4`) | both levels, both modes, 0 warnings (`make handoff-1.5`) | the changed partition's views, GDS, LEF, database and constraint set, the changed top's database and GDS, both spare maps and change notes (`make handoff-1.6`) | `make handoff-1.7` | `make handoff` |
-| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | 10 clusters, 160 cells, 1.5% (partition, reach 24.0 um); 29 clusters, 464 cells, 1.7% (top); every spare tied and open; **top reach 46.0 um** (open, 40 asked) (`make b15-check-spares`) | 11 used in c07 and c05 (6 gates left in c07), every unused one tied and open; top reach 46.0 um (open) (`make b16-check-spares`) | 10 and 29 clusters, none used; reach 23.8 um and 25.0 um (closed); revision field FAIL, three opposite ties 3.1 to 9.1 um from their ties (3 um) | `make b13-check-spares` |
+| Hand-off SDC | stands alone | every mode of both levels reads without a warning and times as the project's SDC | | both levels, both modes, 0 warnings (`make handoff-1200`) | both levels, both modes (`make handoff-1.3`), with the spare maps | the top's database, GDS, spare map and change note, the partition's constraint set (`make handoff-1.4`) | both levels, both modes, 0 warnings (`make handoff-1.5`) | the changed partition's views, GDS, LEF, database and constraint set, the changed top's database and GDS, both spare maps and change notes (`make handoff-1.6`) | `make b17-modes`, `make b17-modes-fails`, `make eco-shift-mode`, `make b13-shift-mode` to `make b16-shift-mode` | the shift mode and zero size tests on release 1.7's RTL, with the unmended RTL failing them, and the shift test on every earlier release's RTL |
+| `make handoff-1.7` | `make handoff` |
+| Spare cells | about 1.5 to 2% of the placed cells, beside the logic (specification, Release 1.3) | | | | 10 clusters, 160 cells, 1.6% (partition); 29 clusters, 464 cells, 1.8% (top); reach 25.9 and 28.4 um; every spare tied, open, off the straps, flops on the tree and off the chains | 9 used (2 in c14, 7 in c23), 455 left, every unused one tied and open (`make b14-check-spares`) | 10 clusters, 160 cells, 1.5% (partition, reach 24.0 um); 29 clusters, 464 cells, 1.7% (top); every spare tied and open; **top reach 46.0 um** (open, 40 asked) (`make b15-check-spares`) | 11 used in c07 and c05 (6 gates left in c07), every unused one tied and open; top reach 46.0 um (open) (`make b16-check-spares`) | 10 and 29 clusters, none used; reach 23.8 um and 25.0 um (closed); revision field FAIL, three opposite ties 3.1 to 9.1 um from their ties (3 um) | 10 and 29 clusters, none used; reach 22.0 um and 25.0 um (closed); revision field FAIL, three opposite ties 3.1 to 9.1 um from their ties (3 um) |
 | Revision field | `ID`'s low byte from tie cells a metal change can flip | | | | 8 tie cells, each with its opposite within 0.84 um; `ID` reads 0x44465501 | `ID` reads 0x44465502: bit 0 on its TIELO, bit 1 on its TIEHI, the freed ties open | 8 tie cells; `ID` reads 0x44465502 | `ID` reads 0x44465503: bit 0 on its TIEHI, the freed TIELO open | `ID` 0x44465504 from ties | `make b13-check-spares`, bench |
-| Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | **+7.3 ps** (open: 15 ps asked) | **+5.2 ps** (open: 15 ps asked; the same path, the reference clock pin 2.1 ps later) | data +22.7 ps (splat) and +43.9 ps (depth), closed; ready registers +0.6 and +4.5 ps (open) | flat-base-4 |
+| Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | **+7.3 ps** (open: 15 ps asked) | **+5.2 ps** (open: 15 ps asked; the same path, the reference clock pin 2.1 ps later) | data +22.7 ps (splat) and +43.9 ps (depth), closed; ready registers +0.6 and +4.5 ps (open) | data +23.7 ps (splat) and +44.9 ps (depth), closed; ready registers +1.6 and +5.5 ps (open) |
 | Top hold at the input ports, FF | at least 10 ps (base) | | | +0.9 ps (stream data) | at least +22.2 ps | not measured again (no input path changed) | **+8.5 ps** (open: 10 ps asked; setup +7.7 ps top alone) | not measured again (no input path changed); release 1.5's +8.5 ps stands (open) | +5.2 ps at the splat data (open), +12.2, +13.3 and +22.7 ps elsewhere | `scripts/input_port_margins.tcl` |
 
 Figures of release 1.1 are those of the clean-clone run of 7d1ef8b; release 1.0's are those of
@@ -433,6 +447,7 @@ Verilator, OpenROAD and Python 3.
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | testbench cases generated by the reference model (`tests/gen_cases.py`) |
+| `tests/modes/` | bench for shift mode and zero frame sizes, at the ports of any release's RTL |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement and later stages, by level |
 | `scripts/` | the project's own checks |
