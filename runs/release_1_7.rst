@@ -350,6 +350,25 @@ sets it: its five steps share release 1.5's RTL copy (``b16-floor`` reads it too
 be split without a folder of their own each. A clean clone of 26b06c1 passed 25 of 25 again in 28
 minutes (the b15-b16 lane 1,694 s), with the machine otherwise idle.
 
+With the mend, CI runs release 1.7's layout steps in place of release 1.0's (the partition through
+placement, equivalence of its placed netlist, the floorplan check, both early sign-off runs and the
+top's placement checks), and the modes tests. A clean clone of commit 8b92325 passed 32 of 32 in
+1,399 s, the last of the release's checks running beside it at first:
+
+==========  =======  ================================================================
+Lane        Time     Steps
+==========  =======  ================================================================
+b15-b16     1,399 s  b15 and b16 function checks, b16-floor, both shift tests
+b17         1,227 s  b17 function checks (213 and 369 s), placement, equivalence,
+                     early runs (b17-top-early 517 s: both partitions routed for
+                     their views, the top placed), top checks, modes (59 s)
+eco           708 s  the 1.06 GHz partition's and the ECO's function checks, shift
+b14-light     598 s  model, cases, the 1.06 GHz top, b14 top and shift, lock, reset
+b13           502 s  b13 function checks and shift, b17-modes-fails
+==========  =======  ================================================================
+
+A clean clone of b2704aa passed the same 32 in 48 minutes beside the release's own clean-clone run.
+
 From a clean checkout
 ---------------------
 

@@ -65,8 +65,8 @@ figures come from part-1333-rev4-2, top-1333-rev4-3 and flat-1333-rev4-2: a clea
 b2704aa ran `make signoff-1.7`, 31 passed and 3 failed on the open items below, with partition DEF
 09f900dc, the base partition's c09b1326 and the top's b6a725c9 (the top's layout of release 1.7's
 first build, rebuilt with its recorded checksum). Later commits change only the CI lanes, records,
-documents and the change note's text. CI passed from a clean clone of b2704aa (32
-passed, 0 failed, 48 minutes beside the release run).
+documents and the change note's text. CI passed from clean clones of b2704aa (32
+passed, 0 failed, 48 minutes beside the release run) and 8b92325 (32 passed, 23 minutes).
 
 Open or weak for release 1.7 (signoff/pending): the two 'tool:' rows; the partition's
 utilization (35.2% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and
