@@ -164,9 +164,10 @@ shift    ``scan_en`` = 1                   both clocks at 10 ns, functional port
 The five scan chains run from ``scan_in[4:0]`` to ``scan_out[4:0]``. Chains 0 to 3 are on ``clk``
 and pass through one partition each, chain 4 is on ``reg_clk``. ``scan_en`` must be static in
 functional mode. It needs a setup time of about 1.0 ns at the slow corner, more than the period.
-In simulation the design's assertions stay off while ``scan_en`` is high and until the first main
-reset of the minimum length after it falls, so any value may sit on the functional inputs during a
-shift.
+In simulation the design's functional assertions stay off while ``scan_en`` is high and until the
+first main reset of the minimum length after it falls, so any value may sit on the functional
+inputs during a shift. The window macros' clock gate checks stay on, since their test enables are
+tied low and the gates follow their enables in both modes.
 
 Partition constraints
 ---------------------

@@ -1828,16 +1828,16 @@ Pins, outlines,         release 1.5's, unchanged            unchanged
 abstract, budgets
 ======================  ==================================  ==================================
 
-The RTL is a copy of the locked RTL with, in this order, release 1.5's patches
-(``shift_checks``, ``window_clock_gates``, ``revision_field``, ``backpressure_flag``,
-``stream_registers``, ``shift_checks_streams``, ``record_arrival``, ``merge_split``), release 1.6's
-two patches as they are (``opacity_floor``, and ``depth_release_assertion``, which adds an
-assertion and no logic), ``revision_4``, which sets ``ID_VALUE`` to 0x44465504, and
-``zero_size``, with which the partition's record order counts a zero frame width or height as 64
-cells, as the top's counters do. ``dfu_revision`` still makes the low byte from eight kit tie
-cells, each with its opposite placed beside it. The two shift patches keep the design's assertions
-off in shift mode and add no gate. They stand in every release's stack from 1.1, whose synthesized
-netlists they leave the same byte for byte. The testbench is release 1.6's patched copy with one more patch,
+The RTL is a copy of the locked RTL with, in this order, release 1.5's patches (``shift_checks``,
+``window_clock_gates``, ``revision_field``, ``backpressure_flag``, ``stream_registers``,
+``shift_checks_streams``, ``record_arrival``, ``merge_split``), release 1.6's two patches as they
+are (``opacity_floor``, and ``depth_release_assertion``, which adds an assertion and no logic),
+``revision_4``, which sets ``ID_VALUE`` to 0x44465504, and ``zero_size``, with which the partition's
+record order counts a zero frame width or height as 64 cells, as the top's counters do.
+``dfu_revision`` still makes the low byte from eight kit tie cells, each with its opposite placed
+beside it. The two shift patches keep the design's functional assertions off in shift mode and add
+no gate. They stand in every release's stack from 1.1, whose synthesized netlists they leave the
+same byte for byte. The testbench is release 1.6's patched copy with one more patch,
 ``revision_4_tb``, which changes only the ``ID`` that it expects; every test, case and check of
 release 1.6's bench stays, and the cases are release 1.6's. The locked testbench keeps passing on
 the locked RTL.

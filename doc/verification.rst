@@ -577,7 +577,8 @@ shift         a 65 x 239 frame with radius 1 and taps 4, 2 on every slice and it
 ============  ==============================================================================
 
 A run passes only when the bench prints its pass line and the simulator exits 0, so an assertion
-of the design that fires fails the run. All three runs pass on release 1.7's RTL (``make
+of the design that fires fails the run. The window macros' clock gate checks have no reset and stay
+on in shift mode, where they hold as in functional mode. All three runs pass on release 1.7's RTL (``make
 b17-modes``), and the shift run passes on the RTL of every release from 1.1 (``make
 eco-shift-mode``, ``b13-shift-mode`` to ``b16-shift-mode``). Release 1.7's RTL without the zero
 size patch fails both size runs, ``zero_width`` on ``s_depth_tready`` held low and

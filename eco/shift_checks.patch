@@ -1,5 +1,5 @@
-Shift mode: the design's assertions stop while scan_en is high and start
-again only after the next main reset of the minimum length. scan_en opens
+Shift mode: the design's functional assertions stop while scan_en is high
+and start again only after the next main reset of the minimum length. scan_en opens
 the test enables of the clock gates, so registers load on edges on which
 their valid bits say they hold. Applies first, to the locked RTL, in every
 release; eco/shift_checks_streams.patch does the same for the stream units.

@@ -24,7 +24,7 @@ on edges on which their valid bits say they hold, so ``a_hit_live`` fired in shi
 * ``eco/zero_size.patch`` (release 1.7 only): the partition counts a zero width or height as 64
   cells, as the top does.
 * ``eco/shift_checks.patch`` and ``eco/shift_checks_streams.patch`` (every release from 1.1): the
-  design's assertions stay off while ``scan_en`` is high and until the next main reset of the
+  design's functional assertions stay off while ``scan_en`` is high and until the next main reset of the
   minimum length. Synthesis of releases 1.1, 1.3 and 1.5 (both levels, the top with the partition
   boxed), of release 1.6's partition and of release 1.7's top gave the same netlists byte for byte
   with and without them, so no earlier layout changes.

@@ -58,7 +58,7 @@ def main():
     lines += ["Function",
               "  A zero FRAME width or height counts as 4096. Release 1.6 and earlier stop the",
               "  streams on either until a main reset.",
-              "  The RTL's assertions stay off while scan_en is high and until the next main reset.", ""]
+              "  The RTL's functional assertions stay off while scan_en is high and until the next main reset.", ""]
     lines += ["Scan chains"]
     for level, path in (("dfu_part", args.scan_part), ("dfu_top", args.scan_top)):
         rows, summary = chains(path)

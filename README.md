@@ -28,31 +28,31 @@ is release 1.5 with the opacity floor and the next revision, changed in metal on
 levels, built by `make signoff-1.6`. Release 1.7 is release 1.6's function built from synthesis
 at both levels as the grade's next full-mask revision, built by `make signoff-1.7`.
 
-Release 1.7 is the release for tape-out. Releases 1.1 to 1.6 stop both streams on a `FRAME` width
-or height of 0 until a main reset (their partitions count one cell where the top counts 64); only
+Release 1.7 is the release for tape-out. Releases 1.1 to 1.6 stop both streams on a `FRAME` width or
+height of 0 until a main reset (their partitions count one cell where the top counts 64); only
 release 1.7 carries the mend, with which a zero counts as 4096. In every release from 1.1 the
-design's assertions stay off in shift mode until the next main reset; that change adds no gate,
-and those releases' netlists and layouts are as released. Release 1.0 is not offered: its RTL is
-the locked source that the releases patch.
+design's functional assertions stay off in shift mode until the next main reset; that change adds no
+gate, and those releases' netlists and layouts are as released. Release 1.0 is not offered: its RTL
+is the locked source that the releases patch.
 
 ### Release 1.7: full-mask revision
 
 Release 1.7 runs release 1.6's function with `ID` 0x44465504, both levels built from synthesis at
 750 ps in `build/b17` (specification, Release 1.7; record runs/release_1_7.rst): release 1.5's
-patches, release 1.6's floor patch as it is, an `ID` patch and the zero size patch on a copy of
-the locked RTL, and release 1.6's testbench with the `ID` it expects. A zero frame width or height
-counts as 4096, as the specification now says, and the design's assertions stay off in shift mode
-(tests in `tests/modes`, `make b17-modes`, each seen to fail without its patch by `make
-b17-modes-fails`). The floor is synthesized logic, every flop is on a scan chain but the spare
-flops (1,372 in the partition's four chains, 10,138 on the top's `clk` chains and 75 on
-`reg_clk`), the spares of both levels are whole and unused, and the partition's abstract is release
-1.5's byte for byte. The zero size patch changes logic inside the partition alone, so the top keeps
-the layout made against the partition without it (built in `build/b17/base`, whose abstract is
-the same byte for byte), and the top's GDS, sign-off, flat timing and port budgets take the mended
-partition. At the top the stream port registers are clocked from a branch of their own 28 ps
-ahead of the mean, listed to sign-off as clocked apart for pin timing, the ready registers from a
-later leaf of the tree, the spare centres are refined for reach, and the top is synthesized with a
-5% derate in its layout estimate.
+patches, release 1.6's floor patch as it is, an `ID` patch and the zero size patch on a copy of the
+locked RTL, and release 1.6's testbench with the `ID` it expects. A zero frame width or height
+counts as 4096, as the specification now says, and the design's functional assertions stay off in
+shift mode (tests in `tests/modes`, `make b17-modes`, each seen to fail without its patch by `make
+b17-modes-fails`). The floor is synthesized logic, every flop is on a scan chain but the spare flops
+(1,372 in the partition's four chains, 10,138 on the top's `clk` chains and 75 on `reg_clk`), the
+spares of both levels are whole and unused, and the partition's abstract is release 1.5's byte for
+byte. The zero size patch changes logic inside the partition alone, so the top keeps the layout made
+against the partition without it (built in `build/b17/base`, whose abstract is the same byte for
+byte), and the top's GDS, sign-off, flat timing and port budgets take the mended partition. At the
+top the stream port registers are clocked from a branch of their own 28 ps ahead of the mean, listed
+to sign-off as clocked apart for pin timing, the ready registers from a later leaf of the tree, the
+spare centres are refined for reach, and the top is synthesized with a 5% derate in its layout
+estimate.
 
 The partition signs off with **SIGNOFF PASS** (29 checks, +32.7 ps setup, +9.1 ps hold); the top
 ends SIGNOFF OPEN on the two 'tool:' rows only (28 passed, +8.0 ps, +2.8 ps). Flat timing passes
