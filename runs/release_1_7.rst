@@ -70,7 +70,10 @@ All from a clean clone of commit b2704aa, ``make signoff-1.7``: 31 passed, 3 fai
 open items below (the revision field's opposite ties 3.1 to 9.1 um from their ties, the stream
 margins, the utilization at 35.2%). The stream inputs at flat setup: splat data +23.7 ps, depth
 data +44.9 ps (closed), splat ready +1.6 ps and depth ready +5.5 ps (15 asked); top-alone hold at
-FF: splat data +5.2 ps (10 asked). The hand-off's change note in that run predates the lines on
+FF: splat data +5.2 ps (10 asked). Skew across the main domain grew to 94.0 ps at SS (75.5 at TT,
+66.1 at FF; limit 100): the latest register is now a window clear register in ``u_part_ne``
+(``g_slice[1].u_window.clear_word[3]``) at 424.9 ps, 21.8 ps later than the latest in
+top-1333-rev4-2, and the earliest stays the depth port register at 330.9 ps. The hand-off's change note in that run predates the lines on
 the zero size count and the shift-mode assertions that ``scripts/release_note.py`` writes now.
 
 A clean clone of commit 93df370, before the mend, rebuilt release 1.7's DEFs with their recorded

@@ -57,27 +57,28 @@ estimate.
 The partition signs off with **SIGNOFF PASS** (29 checks, +32.7 ps setup, +9.1 ps hold); the top
 ends SIGNOFF OPEN on the two 'tool:' rows only (28 passed, +8.0 ps, +2.8 ps). Flat timing passes
 with +1.6 ps of setup and +2.8 ps of hold in both modes at SS, TT and FF; every port of the four
-copies is within the grade's budget set by at least 14.3 ps (release 1.6: 7.0); skew 94.0 ps at
-SS; SLVT 14.3% and 22.1%; IR 0.35% and 1.08%; power 15.05 and 116.94 mW. Closed by the release:
-the scan chains, the spares whole, the top's spare reach (25.0 um, release 1.5: 45.961), and the
-stream data inputs' flat setup (+23.7 ps splat, +44.9 ps depth, release 1.5: +7.3 and +25.0). The
-figures come from part-1333-rev4-2, top-1333-rev4-3 and flat-1333-rev4-2: a clean clone of commit
-b2704aa ran `make signoff-1.7`, 31 passed and 3 failed on the open items below, with partition DEF
-09f900dc, the base partition's c09b1326 and the top's b6a725c9 (the top's layout of release 1.7's
-first build, rebuilt with its recorded checksum). Later commits change only the CI lanes, records,
-documents and the change note's text. CI passed from clean clones of b2704aa (32
-passed, 0 failed, 48 minutes beside the release run) and 8b92325 (32 passed, 23 minutes).
+copies is within the grade's budget set by at least 14.3 ps (release 1.6: 7.0); skew 94.0 ps at SS;
+SLVT 14.3% and 22.1%; IR 0.35% and 1.08%; power 15.05 and 116.94 mW. Closed by the release: the scan
+chains, the spares whole, the top's spare reach (25.0 um, release 1.5: 45.961), and the stream data
+inputs' flat setup (+23.7 ps splat, +44.9 ps depth, release 1.5: +7.3 and +25.0). The figures come
+from part-1333-rev4-2, top-1333-rev4-3 and flat-1333-rev4-2: a clean clone of commit b2704aa ran
+`make signoff-1.7`, 31 passed and 3 failed on the open items below, with partition DEF 09f900dc, the
+base partition's c09b1326 and the top's b6a725c9 (the top's layout of release 1.7's first build,
+rebuilt with its recorded checksum). Later commits change only the CI lanes, records, documents and
+the change note's and a patch header's text. CI passed from clean clones of b2704aa (32 passed, 0
+failed, 48 minutes beside the release run) and 8b92325 (32 passed, 23 minutes).
 
-Open or weak for release 1.7 (signoff/pending): the two 'tool:' rows; the partition's
-utilization (35.2% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and
-57,485 um2); the splat data inputs' hold at FF (+5.2 ps against 10) and the ready registers' flat
-setup (+1.6 and +5.5 ps against 15), which the data inputs' window and the ready registers'
-look-ahead paths bound (record); the top's hold (+2.8 ps) and SLVT (22.1%) short of the plan's
-room; three of the revision field's opposite ties 3.1 to 9.1 um from their ties, against 3 um;
-three surviving top mutants, not analysed again; RTL coverage down to 96.2% and 97.8% of lines,
-since the locked bench never raises `scan_en`; the shift test runs on RTL without scan chains, so
-it scrambles no register. The port bounds in the interface specification were measured with a
-bench that is not kept (record).
+Open or weak for release 1.7 (signoff/pending): the two 'tool:' rows; the partition's utilization
+(35.2% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and 57,485 um2);
+the splat data inputs' hold at FF (+5.2 ps against 10) and the ready registers' flat setup (+1.6 and
++5.5 ps against 15), which the data inputs' window and the ready registers' look-ahead paths bound
+(record); the top's hold (+2.8 ps) and SLVT (22.1%) short of the plan's room; three of the revision
+field's opposite ties 3.1 to 9.1 um from their ties, against 3 um; three surviving top mutants, not
+analysed again; skew 94.0 ps at SS against the 100 ps limit (72.2 before the mend), since the mended
+partition's tree clocks its latest register, a window clear register, 22 ps later; RTL coverage down
+to 96.2% and 97.8% of lines, since the locked bench never raises `scan_en`; the shift test runs on
+RTL without scan chains, so it scrambles no register. The port bounds in the interface specification
+were measured with a bench that is not kept (record).
 
 ### Release 1.6: opacity floor in metal
 
