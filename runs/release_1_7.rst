@@ -370,7 +370,10 @@ b14-light     598 s  model, cases, the 1.06 GHz top, b14 top and shift, lock, re
 b13           502 s  b13 function checks and shift, b17-modes-fails
 ==========  =======  ================================================================
 
-A clean clone of b2704aa passed the same 32 in 48 minutes beside the release's own clean-clone run.
+A clean clone of b2704aa passed the same 32 in 48 minutes beside the release's own clean-clone run,
+and one of 0b05be4 in 1,742 s on an idle machine (b15-b16 1,742 s, b17 1,511 s with b17-top-early
+628 s, eco 840 s, b14-light 755 s, b13 606 s), against 28 minutes before the change; the b15-b16
+lane sets the time as it did.
 
 From a clean checkout
 ---------------------

@@ -66,7 +66,8 @@ from part-1333-rev4-2, top-1333-rev4-3 and flat-1333-rev4-2: a clean clone of co
 base partition's c09b1326 and the top's b6a725c9 (the top's layout of release 1.7's first build,
 rebuilt with its recorded checksum). Later commits change only the CI lanes, records, documents and
 the change note's and a patch header's text. CI passed from clean clones of b2704aa (32 passed, 0
-failed, 48 minutes beside the release run) and 8b92325 (32 passed, 23 minutes).
+failed, 48 minutes beside the release run) 8b92325 (32 passed, 23 minutes) and 0b05be4 (32 passed,
+29 minutes on an idle machine, the b15-b16 lane setting the time as before).
 
 Open or weak for release 1.7 (signoff/pending): the two 'tool:' rows; the partition's utilization
 (35.2% against 52%) and both die-area goals, set by release 1.1's outline (13,056 and 57,485 um2);
@@ -391,7 +392,7 @@ Verilator, OpenROAD and Python 3.
 
 | Target | What it does |
 |---|---|
-| `make ci` | everything CI runs, in up to four lanes side by side (about 23 minutes), with each step's verdict and time and a pass and fail count at the end |
+| `make ci` | everything CI runs, in up to four lanes side by side (23 to 29 minutes), with each step's verdict and time and a pass and fail count at the end |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make part-place`, `make top-place` | each level through global placement |
 | `make check-floorplan`, `make check-top` | the project's own floorplan, overlap and channel checks |
