@@ -1,6 +1,7 @@
-Release 1.7: a zero frame width or height counts as 4096 pixels (64 cells)
+Releases 1.1 and 1.7: a zero frame width or height counts as 4096 pixels (64 cells)
 in the partition's record order, as the top's splat counters, compositor
-and depth unit count it. Applies after eco/revision_4.patch.
+and depth unit count it. Applies after eco/window_clock_gates.patch (release
+1.1) or eco/revision_4.patch (release 1.7).
 diff -ruN a/rtl/part/dfu_part_schedule.sv b/rtl/part/dfu_part_schedule.sv
 --- a/rtl/part/dfu_part_schedule.sv
 +++ b/rtl/part/dfu_part_schedule.sv

@@ -39,7 +39,8 @@ ci:
 	  'eco-part-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part_eco' \
 	  'eco-gate-assertion=$(MAKE) --no-print-directory eco-gate-assertion-fails' \
 	  'eco-top-function=$(MAKE) --no-print-directory eco-rtl && signoff run signoff/dfu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_eco' \
-	  'eco-shift-mode=$(MAKE) --no-print-directory eco-shift-mode' \
+	  'eco-modes=$(MAKE) --no-print-directory eco-modes' \
+	  'eco-modes-fails=$(MAKE) --no-print-directory eco-modes-fails' \
 	  --lane b14-light \
 	  'model=$(MAKE) --no-print-directory model-test' \
 	  'cases=$(MAKE) --no-print-directory check-cases' \

@@ -1,8 +1,16 @@
 ECO := $(BUILD)/eco
-ECO_PATCHES ?= eco/shift_checks.patch eco/window_clock_gates.patch
+# Release 1.1's RTL: the shift-mode checks, the clock gates and the zero
+# frame size mend. Release 1.2 takes the first two alone (flow/g1200.mk).
+ECO_UNMENDED_PATCHES := eco/shift_checks.patch eco/window_clock_gates.patch
+ECO_PATCHES ?= $(ECO_UNMENDED_PATCHES) eco/zero_size.patch
 ECO_RTL := $(ECO)/rtl
 ECO_PART := $(ECO)/part
 ECO_LAYOUT := $(ECO_PART)/layout
+# The final partition: the zero frame size mend on the clock gate ECO
+ECO_FINAL := $(ECO_PART)/zero
+ECO_FINAL_DEF := $(ECO_FINAL)/zero.def
+ECO_FINAL_ODB := $(ECO_FINAL)/zero.odb
+ECO_FINAL_V := $(ECO_FINAL)/zero.v
 ECO_TOP := $(ECO)/top
 ECO_PART_GDS := $(ECO_PART)/dfu_part.gds
 ECO_PART_LEF := $(ECO_PART)/dfu_part.lef
@@ -71,20 +79,40 @@ $(ECO_LAYOUT)/eco.def: $(ECO_LAYOUT)/inputs.sha
 
 $(ECO_LAYOUT)/eco.v $(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.def
 
+# The zero frame size mend goes into the clock gate ECO's routed database in
+# the same way: a few gates between the settings registers and the record
+# order, every other cell held (flow/part/eco_zero_settings.tcl).
+.PHONY: eco-part-zero
+eco-part-zero: $(ECO_FINAL_DEF)
+
+$(ECO_FINAL)/inputs.sha: $(ECO_LAYOUT)/eco.def FORCE
+	$(call write_stamp,$(ECO_LAYOUT)/eco.def $(ECO_LAYOUT)/eco.odb $(PART_FLOW_SDC) flow/part/settings.tcl \
+	  flow/part/corners.tcl flow/part/eco_zero_settings.tcl flow/part/eco_zero.tcl tools/tools.mk $(PART_PNR_HOOK_FILES),'$(PLACE_DONT_USE)')
+
+$(ECO_FINAL_DEF): $(ECO_FINAL)/inputs.sha
+	@echo "zero frame size ECO of dfu_part"
+	@$(PART_PNR_ENV) PART_OUT=$(@D) PART_ROUTED_DB=$(ECO_LAYOUT)/eco.odb PART_SDC=$(PART_FLOW_SDC) \
+	  PLACE_DONT_USE='$(PLACE_DONT_USE)' \
+	  $(PNR_RUN) flow/part/eco_zero.tcl > $(@D)/zero.log 2>&1 || { tail -30 $(@D)/zero.log; exit 1; }
+	@grep -aE '^(added|corner|worst|tns|wns)' $(@D)/zero.log
+	@test -f $(@D)/final_drc.rpt && { grep -c 'violation type' $(@D)/final_drc.rpt || true; } | xargs echo "router markers:"
+
+$(ECO_FINAL_V) $(ECO_FINAL_ODB): $(ECO_FINAL_DEF)
+
 # GDS
 eco-part-gds: $(ECO_PART_GDS)
 
-$(ECO_PART)/gds.sha: $(ECO_LAYOUT)/eco.def FORCE
-	$(call write_stamp,$(ECO_LAYOUT)/eco.def $(KLAYOUT_TECH) $(CELL_GDS))
+$(ECO_PART)/gds.sha: $(ECO_FINAL_DEF) FORCE
+	$(call write_stamp,$(ECO_FINAL_DEF) $(KLAYOUT_TECH) $(CELL_GDS))
 
 $(ECO_PART_GDS): $(ECO_PART)/gds.sha
 	@echo "GDS of the ECO's dfu_part"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	  --output $(ECO_LAYOUT)/klayout.lyt --reference-dir $(ECO_LAYOUT) \
+	  --output $(ECO_FINAL)/klayout.lyt --reference-dir $(ECO_FINAL) \
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(LEF_DIR)/$(WINDOW_MACRO).lef
 	@GDS_ALLOW_EMPTY='$(WINDOW_MACRO)' klayout -zz -rd design_name=dfu_part \
-	  -rd in_def=$(ECO_LAYOUT)/eco.def -rd in_files='$(CELL_GDS)' -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(ECO_LAYOUT)/klayout.lyt -rd layer_map= \
+	  -rd in_def=$(ECO_FINAL_DEF) -rd in_files='$(CELL_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_FINAL)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PART)/gds.log 2>&1 || { tail -30 $(ECO_PART)/gds.log; exit 1; }
 	@grep -E 'ERROR|WARNING' $(ECO_PART)/gds.log || true
 
@@ -93,32 +121,32 @@ $(ECO_PART_GDS): $(ECO_PART)/gds.sha
 # in a session of its own, one extraction for every corner.
 eco-part-views: $(ECO_PART_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PART)/dfu_part_$(corner).lib) $(ECO_PART_SPEF)
 
-$(ECO_PART)/abstract.sha: $(ECO_LAYOUT)/eco.def FORCE
-	$(call write_stamp,$(ECO_LAYOUT)/eco.def flow/part/abstract.tcl scripts/trim_abstract.py scripts/defparse.py)
+$(ECO_PART)/abstract.sha: $(ECO_FINAL_DEF) FORCE
+	$(call write_stamp,$(ECO_FINAL_DEF) flow/part/abstract.tcl scripts/trim_abstract.py scripts/defparse.py)
 
 $(ECO_PART_LEF): $(ECO_PART)/abstract.sha
 	@echo "abstract of the ECO's dfu_part"
-	@PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(ECO_LAYOUT)/eco.odb PART_ABSTRACT=$(ECO_PART)/abstract.lef \
+	@PLATFORM_DIR=$(PLATFORM_DIR) PART_DB=$(ECO_FINAL_ODB) PART_ABSTRACT=$(ECO_PART)/abstract.lef \
 	  $(PNR_RUN) flow/part/abstract.tcl > $(ECO_PART)/abstract.log 2>&1 || { tail -30 $(ECO_PART)/abstract.log; exit 1; }
-	@python3 scripts/trim_abstract.py $(ECO_PART)/abstract.lef --def $(ECO_LAYOUT)/eco.def \
+	@python3 scripts/trim_abstract.py $(ECO_PART)/abstract.lef --def $(ECO_FINAL_DEF) \
 	  $(addprefix --drop-layer ,M6 M7 M8 M9 Pad) -o $@
 	@if cmp -s $@ $(PART_LEF); then echo "abstract equal to release 1.0's"; else echo "abstract differs from release 1.0's"; fi
 
-$(ECO_PART)/views_%.sha: $(ECO_LAYOUT)/eco.def FORCE
-	$(call write_stamp,$(ECO_LAYOUT)/eco.def $(PART_LAYOUT_SDC_FILES) flow/part/views.tcl $(VIEW_LIBS_$*))
+$(ECO_PART)/views_%.sha: $(ECO_FINAL_DEF) FORCE
+	$(call write_stamp,$(ECO_FINAL_DEF) $(PART_LAYOUT_SDC_FILES) flow/part/views.tcl $(VIEW_LIBS_$*))
 
 $(ECO_PART)/dfu_part_%.lib: $(ECO_PART)/views_%.sha
 	@echo "timing view of the ECO's dfu_part, $* corner"
-	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PART_PNR_THREADS) PART_DB=$(ECO_LAYOUT)/eco.odb \
+	@PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PART_PNR_THREADS) PART_DB=$(ECO_FINAL_ODB) \
 	  PART_SDC=$(PART_FLOW_SDC) CORNER_LIBS='$(VIEW_LIBS_$*)' PART_VIEW=$@ \
 	  $(PNR_RUN) flow/part/views.tcl > $(ECO_PART)/views_$*.log 2>&1 || { tail -30 $(ECO_PART)/views_$*.log; exit 1; }
 
-$(ECO_PART)/spef.sha: $(ECO_LAYOUT)/eco.def FORCE
-	$(call write_stamp,$(ECO_LAYOUT)/eco.def scripts/flat_parasitics.tcl)
+$(ECO_PART)/spef.sha: $(ECO_FINAL_DEF) FORCE
+	$(call write_stamp,$(ECO_FINAL_DEF) scripts/flat_parasitics.tcl)
 
 $(ECO_PART_SPEF): $(ECO_PART)/spef.sha
 	@echo "parasitics of the ECO's dfu_part"
-	@FLAT_THREADS=$(HANDOFF_THREADS) FLAT_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FLAT_DB=$(ECO_LAYOUT)/eco.odb FLAT_SPEF=$@ \
+	@FLAT_THREADS=$(HANDOFF_THREADS) FLAT_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FLAT_DB=$(ECO_FINAL_ODB) FLAT_SPEF=$@ \
 	  FLAT_KIND=$(ECO_PART)/spef.kind PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) scripts/flat_parasitics.tcl > $(ECO_PART)/spef.log 2>&1 || { tail -30 $(ECO_PART)/spef.log; exit 1; }
 	@grep -qx 'routed, extracted' $(ECO_PART)/spef.kind || { echo "ECO dfu_part: $$(cat $(ECO_PART)/spef.kind)"; exit 1; }
@@ -126,11 +154,11 @@ $(ECO_PART_SPEF): $(ECO_PART)/spef.sha
 # EQUIVALENCE
 # The patched RTL against the ECO's routed netlist, with the stages of the
 # release's synthesis, whose registers the ECO keeps.
-eco-part-equiv: $(ECO_LAYOUT)/eco.v $(ECO_PART_SYNTH)/files.f $(PART_NETLIST)
-	$(call equivalence,dfu_part,$(ECO_PART)/equivalence,$(ECO_PART_SYNTH)/files.f,$(ECO_LAYOUT)/eco.v,$(PART_SYNTH)/stages,$(EQUIVALENCE_THREADS))
+eco-part-equiv: $(ECO_FINAL_V) $(ECO_PART_SYNTH)/files.f $(PART_NETLIST)
+	$(call equivalence,dfu_part,$(ECO_PART)/equivalence,$(ECO_PART_SYNTH)/files.f,$(ECO_FINAL_V),$(PART_SYNTH)/stages,$(EQUIVALENCE_THREADS))
 
 # PARTITION SIGN-OFF
-eco-part-signoff: $(ECO_RTL)/patched $(ECO_PART_NETLIST) $(ECO_PART_GDS) $(ECO_LAYOUT)/eco.def
+eco-part-signoff: $(ECO_RTL)/patched $(ECO_PART_NETLIST) $(ECO_PART_GDS) $(ECO_FINAL_DEF)
 	signoff run signoff/dfu_part_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dfu_part_eco
 
 # TOP
@@ -183,8 +211,8 @@ eco-top-signoff: $(ECO_RTL)/patched $(ECO_TOP_GDS) $(TOP)/final_overlap.txt \
 # sign-off runs; scan shift and the four-state reset check on the ECO's
 # netlists.
 ECO_CHECK_VARS = FLAT=$(ECO)/flat FLAT_TOP_RUN=$(BUILD)/signoff/dfu_top_eco FLAT_PART_RUN=$(BUILD)/signoff/dfu_part_eco \
-  SIM_BUILD=$(ECO)/sim SCAN_PART_LAYOUT=$(ECO_LAYOUT)/eco.def SCAN_PART_NETLIST=$(ECO_LAYOUT)/eco.v \
-  MARKER_REPORT=$(ECO_LAYOUT)/final_drc.rpt MARKER_GDS=$(ECO_PART_GDS)
+  SIM_BUILD=$(ECO)/sim SCAN_PART_LAYOUT=$(ECO_FINAL_DEF) SCAN_PART_NETLIST=$(ECO_FINAL_V) \
+  MARKER_REPORT=$(ECO_FINAL)/final_drc.rpt MARKER_GDS=$(ECO_PART_GDS)
 
 eco_check = $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(1)
 
@@ -206,16 +234,16 @@ ECO_TOP_HANDOFF_LIBS := $(SLOW_LIBS) $(LIB_DIR)/$(BANK_MACRO).lib $(ECO_PART)/df
 ECO_PART_HANDOFF_SDC := $(ECO_PART)/sdc/dfu_part_func.sdc $(ECO_PART)/sdc/dfu_part_shift.sdc
 ECO_TOP_HANDOFF_SDC := $(ECO_TOP)/sdc/dfu_top_func.sdc $(ECO_TOP)/sdc/dfu_top_shift.sdc
 
-$(ECO_PART)/sdc/dfu_part_%.sha: $(ECO_LAYOUT)/eco.def $(ECO_PART_SPEF) FORCE
-	$(call write_stamp,$(ECO_LAYOUT)/eco.odb $(ECO_LAYOUT)/eco.v $(ECO_PART_SPEF) $(PART_SDC_FILES) \
+$(ECO_PART)/sdc/dfu_part_%.sha: $(ECO_FINAL_DEF) $(ECO_PART_SPEF) FORCE
+	$(call write_stamp,$(ECO_FINAL_ODB) $(ECO_FINAL_V) $(ECO_PART_SPEF) $(PART_SDC_FILES) \
 	  $(ECO_PART_HANDOFF_LIBS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl)
 
 $(ECO_PART)/sdc/dfu_part_%.sdc: $(ECO_PART)/sdc/dfu_part_%.sha
 	@echo "stand-alone SDC of the ECO's dfu_part, $* mode"
-	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_DB=$(ECO_LAYOUT)/eco.odb \
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_DB=$(ECO_FINAL_ODB) \
 	  HANDOFF_SPEF=$(ECO_PART_SPEF) HANDOFF_SDC=constraints/dfu_part_$*.sdc HANDOFF_OUT=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/dfu_part_$*.log 2>&1 || { tail -30 $(@D)/dfu_part_$*.log; exit 1; }
-	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_NETLIST=$(ECO_LAYOUT)/eco.v \
+	@HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LIBS='$(ECO_PART_HANDOFF_LIBS)' HANDOFF_NETLIST=$(ECO_FINAL_V) \
 	  HANDOFF_TOP=dfu_part HANDOFF_SPEF=$(ECO_PART_SPEF) HANDOFF_SDC=$@ HANDOFF_PROJECT_SDC=constraints/dfu_part_$*.sdc \
 	  HANDOFF_REPORT=$(@D)/dfu_part_$*.check \
 	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_part_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_part_$*_check.log; exit 1; }
@@ -236,7 +264,7 @@ $(ECO_TOP)/sdc/dfu_top_%.sdc: $(ECO_TOP)/sdc/dfu_top_%.sha
 	  $(PNR_RUN) flow/handoff_sdc_check.tcl > $(@D)/dfu_top_$*_check.log 2>&1 || { tail -5 $(@D)/dfu_top_$*_check.log; exit 1; }
 	@cat $(@D)/dfu_top_$*.check
 
-ECO_PART_HANDOFF_INPUTS := $(ECO_PART_GDS) $(ECO_PART_LEF) $(ECO_LAYOUT)/eco.v $(ECO_PART_SPEF) \
+ECO_PART_HANDOFF_INPUTS := $(ECO_PART_GDS) $(ECO_PART_LEF) $(ECO_FINAL_V) $(ECO_PART_SPEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO_PART)/dfu_part_$(corner).lib) $(ECO_PART_HANDOFF_SDC)
 ECO_TOP_HANDOFF_INPUTS := $(ECO_TOP_GDS) $(TOP_LEF) $(TOP)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/dfu_top_$(corner).lib $(ECO_TOP)/dfu_top_$(corner).spef) $(ECO_TOP_HANDOFF_SDC)
@@ -250,7 +278,7 @@ $(ECO_HANDOFF)/dfu_part/SHA256SUMS: $(ECO_HANDOFF)/dfu_part.sha
 	@echo "hand-off of the ECO's dfu_part"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp $(ECO_PART_GDS) $(ECO_PART_LEF) $(@D)/
-	@cp $(ECO_LAYOUT)/eco.v $(@D)/dfu_part.v
+	@cp $(ECO_FINAL_V) $(@D)/dfu_part.v
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(ECO_PART)/dfu_part_$$corner.lib $(@D)/; cp $(ECO_PART_SPEF) $(@D)/dfu_part_$$corner.spef; done
 	@cp $(ECO_PART_HANDOFF_SDC) $(@D)/
@@ -280,7 +308,10 @@ signoff:
 	  $(call signoff_step,part-build-1.0,part-gds part-views) \
 	  $(call signoff_step,top-build-1.0,top-gds $(TOP)/final_overlap.txt) \
 	  $(call signoff_step,eco-gate-assertion-fails,eco-gate-assertion-fails) \
+	  $(call signoff_step,eco-modes,eco-modes) \
+	  $(call signoff_step,eco-modes-fails,eco-modes-fails) \
 	  $(call signoff_step,eco-part-equiv,eco-part-equiv) \
+	  $(call signoff_step,eco-zero-equiv-fails,eco-zero-equiv-fails) \
 	  $(call signoff_step,eco-part-signoff,eco-part-signoff) \
 	  $(call signoff_step,eco-top-signoff,eco-top-signoff) \
 	  $(call signoff_step,flat-timing,$(ECO_CHECK_VARS) flat-timing) \

@@ -3,7 +3,8 @@
 # synthesis at both levels in build folders of its own, so that the 1.06 GHz
 # builds are untouched. The grade runs this same makefile again with its own
 # build folder, constraint sets, settings overlays (flow/part/trials/g1200.tcl
-# and flow/top/trials/g1200.tcl) and the patched RTL of release 1.1.
+# and flow/top/trials/g1200.tcl) and the patched RTL of release 1.1 without
+# its zero frame size mend, as the grade was released.
 G1200 := $(BUILD)/g1200
 G1200_RTL := $(G1200)/eco/rtl
 G1200_PERIOD_PS := 833
@@ -11,6 +12,7 @@ G1200_PERIOD_PS := 833
 # limit; in LVT the top closed with more setup margin and 23.0%.
 G1200_TOP_DONT_USE := $(PLACE_DONT_USE) BUF*_ASAP7_75t_SL
 G1200_VARS = BUILD=$(G1200) PART_SDC_SET=constraints/dfu_part_1200 TOP_SDC_SET=constraints/dfu_top_1200 \
+  ECO_PATCHES='$(ECO_UNMENDED_PATCHES)' \
   COMMON_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(COMMON_RTL))' \
   PART_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(PART_RTL))' \
   TOP_RTL='$(patsubst rtl/%,$(G1200_RTL)/%,$(TOP_RTL))' \

@@ -3,7 +3,7 @@ design = "designs/dfu_part_eco.json"
 
 [files]
 synth = "build/eco/part/synth/dfu_part.v"
-def = "build/eco/part/layout/eco.def"
+def = "build/eco/part/zero/zero.def"
 gds = "build/eco/part/dfu_part.gds"
 
 [[macro]]
@@ -63,7 +63,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # ECO
-# The clock gates of release 1.1 on the routed release 1.0 database
+# The clock gates of release 1.1 on the routed release 1.0 database, and the
+# zero frame size mend on that
 [frozen]
 start = "build/part/route/route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
