@@ -417,6 +417,7 @@ ifndef G1200_STAGE
 -include tools/sim_b16.mk
 -include tools/sim_b16_assert.mk
 -include tools/sim_modes.mk
+include tools/equivalence_fails.mk
 endif
 -include flow/b14_stages.mk
 -include flow/b16_stages.mk

@@ -26,9 +26,14 @@ define modes_pass
 	done; test -z "$$failed"
 endef
 
-.PHONY: eco-shift-mode b13-shift-mode b14-shift-mode b15-shift-mode b16-shift-mode b17-modes b17-modes-fails
+.PHONY: eco-shift-mode eco-modes eco-modes-fails b13-shift-mode b14-shift-mode b15-shift-mode b16-shift-mode \
+  b17-modes b17-modes-fails
 eco-shift-mode: eco-rtl
 	$(call modes_pass,eco,$(ECO),0.943,shift)
+
+# Release 1.1: zero frame sizes and shift mode
+eco-modes: eco-rtl
+	$(call modes_pass,eco,$(ECO),0.943,zero_width zero_height shift)
 
 b13-shift-mode: b13-rtl
 	$(call modes_pass,b13,$(B13)/eco,0.833,shift)
@@ -45,9 +50,9 @@ b16-shift-mode: b16-rtl
 b17-modes: b17-rtl
 	$(call modes_pass,b17,$(B17)/eco,0.75,zero_width zero_height shift)
 
-# Release 1.7's RTL without each mend must fail: without the zero size patch
-# on a stall of the streams, without the shift patches on one of the design's
-# own assertions.
+# Release 1.7's and release 1.1's RTL without each mend must fail: without
+# the zero size patch on a stall of the streams, without the shift patches on
+# one of the design's own assertions.
 # $(call modes_copy,NAME,PATCHES) patches a copy of the locked RTL.
 define modes_copy
 	@rm -rf $(MODES_BUILD)/$(1) && mkdir -p $(MODES_BUILD)/$(1)/copy && cp -r rtl models $(MODES_BUILD)/$(1)/copy/
@@ -55,9 +60,9 @@ define modes_copy
 	  patch -s -p1 -d $(MODES_BUILD)/$(1)/copy < $$patch || { echo "$$patch does not apply"; exit 1; }; done
 endef
 
-# $(call modes_caught,NAME,TEST,PATTERN)
+# $(call modes_caught,NAME,TEST,PATTERN,PERIOD_NS)
 define modes_caught
-	@out=$(abspath $(MODES_BUILD))/$(1)/$(2); $(call modes_run,$(MODES_BUILD)/$(1)/copy,$$out,$(2),0.75); \
+	@out=$(abspath $(MODES_BUILD))/$(1)/$(2); $(call modes_run,$(MODES_BUILD)/$(1)/copy,$$out,$(2),$(4)); \
 	if test "$$(cat $$out/status)" = 0 && grep -qx 'MODES PASS' $$out/sim.log; then \
 	  tail -5 $$out/sim.log; echo "$(1) $(2): the test passed the unmended RTL"; exit 1; fi; \
 	grep -m 3 -E '$(3)' $$out/sim.log || { tail -8 $$out/sim.log; echo "$(1) $(2): failed, but not on $(3)"; exit 1; }; \
@@ -66,7 +71,14 @@ endef
 
 b17-modes-fails:
 	$(call modes_copy,b17_without_zero_size,$(filter-out eco/zero_size.patch,$(B17_PATCHES)))
-	$(call modes_caught,b17_without_zero_size,zero_width,MODES FAIL)
-	$(call modes_caught,b17_without_zero_size,zero_height,MODES FAIL|completed frames waiting)
+	$(call modes_caught,b17_without_zero_size,zero_width,MODES FAIL,0.75)
+	$(call modes_caught,b17_without_zero_size,zero_height,MODES FAIL|completed frames waiting,0.75)
 	$(call modes_copy,b17_without_shift_checks,$(filter-out eco/shift_checks.patch eco/shift_checks_streams.patch,$(B17_PATCHES)))
-	$(call modes_caught,b17_without_shift_checks,shift,ERROR: [^ ]*/rtl/(common|part|top)/)
+	$(call modes_caught,b17_without_shift_checks,shift,ERROR: [^ ]*/rtl/(common|part|top)/,0.75)
+
+eco-modes-fails:
+	$(call modes_copy,eco_without_zero_size,$(ECO_UNMENDED_PATCHES))
+	$(call modes_caught,eco_without_zero_size,zero_width,MODES FAIL,0.943)
+	$(call modes_caught,eco_without_zero_size,zero_height,MODES FAIL|completed frames waiting,0.943)
+	$(call modes_copy,eco_without_shift_checks,$(filter-out eco/shift_checks.patch,$(ECO_PATCHES)))
+	$(call modes_caught,eco_without_shift_checks,shift,ERROR: [^ ]*/rtl/(common|part|top)/,0.943)
