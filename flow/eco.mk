@@ -224,6 +224,15 @@ runs/eco_part.png: $(ECO_LAYOUT)/eco.def $(PART_ROUTE)/route.def scripts/eco_pic
 	$(PYTHON_EXE) scripts/eco_picture.py $< --start $(PART_ROUTE)/route.def \
 	  --lef $(LEF_DIR)/$(WINDOW_MACRO).lef $(addprefix --lef ,$(SC_LEFS)) -o $@
 
+# The partition after the zero frame size mend: its gates (yellow) and the
+# repair's buffers (cyan) against the clock gate ECO
+.PHONY: eco-zero-picture
+eco-zero-picture: runs/eco_zero_part.png
+
+runs/eco_zero_part.png: $(ECO_FINAL_DEF) $(ECO_LAYOUT)/eco.def scripts/eco_picture.py scripts/defparse.py
+	$(PYTHON_EXE) scripts/eco_picture.py $< --start $(ECO_LAYOUT)/eco.def --gates eco_zero_ \
+	  --lef $(LEF_DIR)/$(WINDOW_MACRO).lef $(addprefix --lef ,$(SC_LEFS)) -o $@
+
 # HAND-OFF
 # Release 1.1: the ECO partition and the top with it, as for release 1.0, in
 # build/handoff.

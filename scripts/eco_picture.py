@@ -45,7 +45,9 @@ def footprint(component, macro):
     return db.DBox(component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def kind_of(master):
+def kind_of(name, master, gate_prefix=None):
+    if gate_prefix and name.startswith(gate_prefix):
+        return "mend gates"
     if master.startswith("ICG"):
         return "clock gates"
     if master.startswith("TIE"):
@@ -65,6 +67,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="macro and standard-cell LEFs")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--pixels", type=int, default=480, help="long side of the picture")
+    parser.add_argument("--gates", help="name prefix of new cells drawn as the change's gates")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_file, args.start] + args.lef if not os.path.isfile(path)]
@@ -158,16 +161,17 @@ def main():
                 if (edge or not hollow) and 0 <= x < columns and 0 <= y < rows:
                     picture.set_pixel(x, y, 0xff000000 | color)
 
-    kinds = {name: kind_of(component["master"]) for name, component in new.items()}
+    kinds = {name: kind_of(name, component["master"], args.gates) for name, component in new.items()}
+    gate_kinds = ("clock gates", "mend gates")
     for name, component in new.items():
-        if kinds[name] != "clock gates":
+        if kinds[name] not in gate_kinds:
             square(footprint(component, macros[component["master"]]), OTHER_SIZE, OTHER)
     for component in removed.values():
         square(footprint(component, macros[component["master"]]), GATE_SIZE, REMOVED, hollow=True)
     # The read and write gates of a window abut, so each ring is drawn over its neighbour's
     # fill. Otherwise the pair would show as one wide block.
     for name in sorted(new):
-        if kinds[name] == "clock gates":
+        if kinds[name] in gate_kinds:
             box = footprint(new[name], macros[new[name]["master"]])
             square(box, GATE_SIZE + 2, GATE_RING, hollow=True)
             square(box, GATE_SIZE, GATE)
@@ -175,7 +179,7 @@ def main():
 
     # SUMMARY
     groups = [(kind, [new[name]["master"] for name in sorted(new) if kinds[name] == kind])
-              for kind in ("clock gates", "tie cells", "other new cells")]
+              for kind in ("clock gates", "mend gates", "tie cells", "other new cells")]
     groups.append(("removed", [component["master"] for component in removed.values()]))
     summary = ", ".join("%d %s (%s)" % (len(found), kind, " ".join("%s %d" % item for item in sorted(Counter(found).items())))
                         for kind, found in groups if found)
