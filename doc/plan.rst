@@ -381,6 +381,17 @@ The clock enters at the north edge and runs down the spine to a root at the pock
 feeds the four partition clock pins at the notch corners and the top's own registers. The top's tree
 is balanced against the partitions' insertion delay to hold 100 ps of skew across the main domain.
 
+Releases offered
+----------------
+
+Two releases are offered: release 1.1, the 1.06 GHz product with the locked function and the
+window macro clock gates, and release 1.7, the 1333 MHz full-mask revision with release 1.6's
+function. Both count a zero frame width or height as 4096 (Grid geometry). Releases 1.2 to 1.6 are
+no longer offered: each stops both streams on a zero width or height until a main reset, since its
+partition counts one cell where the top counts 64, and each is followed by a later release of its
+line (1.2 by 1.3, 1.3 by 1.4, 1.4 by 1.5, 1.5 by 1.6 and 1.6 by 1.7). Their sections below stay as
+the record of what they were and how they were built.
+
 Release 1.1: window macro clock gates
 -------------------------------------
 
@@ -525,8 +536,43 @@ routes the changed nets incrementally, repairs any hold miss that the moved macr
 fills and streams the GDS. The top is signed off again on the ECO partition's views and GDS, with
 flat timing, the port budget check and the skew check run on the four ECO copies.
 
+Zero frame size mend
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 as first built stopped both streams on a ``FRAME`` width or height of 0 until a main
+reset: the partition's record order counted such a frame as one cell, where the top's splat
+counters, compositor and depth unit count 4096 pixels, 64 cells. Release 1.1 now carries release
+1.7's mend, ``zero_size``, last in its RTL stack after ``shift_checks`` and
+``window_clock_gates``, and makes it as a second ECO on the routed partition of the clock gate ECO:
+
+* The settings registers ``in_width`` and ``in_height`` keep the value written. Between them and
+  the record order, gates give the order 0xFC1 where every bit is zero, which is 64 cells as 4096
+  pixels are: the order's cell count ``ceil(W / 64)`` depends on bits 6 to 11 and on whether any of
+  bits 0 to 5 is set, so bits 0 and 6 to 11 are forced high. For each of the two sizes, three AND4
+  and a NAND3 form "not all zero" from the registers' complement outputs, and seven AND2 gate the
+  forced bits' complements on their way to the record order; the scan path stays on the registers'
+  own outputs (``flow/part/eco_zero.tcl``, ``flow/part/eco_zero_settings.tcl``).
+* Every cell of the clock gate ECO keeps its place and size. The 22 gates are legalized into free
+  sites beside the settings registers, only the nets that they touch are routed again, and the
+  repair on extracted wires adds buffers where sites are free. The gates lengthen the paths from
+  the size registers through the record order to the window's clear requests, the ECO partition's
+  longest paths in that cone, which the repair takes back; the fill is placed again.
+* The partition's abstract must equal release 1.0's byte for byte, so the top keeps release 1.0's
+  layout; the top's GDS, timing views, sign-off run, flat timing, port budgets and hand-off take the
+  mended partition.
+* Equivalence: the mended netlist must equal the mended RTL, and the clock gate ECO's netlist must
+  be refused against it with a difference (``make eco-zero-equiv-fails``).
+* The modes bench's ``zero_width`` and ``zero_height`` runs pass on release 1.1's RTL and fail on
+  it without the mend (``make eco-modes``, ``make eco-modes-fails``).
+
+Every target of release 1.1 in the table above stands, under its unchanged limits and the release
+1.0 budget set; frozen against the routed release 1.0 database still asks that no start cell move.
+
 Release 1.2: 1200 MHz grade
 ---------------------------
+
+Release 1.2 is no longer offered (Releases offered): it keeps the zero frame size fault, and
+release 1.3 follows it.
 
 Release 1.2 is a speed grade of release 1.1: the same function, latency, pins and footprint at
 1200 MHz (833 ps). Both levels are built again from synthesis at 833 ps, from the frozen RTL with
@@ -721,6 +767,9 @@ well-founded attempts, the grade stays open with its best figure, and the period
 
 Release 1.3: ECO-ready base
 ---------------------------
+
+Release 1.3 is no longer offered (Releases offered): it keeps the zero frame size fault, and
+release 1.4 follows it.
 
 Release 1.3 is the 1200 MHz grade rebuilt as a base for tape-out: the same function, latency,
 pins, footprint, clocks and limits at 833 ps, with spare cells at both levels, a revision field
@@ -932,6 +981,9 @@ well-founded attempts stays open with its best figure and what limits it; no lim
 
 Release 1.4: output back-pressure flag in metal
 -----------------------------------------------
+
+Release 1.4 is no longer offered (Releases offered): it keeps the zero frame size fault, and
+release 1.5 follows it.
 
 Release 1.4 is a late functional change on release 1.3's base, made at the top in metal only: the
 base layers (the cells, up to the contacts) are taken as made, and software asks for one more sticky flag.
@@ -1200,6 +1252,9 @@ well-founded attempts stays open with its best figure and what limits it; no lim
 
 Release 1.5: 1333 MHz grade
 ---------------------------
+
+Release 1.5 is no longer offered (Releases offered): it keeps the zero frame size fault, and
+release 1.6 follows it.
 
 Release 1.5 is a speed grade of release 1.4: release 1.4's function (``STATUS`` bit 6, ``ID``
 0x44465502) at 1333 MHz (750 ps), in release 1.1's footprint, with spare cells and the revision
@@ -1526,6 +1581,9 @@ flat slack at SS) with the path class that limits it; no limit is changed.
 Release 1.6: opacity floor in metal
 -----------------------------------
 
+Release 1.6 is no longer offered (Releases offered): it keeps the zero frame size fault, and
+release 1.7 follows it.
+
 Release 1.6 is a late functional change inside the hardened partition, made in metal only on
 release 1.5's routed partition: image tuning asks that faint cells stop blurring out into
 low-opacity halos. One changed master serves the four copies in their four orientations. At the
@@ -1612,10 +1670,12 @@ origins in um, the partition's own frame):
 Signal                  Net, driver                                      Place
 ======================  ===============================================  ===============
 ``quotient[30]`` (a_0)  ``_03354_``, INVx1 ``_11206_`` (QN inverted)     49.8, 44.6
-``!divide_start``       ``_01922_``, INVx3 ``_09793_`` (``record_done``)  52.2, 45.6
+``!divide_start``       ``_01922_``, INVx3 ``_09793_``                   52.2, 45.6
+                        (``record_done``)
 ``!step[3]``            ``_01323_``, QN of ``step[3]``                   32.1, 54.0
-``!(step == 7 & div)``  ``_09642_``, OR4x1 ``_16834_`` (the step count's  32.5, 52.7
-                        own carry term, ``!(step[2:0] == 7 & dividing)``)
+``!(step == 7 & div)``  ``_09642_``, OR4x1 ``_16834_`` (the step         32.5, 52.7
+                        count's own carry term,
+                        ``!(step[2:0] == 7 & dividing)``)
 old D of a_0            ``_03614_``, OA21x2 ``_11444_`` (22 loads)       53.5, 38.6
 old D of p_B,0          ``_03588_``, OA21x2 ``_11420_`` (3 loads)        52.2, 44.8
 old D of p_R,0          ``_03477_``, OA21x2 ``_11319_`` (3 loads)        52.5, 49.1

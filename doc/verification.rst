@@ -578,12 +578,14 @@ shift         a 65 x 239 frame with radius 1 and taps 4, 2 on every slice and it
 
 A run passes only when the bench prints its pass line and the simulator exits 0, so an assertion
 of the design that fires fails the run. The window macros' clock gate checks have no reset and stay
-on in shift mode, where they hold as in functional mode. All three runs pass on release 1.7's RTL (``make
-b17-modes``), and the shift run passes on the RTL of every release from 1.1 (``make
-eco-shift-mode``, ``b13-shift-mode`` to ``b16-shift-mode``). Release 1.7's RTL without the zero
-size patch fails both size runs, ``zero_width`` on ``s_depth_tready`` held low and
+on in shift mode, where they hold as in functional mode. All three runs pass on the RTL of both
+offered releases, release 1.7 at 750 ps (``make b17-modes``) and release 1.1 at 943 ps (``make
+eco-modes``), and the shift run passes on the RTL of every release from 1.1 (``make
+eco-shift-mode``, ``b13-shift-mode`` to ``b16-shift-mode``). The RTL of either offered release
+without the zero size patch fails both size runs, ``zero_width`` on ``s_depth_tready`` held low and
 ``zero_height`` on ``a_frame_count``, and without the shift patches fails the shift run on
-``a_hit_live`` (``make b17-modes-fails``).
+``a_hit_live`` (``make b17-modes-fails``, ``make eco-modes-fails``). Releases 1.2 to 1.6, no longer
+offered, keep the zero size fault; their size runs are not made.
 
 Not covered: the RTL has no scan chains, so raising ``scan_en`` opens the clock gates but leaves
 every register holding functional values, and the block keeps taking beats. The shift run shows that

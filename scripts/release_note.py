@@ -56,8 +56,8 @@ def main():
               "  Top pins, outlines, budgets and timing constraints are unchanged.", ""]
     lines += ["Register map", f"  ID reads {args.id}; no other register changes.", ""]
     lines += ["Function",
-              "  A zero FRAME width or height counts as 4096. Release 1.6 and earlier stop the",
-              "  streams on either until a main reset.",
+              "  A zero FRAME width or height counts as 4096, as in release 1.1 with its mend.",
+              "  Releases 1.2 to 1.6, no longer offered, stop the streams on either until a main reset.",
               "  The RTL's functional assertions stay off while scan_en is high and until the next main reset.", ""]
     lines += ["Scan chains"]
     for level, path in (("dfu_part", args.scan_part), ("dfu_top", args.scan_top)):
