@@ -48,7 +48,9 @@ Streams
 -------
 
 A frame on each stream is exactly ``W * H`` beats, line by line, where ``W`` and ``H`` come from the
-frame's settings record and a zero counts as 4096. The block counts the beats itself.
+frame's settings record and a zero counts as 4096. The block counts the beats itself. (Releases 1.2
+to 1.6, which are no longer offered, stop both streams on a zero width or height until a main
+reset.)
 
 * At a frame start the block waits for a beat with ``tuser`` high. Beats before it are taken and
   dropped, and ``STATUS`` records the missing start of frame.
