@@ -9,7 +9,8 @@ partition (`dfu_part`), as a 1200 MHz speed grade of the same block in the same 
 an ECO-ready base of that grade, with spare cells at both levels, as a late change of that
 base made in metal only, as a 1333 MHz grade of that change, as a late change of that grade
 made in metal only inside the hardened partition, and as the grade's next full-mask revision,
-which builds that change from synthesis.
+which builds that change from synthesis. The 1.06 GHz product and the full-mask revision are the
+releases offered (below).
 
 ![Top level: the four partitions by their notched outlines (blue), the eight slice banks in the pocket (amber), and the top's cells in the spine and channels](runs/top_layout.png)
 
