@@ -204,6 +204,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set hold_margin $zero_hold_margin
 if {[info exists ::env(PART_ROUTE_HOOK)]} {
   source $::env(PART_ROUTE_HOOK)
 }

@@ -14,3 +14,8 @@ set zero_forced_bits {0 6 7 8 9 10 11}
 set zero_group_master AND4x1_ASAP7_75t_L
 set zero_nonzero_master NAND3x1_ASAP7_75t_L
 set zero_force_master AND2x2_ASAP7_75t_L
+# The gates only add delay on the paths that they join, so the repair on
+# extracted wires is asked for setup alone: a hold margin just under zero
+# keeps it from padding endpoints that already meet hold, which the clock
+# gate ECO's repair did with 261 delay cells. Sign-off judges hold.
+set zero_hold_margin -0.01
