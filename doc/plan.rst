@@ -554,7 +554,8 @@ counters, compositor and depth unit count 4096 pixels, 64 cells. Release 1.1 now
   own outputs (``flow/part/eco_zero.tcl``, ``flow/part/eco_zero_settings.tcl``).
 * Every cell of the clock gate ECO keeps its place and size. The 22 gates are legalized into free
   sites beside the settings registers, only the nets that they touch are routed again, and the
-  repair on extracted wires adds buffers where sites are free. The gates lengthen the paths from
+  repair on extracted wires, asked for setup alone since the gates only add delay where they
+  stand, adds buffers where sites are free; sign-off judges hold. The gates lengthen the paths from
   the size registers through the record order to the window's clear requests, the ECO partition's
   longest paths in that cone, which the repair takes back; the fill is placed again.
 * The partition's abstract must equal release 1.0's byte for byte, so the top keeps release 1.0's

@@ -119,3 +119,6 @@ flat-1333-rev4-2,flat timing,0.0,0.0,2.8,-,-,-,-,-,-,release_1_7.rst
 part-eco-3,ECO sign-off,0.0,0.0,11.4,0,0,1306,9435,34.2,114.048 x 114.48,release_1_1.rst
 top-eco-3,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1_1.rst
 flat-13,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1_1.rst
+part-eco-4,ECO sign-off,0.0,0.0,9.1,0,0,1299,9311,34.2,114.048 x 114.48,release_1_1.rst
+top-eco-4,ECO sign-off,0.0,0.0,8.4,0,0,3937,25151,-,239.76 x 239.76,release_1_1.rst
+flat-14,flat timing,0.0,0.0,8.5,-,-,-,-,-,-,release_1_1.rst

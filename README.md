@@ -47,33 +47,36 @@ checks, the window clock gates and release 1.7's zero size patch (`eco/zero_size
 of the locked RTL. The layout is a second ECO on the clock gate ECO's routed partition (`make
 eco-part-zero`): 22 gates between the settings registers and the record order give the order 64
 columns or rows where a size register holds 0, every earlier cell keeps its place and size, only the
-nets that the gates touch are routed again, and the repair on extracted wires added 184 cells (32
-buffers, 152 delay cells) where sites were free. The partition's abstract is release 1.0's byte for
+nets that the gates touch are routed again, and the repair on extracted wires, asked for setup
+alone, added 60 buffers where sites were free. The partition's abstract is release 1.0's byte for
 byte, so the top keeps release 1.0's layout; its GDS, timing views, sign-off, flat timing, port
 budgets and hand-off take the mended partition. The modes bench's `zero_width`, `zero_height` and
 `shift` runs pass on release 1.1's RTL (`make eco-modes`), the size runs fail on it without the
 patch (`make eco-modes-fails`, also in CI), and equivalence proves the mended netlist equal to the
 mended RTL and refuses the clock gate ECO's netlist against it (`make eco-zero-equiv-fails`).
 
-The partition's run ends SIGNOFF OPEN on its die-area goal alone, as before (29 passed; +37.4 ps
-setup, +11.4 ps hold, 14.59 mW; frozen against release 1.0: 491 cells added, 8 removed, 0 moved,
+The partition's run ends SIGNOFF OPEN on its die-area goal alone, as before (29 passed; +42.0 ps
+setup, +9.1 ps hold, 14.58 mW; frozen against release 1.0: 367 cells added, 8 removed, 0 moved,
 0 resized); the top's ends SIGNOFF OPEN on the same four items as before (26 passed; +44.8 ps,
-+8.4 ps, block power 105.96 mW). Flat timing passes with +40.6 ps of setup and +8.5 ps of hold;
++8.4 ps, block power 105.95 mW). Flat timing passes with +40.6 ps of setup and +8.5 ps of hold;
 every port of the four copies is within the release 1.0 budget set by at least 3.5 ps (3.6
-before); skew 57.3 ps at SS; SLVT 10.4% and 15.3%; IR 0.46% and 1.04%. The figures come from
-part-eco-3, top-eco-3 and flat-13: a clean clone of commit ac1cfb4 ran `make signoff`, 31 passed
+before); skew 57.2 ps at SS; SLVT 10.6% and 15.3%; IR 0.46% and 1.04%. The figures come from
+part-eco-4, top-eco-4 and flat-14: a clean clone of commit 1124e08 ran `make signoff`, 31 passed
 and 1 failed (utilization, 34.2%, the open item), with DEFs c05f8535 (release 1.0's partition),
-bc3a8a34 (top), 33b42405 (the clock gate ECO) and 9c252f33 (the mended partition), the working
-build's. Later commits change only the picture script, records and documents. CI passed from a
-clean clone of 8407569 (33 passed, 0 failed, 27 minutes beside the release run).
+bc3a8a34 (top), 33b42405 (the clock gate ECO) and 996b4f4b (the mended partition), the working
+build's. Later commits change only records and documents. The first build of the mend (ac1cfb4,
+part-eco-3) let the repair also pad 167 hold endpoints across the partition with 124 delay cells;
+the final build asks it for setup alone (record). CI passed from clean clones of 8407569 (33
+passed, 0 failed, 27 minutes beside a release run) and 13c1af0 (33 passed, 21 minutes beside a
+release run).
 
 Open or weak for the mend: no earlier ECO script became unneeded, since the mend is made on the
-clock gate ECO, so none was moved out of the build; the repair's 152 delay cells pad hold
-endpoints across the partition, not only on the changed nets, so 1,946 nets are rerouted against
-release 1.0 (1,178 before), and the change, which adds cells, is not a metal-only one; the paths from the size registers to the
-window's clear requests, which the gates lengthen by three levels, keep +48.8 ps after the repair
-(-42.3 ps before it); RTL coverage of release 1.1 is 96.1% and 98.3% of lines since the shift-mode
-checks (100% when first released), since the locked bench never raises `scan_en`.
+clock gate ECO, so none was moved out of the build; the change adds cells, so it is not a
+metal-only one, and the router reroutes 2,028 nets against release 1.0 (1,178 with the clock gate
+ECO alone); the paths from the size registers to the window's clear requests, which the gates
+lengthen by three levels, keep +48.8 ps after the repair (-42.3 ps before it); RTL coverage of
+release 1.1 is 96.1% and 98.3% of lines since the shift-mode checks (100% when first released),
+since the locked bench never raises `scan_en`.
 
 ### Release 1.7: full-mask revision
 
@@ -286,31 +289,31 @@ The table gives release 1.1, the grade and the base side by side.
 
 | Target | Limit | Release 1.1, with the zero frame size mend | Release 1.0, where it moved | Release 1.2, 1200 MHz grade (not offered) | Release 1.3, ECO-ready base (not offered) | Release 1.4, metal change (not offered) | Release 1.5, 1333 MHz grade (not offered) | Release 1.6, metal change in the partition (not offered) | Release 1.7, full-mask revision | Run |
 |---|---|---|---|---| --- | --- | --- | --- | --- |---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass, the die-area goal open (part-eco-3; 28 in the first build) | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-1) | **SIGNOFF PASS** at 750 ps, 29 checks, the changed partition (part-1333-rev3-1) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-rev4-1) | **SIGNOFF PASS** at 750 ps, 29 checks (part-1333-rev4-2, the zero size mend) |
-| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations, and in part-eco-3 and top-eco-3, whose clean clone had the lock beside it | | pass in CI on both grade configurations | pass in CI on both base configurations | pass in CI on the changed top's configuration; pass in top-rev2-3 | pass in CI on both grade configurations | pass in CI on both changed configurations | pass in CI on both release 1.7 configurations | CI |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass, the die-area goal open (part-eco-4; 28 in the first build) | | **SIGNOFF PASS**, 28 checks (part-1200-2) | **SIGNOFF PASS**, 28 checks (part-base-2) | release 1.3's partition, unchanged: **SIGNOFF PASS**, 28 checks (part-base-2) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-1) | **SIGNOFF PASS** at 750 ps, 29 checks, the changed partition (part-1333-rev3-1) | **SIGNOFF PASS** at 750 ps, 28 checks (part-1333-rev4-1) | **SIGNOFF PASS** at 750 ps, 29 checks (part-1333-rev4-2, the zero size mend) |
+| Lock | RTL, testbench and limits as locked | pass in CI on both ECO configurations, and in part-eco-4 and top-eco-4, whose clean clone had the lock beside it | | pass in CI on both grade configurations | pass in CI on both base configurations | pass in CI on the changed top's configuration; pass in top-rev2-3 | pass in CI on both grade configurations | pass in CI on both changed configurations | pass in CI on both release 1.7 configurations | CI |
 | Zero frame width or height | counts as 4096; both streams keep running (specification, Grid geometry) | counts as 4096 (`make eco-modes`; without the mend both size runs fail, `make eco-modes-fails`) | stops both streams | stops both streams (not offered) | stops both streams (not offered) | stops both streams (not offered) | stops both streams (not offered) | stops both streams (not offered) | counts as 4096 (`make b17-modes`, `make b17-modes-fails`) | tests/modes, CI |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, lock included; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open (top-eco-3) | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the grade's layout (top-1333-9) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the changed layout (top-1333-rev3-1) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-2) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-3) |
-| Partition power, workload at TT | at most 30 mW (ECO) | **14.59 mW** (estimate on the macro model; 14.58 in the first build) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | **15.12 mW** at 750 ps | **15.12 mW** at 750 ps | **15.05 mW** at 750 ps | **15.05 mW** at 750 ps |
-| Block power, workload at TT | reported | **105.96 mW** (105.9 in the first build) | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | **117.4 mW** at 750 ps | **117.4 mW** at 750 ps | **116.96 mW** at 750 ps | **116.94 mW** at 750 ps |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 491 cells added (the clock gate ECO's 285, then the mend's 22 gates and the repair's 184 cells), 8 clock buffers removed, 0 moved, 0 resized, 1,946 nets rerouted (1,178 in the first build) | | not applicable: built from synthesis | not applicable: built from synthesis; the trial revision flip keeps all 110,499 cells in place and changes one net (`make b13-top-trial-revision`) | against release 1.3's final top: pass; 0 moved, 0 resized, base layers 0 changes, V5 to M9 unchanged, 21 nets rerouted; 2 added and 2 removed as counted (the revision ties going open and connected) | not applicable: built from synthesis | against release 1.5's final DEFs: pass at both levels; partition 0 added, removed, moved or resized, 21 nets rerouted; top 0 moved or resized, 1 net rerouted (the revision ties count 1 added and 1 removed); V0, V4 to V9, M5 to M9 and Pad unchanged | not applicable: built from synthesis | part-eco-2 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, lock included; placement and macros open on 'tool:' rows, levels on the partition's open run, the die-area goal open (top-eco-4) | 26 pass, lock included | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (158 and 10,698 box overlaps); levels and die area pass (top-1200-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps) (top-base-4) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (139 and 10,966 box overlaps), re-checked on the changed layout (top-rev2-3) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the grade's layout (top-1333-9) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (117 and 15,748 box overlaps), re-checked on the changed layout (top-1333-rev3-1) | **SIGNOFF OPEN**: 27 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-2) | **SIGNOFF OPEN**: 28 checks pass; placement and macros open on the 'tool:' rows (146 and 16,456 box overlaps), re-checked on the release's layout (top-1333-rev4-3) |
+| Partition power, workload at TT | at most 30 mW (ECO) | **14.58 mW** (estimate on the macro model) | 60.06 mW | **14.78 mW** at 833 ps (goal at most 20 mW) | **14.85 mW** at 833 ps | 14.85 mW (the base partition) | **15.12 mW** at 750 ps | **15.12 mW** at 750 ps | **15.05 mW** at 750 ps | **15.05 mW** at 750 ps |
+| Block power, workload at TT | reported | **105.95 mW** | 287.9 mW | **111.1 mW** at 833 ps | **111.3 mW** at 833 ps | **111.3 mW** at 833 ps | **117.4 mW** at 750 ps | **117.4 mW** at 750 ps | **116.96 mW** at 750 ps | **116.94 mW** at 750 ps |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement | pass: 367 cells added (the clock gate ECO's 285, then the mend's 22 gates and the repair's 60 buffers), 8 clock buffers removed, 0 moved, 0 resized, 2,028 nets rerouted (1,178 in the first build) | | not applicable: built from synthesis | not applicable: built from synthesis; the trial revision flip keeps all 110,499 cells in place and changes one net (`make b13-top-trial-revision`) | against release 1.3's final top: pass; 0 moved, 0 resized, base layers 0 changes, V5 to M9 unchanged, 21 nets rerouted; 2 added and 2 removed as counted (the revision ties going open and connected) | not applicable: built from synthesis | against release 1.5's final DEFs: pass at both levels; partition 0 added, removed, moved or resized, 21 nets rerouted; top 0 moved or resized, 1 net rerouted (the revision ties count 1 added and 1 removed); V0, V4 to V9, M5 to M9 and Pad unchanged | not applicable: built from synthesis | part-eco-2 |
 | Equivalence, patched RTL to ECO netlist | proved | equivalent, gates as enables, with the mend; the clock gate ECO's netlist refused against the mended RTL (`make eco-zero-equiv-fails`) | | sign-off's equivalence check passes on the grade's netlists; `make signoff-1200` runs the project's own | sign-off's equivalence check passes on the base's netlists; the project's own run proves the routed partition, spares included, equal to the patched RTL (`make b13-part-equiv`) | sign-off's equivalence check passes against the changed RTL's synthesized netlist (4,586 of 4,586 registers, the flag's spare flop paired) | sign-off's equivalence check passes on both levels; the project's own run proves the routed partition equal to the grade's RTL (`make b15-part-equiv`) | sign-off's equivalence check passes at both levels against the changed RTL's synthesized netlists, the spare flop paired with `floor_zero` | sign-off's equivalence check passes on both levels against the release's RTL; `make b17-part-equiv` proves the routed partition equal to it | part-eco-2, `make eco-part-equiv` |
 | Gate assertions | each gated clock rises in exactly the enabled cycles, on the rising clock | hold in every bench run; an open gate and an inverted gate clock are caught | | same RTL as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | same gates as release 1.1 | same gates as release 1.1; `a_frame_release` added and seen to fire on a broken copy | same gates as release 1.1 | `make eco-gate-assertion-fails` |
-| Setup at SS, 943 ps | >= 0 | partition +37.4 ps (+42.0 in the first build), top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | at 750 ps: partition +33.7 ps, top +8.8 ps, flat +7.3 ps | at 750 ps: partition +33.4 ps, top +8.8 ps, flat +5.2 ps; new paths at least +65.8 ps | at 750 ps: partition +19.4 ps, top +8.0 ps, flat +0.6 ps | at 750 ps: partition +32.7 ps, top +8.0 ps, flat +1.6 ps |
-| Hold at FF | >= 0 | partition +11.4 ps (+9.2 in the first build), top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps; new paths at least +25.5 ps | partition +9.3 ps, top +2.8 ps, flat +2.8 ps | partition +9.1 ps, top +2.8 ps, flat +2.8 ps |
+| Setup at SS, 943 ps | >= 0 | partition +42.0 ps, top +44.8 ps, flat +40.6 ps | | at 833 ps: partition +28.2 ps, top +37.1 ps, flat +27.0 ps | at 833 ps: partition +35.4 ps, top +29.0 ps, flat +26.1 ps | at 833 ps: partition +35.4 ps, top +29.6 ps, flat +23.9 ps; new paths at least +66.1 ps | at 750 ps: partition +33.7 ps, top +8.8 ps, flat +7.3 ps | at 750 ps: partition +33.4 ps, top +8.8 ps, flat +5.2 ps; new paths at least +65.8 ps | at 750 ps: partition +19.4 ps, top +8.0 ps, flat +0.6 ps | at 750 ps: partition +32.7 ps, top +8.0 ps, flat +1.6 ps |
+| Hold at FF | >= 0 | partition +9.1 ps (+9.2 in the first build), top +8.4 ps, flat +8.5 ps | partition +9.4 | partition +8.4 ps, top +1.5 ps, flat +8.4 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps | partition +10.6 ps, top +8.2 ps, flat +8.2 ps; new paths at least +43.6 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps | partition +11.4 ps, top +3.1 ps, flat +3.2 ps; new paths at least +25.5 ps | partition +9.3 ps, top +2.8 ps, flat +2.8 ps | partition +9.1 ps, top +2.8 ps, flat +2.8 ps |
 | Partition port budgets | every port of every copy, both modes, SS/TT/FF | all within the release 1.0 set, least margin 3.5 ps (3.6 in the first build) | 2.3 ps | all within the grade's set, least margin 16.9 ps | all within the grade's set, least margin 10.4 ps | all within the grade's set, least margin 10.4 ps | all within the grade's 750 ps set, least margin 7.0 ps | all within the grade's 750 ps set, least margin 7.0 ps; views compared arc by arc, largest change 1.34 ps | the grade's set, every port of the four copies, both modes, three corners, least margin 16.5 ps | the grade's set, every port of the four copies, both modes, three corners, least margin 14.3 ps |
 | Splat throughput | >= 990 pixels per 1000 cycles | 1000 | | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | RGB throughput | >= 990 pixels per 1000 cycles | 997.9 | | 997.9 | 997.9 | 997.9 | 997.9 | 997.9 | 997.9 | bench `+test=workload` |
 | Pixel accepted to cell updated | <= 10 cycles | 6 cycles (RTL assertion) | | 6 cycles | 6 cycles | 6 cycles | 7 cycles (the stream port register) | 7 cycles | 7 cycles, as release 1.5 | bench, all runs |
 | Merge into the cell in flight | 1 cycle | 1 cycle (RTL assertion) | | 1 cycle | 1 cycle | 1 cycle | 1 cycle (split sum) | 1 cycle | 1 cycle, as release 1.5 | bench, all runs |
-| Skew across the main domain | <= 100 ps | 57.3 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` (57.2 at SS in the first build) | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 72.2 ps at SS, 62.3 at TT, 57.9 at FF | 94.0 ps at SS, 75.5 at TT, 66.1 at FF (spread of every register) |
+| Skew across the main domain | <= 100 ps | 57.2 ps at SS, 51.8 at TT, 48.9 at FF, over all 9,994 registers on `clk` | 45.9, 44.5, 43.8 | 62.2 ps at SS, 52.6 at TT, 49.1 at FF | 63.7 ps at SS, 52.3 at TT, 47.6 at FF | 63.6 ps at SS, 52.3 at TT, 47.6 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 45.7 ps at SS, 44.6 at TT, 44.3 at FF | 72.2 ps at SS, 62.3 at TT, 57.9 at FF | 94.0 ps at SS, 75.5 at TT, 66.1 at FF (spread of every register) |
 | Partition die area | at most 8,800 um2 | **13,056 um2** (open) | | 13,056 um2 (grade goal at most 13,057: met; the 8,800 goal stays release 1.1's open item) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (grade goal met) | 13,056 um2 (release 1.1's outline) | part-eco-2 |
 | Top die area | at most 40,000 um2 | **57,485 um2** (open) | | 57,485 um2 (grade goal at most 57,485: met; the 40,000 goal stays open) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (grade goal met) | 57,485 um2 (release 1.1's outline) | top-eco-2 |
 | Partition starting utilization | 52% | **34.2%** of the notched core (open; 34.1% in the first build) | 33.9% | **34.3%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **34.7%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.4%** (open, as release 1.1) | **35.1%** (open) | **35.2%** (open) |
 | Channels between partitions | <= 12 um | 11.664 (spine), 10.8 (east-west) | | the same floorplan, `make check-top` passes | the same floorplan, `make check-top` passes | the base's floorplan, unchanged | the base's floorplan, `make b15-check-top` passes | release 1.5's floorplan, unchanged | release 1.1's outline | `make check-top` |
-| SLVT share | <= 25% per level | 10.4% partition (10.2% in the first build), 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | 11.1% partition, 24.8% top | 11.1% partition, 24.8% top | 14.6% partition, 22.1% top | 14.3% partition, 22.1% top |
+| SLVT share | <= 25% per level | 10.6% partition (10.2% in the first build), 15.3% top | 10.5% partition | 10.8% partition, 22.6% top | 10.9% partition, 21.0% top (21.4% without the spares) | 10.9% partition, 21.0% top | 11.1% partition, 24.8% top | 11.1% partition, 24.8% top | 14.6% partition, 22.1% top | 14.3% partition, 22.1% top |
 | Static IR drop | 1.0% partition, 2.0% top | 0.46% partition; top 1.04% at worst (0.93% VDD, 1.04% VSS in the first build), fed as the integration notes require | 0.49%; 1.78%, 1.85% | 0.39% partition; top 0.86% VDD, 0.99% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS | 0.46% partition; top 1.17% VDD, 1.13% VSS (the rise from release 1.2 traced to the strips beside the banks) | 0.35% partition; top 1.06% VDD, 1.24% VSS (the strips beside the banks hold buffers only) | 0.35% partition; top 1.06% VDD, 1.24% VSS | 0.66% partition, 1.08% top | 0.35% partition, 1.08% top |
 | Routing layers | M1-M5 partition, M1-M7 top | met; sign-off's routing and deck checks pass at both levels | | met at both levels | met at both levels | met; the change on M1 to M5 (9 layers changed as counted), M6 and M7 unchanged | met at both levels | met; the change on M1 to M4 (7 masks as counted), M5 to M7 unchanged | met | part-eco-2, top-eco-2 |
-| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,620 partition (sign-off's synthesis of the mended RTL; 9,435 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | 8,591 partition (10,602 placed, 160 spares), 23,554 top (26,939 placed, 464 spares) | release 1.5's cells and places; 10 spare gates and a spare flop used in the partition; the reference syntheses 8,443 and 23,425 | 10,212 placed in the partition, 26,616 at the top | 10,387 placed in the partition, 26,616 at the top |
+| Cells | the specification's sizes after synthesis: about 7,600 a partition and 24,000 top (limits' ceilings 48,000 and 34,000) | 7,620 partition (sign-off's synthesis of the mended RTL; 9,311 placed), 21,093 top (25,151 placed) | 7,639 partition (8,952 placed) | 7,876 partition (9,441 placed), 22,009 top (25,862 placed) | 7,876 partition (9,907 placed, 160 of them spares), 21,627 top (26,117 placed, 464 spares) | as release 1.3 (26,117 placed at the top, 9 spares used); the reference synthesis 21,592 | 8,591 partition (10,602 placed, 160 spares), 23,554 top (26,939 placed, 464 spares) | release 1.5's cells and places; 10 spare gates and a spare flop used in the partition; the reference syntheses 8,443 and 23,425 | 10,212 placed in the partition, 26,616 at the top | 10,387 placed in the partition, 26,616 at the top |
 | RTL coverage | 90% lines and branches | 96.1% lines, 96.2% branches (partition), 98.3% and 97.7% (top), on the mended RTL with the shift-mode checks, whose lines the locked bench never reaches; 100% of lines in the first build; in CI | 99.4% (top), 100% (partition) | 100% lines, 99.2% (partition) and 99.1% (top) branches | 100% lines, 99.2% (partition) and 99.1% (top) branches, on the RTL with the revision field | 100% lines, 99.1% branches (top), on the changed RTL with the changed bench | 100% lines, 99.2% branches (both levels), on the grade's RTL | 100% lines, 99.2% branches (both levels), on the changed RTL with the changed bench | 100% lines, 99.2% branches at both levels | partition 96.2% lines and 96.3% branches, top 97.8% and 97.6% (the shift-mode lines of the assertions' support are not reached by the locked bench) |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 85% (top), 93.3% and 90% (partition); a gate's clock inverted survives (verification plan, Release 1.1) | partition 96.7% | 93.3% and 90% (partition), 96.7% and 85% (top), survivors as release 1.1 | 93.3% and 90% (partition), 96.7% and 85% (top) | 96.7% and 85% (top); the flag's lines drawn at seed 2 and caught | 93.3% and 90% (partition), 90% and 85% (top) | 93.3% and 90% (partition), 90% and 85% (top); 18 of 19 floor mutants caught, the survivor equivalent | partition 93.3% and 90%, top 90% and 85% | top-eco-2, part-eco-2 |
 | Scan shift, every chain | pattern in and out | pass at both levels on the mended netlists, cut chain caught | | pass at both levels on the grade's netlists, cut chain caught | pass at both levels on the base's netlists, cut chain caught; spare flops off the chains | pass on the changed top's netlist, cut chain caught; the flag flop off the chains | pass at both levels, cut chain caught; the flag flop on the chains | pass at both levels on the changed netlists, cut chain caught; the floor's flop off the chains | pass at both levels; every flop on a chain but the spare flops (`make b17-scan-check`, refuses a flop taken off) | `make signoff` (scan-shift-part, scan-shift-top) |
@@ -323,8 +326,8 @@ The table gives release 1.1, the grade and the base side by side.
 | Flat setup at the stream inputs | at least 15 ps (base) | | | +27.0 ps (+1.2 ps in top-1200-2) | +26.1 ps | +23.9 ps | **+7.3 ps** (open: 15 ps asked) | **+5.2 ps** (open: 15 ps asked; the same path, the reference clock pin 2.1 ps later) | data +22.7 ps (splat) and +43.9 ps (depth), closed; ready registers +0.6 and +4.5 ps (open) | data +23.7 ps (splat) and +44.9 ps (depth), closed; ready registers +1.6 and +5.5 ps (open) |
 | Top hold at the input ports, FF | at least 10 ps (base) | | | +0.9 ps (stream data) | at least +22.2 ps | not measured again (no input path changed) | **+8.5 ps** (open: 10 ps asked; setup +7.7 ps top alone) | not measured again (no input path changed); release 1.5's +8.5 ps stands (open) | +5.2 ps at the splat data (open), +12.2, +13.3 and +22.7 ps elsewhere | `scripts/input_port_margins.tcl` |
 
-Figures of release 1.1 are those of the clean-clone run of ac1cfb4 (part-eco-3, top-eco-3 and
-flat-13), with the first build's (the clean-clone run of 7d1ef8b) beside any that the mend moved;
+Figures of release 1.1 are those of the clean-clone run of 1124e08 (part-eco-4, top-eco-4 and
+flat-14), with the first build's (the clean-clone run of 7d1ef8b) beside any that the mend moved;
 release 1.0's are those of
 part-signoff-6, top-signoff-9 and flat-10 (commit f28e394). The grade's limits hold `clk` at
 833 ps and set the die-area goals at release 1.1's footprint; every other limit is the 1.06 GHz
