@@ -35,8 +35,9 @@ top counts 64, and each is followed by a later release of its line. Release 1.2 
 signoff-1.3`), release 1.4 release 1.3 with one more `STATUS` flag, changed in metal only (`make
 signoff-1.4`), release 1.5 release 1.4's function at 1333 MHz (`make signoff-1.5`), and release
 1.6 release 1.5 with the opacity floor, changed in metal only at both levels (`make
-signoff-1.6`). Their targets still rebuild them as they were released, and their sections and
-columns below stay as the record. Release 1.0 is not offered: its RTL is the locked source that the
+signoff-1.6`). The mend leaves their targets as they were (release 1.2 now names the RTL stack it
+was released with, since release 1.1's has changed), so they still build the releases as released,
+though none was rebuilt for the mend; their sections and columns below stay as the record. Release 1.0 is not offered: its RTL is the locked source that the
 releases patch.
 
 ### Release 1.1: zero frame size mend
