@@ -68,8 +68,8 @@ bc3a8a34 (top), 33b42405 (the clock gate ECO) and 996b4f4b (the mended partition
 build's. Later commits change only records and documents. The first build of the mend (ac1cfb4,
 part-eco-3) let the repair also pad 167 hold endpoints across the partition with 124 delay cells;
 the final build asks it for setup alone (record). CI passed from clean clones of 8407569 (33
-passed, 0 failed, 27 minutes beside a release run) and 13c1af0 (33 passed, 21 minutes beside a
-release run).
+passed, 0 failed, 27 minutes beside a release run), 13c1af0 (33 passed, 21 minutes beside a
+release run) and 5af771d (33 passed, 20 minutes).
 
 Open or weak for the mend: no earlier ECO script became unneeded, since the mend is made on the
 clock gate ECO, so none was moved out of the build; the change adds cells, so it is not a
