@@ -60,10 +60,11 @@ reset.)
   ``STATUS`` and changes nothing else.
 
 The output stream carries one beat for every depth beat, in order, with ``tuser`` on the first beat
-of each frame and ``tlast`` on the last beat of each line, both from the block's counters. While
-``m_rgb_tready`` is high, an output beat is offered 16 or 17 ``clk`` cycles after its depth beat is
-taken. Frames on
-the depth stream pair with splat frames in order.
+of each frame and ``tlast`` on the last beat of each line, both from the block's counters. An
+output beat is first offered (``m_rgb_tvalid`` high at a ``clk`` edge) at the 16th or 17th ``clk``
+edge after the edge that takes its depth beat (the 15th or 16th in releases 1.1 to 1.4), or at the
+edge after the one that takes the output beat before it, whichever is later. Frames on the depth
+stream pair with splat frames in order.
 
 Flow control
 ~~~~~~~~~~~~
